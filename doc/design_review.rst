@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second review of the plan added the cases
+S1 to S4. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. The last column
+says whether that test or run has been made on the design as it stands.
+
+Tests are runs of the top-level testbench (``+test=NAME``). Runs are the layout
+and sign-off runs recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - R1
+     - Two ports, or two streams of one port, want one bank's read port in
+       the same cycle, and a fixed pipeline sends wrong bytes.
+     - high
+     - Each bank serves port 0 in even cycles and port 1 in odd ones. Each
+       stream reads ahead into a buffer sized for the worst bank wait, and
+       slots use only bytes already on hand.
+     - test ``banks``
+     - no
+   * - R2
+     - A 128-bit word has no room for K flags, so control symbols would leave
+       as data and chunk ends would move.
+     - high
+     - The buffer holds data bytes only. Control slots travel in a
+       per-stream FIFO with their positions and are merged back at the port.
+     - tests ``control``, ``flow``
+     - no
+   * - R3
+     - A level one cycle old lets a read pass the write pointer and return
+       stale bytes.
+     - medium
+     - Reads are issued only for written words, and a slot uses only bytes
+       already in the read-ahead buffer.
+     - test ``flow`` (drain to empty and refill), RTL assertions
+     - no
+   * - R4
+     - SRAM pins lie on all four faces, so no turn gives one write face and
+       one read face.
+     - low
+     - Wrapper registers are placed beside the pins they drive, found by
+       query. The floorplan check covers address and control pin sides.
+     - CI floorplan check
+     - no
+   * - R5
+     - A core reset clears only one half of the APB handshake, so a transfer
+       replays or completes with stale data. ``presetn`` alone can write 0 to
+       address 0x000.
+     - high
+     - Both halves reset with ``presetn``, never with ``core_rst_n``. The core
+       half sees ``presetn`` through a synchronizer one stage shorter than its
+       request synchronizer. Transfers during a core reset end with
+       ``apb_slverr``.
+     - test ``resets``
+     - no
+   * - R6
+     - A lane reset moves the Gray write pointer before the core's reset copy
+       arrives, and the core reads stale words. A short core pulse can miss
+       the lane side.
+     - medium
+     - The core sees a lane reset one stage earlier than any pointer change
+       it causes. A pointer difference above 16 drops alignment. The lane
+       side follows a core reset through a synchronizer that asserts at once.
+     - test ``resets``
+     - no
+   * - R7
+     - A table change at the MTP boundary is behind the demapper's look-ahead
+       and the port's read-ahead, so slots 1 to 3 go to the old owner.
+     - medium
+     - The upstream table switches when the look-ahead index wraps. A port's
+       table switches at its look-up stage, and its header carries ACT in the
+       MTP before.
+     - test ``alloc``
+     - no
+   * - R8
+     - After a lane reset a stream resumes mid-line and every later chunk end
+       is off.
+     - high
+     - Loss of alignment marks every stream broken. A broken stream drops its
+       data and restarts its region, pacer and tracker at its next LS.
+     - test ``resets`` (lane reset mid-line)
+     - no
+   * - R9
+     - An asynchronous core reset changes port and OSD outputs inside the
+       neighbours' setup windows.
+     - medium
+     - Port ``valid`` clears at the first clock edge in reset. Port data
+       registers and OSD stages have no reset.
+     - test ``resets`` (core reset at several phases)
+     - no
+   * - R10
+     - The edge strips cannot hold their logic at 46% once SRAMs and
+       corridors are placed.
+     - high
+     - Corridors hold only wrapper registers, OSD stages and buffers and count
+       as blockage. The outline is computed from the first synthesis.
+     - placement run, utilization figure
+     - no
+   * - R11
+     - The channel between the SRAM rows cannot carry the east-west buses.
+     - high
+     - Corridors are sized from their net counts at 70% of the adjusted
+       tracks, and the floorplan document lists the counts.
+     - global route, no overflow
+     - no
+   * - R12
+     - No single orientation gives write pins west and read pins east.
+     - medium
+     - North row R270, south row its north-south mirror, so both rows' read
+       addresses face the channel between them.
+     - CI floorplan check
+     - no
+   * - R13
+     - A Gray bit launched from an early lane leaf and caught by a late core
+       leaf, against another the other way, spreads 1.1 ns.
+     - medium
+     - Each pointer's launch flops share one clock leaf, and so do its first
+       stages, with 0.1 ns of local skew. The Gray report counts clock arrival
+       and data together.
+     - Gray report, skew script
+     - no
+   * - S1
+     - A line's last bytes sit in the demapper's part-filled word until later
+       data arrive, so the line end waits and the tail can be lost.
+     - high
+     - At LE the part-filled word is padded and written. The LE entry's slot
+       number tells the reader how much of the word is data.
+     - test ``control`` (line ending mid-word before blanking)
+     - no
+   * - S2
+     - Control symbols on all four lanes take four FIFO entries each, so the
+       control FIFO overflows while the region has room, and nothing notices.
+     - high
+     - One entry per control slot. The depth is sized for the shortest lines
+       that a full region holds. An overflow marks the stream broken and is
+       counted.
+     - test ``flow`` (control FIFO overflow)
+     - no
+   * - S3
+     - An asynchronous clear from another domain changes a flag inside the
+       setup window of running logic, so other lanes' pointers update in part.
+     - high
+     - Resets that reach running logic of another domain are synchronized
+       levels, and that logic stops using the state before clearing it on an
+       edge.
+     - test ``resets`` (lane resets at several phases)
+     - no
+   * - S4
+     - Same-bank waits push a stream's data past six cycles from its request,
+       and its two-word buffer empties.
+     - high
+     - Six cycles count from the slot's look-up. Reads run ahead into
+       six-word buffers sized for the worst same-bank wait.
+     - test ``banks`` (four streams meeting on one bank)
+     - no

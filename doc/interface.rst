@@ -1,0 +1,175 @@
+=======================
+Terceira-MSTB interface
+=======================
+
+This document lists what is seen from outside the block: its ports, its
+registers, and the outcome wherever two requests meet on one address or
+resource. Behaviour is defined in *Terceira-MSTB specification*.
+
+Ports
+=====
+
+================================  =====  =====  ============  ===================================
+port                              dir    width  clock         function
+================================  =====  =====  ============  ===================================
+``core_clk``                      in     1                    core clock, 82.5 MHz
+``core_rst_n``                    in     1      async         core reset, active low
+``rx_clk<n>``                     in     1                    lane n recovered clock, 67.5 MHz
+``rx_rst<n>_n``                   in     1      async         lane n reset, active low
+``lane<n>_data``                  in     32     ``rx_clk<n>`` four symbols, symbol i in [8i+7:8i]
+``lane<n>_k``                     in     4      ``rx_clk<n>`` K flag of each symbol
+``lane<n>_valid``                 in     1      ``rx_clk<n>`` the four symbols are valid
+``port<p>_data``                  out    128    ``core_clk``  sixteen symbols, symbol i in [8i+7:8i]
+``port<p>_k``                     out    16     ``core_clk``  K flag of each symbol
+``port<p>_chunk_end``             out    16     ``core_clk``  the symbol ends a DSC chunk
+``port<p>_mtp_start``             out    1      ``core_clk``  the word holds slot 0 of an MTP
+``port<p>_valid``                 out    1      ``core_clk``  the word is valid
+``port<p>_ready``                 in     1      ``core_clk``  the transmit block takes the word
+``osd_in``                        in     257    ``core_clk``  compositor bus in, north
+``osd_out``                       out    257    ``core_clk``  compositor bus out, south
+``pclk``                          in     1                    APB clock, 50 MHz
+``presetn``                       in     1      async         APB reset, active low
+``apb_addr``                      in     12     ``pclk``      byte address
+``apb_sel``                       in     1      ``pclk``      select
+``apb_enable``                    in     1      ``pclk``      access phase
+``apb_write``                     in     1      ``pclk``      write
+``apb_wdata``                     in     32     ``pclk``      write data
+``apb_rdata``                     out    32     ``pclk``      read data
+``apb_ready``                     out    1      ``pclk``      end of the access phase
+``apb_slverr``                    out    1      ``pclk``      the transfer failed
+``test_mode``                     in     1      static        scan test; 0 in operation
+``scan_en``                       in     1      static        scan shift; 0 in operation
+``scan_in``                       in     9      per chain     chain inputs
+``scan_out``                      out    9      per chain     chain outputs
+================================  =====  =====  ============  ===================================
+
+Chains 0 to 3 are on ``core_clk``, chains 4 to 7 on ``rx_clk0`` to ``rx_clk3``,
+and chain 8 on ``pclk``.
+
+Lanes
+-----
+
+The lanes carry the upstream link as the specification's *Symbols and framing*
+describes, scrambled. Symbols are taken on every ``rx_clk<n>`` edge with
+``lane<n>_valid`` high, and never refused. They are lost only while the lane or
+the core is in reset, or on an elastic buffer overflow, which drops alignment.
+
+Downstream ports
+----------------
+
+Each port sends MTPs of 16 words continuously while it is enabled. A word moves
+on a cycle with ``valid`` and ``ready`` both high. With ``ready`` low the word and
+all its bits hold. ``valid`` falls at the first ``core_clk`` edge of a core reset,
+and ``port<p>_data``, ``_k``, ``_chunk_end`` and ``_mtp_start`` change only on
+``core_clk`` edges.
+
+APB
+---
+
+The bridge is an APB3 slave on ``pclk``. Each transfer crosses into ``core_clk``
+and back, so the access phase holds ``apb_ready`` low for several ``pclk``
+cycles. ``apb_slverr`` is high for an address that no register uses and for any
+transfer while the core is in reset. Registers are 32 bits and byte addresses
+are multiples of 4. ``apb_ready`` is low while ``presetn`` is low.
+
+Registers
+=========
+
+Global registers
+----------------
+
+=======  ==============  ====  ==================================================
+address  name            type  fields
+=======  ==============  ====  ==================================================
+0x000    ``ID``          RO    0x4D535442
+0x004    ``PARAMS``      RO    [3:0] ``STREAMS``, [25:16] ``REGION_WORDS``
+0x008    ``CTRL``        RW    [0] ``PORT0_ENABLE``, [1] ``PORT1_ENABLE``
+0x00C    ``CHANGE``      RW1S  [0] ``UP_ARM``, [1] ``PORT0_COMMIT``,
+                               [2] ``PORT1_COMMIT``; each clears when taken
+0x010    ``STATUS``      RO    [0] aligned, [7:4] lane valid, [11:8] lane in
+                               reset, [21:16] stream broken
+0x020    ``ALIGN_LOSS``  CNT   losses of alignment
+0x024    ``MALFORMED``   CNT   malformed slots
+0x028    ``ACT_SEEN``    CNT   ACT headers received while aligned
+=======  ==============  ====  ==================================================
+
+Stream registers
+----------------
+
+Stream s has a block at 0x100 + 0x40 * s, for s below ``STREAMS``.
+
+======  =================  ====  ==============================================
+offset  name               type  fields
+======  =================  ====  ==============================================
+0x00    ``STREAM_CTRL``    RW    [0] enable, [4] port
+0x04    ``RATE``           RW    [15:0] payload slots per port MTP, 6.10
+0x08    ``PACE``           RW    [9:0] ``PACE_LOW``, [25:16] ``PACE_HIGH``, words
+0x0C    ``DSC``            RW    [12:0] ``SLICE_WIDTH`` pixels, [25:16] ``BPP``
+                                 in sixteenths of a bit
+0x10    ``LEVEL``          RO    [9:0] words buffered, [21:16] control entries
+0x14    ``OVERFLOW``       CNT   words dropped on a full region
+0x18    ``UNDERFLOW``      CNT   slots stuffed inside a line with payload left
+0x1C    ``BROKEN``         CNT   times the stream was marked broken
+0x20    ``RESTART``        CNT   restarts at LS
+0x24    ``CTRL_OVERFLOW``  CNT   control slots that found the FIFO full
+0x28    ``CHUNK``          RO    [15:0] chunk length in bytes
+======  =================  ====  ==============================================
+
+Slot tables
+-----------
+
+=============  ====  ===========================================================
+address        type  table
+=============  ====  ===========================================================
+0x400 - 0x4FC  RW    upstream, pending copy: entry t at 0x400 + 4t
+0x500 - 0x5FC  RW    port 0, pending copy
+0x600 - 0x6FC  RW    port 1, pending copy
+0x800 - 0x8FC  RO    upstream, active copy
+0x900 - 0x9FC  RO    port 0, active copy
+0xA00 - 0xAFC  RO    port 1, active copy
+=============  ====  ===========================================================
+
+Each entry is [2:0] stream and [3] enable. Entry 0 of each table is read and
+written like the others and ignored by the hardware.
+
+Types: RO reads only, and writes to it are ignored without error. RW reads back
+what was written. RW1S sets the bits written as 1. CNT is a counter that a write
+clears. Unused bits read 0. Stream blocks at or above ``STREAMS`` and all other
+unused addresses read 0 and answer with ``apb_slverr``.
+
+Reset values
+------------
+
+Every register, table and counter resets to 0 on ``core_rst_n``. ``presetn``
+resets none of them.
+
+Requests that meet
+==================
+
+===============================================  =================================================
+case                                             outcome
+===============================================  =================================================
+APB write to a pending table in the cycle that   the new active table holds the value from
+copies it to the active one                      before the write; the write stays pending
+APB write to an active table                     ignored, as for every RO address
+counter read while it counts                     the value at one core edge, no tear
+counter clear in a cycle with an event           the counter becomes 1
+``UP_ARM`` set in the MTP that carries ACT       taken if the write reaches the core before
+                                                 the header; otherwise waits for the next ACT
+``PORT<p>_COMMIT`` set mid-MTP                   ACT in the port's next MTP header
+two streams of one port need one bank            the stream with the fewer read-ahead bytes
+                                                 first, then the lower number
+two streams complete words for one bank          the stream with more words waiting first,
+                                                 then the lower number
+both ports read one bank                         never in one cycle: port 0 even, port 1 odd
+a stream named in both port tables               only the port in ``STREAM_CTRL.port`` sends it
+access in the first cycle after ``core_rst_n``   the transfer completes normally if the core's
+releases                                         synchronized reset has released by the time the
+                                                 request arrives, else with ``apb_slverr``
+access in the first cycle after ``presetn``      taken normally
+releases
+lane symbols in the first cycle after            written; the lane realigns on the next SR
+``rx_rst<n>_n`` releases
+``ready`` in the first cycle after               ignored while ``valid`` is low; the first word
+``core_rst_n`` releases                          after enabling a port is an MTP start
+===============================================  =================================================

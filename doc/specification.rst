@@ -1,0 +1,443 @@
+=========================
+Terceira-MSTB specification
+=========================
+
+Terceira-MSTB is the branch switch of a two-port DisplayPort MST hub. It takes
+one four-lane upstream link, aligns and descrambles the lanes, recovers up to
+``STREAMS`` DSC-compressed streams from the 64-slot MTPs, buffers them in eight
+512 x 32 SRAMs and repacks each stream into the MTPs of one of two downstream
+ports. Streams stay compressed throughout. The block is one flat level, ``mstb``,
+in sky130hd, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C.
+
+This document is the specification. The ports and registers are tabled in the
+interface document (*Terceira-MSTB interface*), and the floorplan is described in
+*Terceira-MSTB floorplan*. Everything that verification needs is stated here once.
+
+Parameters
+==========
+
+================  ==========  ===============================================
+name              value       meaning
+================  ==========  ===============================================
+``STREAMS``       4 (2 to 6)  streams carried; set by the first synthesis
+``REGION_WORDS``  1024 / S    words of 16 bytes per stream, rounded down
+``SIDE_DEPTH``    16 or 32    control-slot FIFO entries per stream (below)
+``STAGE_WORDS``   4           write staging words per stream
+``AHEAD_WORDS``   6           read-ahead words per stream, reads in flight
+                              included
+================  ==========  ===============================================
+
+Symbols and framing
+===================
+
+A symbol is a byte with a K flag. The lanes deliver four symbols per lane per
+``rx_clk`` cycle, symbol 0 first in time, on ``lane<n>_data[8i+7:8i]`` and
+``lane<n>_k[i]``. The ports deliver sixteen symbols per core cycle.
+
+Control codes
+-------------
+
+=========  ======  =========  ================================================
+name       code    K symbol   use
+=========  ======  =========  ================================================
+SR         0x1C    K28.0      MTP header that also resets the scramblers
+MTPH       0xBC    K28.5      plain MTP header
+ACT        0x7C    K28.3      MTP header carrying the allocation-change trigger
+STUFF      0xF7    K23.7      stuffing in a stream's slot, carries nothing
+LS         0xFB    K27.7      line start of a stream
+LE         0xFD    K29.7      line end of a stream
+=========  ======  =========  ================================================
+
+MTPs and slots
+--------------
+
+A time slot is one symbol on each of the four lanes at the same symbol time, so
+a slot carries four symbols of one stream, lane 0 first. An MTP is 64 slots.
+Slot 0 holds the header, with the same header symbol (SR, MTPH or ACT) on all
+four lanes. Slots 1 to 63 are allocated to streams by a slot table. After
+alignment the core handles one group of four slots per cycle, so an MTP takes
+16 valid core cycles upstream and exactly 16 cycles at a port.
+
+A stream's slot is one of three kinds:
+
+- a data slot, whose four symbols are all data (K = 0), four bytes of the stream;
+- a stuffing slot, four STUFF symbols, which is dropped;
+- a control slot, four LS or four LE symbols.
+
+Any other mix in an allocated slot is malformed. It is counted, and the stream is
+marked broken (see `Broken streams`_).
+
+Scrambling
+----------
+
+Each lane has its own scrambler. Its state S is 16 bits. At an SR symbol S is
+set to 0xFFFF and the symbol passes unchanged. For every other symbol a key byte
+is made by stepping the LFSR eight times, bit 0 first::
+
+    key[j] = S[15]
+    S      = {S[14:0], S[15] ^ S[4] ^ S[3] ^ S[2]}
+
+A data symbol is sent as ``data ^ key`` and a K symbol is sent unchanged, but
+still uses up its key. The block descrambles upstream data and sends
+unscrambled symbols at the ports, since the transmit blocks scramble their own
+links.
+
+Clocks, resets and modes
+========================
+
+=============  =========  =============  =========================================
+clock          frequency  period in SDC  source
+=============  =========  =============  =========================================
+``core_clk``   82.5 MHz   12.121 ns      hub PLL
+``rx_clk0-3``  67.5 MHz   14.814 ns      lane CDRs, 0.5% down-spread
+``pclk``       50 MHz     20.0 ns        APB host
+=============  =========  =============  =========================================
+
+The six clocks are asynchronous to each other. The lane clocks come from one
+transmitter, so they share its frequency and its down-spread profile and differ
+only in phase. Down-spread only lengthens the lane period, so timing uses the
+nominal 67.5 MHz.
+
+The ``func`` mode is normal operation with ``test_mode`` = 0 and ``scan_en`` = 0.
+The ``shift`` mode is scan shift with every clock at 20 MHz, ``test_mode`` = 1 and
+``scan_en`` = 1. In ``shift`` every reset synchronizer passes its raw reset
+straight through and every clock gate is open.
+
+Resets
+------
+
+Every clock domain has its own active-low asynchronous reset: ``core_rst_n``,
+``rx_rst0_n`` to ``rx_rst3_n`` and ``presetn``. Within its own domain a reset
+asserts at once and is released through a two-stage reset synchronizer.
+
+A reset that another domain must follow reaches it in one of two ways. Where the
+receiving flops hold nothing that other logic of their domain uses while they
+clear, the copy asserts at once through a reset synchronizer fed by the source
+reset. Where other logic of the receiving domain keeps running, the copy is a
+plain synchronizer of the reset level, so it asserts and releases on the
+receiving clock, and the receiving logic first stops using the affected state
+and then clears it on a clock edge. This second kind exists because an
+asynchronous clear between two edges can change a flag inside another
+register's setup window, and partial updates of running state would follow.
+
+================  ==========================================================
+reset alone       what happens
+================  ==========================================================
+``rx_rst<n>_n``   Lane n stops writing at once and its write pointer clears.
+                  The core sees the reset level through a two-stage
+                  synchronizer, which is one stage shorter than the pointer
+                  synchronizers, so it always sees the reset before any
+                  pointer movement that the reset caused. It then stops every
+                  common read, drops alignment, holds lane n's read pointer at
+                  0, and treats lane n as empty until the synchronized reset
+                  releases. Every stream is marked broken. After release the
+                  lanes realign on the next SR.
+``core_rst_n``    Every core register returns to reset, the tables, stream
+                  parameters and counters included. The write side of each
+                  elastic buffer follows through a reset synchronizer that
+                  asserts at once, because nothing on the lane side reads
+                  those flops while they clear. Port ``valid`` clears at the
+                  first ``core_clk`` edge in reset. The port data registers and
+                  the OSD stages have no reset and keep clocking, so nothing
+                  that a neighbour samples changes between clock edges. The APB
+                  bridge keeps answering, with ``apb_slverr``, while the core is
+                  in reset.
+``presetn``       The APB bridge resets at once. The core half of the APB
+                  handshake sees ``presetn`` through a two-stage synchronizer,
+                  one stage shorter than its request synchronizer, so it stops
+                  taking requests before it can see the request toggle move.
+                  It then clears its half on a ``core_clk`` edge. A transfer in
+                  flight is dropped. Configuration and counters are kept.
+================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset. Lane symbols
+are not written while lane n or the core is in reset. A port's ``valid`` is low
+while the core is in reset. ``apb_ready`` is low while ``presetn`` is low, and
+an APB transfer during a core reset completes with ``apb_slverr`` = 1, read data
+0 and no write.
+
+Lane receiver and elastic buffer
+================================
+
+Each lane registers its four symbols and ``valid`` at the pins on ``rx_clk<n>``.
+A registered word with ``valid`` high is written as one 36-bit entry into a
+16-entry elastic buffer of flops. The write pointer is 5 bits in Gray code and
+is synchronized into ``core_clk`` through three stages. The core's read pointer
+is synchronized into ``rx_clk<n>`` through two stages. A word that finds the
+buffer full (by the lane side's view of the read pointer) is dropped and sets
+the lane's overflow flag, which reaches the core through a synchronizer, drops
+alignment and is counted. A word with ``valid`` low is not written.
+
+The core reads a lane when its synchronized write pointer differs from the read
+pointer. A difference above 16 is impossible in operation and drops alignment.
+
+Depth
+-----
+
+The read side runs at 82.5 MHz against at most 67.5 MHz of writes, so in
+operation a lane holds only what its synchronization latency leaves in it. The
+depth has to cover, for the lane that arrives first:
+
+===========================================================  =========
+item                                                          words
+===========================================================  =========
+lane skew, 8 symbols                                          2
+write pointer latency, register and 3 core stages (3.6 ns)    2
+read pointer latency into the lane clock, 2 stages            2
+alignment wait after the first SR is found (8 core cycles)    7
+===========================================================  =========
+
+That is 13 words against 16, so the buffer never fills in operation. An aligned
+lane's level stays near 3 words, since all lanes share one frequency.
+
+Alignment and deskew
+====================
+
+While hunting, the core reads and drops each lane's words on its own until it
+finds SR in that lane, at any of the four symbol positions. It then stops
+reading that lane and keeps the word that holds SR. When all four lanes have
+found SR within 8 core cycles of the first, the block is aligned. Otherwise it
+hunts again.
+
+Aligned, the core reads all four lanes in the same cycle whenever none of them
+is empty, and rotates each lane by its SR position, so that every lane's SR
+lands on symbol 0 of one core word. The word with SR is slot group 0 of an MTP.
+Each valid aligned word is one slot group, and groups count 0 to 15.
+
+Alignment is lost, and the block hunts again, when any of these occurs:
+
+- a lane or core reset, or a lane's ``valid`` low (synchronized);
+- an elastic buffer overflow or a pointer difference above 16;
+- in group 0, the four lanes' symbol 0 are not one header symbol (SR, MTPH, ACT);
+- an SR symbol on any lane outside symbol 0 of group 0.
+
+Every loss is counted in ``ALIGN_LOSS`` and marks every stream broken.
+
+Descrambler and MTP framer
+==========================
+
+Each lane's descrambler is reset by the SR in group 0 and advances four symbols
+a cycle, as in `Scrambling`_. The framer counts groups, checks the header, and
+reports ACT headers. It gives the demapper one group per valid cycle: four
+slots, their slot numbers and whether group 0 carried ACT.
+
+Upstream slot table and allocation change
+=========================================
+
+The upstream slot table has 64 entries, each an enable bit and a stream number.
+Entry 0 is ignored. A slot whose entry is disabled, names a stream at or above
+``STREAMS``, or names a stream that is not enabled, is ignored.
+
+Software writes only the pending copy. It arms a change by setting ``UP_ARM``.
+When an MTP arrives with an ACT header while ``UP_ARM`` is set, the active table
+takes the whole pending copy for the next MTP, so the MTP that carries ACT is
+the last one under the old table, and ``UP_ARM`` clears. An ACT without
+``UP_ARM`` changes nothing. The demapper looks up each group one cycle ahead,
+so the copy is made when its look-ahead index wraps into the next MTP, which
+makes slots 1 to 3 of that MTP follow the new table too. A pending write in the
+cycle of the copy stays in the pending copy only.
+
+Slot demapper
+=============
+
+For each allocated slot the demapper acts on its kind:
+
+- a data slot appends four bytes to the stream's write staging, lane 0 first;
+- a stuffing slot is dropped;
+- an LS or LE slot goes into the stream's control FIFO with its position;
+- a malformed slot is counted in ``MALFORMED`` and marks the stream broken.
+
+A stream's position is its write word (within its region) and the slot within
+that word (0 to 3). Data slots fill words in order. At LE the part-filled word,
+if any, is padded with zero bytes and completed, and the next data start at the
+next word. The LE entry's slot number tells the reader how many slots of that
+word are data. LS does not pad.
+
+Control FIFO
+------------
+
+Each stream has a FIFO of ``SIDE_DEPTH`` entries, one per control slot, each
+holding the code (LS or LE) and the position. It is sized for the shortest
+lines that a full region can hold. Lines carry at least 640 data bytes, so a
+region of ``REGION_WORDS`` x 16 bytes holds at most ``ceil(REGION_WORDS * 16 /
+640)`` lines and needs two entries a line and two more. That gives 16 at
+``STREAMS`` = 4 to 6 and 32 below. A control slot that finds the FIFO full
+marks the stream broken and is counted in ``CTRL_OVERFLOW``.
+
+Stream buffer
+=============
+
+The stream buffer is a logical memory of 1,024 words of 128 bits in eight SRAMs.
+Bank 0 holds the four SRAMs west of the middle and bank 1 the four east. The
+bank is bit 0 of the word address and the SRAM row is bits 9 to 1, so a
+stream's consecutive words alternate banks. Stream s owns the region of
+``REGION_WORDS`` words from ``s * REGION_WORDS``, and its pointers wrap within it.
+Port 0 of every SRAM only writes and port 1 only reads.
+
+Write path
+----------
+
+Completed words wait in the stream's staging of ``STAGE_WORDS`` words until their
+bank writes them. Each bank writes one word a cycle. When several streams have a
+word for one bank, the stream with the most completed words waiting goes first,
+and the lowest stream number breaks a tie. Upstream delivers at most 16 bytes a
+cycle, one word, against two words of write bandwidth. A burst of four streams
+completing words for one bank in one cycle is the worst case, and four staging
+words cover it with the fullest-first order.
+
+The stream's level is the number of words written and not yet read, plus the
+completed words still in staging. A word that completes when the level equals
+``REGION_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
+broken.
+
+A word becomes readable in the cycle after its bank write is issued. The SRAM
+writes on the falling edge and a read issued then samples its address one edge
+later, so a read never meets a write to the same word.
+
+Read path
+---------
+
+Each bank's read port serves port 0 in even cycles and port 1 in odd cycles,
+so the two ports never meet. Each stream has a read-ahead buffer of
+``AHEAD_WORDS`` words, reads in flight included, and requests the next word
+whenever it has room and the level shows a written word. Within a port, the
+stream whose read-ahead buffer holds the fewest bytes goes first on a bank, and
+the lowest stream number breaks a tie. A read issued in cycle c is in the
+read-ahead buffer in cycle c + 4.
+
+The read-ahead depth covers the longest wait for a bank. A stream that takes
+every slot of a port uses a word a cycle and waits at most one cycle for its
+bank, so a word requested one cycle after the word before it is used arrives 6
+cycles later. Four streams of one slot a cycle can all want one bank at once
+and then wait up to 7 cycles, but each uses a word only every 4 cycles, so 3
+words would cover them. Six words cover both.
+
+Ports
+=====
+
+Each port has its own 64-entry slot table with a pending copy, and its own MTP
+of 16 cycles. Its group 0 slot 0 is the header, MTPH or ACT, on all four
+lanes, with ``port<p>_mtp_start`` high on that word. Slot t of the MTP is
+symbols ``4t mod 16`` to ``4t mod 16 + 3`` of the word, lane 0 first.
+
+A port table entry that is disabled, or names a stream that is not enabled or
+is assigned to the other port (``STREAM_CTRL.port``), gives a stuffing slot.
+
+Port allocation change
+----------------------
+
+Software writes the port's pending table and sets ``PORT<p>_COMMIT``. At the
+port's next MTP the header is ACT, and the MTP after it uses the new table.
+The commit bit clears when the ACT header is sent. Tables change only at MTP
+boundaries.
+
+Filling a stream's slot
+-----------------------
+
+For each slot that the port table gives to stream s, in slot order, the
+repacker sends:
+
+1. STUFF, if the stream is not enabled or is broken;
+2. the control slot at the head of the stream's control FIFO, if its position
+   equals the stream's read position. After an LE whose slot number is not 0
+   the read position moves to the next word;
+3. four data bytes, if the MTP's payload for the stream has slots left and the
+   read-ahead buffer holds the four bytes at the read position;
+4. STUFF otherwise. Such a slot inside a line (after LS and before LE), with
+   payload left, is an underflow and is counted in ``UNDERFLOW``.
+
+Control slots do not use payload. All four slots of a cycle are decided in one
+cycle, with the slot table looked up one cycle ahead.
+
+Payload pacer
+-------------
+
+Each stream has a fractional accumulator of 16 bits, 6 integer and 10 fraction
+bits, in units of slots per port MTP. At each port MTP the pacer adds ``RATE``
+and takes the integer part as the MTP's payload, keeping the fraction. The
+pacing loop then trims it against the stream's level: one slot more when the
+level is above ``PACE_HIGH`` words, one slot less (not below 0) when it is below
+``PACE_LOW``. Payload beyond the stream's slots in the port table is not sent.
+
+A stream of N upstream data slots per MTP needs about ``N * 67.5 / 82.5`` slots
+per port MTP, since the port's MTPs are shorter.
+
+Chunk tracker
+-------------
+
+The chunk length in bytes is ``ceil(SLICE_WIDTH * BPP / 128)``, with ``BPP`` in
+sixteenths of a bit per pixel. A length under 16 is taken as 16. Each stream's
+tracker counts the data bytes that its port sends after each LS. When the count
+reaches the chunk length, that byte's ``port<p>_chunk_end`` bit is high and the
+count starts again from 0. An LS sent at the port clears the count. Only data
+bytes count.
+
+Read latency
+------------
+
+A slot's request is its slot-table look-up. It reaches its port symbol in at
+most six core cycles: table look-up, fill decision, tracker and assembly, skid
+buffer and output register, with ``ready`` high. SRAM reads run ahead of the
+schedule into the read-ahead buffers and are not on this path.
+
+Port handshake
+--------------
+
+``port<p>_valid`` is high while the port is enabled (``CTRL.PORT<p>_ENABLE``) and
+the core is out of reset. A word transfers on a cycle with ``valid`` and
+``ready`` high. With ``ready`` low the word holds and the MTP pauses. An enabled
+port starts with the first word of an MTP, and a disabled one stops at the end
+of its current MTP. With ``ready`` held high a port sends a word every cycle.
+
+Broken streams
+--------------
+
+A stream is marked broken on loss of alignment, a malformed slot, a buffer
+overflow or a control FIFO overflow, and each marking is counted in
+``BROKEN``. A broken stream drops its staging, its buffered words, its control
+FIFO and its read-ahead buffer, and its slots carry STUFF. Upstream it ignores
+every slot until an LS control slot arrives. At that LS it restarts: its region
+starts empty at its base, the pacer's accumulator and the chunk tracker clear,
+the LS becomes the first control FIFO entry, and ``RESTART`` counts it.
+
+Throughput
+==========
+
+Upstream sustains 16 symbols per lane clock, four lanes of four, with none lost.
+A port sends 16 symbols per core cycle while ``ready`` is high. The testbench's
+sustained workload prints both figures (``lane_symbols_per_clock`` and
+``port_symbols_per_cycle``), and both must be 16.
+
+Upstream carries at most 63 x 4 data bytes per MTP of 16 lane clocks, 15.75
+bytes a lane clock, which is 12.9 bytes a core cycle. The stream buffer writes
+and reads 32 bytes a cycle each.
+
+Registers and counters
+======================
+
+The registers are listed in *Terceira-MSTB interface*. The rules where requests
+meet are these:
+
+- Counters are 16 bits and saturate. A read returns the value at one core edge.
+  A write of any value clears the counter, and an event in the same cycle
+  makes it 1.
+- Hardware reads only the active tables. The copy from pending to active takes
+  all 64 entries in one cycle.
+- A write to a stream's parameters takes effect at once. Software changes
+  ``RATE``, ``PACE`` and ``DSC`` only while the stream is disabled.
+
+OSD pass-through
+================
+
+The compositor's 257-bit bus passes through two ``core_clk`` stages with no
+reset, ``osd_out`` being ``osd_in`` two cycles earlier. Its first stage sits
+near the north pins and its second near the south pins.
+
+Scan
+====
+
+Nine chains: four on ``core_clk`` of similar length, one on each lane clock,
+one on ``pclk``. No chain mixes clocks or ends on a synchronizer's first stage.
+``scan_in[8:0]`` and ``scan_out[8:0]`` exist in the RTL, with ``scan_out`` tied
+low, and are stitched in the layout. The clock gates' test enable is
+``scan_en``.
