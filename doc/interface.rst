@@ -140,8 +140,10 @@ unused addresses read 0 and answer with ``apb_slverr``.
 Reset values
 ------------
 
-Every register, table and counter resets to 0 on ``core_rst_n``. ``presetn``
-resets none of them.
+Every register, table and counter resets to 0 on ``core_rst_n``, except
+``CHUNK``, which reads 16 (the shortest chunk) while ``DSC`` is 0, and the
+``STATUS`` broken bits, which read 1 for disabled streams. ``presetn`` resets
+none of them.
 
 Requests that meet
 ==================
@@ -156,12 +158,14 @@ counter read while it counts                     the value at one core edge, no 
 counter clear in a cycle with an event           the counter becomes 1
 ``UP_ARM`` set in the MTP that carries ACT       taken if the write reaches the core before
                                                  the header; otherwise waits for the next ACT
-``PORT<p>_COMMIT`` set mid-MTP                   ACT in the port's next MTP header
+``PORT<p>_COMMIT`` set mid-MTP                   ACT in the port's next MTP header; the bit
+                                                 clears when the new table is taken
 two streams of one port need one bank            the stream with the fewer read-ahead bytes
                                                  first, then the lower number
 two streams complete words for one bank          the stream with more words waiting first,
                                                  then the lower number
-both ports read one bank                         never in one cycle: port 0 even, port 1 odd
+both ports read one bank                         never in one cycle: the banks swap ports
+                                                 every cycle
 a stream named in both port tables               only the port in ``STREAM_CTRL.port`` sends it
 access in the first cycle after ``core_rst_n``   the transfer completes normally if the core's
 releases                                         synchronized reset has released by the time the

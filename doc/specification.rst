@@ -147,8 +147,28 @@ reset alone       what happens
                   one stage shorter than its request synchronizer, so it stops
                   taking requests before it can see the request toggle move.
                   It then clears its half on a ``core_clk`` edge. A transfer in
-                  flight is dropped. Configuration and counters are kept.
+                  flight is dropped, except a write whose request reached the
+                  core before the core half saw the reset, which completes.
+                  Configuration and counters are kept.
 ================  ==========================================================
+
+Short reset pulses need three guards, because a synchronizer can still show
+the state from before a reset for a few cycles after it ends:
+
+- the lane side ignores its full test for 8 lane cycles after its reset, since
+  the core's read pointer may not have cleared yet;
+- the core keeps a lane empty for 2 cycles after its synchronized reset
+  releases, so the cleared write pointer has passed its three stages first;
+- the bridge starts no transfer for 8 ``pclk`` cycles after ``presetn``
+  releases, so an acknowledge from before the reset cannot end a new transfer.
+  An access in the first cycle after release waits in its access phase.
+
+The bridge's core half follows the core's reset state through a synchronizer
+too, since it keeps running while the core is in reset.
+
+A lane reset of any length reaches the core, because the lane's running flag
+stays low until two lane clock edges after the reset ends, which is longer
+than two core cycles.
 
 No port accepts a transfer while the logic behind it is in reset. Lane symbols
 are not written while lane n or the core is in reset. A port's ``valid`` is low
@@ -211,7 +231,8 @@ Alignment is lost, and the block hunts again, when any of these occurs:
 - in group 0, the four lanes' symbol 0 are not one header symbol (SR, MTPH, ACT);
 - an SR symbol on any lane outside symbol 0 of group 0.
 
-Every loss is counted in ``ALIGN_LOSS`` and marks every stream broken.
+Every loss from the aligned state is counted once in ``ALIGN_LOSS`` and marks
+every stream broken. Faults while hunting are not counted.
 
 Descrambler and MTP framer
 ==========================
@@ -231,7 +252,7 @@ Entry 0 is ignored. A slot whose entry is disabled, names a stream at or above
 Software writes only the pending copy. It arms a change by setting ``UP_ARM``.
 When an MTP arrives with an ACT header while ``UP_ARM`` is set, the active table
 takes the whole pending copy for the next MTP, so the MTP that carries ACT is
-the last one under the old table, and ``UP_ARM`` clears. An ACT without
+the last one under the old table. ``UP_ARM`` clears when the copy is made. An ACT without
 ``UP_ARM`` changes nothing. The demapper looks up each group one cycle ahead,
 so the copy is made when its look-ahead index wraps into the next MTP, which
 makes slots 1 to 3 of that MTP follow the new table too. A pending write in the
@@ -251,7 +272,9 @@ A stream's position is its write word (within its region) and the slot within
 that word (0 to 3). Data slots fill words in order. At LE the part-filled word,
 if any, is padded with zero bytes and completed, and the next data start at the
 next word. The LE entry's slot number tells the reader how many slots of that
-word are data. LS does not pad.
+word are data. LS does not pad. Data between an LE and the next LS, and a
+line that ends at an LS with no LE, are legal and are carried like any data.
+A part-filled word waits for more data or an LE.
 
 Control FIFO
 ------------
@@ -297,8 +320,10 @@ later, so a read never meets a write to the same word.
 Read path
 ---------
 
-Each bank's read port serves port 0 in even cycles and port 1 in odd cycles,
-so the two ports never meet. Each stream has a read-ahead buffer of
+In each cycle bank 0's read port serves one port and bank 1's the other, and
+the two swap every cycle: bank b serves port 0 in cycles whose parity is b.
+Each port thus reads one word a cycle, alternating banks, and the two ports
+never meet on a bank. Each stream has a read-ahead buffer of
 ``AHEAD_WORDS`` words, reads in flight included, and requests the next word
 whenever it has room and the level shows a written word. Within a port, the
 stream whose read-ahead buffer holds the fewest bytes goes first on a bank, and
@@ -327,8 +352,12 @@ Port allocation change
 ----------------------
 
 Software writes the port's pending table and sets ``PORT<p>_COMMIT``. At the
-port's next MTP the header is ACT, and the MTP after it uses the new table.
-The commit bit clears when the ACT header is sent. Tables change only at MTP
+port's next MTP the header is ACT, and the MTP after it uses the new table. A
+disabled port sends no MTPs, so its commit waits, and its first MTP after
+enabling carries the ACT.
+The commit bit clears when the port takes the pending copy, which is at the
+look-up of the first slots of the MTP after the ACT, so a pending write after
+the bit clears belongs to the next change. Tables change only at MTP
 boundaries.
 
 Filling a stream's slot
@@ -342,7 +371,8 @@ repacker sends:
    equals the stream's read position. After an LE whose slot number is not 0
    the read position moves to the next word;
 3. four data bytes, if the MTP's payload for the stream has slots left and the
-   read-ahead buffer holds the four bytes at the read position;
+   four bytes at the read position are in the read-ahead buffer or arrive from
+   the SRAM in the next cycle;
 4. STUFF otherwise. Such a slot inside a line (after LS and before LE), with
    payload left, is an underflow and is counted in ``UNDERFLOW``.
 
@@ -393,8 +423,11 @@ Broken streams
 --------------
 
 A stream is marked broken on loss of alignment, a malformed slot, a buffer
-overflow or a control FIFO overflow, and each marking is counted in
-``BROKEN``. A broken stream drops its staging, its buffered words, its control
+overflow or a control FIFO overflow. ``BROKEN`` counts each change of an
+enabled stream from running to broken, so a further fault while broken is not
+counted again. A disabled stream is held broken, and its ``STATUS`` bit reads
+1. Enabling it lets it start at its next LS, which ``RESTART`` counts like any
+restart. A broken stream drops its staging, its buffered words, its control
 FIFO and its read-ahead buffer, and its slots carry STUFF. Upstream it ignores
 every slot until an LS control slot arrives. At that LS it restarts: its region
 starts empty at its base, the pacer's accumulator and the chunk tracker clear,
@@ -424,7 +457,8 @@ meet are these:
 - Hardware reads only the active tables. The copy from pending to active takes
   all 64 entries in one cycle.
 - A write to a stream's parameters takes effect at once. Software changes
-  ``RATE``, ``PACE`` and ``DSC`` only while the stream is disabled.
+  ``RATE``, ``PACE``, ``DSC`` and ``STREAM_CTRL.port`` only while the stream is
+  disabled.
 
 OSD pass-through
 ================
