@@ -22,7 +22,7 @@ name              value       meaning
 ``STREAMS``       4 (2 to 6)  streams carried; set by the first synthesis
 ``REGION_WORDS``  1024 / S    words of 16 bytes per stream, rounded down
 ``SIDE_DEPTH``    16 or 32    control-slot FIFO entries per stream (below)
-``STAGE_WORDS``   4           write staging words per stream
+``STAGE_WORDS``   8           write staging words per stream
 ``AHEAD_WORDS``   6           read-ahead words per stream, reads in flight
                               included
 ================  ==========  ===============================================
@@ -268,6 +268,9 @@ For each allocated slot the demapper acts on its kind:
 - an LS or LE slot goes into the stream's control FIFO with its position;
 - a malformed slot is counted in ``MALFORMED`` and marks the stream broken.
 
+Malformed slots of enabled streams are counted, broken or not. Each stream
+reports at most one overflow, control overflow, break and restart per cycle.
+
 A stream's position is its write word (within its region) and the slot within
 that word (0 to 3). Data slots fill words in order. At LE the part-filled word,
 if any, is padded with zero bytes and completed, and the next data start at the
@@ -285,7 +288,11 @@ lines that a full region can hold. Lines carry at least 640 data bytes, so a
 region of ``REGION_WORDS`` x 16 bytes holds at most ``ceil(REGION_WORDS * 16 /
 640)`` lines and needs two entries a line and two more. That gives 16 at
 ``STREAMS`` = 4 to 6 and 32 below. A control slot that finds the FIFO full
-marks the stream broken and is counted in ``CTRL_OVERFLOW``.
+marks the stream broken and is counted in ``CTRL_OVERFLOW``. The full test
+counts entries popped in the same cycle as still present, since the pops are
+decided late in the cycle, so the FIFO can be found full up to two entries
+early. A third control slot of one stream in one group is handled as an
+overflow, since lines of 640 bytes never give one.
 
 Stream buffer
 =============
@@ -304,12 +311,16 @@ Completed words wait in the stream's staging of ``STAGE_WORDS`` words until thei
 bank writes them. Each bank writes one word a cycle. When several streams have a
 word for one bank, the stream with the most completed words waiting goes first,
 and the lowest stream number breaks a tie. Upstream delivers at most 16 bytes a
-cycle, one word, against two words of write bandwidth. A burst of four streams
-completing words for one bank in one cycle is the worst case, and four staging
-words cover it with the fullest-first order.
+cycle, one word, against two words of write bandwidth, but completions come
+in bursts: several streams can complete words for one bank in one cycle, and
+an LE can complete a padded word in the same cycle as a full one. A search
+over every reachable state of this order (streams' fill, staged words and next
+bank) found at most 5 staged words in one stream at ``STREAMS`` = 2 and 7 at
+``STREAMS`` = 3 with LE padding, so the staging holds 8 words. An assertion
+in the RTL holds it below overflow at every size.
 
 The stream's level is the number of words written and not yet read, plus the
-completed words still in staging. A word that completes when the level equals
+completed words still in staging, and reads 0 while the stream is broken. A word that completes when the level equals
 ``REGION_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
 broken.
 
