@@ -155,7 +155,7 @@ APB write to a pending table in the cycle that   the new active table holds the 
 copies it to the active one                      before the write; the write stays pending
 APB write to an active table                     ignored, as for every RO address
 counter read while it counts                     the value at one core edge, no tear
-counter clear in a cycle with an event           the counter becomes 1
+counter clear in a cycle with events             the counter takes that cycle's event count
 ``UP_ARM`` set in the MTP that carries ACT       taken if the write reaches the core before
                                                  the header; otherwise waits for the next ACT
 ``PORT<p>_COMMIT`` set mid-MTP                   ACT in the port's next MTP header; the bit

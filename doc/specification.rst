@@ -19,7 +19,7 @@ Parameters
 ================  ==========  ===============================================
 name              value       meaning
 ================  ==========  ===============================================
-``STREAMS``       4 (2 to 6)  streams carried; set by the first synthesis
+``STREAMS``       2 (2 to 6)  streams carried; set by the first synthesis
 ``REGION_WORDS``  1024 / S    words of 16 bytes per stream, rounded down
 ``SIDE_DEPTH``    16 or 32    control-slot FIFO entries per stream (below)
 ``STAGE_WORDS``   8           write staging words per stream
@@ -101,7 +101,10 @@ nominal 67.5 MHz.
 The ``func`` mode is normal operation with ``test_mode`` = 0 and ``scan_en`` = 0.
 The ``shift`` mode is scan shift with every clock at 20 MHz, ``test_mode`` = 1 and
 ``scan_en`` = 1. In ``shift`` every reset synchronizer passes its raw reset
-straight through and every clock gate is open.
+straight through and every clock gate is open. The core's clock gates are also
+open while the core is in reset, so that every register behind them sees a
+clock edge during reset, as the register resets do in a simulation that
+starts inside reset.
 
 Resets
 ------
@@ -463,8 +466,12 @@ The registers are listed in *Terceira-MSTB interface*. The rules where requests
 meet are these:
 
 - Counters are 16 bits and saturate. A read returns the value at one core edge.
-  A write of any value clears the counter, and an event in the same cycle
-  makes it 1.
+  A write of any value clears the counter, and the events of the same cycle
+  (up to four for ``UNDERFLOW`` and ``MALFORMED``) become its new value. Events
+  are registered once before they count, so a counter follows its event by a
+  cycle.
+- ``UP_ARM`` or ``PORT<p>_COMMIT`` written as 1 in the cycle that takes the
+  previous change stays set and waits for the next change.
 - Hardware reads only the active tables. The copy from pending to active takes
   all 64 entries in one cycle.
 - A write to a stream's parameters takes effect at once. Software changes
