@@ -124,8 +124,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mstb_func.sdc",
-      "constraints/mstb_shift.sdc"
+      "constraints/mstb_func.sdc"
     ]
   },
   "goal": {
