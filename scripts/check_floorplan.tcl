@@ -1,0 +1,547 @@
+# Floorplan and scan targets of mstb
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set passed 0
+set failed 0
+
+proc verdict {ok item detail} {
+    if {$ok} {
+        puts "PASS $item: $detail"
+        incr ::passed
+    } else {
+        puts "FAIL $item: $detail"
+        incr ::failed
+    }
+}
+
+proc finish {} {
+    puts "check_floorplan: $::passed passed, $::failed failed"
+    exit [expr {$::failed > 0}]
+}
+
+# CHECK_DB names the database and CHECK_STAGE says which it is: "start" is
+# the design after the scan swap and before placement, which holds the
+# utilization that the floorplan starts from, and "placed" holds the rest.
+# Anything that can't be read is a failure, never a pass.
+if {![info exists ::env(CHECK_DB)] || ![info exists ::env(CHECK_STAGE)]
+    || $::env(CHECK_STAGE) ni {start placed}} {
+    puts "FAIL arguments: set CHECK_DB, and CHECK_STAGE to start or placed"
+    incr failed
+    finish
+}
+if {[catch {
+    read_views
+    read_db $::env(CHECK_DB)
+} message]} {
+    puts "FAIL read: $message"
+    incr failed
+    finish
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc microns_of {value} {
+    return [expr {double($value) / [$::tech getDbUnitsPerMicron]}]
+}
+
+# utilization as the plan defines it: cells, taps and ties over the rows
+# that no blockage covers
+proc utilization {block} {
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        lappend blocked [$blockage getBBox]
+    }
+    set free 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans {}
+        foreach bbox $blocked {
+            if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
+                continue
+            }
+            set x1 [expr {max([$bbox xMin], [$box xMin])}]
+            set x2 [expr {min([$bbox xMax], [$box xMax])}]
+            if {$x2 > $x1} {
+                lappend spans [list $x1 $x2]
+            }
+        }
+        set length [expr {[$box xMax] - [$box xMin]}]
+        set reach [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            set x1 [expr {max($x1, $reach)}]
+            if {$x2 > $x1} {
+                set length [expr {$length - ($x2 - $x1)}]
+                set reach $x2
+            }
+        }
+        set free [expr {$free + [microns_of $length] * [microns_of [$box dy]]}]
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        set cells [expr {$cells + [microns_of [$master getWidth]] * [microns_of [$master getHeight]]}]
+    }
+    if {$free <= 0} {
+        return 0.0
+    }
+    return [expr {100.0 * $cells / $free}]
+}
+
+set figure [utilization $block]
+if {$::env(CHECK_STAGE) eq "start"} {
+    verdict [expr {abs($figure - 100.0 * $target_utilization) <= 1.5}] utilization \
+        [format "%.1f%% at the floorplan, target %.0f%% +- 1.5" $figure [expr {100.0 * $target_utilization}]]
+    finish
+}
+puts [format "INFO utilization %.1f%% after placement and repair" $figure]
+
+# SRAMs
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+verdict [expr {[llength $srams] == 8}] srams "[llength $srams] of 8 found"
+if {[llength $srams] == 0} {
+    finish
+}
+
+# rows: north above the middle of the SRAM array, bank 0 west of it
+set low inf
+set high -inf
+set west inf
+set east -inf
+foreach inst $srams {
+    set box [$inst getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+}
+set middle_y [expr {($low + $high) / 2}]
+set middle_x [expr {($west + $east) / 2}]
+
+# the face of the instance that a pin touches
+proc face {inst pin} {
+    set box [$inst getBBox]
+    set shape [[$inst findITerm $pin] getBBox]
+    set gaps [list \
+        S [expr {[$shape yMin] - [$box yMin]}] N [expr {[$box yMax] - [$shape yMax]}] \
+        W [expr {[$shape xMin] - [$box xMin]}] E [expr {[$box xMax] - [$shape xMax]}]]
+    return [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+}
+
+# north row R270; south row its mirror north to south, MXR90
+foreach inst $srams {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] > $middle_y ? "north" : "south"}]
+    set want [expr {$row eq "north" ? "R270" : "MXR90"}]
+    set orient [$inst getOrient]
+    set inward [expr {$row eq "north" ? "S" : "N"}]
+    set outward [expr {$row eq "north" ? "N" : "S"}]
+    set faces {}
+    foreach pin {din0[0] dout1[0] addr1[2] csb1 addr0[8] csb0} {
+        lappend faces [face $inst $pin]
+    }
+    verdict [expr {$orient eq $want && $faces eq [list W E $inward $inward $outward $outward]}] orientation \
+        "[$inst getName] $row row $orient, faces of din0 dout1 addr1 csb1 addr0 csb0 $faces"
+    if {[regexp {u_sram_b(\d)_c\d$} [$inst getName] -> bank]} {
+        set side [expr {[$box xMax] <= $middle_x ? 0 : 1}]
+        verdict [expr {$side == $bank}] bank "[$inst getName] stands in the [expr {$side ? "east" : "west"}] half"
+    }
+}
+
+# macros inside the core, apart from each other
+set core [$block getCoreArea]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+        && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set apart 1
+    foreach other $srams {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            set apart 0
+        }
+    }
+    verdict [expr {$inside && $apart}] macro "[$inst getName] inside the core and apart"
+}
+
+# keep-outs: a hard halo round each SRAM
+set halo [expr {round($sram_halo * [$tech getDbUnitsPerMicron])}]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        if {![$blockage isSoft]
+            && [$bbox xMin] <= max([$box xMin] - $halo, [$core xMin])
+            && [$bbox yMin] <= max([$box yMin] - $halo, [$core yMin])
+            && [$bbox xMax] >= min([$box xMax] + $halo, [$core xMax])
+            && [$bbox yMax] >= min([$box yMax] + $halo, [$core yMax])} {
+            set covered 1
+        }
+    }
+    verdict $covered halo "[$inst getName] has a hard halo of $sram_halo um"
+}
+
+# corridors: each gap between neighbouring SRAMs lies under a soft blockage
+proc covered_by_soft {x1 y1 x2 y2} {
+    set need [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set best 0.0
+    foreach blockage [$::block getBlockages] {
+        if {![$blockage isSoft]} {
+            continue
+        }
+        set bbox [$blockage getBBox]
+        set dx [expr {min($x2, [$bbox xMax]) - max($x1, [$bbox xMin])}]
+        set dy [expr {min($y2, [$bbox yMax]) - max($y1, [$bbox yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set best [expr {max($best, $dx * double($dy) / $need)}]
+        }
+    }
+    return [expr {$best >= 0.95}]
+}
+foreach inst $srams {
+    set box [$inst getBBox]
+    set right {}
+    set above {}
+    foreach other $srams {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            if {$right eq {} || [$other_box xMin] < [[$right getBBox] xMin]} {
+                set right $other
+            }
+        }
+        if {[$other_box yMin] >= [$box yMax] && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]} {
+            if {$above eq {} || [$other_box yMin] < [[$above getBBox] yMin]} {
+                set above $other
+            }
+        }
+    }
+    if {$right ne {}} {
+        set other_box [$right getBBox]
+        verdict [covered_by_soft [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]] corridor \
+            "between [$inst getName] and [$right getName]"
+    }
+    if {$above ne {}} {
+        set other_box [$above getBBox]
+        verdict [covered_by_soft [$box xMin] [$box yMax] [$box xMax] [$other_box yMin]] corridor \
+            "between [$inst getName] and [$above getName]"
+    }
+}
+
+# pin sides
+set die [$block getDieArea]
+proc edge_of {bterm} {
+    set box [$bterm getBBox]
+    set die $::die
+    set gaps [list \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+    return [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+}
+set pin_rules {
+    {lane\d_.*|rx_clk\d|rx_rst\d_n} west
+    {port\d_.*} east
+    {apb_.*|pclk|presetn|core_clk|core_rst_n|osd_in\[\d+\]} north
+    {osd_out\[\d+\]} south
+    {scan_(in|out)\[[4-7]\]} west
+    {scan_(in|out)\[[0-3]\]|scan_en|test_mode} south
+    {scan_(in|out)\[8\]} north
+}
+array set misplaced {}
+array set counted {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    foreach {pattern wanted} $pin_rules {
+        if {[regexp "^($pattern)\$" $name]} {
+            set side $wanted
+            break
+        }
+    }
+    if {$side eq ""} {
+        lappend misplaced(unruled) $name
+        continue
+    }
+    incr counted($side)
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [edge_of $bterm] ne $side} {
+        lappend misplaced($side) $name
+    }
+}
+foreach side {west east north south} {
+    set wrong [expr {[info exists misplaced($side)] ? $misplaced($side) : {}}]
+    verdict [expr {[llength $wrong] == 0}] pins \
+        "$counted($side) on the $side edge[expr {[llength $wrong] ? ", off it: [lrange $wrong 0 4]" : ""}]"
+}
+verdict [expr {![info exists misplaced(unruled)]}] pins "every port has a side"
+
+# scan chains, traced from scan_in through buffers to scan_out
+proc is_scan_flop {inst} {
+    return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+}
+proc passes_through {inst} {
+    return [regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+# scan inputs and ports reached from a net through buffers and inverters
+proc reached {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || $net in $seen} {
+            continue
+        }
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            lappend found port:[$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[passes_through $inst]} {
+                lappend nets [output_of $inst]
+            }
+        }
+    }
+    return $found
+}
+proc clock_root {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set on_chain {}
+set core_lengths {}
+foreach {index clock} $scan_clocks {
+    set in_term [$block findBTerm scan_in\[$index\]]
+    if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+        verdict 0 scan "chain $index has no scan_in"
+        continue
+    }
+    set net [$in_term getNet]
+    set flops {}
+    set ends ""
+    set fault ""
+    while {1} {
+        set next [reached $net]
+        set scan_inputs [lsearch -all -inline -not -glob $next port:*]
+        if {[llength $scan_inputs] > 1} {
+            set fault "forks after [llength $flops] flops"
+            break
+        }
+        if {[llength $scan_inputs] == 0} {
+            set ends [lsearch -all -inline -glob $next port:*]
+            break
+        }
+        set inst [lindex $scan_inputs 0]
+        if {$inst in $flops} {
+            set fault "loops"
+            break
+        }
+        lappend flops $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {$fault eq "" && "port:scan_out\[$index\]" ni $ends} {
+        set fault "ends at [expr {$ends eq "" ? "nothing" : $ends}]"
+    }
+    set roots {}
+    foreach inst $flops {
+        lappend roots [clock_root $inst]
+    }
+    set roots [lsort -unique $roots]
+    set last [lindex $flops end]
+    set synchronizer [expr {$last ne ""
+        && [regexp {(^|\.)meta_q(\[\d+\])*(\$|$)} [string map {\\ {}} [$last getName]]]}]
+    verdict [expr {$fault eq "" && [llength $flops] > 0}] scan \
+        "chain $index: [llength $flops] flops from scan_in to scan_out[expr {$fault ne "" ? ", $fault" : ""}]"
+    verdict [expr {$roots eq [list $clock]}] scan "chain $index on $roots, planned $clock"
+    verdict [expr {!$synchronizer}] scan "chain $index ends on [expr {$last eq "" ? "nothing" : [$last getName]}]"
+    lappend on_chain {*}$flops
+    if {$clock eq "core_clk"} {
+        lappend core_lengths [llength $flops]
+    }
+}
+set all_scan 0
+set plain 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[is_scan_flop $inst]} {
+        incr all_scan
+    } elseif {[regexp {^sky130_fd_sc_hd__e?df} $name]} {
+        incr plain
+    }
+}
+verdict [expr {$plain == 0}] scan "$plain flops without scan"
+verdict [expr {[llength [lsort -unique $on_chain]] == $all_scan}] scan \
+    "[llength [lsort -unique $on_chain]] of $all_scan scan flops on a chain"
+if {[llength $core_lengths] == 4} {
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    verdict [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] scan "core_clk chains of $core_lengths flops"
+} else {
+    verdict 0 scan "[llength $core_lengths] core_clk chains, planned 4"
+}
+
+# scan_en: a buffer tree to the enable of every scan flop
+set enables 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+set seen {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || $net in $seen} {
+        continue
+    }
+    lappend seen $net
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan_flop $inst]} {
+            incr enables
+        } elseif {[$iterm isInputSignal] && [passes_through $inst]} {
+            lappend nets [output_of $inst]
+        }
+    }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr scan_flops
+    }
+}
+verdict [expr {$enables == $scan_flops}] scan_en "reaches the enable of $enables of $scan_flops scan flops"
+verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
+
+# The clock gates' test enable is scan_en, which the core's gates combine
+# with the core reset, so scan_en need only lie in its fan-in.
+proc hears_scan_en {net} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] && [llength $seen] < 64} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || $net in $seen} {
+            continue
+        }
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [is_scan_flop $inst] || [$inst findITerm GCLK] ne "NULL"} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+set gates 0
+set deaf {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    incr gates
+    if {![hears_scan_en [[$inst findITerm SCE] getNet]]} {
+        lappend deaf [$inst getName]
+    }
+}
+verdict [expr {[llength $deaf] == 0}] scan_en \
+    "test enable of [expr {$gates - [llength $deaf]}] of $gates clock gates follows scan_en[expr {[llength $deaf] ? ", not: [lrange $deaf 0 2]" : ""}]"
+
+# routing layers: signals met1 to met4, power met4 and met5 over met1 rails
+verdict [expr {$signal_layers eq "met1-met4"}] layers "signal layers in the settings $signal_layers"
+set top [$block getMaxRoutingLayer]
+set top_name [expr {$top > 0 ? [[$tech findRoutingLayer $top] getName] : "unset"}]
+verdict [expr {$top_name eq "met4"}] layers "highest signal layer in the design $top_name"
+array set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+                set supply_layers([[$sbox getTechLayer] getName]) 1
+            }
+        }
+    }
+}
+set supply [lsort [array names supply_layers]]
+verdict [expr {$supply eq {met1 met4 met5}}] layers "supply wires on $supply (rails on met1, straps on met4 and met5)"
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+set pin_layers [lsort -unique $pin_layers]
+verdict [expr {[llength [lsearch -all -inline -not -regexp $pin_layers {^met[1-4]$}]] == 0}] layers "signal pins on $pin_layers"
+
+finish
