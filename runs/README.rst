@@ -1,0 +1,33 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Its record (``runs/*.rst``) gives
+the failing paths or report lines, the diagnosis, the fix that followed, and
+the figures before and after. WNS and TNS are for ``core_clk`` at
+ss_100C_1v60 with 5% OCV and the SDC's uncertainty, with ideal clocks before
+the clock tree. Overflow is the global router's total. Area is the
+standard-cell area over the placeable core, as the floorplan document
+defines utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - utilization
+   * - 1
+     - ``r01_first_placement.rst``
+     - global route
+     - -3.740 (place), -4.904 (global route)
+     - -310.9
+     - not timed
+     - 15,100
+     - not routed
+     - 46.0% floorplan, 53.6% placed
