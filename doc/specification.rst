@@ -257,8 +257,9 @@ When an MTP arrives with an ACT header while ``UP_ARM`` is set, the active table
 takes the whole pending copy for the next MTP, so the MTP that carries ACT is
 the last one under the old table. ``UP_ARM`` clears when the copy is made. An ACT without
 ``UP_ARM`` changes nothing. The demapper looks up each group one cycle ahead,
-so the copy is made when its look-ahead index wraps into the next MTP, which
-makes slots 1 to 3 of that MTP follow the new table too. A pending write in the
+so the copy is made at the end of the MTP's last groups, before the look-up of
+the next MTP's group 0, which makes slots 1 to 3 of that MTP follow the new
+table too. A pending write in the
 cycle of the copy stays in the pending copy only.
 
 Slot demapper
@@ -325,9 +326,12 @@ in the RTL holds it below overflow at every size.
 The stream's level is the number of words written and not yet read, plus the
 completed words still in staging, and reads 0 while the stream is broken. A word that completes when the level equals
 ``REGION_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
-broken.
+broken. The write side sees reads up to two cycles late, so while the port is
+reading a word can be dropped up to two words before the region is truly
+full.
 
-A word becomes readable in the cycle after its bank write is issued. The SRAM
+A word becomes readable in the cycle after its bank write leaves the write
+side's request register for the SRAM wrapper. The SRAM
 writes on the falling edge and a read issued then samples its address one edge
 later, so a read never meets a write to the same word.
 
