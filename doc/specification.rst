@@ -23,7 +23,7 @@ name              value       meaning
 ``REGION_WORDS``  1024 / S    words of 16 bytes per stream, rounded down
 ``SIDE_DEPTH``    16 or 32    control-slot FIFO entries per stream (below)
 ``STAGE_WORDS``   8           write staging words per stream
-``AHEAD_WORDS``   6           read-ahead words per stream, reads in flight
+``AHEAD_WORDS``   7           read-ahead words per stream, reads in flight
                               included
 ================  ==========  ===============================================
 
@@ -287,15 +287,17 @@ Control FIFO
 ------------
 
 Each stream has a FIFO of ``SIDE_DEPTH`` entries, one per control slot, each
-holding the code (LS or LE) and the position. It is sized for the shortest
+holding the code (LS or LE) and the position. The FIFO stands in the read
+side beside the fill decision: pushes cross from the write side registered,
+and the write side keeps its own count for the full test. It is sized for the shortest
 lines that a full region can hold. Lines carry at least 640 data bytes, so a
 region of ``REGION_WORDS`` x 16 bytes holds at most ``ceil(REGION_WORDS * 16 /
 640)`` lines and needs two entries a line and two more. That gives 16 at
 ``STREAMS`` = 4 to 6 and 32 below. A control slot that finds the FIFO full
 marks the stream broken and is counted in ``CTRL_OVERFLOW``. The full test
-counts entries popped in the same cycle as still present, since the pops are
-decided late in the cycle, so the FIFO can be found full up to two entries
-early. A third control slot of one stream in one group is handled as an
+sees pops up to three cycles late, since they are decided on the far side of
+the die, so the FIFO can be found full up to two entries early for lines of
+640 bytes or more. A third control slot of one stream in one group is handled as an
 overflow, since lines of 640 bytes never give one.
 
 Stream buffer
@@ -351,9 +353,12 @@ read-ahead buffer in cycle c + 4.
 The read-ahead depth covers the longest wait for a bank. A stream that takes
 every slot of a port uses a word a cycle and waits at most one cycle for its
 bank, so a word requested one cycle after the word before it is used arrives 6
-cycles later. Four streams of one slot a cycle can all want one bank at once
-and then wait up to 7 cycles, but each uses a word only every 4 cycles, so 3
-words would cover them. Six words cover both.
+cycles later, and the fill decision counts a word only from the cycle it is in
+the buffer, which adds one. Four streams of one slot a cycle can all want one
+bank at once and then wait up to 7 cycles, but each uses a word only every 4
+cycles, so 3 words would cover them. Seven words cover both. The buffer keeps
+the word at the read position and the next one in fixed head registers, so a
+slot's four bytes come from one of nine lane positions.
 
 Ports
 =====
