@@ -319,11 +319,16 @@ word for one bank, the stream with the most completed words waiting goes first,
 and the lowest stream number breaks a tie. Upstream delivers at most 16 bytes a
 cycle, one word, against two words of write bandwidth, but completions come
 in bursts: several streams can complete words for one bank in one cycle, and
-an LE can complete a padded word in the same cycle as a full one. A search
-over every reachable state of this order (streams' fill, staged words and next
-bank) found at most 5 staged words in one stream at ``STREAMS`` = 2 and 7 at
-``STREAMS`` = 3 with LE padding, so the staging holds 8 words. An assertion
-in the RTL holds it below overflow at every size.
+an LE can complete a padded word in the same cycle as a full one. A search over
+every reachable state of this order, with a group every cycle and any slot
+given to any stream, found at most 3 staged words in one stream at
+``STREAMS`` = 2 and 3, and 4 at ``STREAMS`` = 4, with one LE per stream at the
+worst moment. A replay of the worst traces into the RTL reached the same
+figures. The staging holds 8 words, which is twice the worst case at 4
+streams; 4 would do at 2 streams. An assertion in the RTL holds it below
+overflow at every size. Lines shorter than the 640-byte minimum (an LE and a
+data slot of one stream in every group) complete two words a cycle against
+one write, and no staging depth bounds that.
 
 The stream's level is the number of words written and not yet read, plus the
 completed words still in staging, and reads 0 while the stream is broken. A word that completes when the level equals
