@@ -9,7 +9,9 @@ specification now carries, and the test or run that covers it. The last column
 says whether that test or run has been made on the design as it stands.
 
 Tests are runs of the top-level testbench (``+test=NAME``). Runs are the layout
-and sign-off runs recorded under ``runs/``.
+and sign-off runs recorded under ``runs/``. A test marked as passing passed on
+the RTL of the commit that first made this table say so, in Verilator and in
+the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +27,11 @@ and sign-off runs recorded under ``runs/``.
      - Two ports, or two streams of one port, want one bank's read port in
        the same cycle, and a fixed pipeline sends wrong bytes.
      - high
-     - Each bank serves port 0 in even cycles and port 1 in odd ones. Each
+     - The two banks serve one port each and swap ports every cycle. Each
        stream reads ahead into a buffer sized for the worst bank wait, and
        slots use only bytes already on hand.
      - test ``banks``
-     - no
+     - passes
    * - R2
      - A 128-bit word has no room for K flags, so control symbols would leave
        as data and chunk ends would move.
@@ -37,7 +39,7 @@ and sign-off runs recorded under ``runs/``.
      - The buffer holds data bytes only. Control slots travel in a
        per-stream FIFO with their positions and are merged back at the port.
      - tests ``control``, ``flow``
-     - no
+     - passes
    * - R3
      - A level one cycle old lets a read pass the write pointer and return
        stale bytes.
@@ -45,7 +47,7 @@ and sign-off runs recorded under ``runs/``.
      - Reads are issued only for written words, and a slot uses only bytes
        already in the read-ahead buffer.
      - test ``flow`` (drain to empty and refill), RTL assertions
-     - no
+     - passes
    * - R4
      - SRAM pins lie on all four faces, so no turn gives one write face and
        one read face.
@@ -53,7 +55,7 @@ and sign-off runs recorded under ``runs/``.
      - Wrapper registers are placed beside the pins they drive, found by
        query. The floorplan check covers address and control pin sides.
      - CI floorplan check
-     - no
+     - passes
    * - R5
      - A core reset clears only one half of the APB handshake, so a transfer
        replays or completes with stale data. ``presetn`` alone can write 0 to
@@ -64,7 +66,7 @@ and sign-off runs recorded under ``runs/``.
        request synchronizer. Transfers during a core reset end with
        ``apb_slverr``.
      - test ``resets``
-     - no
+     - passes
    * - R6
      - A lane reset moves the Gray write pointer before the core's reset copy
        arrives, and the core reads stale words. A short core pulse can miss
@@ -74,7 +76,7 @@ and sign-off runs recorded under ``runs/``.
        it causes. A pointer difference above 16 drops alignment. The lane
        side follows a core reset through a synchronizer that asserts at once.
      - test ``resets``
-     - no
+     - passes
    * - R7
      - A table change at the MTP boundary is behind the demapper's look-ahead
        and the port's read-ahead, so slots 1 to 3 go to the old owner.
@@ -83,7 +85,7 @@ and sign-off runs recorded under ``runs/``.
        table switches at its look-up stage, and its header carries ACT in the
        MTP before.
      - test ``alloc``
-     - no
+     - passes
    * - R8
      - After a lane reset a stream resumes mid-line and every later chunk end
        is off.
@@ -91,7 +93,7 @@ and sign-off runs recorded under ``runs/``.
      - Loss of alignment marks every stream broken. A broken stream drops its
        data and restarts its region, pacer and tracker at its next LS.
      - test ``resets`` (lane reset mid-line)
-     - no
+     - passes
    * - R9
      - An asynchronous core reset changes port and OSD outputs inside the
        neighbours' setup windows.
@@ -99,7 +101,7 @@ and sign-off runs recorded under ``runs/``.
      - Port ``valid`` clears at the first clock edge in reset. Port data
        registers and OSD stages have no reset.
      - test ``resets`` (core reset at several phases)
-     - no
+     - passes
    * - R10
      - The edge strips cannot hold their logic at 46% once SRAMs and
        corridors are placed.
@@ -107,21 +109,21 @@ and sign-off runs recorded under ``runs/``.
      - Corridors hold only wrapper registers, OSD stages and buffers and count
        as blockage. The outline is computed from the first synthesis.
      - placement run, utilization figure
-     - no
+     - run 1: 46.0% at the floorplan
    * - R11
      - The channel between the SRAM rows cannot carry the east-west buses.
      - high
      - Corridors are sized from their net counts at 70% of the adjusted
        tracks, and the floorplan document lists the counts.
      - global route, no overflow
-     - no
+     - open: global route still overflows
    * - R12
      - No single orientation gives write pins west and read pins east.
      - medium
      - North row R270, south row its north-south mirror, so both rows' read
        addresses face the channel between them.
      - CI floorplan check
-     - no
+     - passes
    * - R13
      - A Gray bit launched from an early lane leaf and caught by a late core
        leaf, against another the other way, spreads 1.1 ns.
@@ -130,7 +132,7 @@ and sign-off runs recorded under ``runs/``.
        stages, with 0.1 ns of local skew. The Gray report counts clock arrival
        and data together.
      - Gray report, skew script
-     - no
+     - placed estimate only
    * - S1
      - A line's last bytes sit in the demapper's part-filled word until later
        data arrive, so the line end waits and the tail can be lost.
@@ -138,7 +140,7 @@ and sign-off runs recorded under ``runs/``.
      - At LE the part-filled word is padded and written. The LE entry's slot
        number tells the reader how much of the word is data.
      - test ``control`` (line ending mid-word before blanking)
-     - no
+     - passes
    * - S2
      - Control symbols on all four lanes take four FIFO entries each, so the
        control FIFO overflows while the region has room, and nothing notices.
@@ -147,7 +149,7 @@ and sign-off runs recorded under ``runs/``.
        that a full region holds. An overflow marks the stream broken and is
        counted.
      - test ``flow`` (control FIFO overflow)
-     - no
+     - passes
    * - S3
      - An asynchronous clear from another domain changes a flag inside the
        setup window of running logic, so other lanes' pointers update in part.
@@ -156,12 +158,35 @@ and sign-off runs recorded under ``runs/``.
        levels, and that logic stops using the state before clearing it on an
        edge.
      - test ``resets`` (lane resets at several phases)
-     - no
+     - passes
    * - S4
      - Same-bank waits push a stream's data past six cycles from its request,
        and its two-word buffer empties.
      - high
      - Six cycles count from the slot's look-up. Reads run ahead into
-       six-word buffers sized for the worst same-bank wait.
-     - test ``banks`` (four streams meeting on one bank)
-     - no
+       seven-word buffers sized for the worst same-bank wait.
+     - tests ``banks`` and ``read_path`` (both streams at full rate meeting
+       on one bank, which is the worst wait at two streams)
+     - passes
+
+Weaknesses found later
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - id
+     - case
+     - state
+   * - W1
+     - Lines shorter than the 640-byte minimum, with an LE and a data slot of
+       one stream in every group, complete two words a cycle against one bank
+       write, and the write staging overflows silently in silicon.
+     - Outside the specification. The RTL assertion fires in simulation. Not
+       counted or flagged by the hardware.
+   * - W2
+     - A stuck bit of the lane side's settle counter and an inverted reload
+       condition of the deskew's SR positions survive the mutants, since the
+       pointer-distance check and the reload timing hide them.
+     - Listed survivors; no test yet separates them from the design.
