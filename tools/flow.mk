@@ -53,3 +53,8 @@ check-tools:
 	done; \
 	exit $$missing
 .PHONY: check-tools
+
+# Own checks: four-state simulation of the RTL and of netlists with the kit's
+# functional cell models. Flops switch one unit after their clock, since the
+# models give clock buffers no delay and a tree would otherwise race its data.
+simulate = poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --threads $(NUM_CORES) --top $(1) $(2)
