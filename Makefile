@@ -1,4 +1,4 @@
-# Terceira-MSTB: synthesis and layout through global route
+# Terceira-MSTB: synthesis and layout to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -7,14 +7,20 @@ DESIGN_NAME ?= mstb
 BUILD ?= build/flow
 RTL_FILELIST ?= rtl/files.f
 SDC_FILE ?= constraints/mstb_func.sdc
+SHIFT_SDC_FILE ?= constraints/mstb_shift.sdc
 # Runs repeat exactly only at a fixed thread count.
-NUM_CORES = 4
+NUM_CORES ?= 8
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 LIB_SLOW = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+KIT_CELL_GDS = $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+KIT_SRAM_GDS = $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_MASTER).gds
 SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LEF = $(KIT_LIBS)/sky130_sram_macros/lef/$(SRAM_MASTER).lef
 KIT_SRAM_LIB = $(KIT_LIBS)/sky130_sram_macros/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
@@ -32,8 +38,11 @@ SDC_READ_DIR ?= /opt/signoff
 
 export DESIGN_NAME RTL_FILELIST SDC_FILE SDC_READ_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF
 export LIB_SLOW SRAM_LEF SRAM_LIB RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES
+export LIB_FAST RC_RULES_MAX RC_RULES_MIN SHIFT_SDC_FILE
 
 include tools/flow.mk
+
+MERGE_GDS = QT_QPA_PLATFORM=offscreen klayout -zz -r
 
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^ *+/d' $(RTL_FILELIST) 2>/dev/null)
 FLOW_COMMON = flow/settings.tcl tools/flow.mk
@@ -59,10 +68,11 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place groute picture equivalence check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts groute antenna route fill final gds picture \
+	equivalence check-floorplan \
 	check-floorplan-bad clean FORCE
 
-all: groute picture
+all: gds picture
 
 # run-time copies of the SRAM views
 $(eval $(call content_stamp,sram,flow/sram_views.tcl $(KIT_SRAM_LEF) $(KIT_SRAM_LIB),))
@@ -97,10 +107,43 @@ $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 place: $(BUILD)/place.odb
 
-$(eval $(call content_stamp,groute,$(BUILD)/place.odb flow/global_route.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_FAST) flow/cts.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+cts: $(BUILD)/cts.odb
+
+$(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON),$(SDC_FILE)))
 $(BUILD)/groute.odb $(BUILD)/groute.def &: $(BUILD)/groute.inputs
 	$(call run_stage,groute,$(LAYOUT) flow/global_route.tcl)
 groute: $(BUILD)/groute.odb
+
+$(eval $(call content_stamp,antenna,$(BUILD)/groute.odb flow/antenna.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/antenna.odb: $(BUILD)/antenna.inputs
+	$(call run_stage,antenna,$(LAYOUT) flow/antenna.tcl)
+antenna: $(BUILD)/antenna.odb
+
+$(eval $(call content_stamp,route,$(BUILD)/antenna.odb flow/detail_route.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run_stage,route,$(LAYOUT) flow/detail_route.tcl)
+route: $(BUILD)/route.odb
+
+$(eval $(call content_stamp,fill,$(BUILD)/route.odb flow/fill.tcl $(FLOW_COMMON),))
+$(BUILD)/fill.odb: $(BUILD)/fill.inputs
+	$(call run_stage,fill,$(LAYOUT) flow/fill.tcl)
+fill: $(BUILD)/fill.odb
+
+$(eval $(call content_stamp,final,$(BUILD)/fill.odb flow/final.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.inputs
+	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
+final: $(BUILD)/final.def
+
+# GDS: the routed DEF with the kit's cell layouts and the SRAM's
+$(eval $(call content_stamp,gds,$(BUILD)/final.def flow/gds.py $(KIT_CELL_GDS) $(KIT_SRAM_GDS) $(SRAM_LEF),))
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(call run_stage,gds,$(MERGE_GDS) flow/gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
+	    -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(SC_LEF) -rd sram_lef=$(SRAM_LEF) \
+	    -rd layer_map=$(PLATFORM_DIR)/sky130hd.lyt -rd cell_gds=$(KIT_CELL_GDS) -rd sram_gds=$(KIT_SRAM_GDS))
+gds: $(BUILD)/final.gds
 
 $(eval $(call content_stamp,picture,$(BUILD)/groute.def flow/picture.tcl $(BUILD)/groute.odb $(FLOW_COMMON),))
 $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
@@ -134,3 +177,147 @@ check-floorplan-bad: $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks: Gray report, clock trees, scan shift and four-state run
+
+OWN_BUILD = build/own
+OWN_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CORNER_LIB_ss_100C_1v60 = $(LIB_SLOW)
+CORNER_LIB_ff_n40C_1v95 = $(LIB_FAST)
+RC_RULES_ss_100C_1v60 = $(RC_RULES_MAX)
+RC_RULES_ff_n40C_1v95 = $(RC_RULES_MIN)
+CELL_MODELS = $(KIT_LIBS)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_LIBS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL = $(KIT_LIBS)/sky130_sram_macros/verilog/$(SRAM_MASTER).v
+SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
+
+# The checks judge the latest layout that exists: routed, else after the
+# clock tree, else placed. They build none, and a missing one fails them.
+ROUTED_DEF ?= $(BUILD)/final.def
+ROUTED_NETLIST ?= $(BUILD)/final.v
+TREE_DB ?= $(BUILD)/cts.odb
+PLACED_DB ?= $(BUILD)/place.odb
+LAYOUT_NOW = $(firstword $(wildcard $(ROUTED_DEF) $(TREE_DB)) $(PLACED_DB))
+STAGE_NOW = $(if $(wildcard $(ROUTED_DEF)),routed,$(if $(wildcard $(TREE_DB)),tree,placed))
+TREE_NOW = $(firstword $(wildcard $(ROUTED_DEF)) $(TREE_DB))
+TREE_STAGE = $(if $(wildcard $(ROUTED_DEF)),routed,tree)
+NETLIST_NOW = $(firstword $(wildcard $(ROUTED_NETLIST)) $(BUILD)/place.v)
+TREE_OR_PLACED = $(firstword $(wildcard $(TREE_DB)) $(PLACED_DB))
+TREE_OR_PLACED_STAGE = $(if $(wildcard $(TREE_DB)),tree,placed)
+
+# Shell steps that set status to 1 on a failure.
+# script, output folder, layout, stage: one run a corner, then its tables and verdicts
+define corner_runs
+rm -rf $(2); mkdir -p $(2); \
+$(foreach corner,$(OWN_CORNERS),LAYOUT_DB=$(3) LAYOUT_STAGE=$(4) OUT_DIR=$(2) CORNER=$(corner) \
+    CORNER_LIB=$(CORNER_LIB_$(corner)) RC_RULES=$(RC_RULES_$(corner)) SPEF=$(basename $(3))_$(corner).spef \
+    $(LAYOUT) $(1) > $(2)/$(corner).log 2>&1 || status=1;) \
+rm -f $(2).txt; \
+for corner in $(OWN_CORNERS); do \
+    cat $(2)/*_$$corner.txt 2>/dev/null | tee -a $(2).txt; \
+    grep -E '^(PASS|FAIL|INFO) ' $(2)/$$corner.log || { tail -5 $(2)/$$corner.log; status=1; }; \
+done
+endef
+
+# layout, stage, name
+define utilization_run
+mkdir -p $(OWN_BUILD)/utilization; \
+LAYOUT_DB=$(1) LAYOUT_STAGE=$(2) OUT_DIR=$(OWN_BUILD)/utilization $(LAYOUT) scripts/utilization.tcl \
+    > $(OWN_BUILD)/utilization/$(3).log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL) ' $(OWN_BUILD)/utilization/$(3).log | sed 's/utilization:/utilization at the $(3):/' || status=1
+endef
+
+# netlist, log: shifts a pattern through every chain of the scan report
+define scan_run
+mkdir -p $(dir $(2)); \
+chains=$$(awk 'NR > 1 {printf "+chain%d=%d ", $$1, $$3}' $(SCAN_REPORT)) || status=1; \
+$(call simulate,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODEL) $(1) scripts/scan_shift_tb.sv $$chains) \
+    > $(2) 2>&1 || status=1; \
+grep -E '^(PASS|FAIL) ' $(2) || { tail -5 $(2); status=1; }
+endef
+
+# design sources, log: every reset applied, control outputs held to known values
+define xcheck_run
+mkdir -p $(dir $(2)); \
+$(call simulate,xcheck_tb,$(CELL_MODELS) $(SRAM_MODEL) $(1) scripts/xcheck_tb.sv) > $(2) 2>&1 || status=1; \
+grep -E '^(PASS|FAIL) ' $(2) || { tail -5 $(2); status=1; }
+endef
+
+# case log, what the check must report
+define expect_failure
+if [ $$status -eq 0 ]; then echo "$@: the check passed a bad input"; exit 1; fi; \
+for fault in $(2); do \
+    grep -q -E "$$fault" $(1) || { echo "$@: no failure matching '$$fault'"; exit 1; }; \
+done; \
+echo "$@: the check failed as it should"
+endef
+
+CASE_RUN = CASE_INPUT=$(1) CASE_OUTPUT=$(OWN_BUILD)/cases/$(2) $(LAYOUT) tests/cases/$(3) \
+    > $(OWN_BUILD)/cases/$(basename $(3)).log 2>&1 || { tail -5 $(OWN_BUILD)/cases/$(basename $(3)).log; exit 1; }
+
+.PHONY: gray-report clock-report scan-sim xcheck own-checks \
+	gray-report-bad clock-report-bad scan-sim-bad xcheck-bad own-checks-bad
+
+gray-report: $(SRAM_LEF) $(SRAM_LIB)
+	@status=0; $(call corner_runs,scripts/gray_report.tcl,$(OWN_BUILD)/gray,$(LAYOUT_NOW),$(STAGE_NOW)); \
+	exit $$status
+
+clock-report: $(SRAM_LEF) $(SRAM_LIB)
+	@status=0; \
+	$(call utilization_run,$(BUILD)/scan.odb,placed,floorplan); \
+	$(call utilization_run,$(LAYOUT_NOW),$(STAGE_NOW),end); \
+	$(call corner_runs,scripts/clock_report.tcl,$(OWN_BUILD)/clock,$(TREE_NOW),$(TREE_STAGE)); \
+	exit $$status
+
+scan-sim: $(SRAM_LEF)
+	@status=0; echo "scan-sim: $(NETLIST_NOW), chains of $(SCAN_REPORT)"; \
+	$(call scan_run,$(NETLIST_NOW),$(OWN_BUILD)/scan/scan.log); \
+	exit $$status
+
+xcheck: $(SRAM_LEF)
+	@status=0; \
+	echo "xcheck: RTL"; $(call xcheck_run,$(RTL_SOURCES),$(OWN_BUILD)/xcheck/rtl.log); \
+	echo "xcheck: $(NETLIST_NOW)"; $(call xcheck_run,$(NETLIST_NOW),$(OWN_BUILD)/xcheck/netlist.log); \
+	exit $$status
+
+OWN_CHECKS = check-floorplan gray-report clock-report scan-sim xcheck
+own-checks:
+	@mkdir -p $(OWN_BUILD)
+	@status=0; for check in $(OWN_CHECKS); do \
+	    log=$(OWN_BUILD)/$$check.log; \
+	    if $(MAKE) --no-print-directory $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    echo "$$verdict $$check: $$(grep -c '^PASS ' $$log) passed, $$(grep -c '^FAIL ' $$log) failed, see $$log"; \
+	done; exit $$status
+
+# Each check must fail on its bad input, with the failure the case plants.
+gray-report-bad: $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(OWN_BUILD)/cases
+	@$(call CASE_RUN,$(TREE_OR_PLACED),gray_bad.odb,gray_bad.tcl)
+	@status=0; { $(call corner_runs,scripts/gray_report.tcl,$(OWN_BUILD)/cases/gray,$(OWN_BUILD)/cases/gray_bad.odb,$(TREE_OR_PLACED_STAGE)); } \
+	    > $(OWN_BUILD)/cases/gray.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/gray.out,'^FAIL gray: ss_100C_1v60 gen_lane\[1\]\.u_lane_rx\.wr_gray_q' \
+	    '^FAIL gray: ff_n40C_1v95 gen_lane\[1\]\.u_lane_rx\.wr_gray_q')
+
+clock-report-bad: $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(OWN_BUILD)/cases
+	@$(call CASE_RUN,$(TREE_DB),clock_bad.odb,clock_bad.tcl)
+	@status=0; { $(call corner_runs,scripts/clock_report.tcl,$(OWN_BUILD)/cases/clock,$(OWN_BUILD)/cases/clock_bad.odb,tree); } \
+	    > $(OWN_BUILD)/cases/clock.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/clock.out,'^FAIL clock: ss_100C_1v60 core_clk' \
+	    '^FAIL clock: ff_n40C_1v95 core_clk' '^FAIL local: ss_100C_1v60 gen_lane\[2\]\.u_lane_rx\.wr_gray_q' \
+	    '^FAIL local: ff_n40C_1v95 gen_lane\[2\]\.u_lane_rx\.wr_gray_q')
+
+scan-sim-bad: $(SRAM_LEF)
+	@mkdir -p $(OWN_BUILD)/cases
+	@$(call CASE_RUN,$(LAYOUT_NOW),scan_bad.v,scan_bad.tcl)
+	@status=0; { $(call scan_run,$(OWN_BUILD)/cases/scan_bad.v,$(OWN_BUILD)/cases/scan.log); } \
+	    > $(OWN_BUILD)/cases/scan.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/scan.out,'^FAIL scan chain 5:')
+
+xcheck-bad: $(SRAM_LEF)
+	@mkdir -p $(OWN_BUILD)/cases
+	@$(call CASE_RUN,$(LAYOUT_NOW),xcheck_bad.v,xcheck_bad.tcl)
+	@status=0; { $(call xcheck_run,$(OWN_BUILD)/cases/xcheck_bad.v,$(OWN_BUILD)/cases/xcheck.log); } \
+	    > $(OWN_BUILD)/cases/xcheck.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/xcheck.out,'^FAIL [0-9.]+ ns: port0_valid x')
+
+own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad

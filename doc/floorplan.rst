@@ -4,7 +4,8 @@ Terceira-MSTB floorplan
 
 The eight stream buffer SRAMs stand in the middle of the die in two rows of
 four, and the logic stands in strips around them: the lane logic west
-beside the lane pins, the repackers and port registers east, the APB bridge
+beside the lane pins, the write side below it and along the south strip,
+the read side with its repackers and port registers east, the APB bridge
 and registers north. Corridors between the SRAMs carry the wires that must
 cross the array, and only the SRAM wrapper's registers, the two OSD stages
 and repair buffers stand in them. The floorplan script
@@ -27,26 +28,30 @@ that holds the SRAM array and gives 46% at an outline of 1.3:1.
 ======================================  =====================
 Figure                                  Value
 ======================================  =====================
-standard cells with scan flops          559,700 um2
-taps                                    30,400 um2
-placeable area                          1,281,600 um2
-utilization at the floorplan            46.0%
-die                                     2377.28 x 1830.56 um
-core (10.12 um and 10.88 um margins)    2357.04 x 1808.80 um
-strips west and east                    194.12, 193.62 um
-strips south and north                  162.42, 162.88 um
+standard cells with scan flops          605,700 um2
+taps                                    32,100 um2
+placeable area                          1,390,500 um2
+utilization at the floorplan            45.9%
+die                                     2405.80 x 1852.32 um
+core (10.12 um and 10.88 um margins)    2385.56 x 1830.56 um
+strips west and east                    166.52, 249.74 um
+strips south and north                  169.32, 177.74 um
 ======================================  =====================
 
-West and east halve the width, and north and south the height. Neither
-the lane and write side logic nor the read side fits its strip at 46%, and
-the surplus spreads into the corners of the north and south strips. We
-tried strips sized by each side's cell area, which made the west strip
-258 um and the east one 130 um. The read side then spilled all round the
-array, global routing overflowed by 64,100 tracks against 15,100 with the
-halves, and the worst ``core_clk`` slack after placement fell from -3.7 to
--8.3 ns. No strip is narrower than two tap distances and the
-halo (36 um), because rows that short get no taps, so no SRAM meets the
-core edge.
+North and south halve the height. West and east share the width by the
+nets that run along them rather than by their cell area. The read side
+moves wide words between its read-ahead buffers, fillers and port
+registers along the whole east strip, and with equal strips it ran 478
+nets across a horizontal cut of the east strip on average, against 358 in
+the west, while each strip offered about 460 tracks. The west strip
+therefore gets 40% of the side width. On one netlist, the first global
+route after placement overflowed by 5,300 tracks with equal strips, by
+5,000 with 43% for the west and by 450 to 1,900 (two placer seeds) with
+40%. Widths sized by cell area are worse still, because the write side
+counts to the west and the read side then spills all round the array
+(64,100 tracks of overflow in an early run). No strip is narrower than two
+tap distances and the halo (36 um), because rows that short get no taps,
+so no SRAM meets the core edge.
 
 SRAM array
 ==========
@@ -124,6 +129,11 @@ nearest its pin. The first OSD stage goes beside the ``osd_in`` pins and the
 second beside the ``osd_out`` pins, so the 257 bits run straight down the
 bank corridor between them.
 
+Soft blockages over the corridors' mouths in the north and south strips,
+36 um deep, pushed the strips' logic aside and raised the first route's
+overflow from 450 to 2,100 tracks, so the strips stay open up to the
+halos.
+
 Pins
 ====
 
@@ -139,6 +149,27 @@ Ports                                                Edge   Layer
 ``osd_out``, ``test_mode``, ``scan_en``,             south  met2, met4
 ``scan_in[3:0]``, ``scan_out[3:0]``
 ===================================================  =====  =============================
+
+The lane pins are fixed by the floorplan script over the upper two thirds
+of the west edge, lane by lane with lane 0 at the top, each lane's symbols
+in order with its clock, reset and valid among them. The front end then
+stands in the upper west strip, next to the registers that hold its slot
+table in the north strip, and the write side takes the lower west strip
+and the south strip, by the south row's write faces. Left to the pin
+placer, the lane pins went wherever the first placement put the lanes, and
+with one placer seed the lanes split between the two ends of the west
+strip with the write side between them. Global routing after the clock
+tree overflowed by 3,500 and 12,400 tracks for two seeds, and by 3,100 and
+1,700 with the fixed pins.
+
+Pins spread evenly along their edges did worse. Lane pins in four bands
+over the whole west edge stretched the front end over the full height,
+and the west strip overflowed by 380 tracks where it had about 30. Port
+pins spread over the whole east edge in the pin placer's order stretched
+the read side the same way, and the first route's overflow rose from 4,400
+and 5,600 to 8,700 and 6,900 tracks for two seeds. The port pins are
+therefore left to the pin placer, which packs them into the middle of the
+east edge beside the read side's registers.
 
 ``osd_in`` is held to the span of the bank corridor, and each ``osd_out``
 bit mirrors its ``osd_in`` bit on the south edge. Scan ports sit with the
@@ -183,11 +214,88 @@ that would end on a synchronizer's first stage (``meta_q``) has that flop
 moved one place forward. The last flop drives the ``scan_out`` port buffer
 that synthesis left on the tied-low output.
 
-Routing layers
-==============
+Placement
+=========
+
+Placement runs twice. A first global placement without timing places the
+logic so that the pin placer can put the pins that are not fixed next to
+it, and the scan chains are stitched after the second, timing-driven one.
+The placer judges room for wires on all tracks, while the global router
+keeps back the layer adjustments below and so offers about two thirds of
+them (1,362,600 of 2,022,400 gcell tracks on met1 to met4). The second
+placement therefore aims at a ratio of 0.67 of demand to tracks in its
+congestion estimate, which lowered the first route's overflow by about an
+eighth against the default of 1.0. Without the placer's room for wires the
+overflow after the clock tree rose from 3,100 and 1,700 tracks to 6,600
+and 2,300 for two placer seeds.
+
+Clock trees
+===========
+
+The ``core_clk`` tree reaches 12,100 clock pins at the slow corner, the
+sixteen SRAM clock pins among them, and each lane tree reaches its 643
+registers. Every clock gate is balanced against the ungated registers, so
+the deepest gated branch sets the insertion delay.
+
+The tree builder may spend skew on timing, so the clock tree script bounds
+the whole skew at 0.3 ns, which keeps every register on a port path within
+the 300 ps of the mean arrival that sign-off allows. Left to itself, the
+builder made some trees of buffers alone, up to 17 levels and 5 ns deep at
+the slow corner, so it gets a list of inverters and clock buffers, from
+size 2 up. On the same placements its trees were then 2.9 to 3.6 ns deep.
+
+The five launch flops of each Gray pointer and its five first synchronizer
+stages are found by name, and each group gets a clock buffer of its own
+before the tree is built, kept from later changes. Each group then hangs
+on one leaf net, and the tree builder balances that leaf against the rest
+of the tree like a clock gate. The script fails if a group ends up on more
+than one net, or shares its leaf with other pins.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so
+that the port budgets count from the mean clock arrival, and timing is
+repaired with the clocks propagated. Setup is repaired at ss_100C_1v60 and
+hold at ff_n40C_1v95. The estimates use the kit's extraction rules (the
+``*.calibre`` files), max for setup and min for hold. The rules apply to
+every corner at once, so setup is repaired under the max rules, hold under
+the min rules with 0.1 ns of margin, and setup once more under the max
+rules. ``scan_en`` is left free in the flow, so the shift paths into the
+scan inputs get hold repair as the functional ones do.
+
+====================  =========  ==============  ==============  ===========
+Clock (ss_100C_1v60)  Registers  Insertion (ns)  Skew (ns)       Limits (ns)
+====================  =========  ==============  ==============  ===========
+``core_clk``          12,126     3.45            0.49            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.36 to 2.02    0.05 to 0.17    3.0, 0.5
+``pclk``              82         0.75            0.02
+====================  =========  ==============  ==============  ===========
+
+The figures are the late arrivals of the routed design with its extracted
+parasitics and the constraints' 5% derate. At ff_n40C_1v95 the ``core_clk``
+tree is 1.29 ns deep with 0.18 ns of skew. The Gray groups show no local
+skew at either corner.
+
+Routing
+=======
 
 Signals route on met1 to met4 and clocks on met3 and met4. Power uses met4
 and met5 above the met1 rails.
+
+Global routing keeps back 45% of met1, 35% of met2 and 10% of met3 and met4
+for the detailed router. The adjustments are set in the global route
+script, not before placement, because the placer would read them too and
+swell the cells. The global route is judged with them, timing is repaired
+once more on the global routes, and antennas are repaired with diodes,
+repeaters and load gates at a ratio margin of 30%. The SRAM's run-time LEF
+gives each input an antenna gate area of 0.06 um2, without which the
+repair would not see the long nets into the macros. The detailed router
+then routes met1 to met4, and filler cells close the rows.
+
+The final stage writes the database, the DEF and the netlist before it
+extracts parasitics, since extraction drops the router's patches. The GDS
+is the final DEF streamed by KLayout with the platform's layer map, the
+kit's cell layouts and the SRAM's layout. The pin shapes of the top cell
+are copied from the pin datatype (16) to the drawing one (20), so that a
+wire that ends on a pin ends on metal.
 
 Checks
 ======

@@ -262,12 +262,11 @@ if {$strip_width < 0 || $strip_height < 0} {
     fail "the SRAM array does not fit the core"
 }
 
-# West and east halve the width, and north and south the height. Widths
-# sized by each side's cell area overflowed four times as much at global
-# route, since the read side then spilled all round the array. No strip is
-# narrower than two taps' reach, because rows that short get no taps.
+# The side strips share the width by the nets that run along them, and
+# north and south halve the height. No strip is narrower than two taps'
+# reach, because rows that short get no taps.
 set narrowest [expr {2.0 * $tap_distance + $sram_halo}]
-set west_strip [snap_up [expr {max($narrowest, $strip_width / 2)}] $site_width]
+set west_strip [snap_up [expr {max($narrowest, $strip_width * $west_strip_share)}] $site_width]
 set east_strip [expr {$strip_width - $west_strip}]
 set south_strip [expr {max($narrowest, $strip_height * (1.0 - $north_strip_share))}]
 
@@ -390,8 +389,39 @@ proc bus_order {base width} {
 }
 set bank_x1 [expr {[lindex $column_x 1] + $sram_width}]
 set bank_x2 [lindex $column_x 2]
-set_io_pin_constraint -region left:* \
-    -pin_names [ports_like {lane\d_.*|rx_clk\d|rx_rst\d_n|scan_(in|out)\[[4-7]\]}]
+
+# Lane pins lane by lane over the upper two thirds of the west edge, lane 0
+# at the top. The front end then stands by the registers in the north
+# strip, and the write side below it by the south row's write faces.
+proc place_in_order {names low high} {
+    set x [microns [[$::block getDieArea] xMin]]
+    set step [expr {($high - $low) / [llength $names]}]
+    set y [expr {$high - $step / 2}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $::pin_layers_horizontal -location [list $x $y] \
+            -force_to_die_boundary
+        set y [expr {$y - $step}]
+    }
+}
+set names {}
+foreach lane {0 1 2 3} {
+    for {set symbol 0} {$symbol < 4} {incr symbol} {
+        for {set bit [expr {8 * $symbol}]} {$bit < 8 * $symbol + 8} {incr bit} {
+            lappend names "lane${lane}_data\[$bit\]"
+        }
+        lappend names "lane${lane}_k\[$symbol\]"
+        if {$symbol == 1} {
+            lappend names lane${lane}_valid rx_clk$lane rx_rst${lane}_n
+        }
+    }
+    lappend names "scan_in\[[expr {4 + $lane}]\]" "scan_out\[[expr {4 + $lane}]\]"
+}
+set west_ports [ports_like {lane\d_.*|rx_clk\d|rx_rst\d_n|scan_(in|out)\[[4-7]\]}]
+if {[llength $names] != [llength $west_ports]} {
+    fail "[llength $west_ports] west pins, [llength $names] placed by lane"
+}
+set core_top [expr {$margin_y + $core_height}]
+place_in_order $names [expr {$core_top - $core_height * $lane_pin_share}] $core_top
 set_io_pin_constraint -region right:* -pin_names [ports_like {port\d_.*}]
 set_io_pin_constraint -region top:* \
     -pin_names [ports_like {apb_.*|pclk|presetn|core_clk|core_rst_n|scan_(in|out)\[8\]}]

@@ -2,43 +2,59 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage place
-set_timing_derate -late [expr {1.0 + $ocv_derate}]
-set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set ::clock_tree_built 1
+load_corner_stage cts
 
+# The adjustments are set here and not before placement, since the placer
+# would read them too and swell the cells.
 foreach layer [lsort [array names layer_adjustment]] {
     set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+
+# total overflow from the router's usage table or its summary, or ""
+# without either
+proc route_overflow {log} {
+    set overflow ""
+    foreach line [split $log \n] {
+        regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+        regexp {exceed the adjusted capacity by (\d+) tracks} $line -> overflow
+    }
+    return $overflow
 }
 
 # An overflowing route is kept, since its congestion is what we judge.
 utl::teeStringBegin
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports congestion.rpt]
-set log [utl::teeStringEnd]
-
-# total overflow from the router's usage table
-set overflow ""
-foreach line [split $log \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-        set overflow $total
-    }
-}
+set overflow [route_overflow [utl::teeStringEnd]]
 if {$overflow eq ""} {
     fail "no overflow figure in the router's report"
 }
 puts "groute: total overflow $overflow"
 
-estimate_parasitics -global_routing
-set report [open [file join $reports groute_timing.txt] w]
-puts $report "overflow $overflow"
-puts $report [format "%-14s %10s" group "WNS (ns)"]
-foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-    set line [format "%-14s %10.3f" [$path path_group] [expr {[$path slack] * 1e9}]]
-    puts $report $line
-    puts "groute: worst slack $line"
+# timing on the global routes, repaired where the routes cost slack
+set estimate_from global_routing
+report_slack groute_before
+set_placement_padding -masters $tie_master -left 1 -right 1
+global_route -start_incremental
+use_rc_rules max
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+use_rc_rules min
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion
+set repaired [route_overflow [utl::teeStringEnd]]
+if {$repaired ne ""} {
+    set overflow $repaired
+    puts "groute: total overflow after repair $overflow"
 }
+report_slack groute
+
+set report [open [file join $reports groute_timing.txt] a]
+puts $report "overflow $overflow"
 close $report
 
 save_stage groute
-write_guides [file join $results groute.guide]
 write_def [file join $results groute.def]

@@ -172,7 +172,10 @@ puts "place: $wrapper_count wrapper and [expr {[llength $preplaced] - $wrapper_c
 # global placement, pins placed again once the logic has a place
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
-global_placement -timing_driven -density $place_density
+# The placer judges congestion on all tracks, while the router keeps back
+# the layer adjustments, so the placer aims at the share left to the router.
+global_placement -timing_driven -density $place_density \
+    -routability_target_rc_metric $routability_target
 
 # scan chains by location
 proc clock_root {net} {
@@ -390,18 +393,14 @@ set tie_library [get_name [get_property [lindex [get_lib_cells $tie_master] 0] l
 repair_tie_fanout -separation 5 $tie_library/$tie_master/LO
 repair_tie_fanout -separation 5 $tie_library/$tie_master/HI
 estimate_parasitics -placement
+buffer_ports -inputs
 repair_design
 
 # The tie cell beside some cells breaks the npc.2 rule, so it keeps a site
 # free on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set log [utl::teeStringEnd]
-if {[regexp {ERROR|violat} $log]} {
-    fail "placement is not legal"
-}
+check_legal
 
 # timing at ss with 5% OCV, clocks ideal
 estimate_parasitics -placement

@@ -22,7 +22,12 @@ set corridor_track_use 0.70
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set north_strip_share 0.5
+# The read side runs more nets along the east strip than the front end
+# along the west one: 478 against 358 across a horizontal cut, on average,
+# with equal strips.
+set west_strip_share 0.40
 set tap_distance 14
+set lane_pin_share [expr {2.0 / 3}]
 set pin_layers_horizontal met3
 set pin_layers_vertical {met2 met4}
 
@@ -52,8 +57,55 @@ set scan_band 40.0
 
 # placement
 set place_density 0.50
+# tracks left by the layer adjustments over all tracks, met1 to met4
+set routability_target 0.67
 set ocv_derate 0.05
 set max_fanout 24
+
+# clock trees
+# Sign-off holds registers on port paths within 300 ps of the mean clock
+# arrival, so the whole tree stays within that.
+set tree_skew 0.3
+set clock_ndr half
+# Left to itself the tree builder built some trees of buffers alone, 17
+# levels and 5 ns deep at the slow corner. Inverters and clock buffers
+# without the smallest one gave 2.9 to 3.6 ns on the same placements.
+set clock_cells {
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+}
+set gray_bits 5
+set gray_leaf_cell sky130_fd_sc_hd__clkbuf_4
+set gray_groups {
+    write_launch {gen_lane\[(\d)\]\.u_lane_rx\.wr_gray_q\[\d\].*}
+    write_sync {u_deskew\.gen_lane\[(\d)\]\.u_sync_wr_gray\.meta_q\[\d\].*}
+    read_launch {u_deskew\.gen_lane\[(\d)\]\.rd_gray_q\[\d\].*}
+    read_sync {gen_lane\[(\d)\]\.u_lane_rx\.u_sync_rd_gray\.meta_q\[\d\].*}
+}
+
+# timing repair after the tree
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set setup_margin 0.0
+set hold_margin 0.1
+
+# global route, antennas and detailed route
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set bottom_signal_layer met1
+set top_signal_layer met4
+
+# fill
+set fill_masters {
+    sky130_fd_sc_hd__fill_1
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_8
+}
 
 proc read_views {} {
     read_lef $::env(TECH_LEF)
@@ -90,6 +142,87 @@ proc load_stage {name} {
     read_db [file join $::results $name.odb]
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Both corners, for the stages from the clock tree on
+proc load_corner_stage {name} {
+    define_corners $::slow_corner $::fast_corner
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    read_lef $::env(SRAM_LEF)
+    read_liberty -corner $::slow_corner $::env(LIB_SLOW)
+    read_liberty -corner $::fast_corner $::env(LIB_FAST)
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_liberty -corner $corner $::env(SRAM_LIB)
+    }
+    read_db [file join $::results $name.odb]
+    set_mode func
+    read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        read_shift_mode
+    }
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Shift is timed beside func once the tree stands, so that hold repair
+# also sees the scan inputs and the chains between the flops.
+proc read_shift_mode {} {
+    set_mode shift
+    define_scene shift_$::slow_corner -mode shift -liberty [list $::env(LIB_SLOW) $::env(SRAM_LIB)]
+    define_scene shift_$::fast_corner -mode shift -liberty [list $::env(LIB_FAST) $::env(SRAM_LIB)]
+    set sdc $::env(SDC_FILE)
+    set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
+    read_constraints
+    set ::env(SDC_FILE) $sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Estimates by the kit's extraction rules, max or min RC. Placement
+# estimates until global routes exist.
+set estimate_from placement
+proc use_rc_rules {side} {
+    set_extraction_rules_file -flow $::env(RC_RULES_[string toupper $side])
+    estimate_parasitics -$::estimate_from
+}
+
+# worst slack per group: setup at the slow corner under max RC, hold at
+# the fast one under min RC
+proc report_slack {name} {
+    set report [open [file join $::reports ${name}_timing.txt] w]
+    puts $report [format "%-6s %-14s %-14s %10s" check corner group "WNS (ns)"]
+    set scenes [list max max $::slow_corner min min $::fast_corner]
+    if {"shift_$::fast_corner" in [lmap scene [sta::scenes] {$scene name}]} {
+        lappend scenes min min shift_$::fast_corner
+    }
+    foreach {side delay corner} $scenes {
+        use_rc_rules $side
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -corner $corner] {
+            set line [format "%-6s %-14s %-14s %10.3f" $check $corner [$path path_group] [expr {[$path slack] * 1e9}]]
+            puts $report $line
+            puts "$name: $line"
+        }
+        set tns [total_negative_slack -$delay -corner $corner]
+        puts $report [format "%-6s %-14s %-14s %10.3f" $check $corner TNS $tns]
+        puts "$name: $check TNS $tns"
+    }
+    close $report
+    report_checks -path_delay max -corner $::slow_corner -group_path_count 3 -fields {slew cap fanout} \
+        -digits 3 > [file join $::reports ${name}_paths.txt]
+    use_rc_rules min
+    report_checks -path_delay min -corner $::fast_corner -group_path_count 3 -digits 3 \
+        >> [file join $::reports ${name}_paths.txt]
+}
+
+proc check_legal {} {
+    utl::teeStringBegin
+    check_placement -verbose
+    set log [utl::teeStringEnd]
+    if {[regexp {ERROR|violat} $log]} {
+        fail "placement is not legal"
+    }
 }
 
 proc save_stage {name} {

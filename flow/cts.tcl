@@ -1,0 +1,103 @@
+# Clock trees and timing repair
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_corner_stage place
+set block [ord::get_db_block]
+
+proc pin_of {iterm} {
+    return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Gray pointer leaves
+# The five launch flops of a pointer, and its five first stages, each get
+# a clock buffer of their own before the tree is built, so that each group
+# hangs on one leaf net and its local skew is that net's alone.
+set leaf_count 0
+foreach {kind pattern} $gray_groups {
+    array unset members
+    foreach inst [$block getInsts] {
+        if {[regexp "^$pattern\$" [string map {\\ {}} [$inst getName]] -> lane]} {
+            lappend members($lane) $inst
+        }
+    }
+    if {[array size members] != 4} {
+        fail "Gray $kind: [array size members] lanes found by $pattern"
+    }
+    foreach lane [lsort [array names members]] {
+        set flops $members($lane)
+        if {[llength $flops] != $gray_bits} {
+            fail "Gray $kind of lane $lane: [llength $flops] flops"
+        }
+        set pins {}
+        set x 0
+        set y 0
+        foreach inst $flops {
+            lappend pins [pin_of [$inst findITerm CLK]]
+            set box [$inst getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        set location [list [microns [expr {$x / $gray_bits}]] [microns [expr {$y / $gray_bits}]]]
+        set name gray_${kind}_$lane
+        set leaf [insert_buffer -buffer_cell $gray_leaf_cell -load_pins $pins -location $location \
+            -buffer_name $name -net_name $name]
+        set_dont_touch $leaf
+        set gray_leaf($name) $flops
+        incr leaf_count
+    }
+}
+puts "cts: $leaf_count Gray pointer groups on leaves of their own"
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+
+# trees
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells
+report_cts -out_file [file join $reports cts.txt]
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# each Gray group still on one net of its own
+foreach name [lsort [array names gray_leaf]] {
+    set nets {}
+    foreach inst $gray_leaf($name) {
+        lappend nets [[[$inst findITerm CLK] getNet] getName]
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] != 1} {
+        fail "$name spread over [llength $nets] clock nets"
+    }
+    set loads [expr {[llength [[$block findNet [lindex $nets 0]] getITerms]] - 1}]
+    if {$loads != $gray_bits} {
+        fail "$name shares its leaf with [expr {$loads - $gray_bits}] other pins"
+    }
+}
+
+# The SDC is read again now that the tree stands, so that port budgets
+# count from the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_shift_mode
+
+# setup at the slow corner with max RC, hold at the fast one with min RC
+# The rules apply to every corner at once, so each repair runs under its
+# own corner's rules and setup is repaired once more after hold. Ports
+# under case analysis keep all their loads unless asked.
+use_rc_rules max
+report_slack cts_before
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+use_rc_rules min
+repair_timing -hold -hold_margin $hold_margin
+use_rc_rules max
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_legal
+
+# results
+use_rc_rules max
+report_slack cts
+report_design_area
+save_stage cts

@@ -1,0 +1,350 @@
+# Loading and netlist tracing shared by the project's own layout reports
+
+set passed 0
+set failed 0
+
+proc verdict {ok item detail} {
+    if {$ok} {
+        puts "PASS $item: $detail"
+        incr ::passed
+    } else {
+        puts "FAIL $item: $detail"
+        incr ::failed
+    }
+}
+
+proc finish {} {
+    puts "$::report_name: $::passed passed, $::failed failed"
+    exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+# A report that can't be made fails.
+proc fail_run {message} {
+    verdict 0 run $message
+    finish
+}
+
+proc require_env {names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            fail_run "$name is not set"
+        }
+    }
+}
+
+proc require_file {path} {
+    if {![file readable $path]} {
+        fail_run "missing file $path"
+    }
+}
+
+# LAYOUT_DB is a database or a DEF, and LAYOUT_STAGE says what it holds:
+# placed (no clock tree), tree (clock tree built, not routed) or routed.
+# With CORNER set, the timer is loaded at that corner too: CORNER_LIB is its
+# cell library, and a routed design takes the flow's SPEF of that corner, or
+# is extracted here with RC_RULES where the flow has written none.
+proc open_layout {} {
+    require_env {LAYOUT_DB LAYOUT_STAGE OUT_DIR TECH_LEF SC_LEF SRAM_LEF}
+    set database $::env(LAYOUT_DB)
+    set stage $::env(LAYOUT_STAGE)
+    if {$stage ni {placed tree routed}} {
+        fail_run "LAYOUT_STAGE is $stage, not placed, tree or routed"
+    }
+    foreach path [list $::env(TECH_LEF) $::env(SC_LEF) $::env(SRAM_LEF) $database] {
+        require_file $path
+    }
+    file mkdir $::env(OUT_DIR)
+    set ::out_dir $::env(OUT_DIR)
+    set ::stage $stage
+
+    if {[catch {
+        read_lef $::env(TECH_LEF)
+        read_lef $::env(SC_LEF)
+        read_lef $::env(SRAM_LEF)
+        if {[file extension $database] eq ".def"} {
+            read_def $database
+        } else {
+            read_db $database
+        }
+    } message]} {
+        fail_run "reading $database: $message"
+    }
+    set ::layout_source "$stage design ([file tail $database])"
+    if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
+        return
+    }
+
+    # timer at one corner
+    require_env {CORNER CORNER_LIB SRAM_LIB SDC_FILE PLATFORM_DIR}
+    set ::CORNER $::env(CORNER)
+    foreach path [list $::env(CORNER_LIB) $::env(SRAM_LIB) $::env(SDC_FILE)] {
+        require_file $path
+    }
+    if {[catch {
+        read_liberty $::env(CORNER_LIB)
+        read_liberty $::env(SRAM_LIB)
+        if {$stage ne "placed"} {
+            set ::clock_tree_built 1
+        }
+        read_sdc $::env(SDC_FILE)
+        source $::env(PLATFORM_DIR)/setRC.tcl
+    } message]} {
+        fail_run "loading the timer: $message"
+    }
+    switch $stage {
+        placed {
+            estimate_parasitics -placement
+            append ::layout_source ", estimated parasitics, clocks ideal since no tree is built yet"
+        }
+        tree {
+            set_propagated_clock [all_clocks]
+            estimate_parasitics -placement
+            append ::layout_source ", estimated parasitics, clocks propagated"
+        }
+        routed {
+            set_propagated_clock [all_clocks]
+            if {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
+                set spef $::env(SPEF)
+                set origin "the flow's extraction"
+            } else {
+                require_env RC_RULES
+                require_file $::env(RC_RULES)
+                set spef [file join $::out_dir mstb_$::CORNER.spef]
+                set origin "an extraction here with [file tail $::env(RC_RULES)]"
+                if {[catch {
+                    extract_parasitics -ext_model_file $::env(RC_RULES)
+                    write_spef $spef
+                } message]} {
+                    fail_run "extraction: $message"
+                }
+            }
+            if {[catch {read_spef $spef} message]} {
+                fail_run "reading $spef: $message"
+            }
+            append ::layout_source ", parasitics from [file tail $spef] ($origin), clocks propagated"
+        }
+    }
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    if {[$master findMTerm D] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+        return 0
+    }
+    return [expr {[$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc clock_pin_of {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    return $pin
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the clock port that reaches a register, through buffers, inverters and gates
+proc clock_root {inst} {
+    set net [[clock_pin_of $inst] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set through [[$driver getInst] findITerm CLK]
+        if {$through eq "NULL"} {
+            set through [[$driver getInst] findITerm A]
+        }
+        if {$through eq "NULL"} {
+            return ""
+        }
+        set net [$through getNet]
+    }
+    return ""
+}
+
+# the register whose Q drives a net through buffers alone, or ""
+proc register_behind {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_register $inst] && [[$driver getMTerm] getName] eq "Q"} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# inputs that a net reaches through buffers
+proc loads_behind {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+# register names without the synthesis suffix, and their bit
+proc bus_name {name} {
+    regsub {\$.*$} [string map {\\ {}} $name] {} name
+    regsub {\[\d+\]$} $name {} name
+    return $name
+}
+
+proc bit_index {name} {
+    regsub {\$.*$} [string map {\\ {}} $name] {} name
+    if {[regexp {\[(\d+)\]$} $name -> index]} {
+        return $index
+    }
+    return 0
+}
+
+# latest rising arrival of the clock at a register's clock pin, in ns
+proc clock_arrival {pin} {
+    set edge [expr {[string match */CLK_N [get_full_name $pin]] ? "fall" : "rise"}]
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+    if {$path eq "NULL" || $path eq ""} {
+        return ""
+    }
+    return [expr {1e9 * [$path arrival]}]
+}
+
+# Gray buses by structure: a first synchronizer stage is a register whose D
+# is driven, through buffers only, by a register of another clock, and whose
+# Q drives the D of a second register of its own clock. The first stages of
+# one launch register and one synchronizer form a bus of two bits or more.
+# Fills gray_bits(launch capture) with {bit launch capture} per bit.
+proc find_gray_buses {block} {
+    array set clock_of {}
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst]} {
+            set root [clock_root $inst]
+            if {$root ne ""} {
+                set clock_of($inst) $root
+                lappend registers $inst
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        fail_run "no clocked register found"
+    }
+
+    array set bits {}
+    foreach capture $registers {
+        set data [$capture findITerm D]
+        if {[$data getNet] eq "NULL"} {
+            continue
+        }
+        set launch [register_behind [$data getNet]]
+        if {$launch eq "" || ![info exists clock_of($launch)] || $clock_of($launch) eq $clock_of($capture)} {
+            continue
+        }
+        set second 0
+        foreach load [loads_behind [[$capture findITerm Q] getNet]] {
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [info exists clock_of($inst)]
+                && $clock_of($inst) eq $clock_of($capture)} {
+                set second 1
+            }
+        }
+        if {$second} {
+            lappend bits([list [bus_name [$launch getName]] [bus_name [$capture getName]]]) \
+                [list [bit_index [$capture getName]] $launch $capture]
+        }
+    }
+
+    array unset ::gray_bits
+    foreach key [array names bits] {
+        if {[llength $bits($key)] > 1} {
+            set ::gray_bits($key) [lsort -integer -index 0 $bits($key)]
+        }
+    }
+    return [lsort [array names ::gray_bits]]
+}
+
+# utilization as the floorplan defines it: cells, taps and ties over the
+# rows that no blockage covers; fill and decap cells are left out
+proc utilization {block} {
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        lappend blocked [$blockage getBBox]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set free 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans {}
+        foreach bbox $blocked {
+            if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
+                continue
+            }
+            set x1 [expr {max([$bbox xMin], [$box xMin])}]
+            set x2 [expr {min([$bbox xMax], [$box xMax])}]
+            if {$x2 > $x1} {
+                lappend spans [list $x1 $x2]
+            }
+        }
+        set length [expr {[$box xMax] - [$box xMin]}]
+        set reach [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            set x1 [expr {max($x1, $reach)}]
+            if {$x2 > $x1} {
+                set length [expr {$length - ($x2 - $x1)}]
+                set reach $x2
+            }
+        }
+        set free [expr {$free + double($length) * [$box dy] / $dbu / $dbu}]
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} {
+            continue
+        }
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    if {$free <= 0} {
+        return ""
+    }
+    return [expr {100.0 * $cells / $free}]
+}
