@@ -1,11 +1,15 @@
 include = "signoff/mstb.limits.toml"
 design = "design.json"
 
+# the layout folder; a run on a snapshot gives -D layout=build/NAME
+[vars]
+layout = "build/flow"
+
 # Outputs of the flow's synthesis and final stages
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
@@ -121,10 +125,16 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "Registers are 32 bits at word addresses, so the two byte-address bits select nothing, and no register field lies above bit 25, so those write data bits are the interface's unused bits and are ignored."
+
 # Stream buffer SRAM, with the antenna areas that the kit's LEF leaves out
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram_b*_c*/addr0*", "*u_sram_b*_c*/addr1*", "*u_sram_b*_c*/wmask0*"]
