@@ -150,6 +150,12 @@ $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 picture: $(BUILD)/congestion.png
 
+# the README's picture, a third of the layout picture's size
+PYTHON_EXE ?= python3
+readme-picture: $(BUILD)/layout.png flow/shrink_picture.py
+	$(PYTHON_EXE) flow/shrink_picture.py $(BUILD)/layout.png runs/layout.png 3
+.PHONY: readme-picture
+
 # equivalence of the last netlist of the flow
 equivalence: equivalence-run
 
