@@ -200,12 +200,6 @@ from = ["core_rst_n", "rx_rst*_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets from the hub, released through reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst*_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes each raw reset to every register of its domain in shift, and the tester holds the resets high"
-
 # Static IR drop. The hub feeds us over our own VDD and VSS pins, which are the met5 straps of the
 # power grid, so signoff feeds each net there and no other sources are listed.
 [power]
