@@ -220,7 +220,6 @@ Placement
 Placement runs twice. A first global placement without timing places the
 logic so that the pin placer can put the pins that are not fixed next to
 it, and the scan chains are stitched after the second, timing-driven one.
-Every input port then gets a buffer of its own before the design repair.
 The placer judges room for wires on all tracks, while the global router
 keeps back the layer adjustments below and so offers about two thirds of
 them (1,362,600 of 2,022,400 gcell tracks on met1 to met4). The second
@@ -253,34 +252,27 @@ of the tree like a clock gate. The script fails if a group ends up on more
 than one net, or shares its leaf with other pins.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
-that the port budgets count from the mean clock arrival, and the shift SDC
-is read beside it as a second mode, so that hold repair also sees the scan
-inputs and the chains between the flops. Timing is then repaired with the
-clocks propagated, in every mode at ss_100C_1v60 and ff_n40C_1v95. The
-estimates use the kit's extraction rules (the ``*.calibre`` files), max
-for setup and min for hold. The rules apply to every corner at once, so
-slews and setup are repaired under the max rules, hold under the min rules
-with 0.1 ns of margin, and slews and setup once more under the max rules,
-since the hold cells at the lane inputs drive long wires. The design
-repair includes ``test_mode`` and ``scan_en``, which the timer would
-otherwise leave unbuffered because both are held by case analysis. The
-lane inputs need about 1 ns of hold padding at ss, where the lane trees
-are up to 2 ns deep against the 1.0 ns by which the PHY holds its data.
+that the port budgets count from the mean clock arrival, and timing is
+repaired with the clocks propagated. Setup is repaired at ss_100C_1v60 and
+hold at ff_n40C_1v95. The estimates use the kit's extraction rules (the
+``*.calibre`` files), max for setup and min for hold. The rules apply to
+every corner at once, so setup is repaired under the max rules, hold under
+the min rules with 0.1 ns of margin, and setup once more under the max
+rules. ``scan_en`` is left free in the flow, so the shift paths into the
+scan inputs get hold repair as the functional ones do.
 
 ====================  =========  ==============  ==============  ===========
 Clock (ss_100C_1v60)  Registers  Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,126     3.47            0.51            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.36 to 2.05    0.04 to 0.23    3.0, 0.5
-``pclk``              82         0.76            0.02
+``core_clk``          12,126     3.45            0.49            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.36 to 2.02    0.05 to 0.17    3.0, 0.5
+``pclk``              82         0.75            0.02
 ====================  =========  ==============  ==============  ===========
 
 The figures are the late arrivals of the routed design with its extracted
 parasitics and the constraints' 5% derate. At ff_n40C_1v95 the ``core_clk``
 tree is 1.29 ns deep with 0.18 ns of skew. The Gray groups show no local
-skew at either corner. The ``core_clk`` figure at ss lies within 30 ps of
-its limit, and it moved by up to 0.5 ns between placements of the same
-netlist, so every change to the placement needs the clock report again.
+skew at either corner.
 
 Routing
 =======

@@ -83,8 +83,8 @@ read_shift_mode
 
 # setup at the slow corner with max RC, hold at the fast one with min RC
 # The rules apply to every corner at once, so each repair runs under its
-# own corner's rules, and slews and setup are repaired once more after
-# hold. Ports under case analysis keep all their loads unless asked.
+# own corner's rules and setup is repaired once more after hold. Ports
+# under case analysis keep all their loads unless asked.
 use_rc_rules max
 report_slack cts_before
 repair_design -case_ports
@@ -92,7 +92,6 @@ repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin
 use_rc_rules max
-repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_legal

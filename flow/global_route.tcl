@@ -42,8 +42,6 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin
-use_rc_rules max
-repair_design -case_ports
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion
