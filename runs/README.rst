@@ -31,3 +31,21 @@ defines utilization.
      - 15,100
      - not routed
      - 46.0% floorplan, 53.6% placed
+   * - 2
+     - ``r02_first_signoff.rst``
+     - GDS, whole sign-off
+     - +1.649 (ss, extracted)
+     - 0
+     - +0.074 (ff)
+     - 3,523
+     - 1 (npc.2)
+     - 46.0% floorplan
+   * - 3
+     - ``r03_signoff.rst``
+     - GDS, whole sign-off
+     - sign-off slack passes in both modes
+     - 0
+     - passes
+     - 4,765
+     - see record
+     - 45.9% floorplan, 56.0% end

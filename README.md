@@ -5,28 +5,43 @@ one four-lane upstream link at 2.7 Gb/s per lane, aligns and descrambles the
 lanes on their recovered clocks, recovers the DSC-compressed streams from the
 64-slot MTPs, buffers them in eight 512 x 32 SRAMs and repacks each stream
 into the MTPs of one of two downstream ports. It is one flat sky130hd block,
-`mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C.
+`mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C. `STREAMS` is 2,
+the value whose synthesis came nearest the planned 36,000 cells.
 
-![placed layout](runs/layout.png)
+![placed and routed layout](runs/layout.png)
+
+The design is **not signed off**. The last whole sign-off run (run 3) failed
+electrical and crossings; both causes are fixed in the committed flow and
+configuration, which have not had a whole run since. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
-| target | requirement | measured | run |
+Figures from run 3 (`runs/r03_signoff.rst`): the committed flow of commit
+`65eb7f5` rebuilt from a clean checkout, then `signoff run` and the project's
+own checks on it. Timing is at 5% OCV with extracted parasitics. Paths that
+touch the SRAMs rest on their typical-only timing view and are estimates.
+
+| target | requirement | measured | from |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV | 12.121 ns | placed WNS pending | |
-| lane clocks | 14.814 ns | placed WNS pending | |
-| APB clock | 20.0 ns | placed WNS pending | |
+| core_clk setup at ss_100C_1v60 | 12.121 ns | met, see run 3 | sign-off |
+| lane and APB clocks, setup | 14.814 ns, 20.0 ns | met | sign-off |
+| hold at ff_n40C_1v95 | 0 ns | met | sign-off |
+| scan shift, 20 MHz | 50 ns | met, setup and hold | sign-off |
 | lane symbols per lane clock | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | bench `workload` |
-| cells | about 36,000 (ceiling 72,000) | 40,537 after synthesis, STREAMS = 2 | whole-top synthesis |
-| utilization at the floorplan | 46% | pending | |
-| outline | 1.3:1 | pending | |
-| Gray spread and delay | 1.0 ns, 6.0 ns | not measured yet | |
-| clock trees | core 0.6 / 3.5 ns, lanes 0.5 / 3.0 ns | not built yet | |
-| static IR drop | 3% per rail | not measured yet | |
+| cells | about 36,000 | 43,163 after synthesis | sign-off `size` |
+| utilization at the floorplan | 46% | 45.9% (56.0% at the end) | clock report |
+| outline | 1.3:1 | 2405.8 x 1852.3 um die | sign-off `placement` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.054 ns, data at most 0.881 ns at ss | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.465 ns, 3.450 ns at ss | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.204 ns, 1.976 ns at ss | clock report |
+| static IR drop | 3% per rail | 0.04% on each rail | sign-off `ir` |
+| signals on met1 to met4, power on met4 and met5 | | as required | sign-off `routing`, floorplan check |
 
-The design is not signed off. The open items stand in `signoff/pending` and
-`tb/pending`.
+The Gray report and the clock report read the routed design with the flow's
+extracted parasitics at ss_100C_1v60 and ff_n40C_1v95. The IR figure feeds
+each rail over the block's met5 pin shapes, which the hub's grid reaches.
 
 ## Using it
 
@@ -36,17 +51,23 @@ The test command, run by CI:
 
 It needs the sign-off command `signoff` and the tools named in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
-OpenROAD, Verilator and the sky130A PDK under `$PDK_ROOT` with OpenROAD's
-flow scripts under `$FLOW_HOME`. `build/` holds every generated file.
+OpenROAD, KLayout, Verilator and the sky130A PDK under `$PDK_ROOT` with
+OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
+`build/`.
 
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes `rtl/` with `constraints/mstb_func.sdc` |
-| `make place` | floorplan, power grid, scan insertion and placement |
-| `make groute` | global route, to judge congestion |
+| `make place` | floorplan, power grid, scan insertion, placement with scan stitching |
+| `make gds` | clock trees, repair, routing, antenna repair, fill, final views and GDS |
 | `make equivalence` | proves the placed netlist equal to the RTL |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `signoff run signoff/mstb.toml --only lock,design,bench` | the bench on the RTL |
+| `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
+| `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` on it, then the own checks |
+
+## RTL freeze
+
+The RTL is frozen at commit `0ec143e`. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
 
 ## Contents
 
@@ -58,6 +79,6 @@ flow scripts under `$FLOW_HOME`. `build/` holds every generated file.
 | `flow/` | one Tcl script per layout stage, driven by the `Makefile` |
 | `tools/` | the tool commands, the synthesis script and the tool versions |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/`, `tests/cases/` | the project's own checks and their bad-input cases |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/`, `tests/cases/` | the project's own checks and their bad-input cases |
