@@ -43,9 +43,9 @@ defines utilization.
    * - 3
      - ``r03_signoff.rst``
      - GDS, whole sign-off
-     - sign-off slack passes in both modes
+     - +1.504 (ss, extracted)
      - 0
-     - passes
+     - +0.082 (ff)
      - 4,765
-     - see record
+     - 2 (npc.2)
      - 45.9% floorplan, 56.0% end

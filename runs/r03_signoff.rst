@@ -13,8 +13,9 @@ reset crossing entry, below.
 Sign-off
 ========
 
-Verdict: ``SIGNOFF FAIL``. 27 checks passed; electrical and crossings
-failed, and drc is given below.
+Verdict: ``SIGNOFF FAIL``. 26 checks passed; crossings, drc and
+electrical failed. ``--record`` wrote the run's figures to
+``runs/signoff.csv``.
 
 =============  ======  ============================================================
 check          result  what it said
@@ -27,7 +28,10 @@ equiv, rtl     pass    scan_en held at 0
 structure      pass    7 of 7, with the unread APB bits listed
 crossings      fail    the shift reset entry matched nothing, since the resets are
                        held by case analysis in shift
-slack          pass    42 of 42, both modes, every corner
+slack          pass    42 of 42; func setup +1.504 ns at ss, hold +0.082 ns at
+                       ff; shift setup +2.738 ns, hold +0.082 ns
+drc            fail    two ``npc.2`` markers, at (1001.50, 1777.26) and
+                       (2130.80, 115.73)
 clocks         pass    40 of 40
 electrical     fail    830 pins over the slew limit at ss, all on the scan enable
                        tree; one hold buffer 0.8 fF over its capacitance limit;
@@ -35,7 +39,7 @@ electrical     fail    830 pins over the slew limit at ss, all on the scan enabl
 routing        pass    no router violation
 antenna        pass
 lvs            pass    10 of 10, SRAMs as black boxes
-ir             pass    0.04% on each rail
+ir             pass    0.03% on each rail (0.598 mV), at 168.1 mW
 =============  ======  ============================================================
 
 Own checks
@@ -73,3 +77,5 @@ Causes and what followed
   rebuilt layout and gave 1,461 pins over in shift and 257 outputs without a
   buffer, so it was reverted. The tree is to be built on its own.
 - The flow buffers inputs only, so the outputs fail the port buffer item.
+- The ``npc.2`` markers are tie cells beside other cells, as in run 2; the
+  flow does not yet pad tie cells before each legalization.

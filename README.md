@@ -10,9 +10,11 @@ the value whose synthesis came nearest the planned 36,000 cells.
 
 ![placed and routed layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off run (run 3) failed
-electrical and crossings; both causes are fixed in the committed flow and
-configuration, which have not had a whole run since. The open items stand in
+The design is **not signed off**. The last whole sign-off run (run 3) ended
+`SIGNOFF FAIL` with 26 checks passed and three failed: electrical (slews on
+the scan enable tree, one capacitance, unbuffered outputs), drc (two `npc.2`
+markers beside tie cells) and crossings (a shift entry that matched nothing,
+since removed from the configuration). The open items stand in
 `signoff/pending`.
 
 ## Targets and results
@@ -24,19 +26,20 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60 | 12.121 ns | met, see run 3 | sign-off |
-| lane and APB clocks, setup | 14.814 ns, 20.0 ns | met | sign-off |
-| hold at ff_n40C_1v95 | 0 ns | met | sign-off |
-| scan shift, 20 MHz | 50 ns | met, setup and hold | sign-off |
+| setup, func, all clocks | slack of 0 or more | +1.504 ns at ss, +4.067 at tt, +4.520 at ff | sign-off `slack` |
+| hold, func | slack of 0 or more | +0.110 ns at ss, +0.163 at tt, +0.082 at ff | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.738 ns, hold +0.082 ns at worst | sign-off `slack` |
 | lane symbols per lane clock | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,163 after synthesis | sign-off `size` |
+| cells | about 36,000 | 43,163 after synthesis, 62,618 placed with taps | sign-off `size`, `placement` |
 | utilization at the floorplan | 46% | 45.9% (56.0% at the end) | clock report |
 | outline | 1.3:1 | 2405.8 x 1852.3 um die | sign-off `placement` |
 | Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.054 ns, data at most 0.881 ns at ss | Gray report |
 | core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.465 ns, 3.450 ns at ss | clock report |
 | lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.204 ns, 1.976 ns at ss | clock report |
-| static IR drop | 3% per rail | 0.04% on each rail | sign-off `ir` |
+| static IR drop | 3% per rail | 0.03% on each rail, 168 mW | sign-off `ir`, `power` |
+| DRC, LVS | clean | 2 DRC markers (`npc.2`), LVS clean | sign-off `drc`, `lvs` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.4%; 29 of 30, 19 of 20 | sign-off |
 | signals on met1 to met4, power on met4 and met5 | | as required | sign-off `routing`, floorplan check |
 
 The Gray report and the clock report read the routed design with the flow's
