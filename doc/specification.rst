@@ -27,6 +27,23 @@ name              value       meaning
                               included
 ================  ==========  ===============================================
 
+The first whole-top synthesis of every unit at full size, at ss_100C_1v60,
+gave these cell counts, and ``STREAMS`` takes the value nearest the planned
+36,000:
+
+=========  ======  =========
+STREAMS    cells   registers
+=========  ======  =========
+2          40,537  13,444
+3          53,668  16,269
+4          61,765  18,190
+5          74,302  20,789
+6          86,467  23,388
+=========  ======  =========
+
+After the timing work on both sides the design is 43,163 cells at
+``STREAMS`` = 2 (run 3).
+
 Symbols and framing
 ===================
 
