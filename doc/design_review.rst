@@ -187,6 +187,11 @@ Weaknesses found later
        counted or flagged by the hardware.
    * - W2
      - A stuck bit of the lane side's settle counter and an inverted reload
-       condition of the deskew's SR positions survive the mutants, since the
-       pointer-distance check and the reload timing hide them.
-     - Listed survivors; no test yet separates them from the design.
+       condition of the deskew's SR positions survived the mutants, since the
+       pointer-distance check and the reload timing hid them.
+     - Test lane_resets now overruns one lane's buffer alone (rounds 6 to 9)
+       and slips lanes 2 and 3 by a symbol at an SR (rounds 10 and 11). Each
+       must cost alignment once. Both mutants fail it, and the sign-off
+       mutant runs read 30 of 30 and 20 of 20. These rounds run one lane
+       clock 5% off the others and hold SRs back, which is outside normal
+       operation.
