@@ -68,7 +68,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute antenna route fill final gds picture \
+.PHONY: all synth floorplan pdn scan place cts groute antenna route eco fill final gds picture \
 	equivalence check-floorplan \
 	check-floorplan-bad clean FORCE
 
@@ -127,7 +127,13 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run_stage,route,$(LAYOUT) flow/detail_route.tcl)
 route: $(BUILD)/route.odb
 
-$(eval $(call content_stamp,fill,$(BUILD)/route.odb flow/fill.tcl $(FLOW_COMMON),))
+# last repairs on extracted parasitics, and their routes
+$(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(SHIFT_SDC_FILE) $(LIB_FAST) $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+eco: $(BUILD)/eco.odb
+
+$(eval $(call content_stamp,fill,$(BUILD)/eco.odb flow/fill.tcl $(FLOW_COMMON),))
 $(BUILD)/fill.odb: $(BUILD)/fill.inputs
 	$(call run_stage,fill,$(LAYOUT) flow/fill.tcl)
 fill: $(BUILD)/fill.odb

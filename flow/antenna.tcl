@@ -10,7 +10,7 @@ foreach layer [lsort [array names layer_adjustment]] {
 
 # The margin keeps the ratios clear of the limit for what detailed routing
 # adds. The SRAM's inputs count through the antenna area of its run-time LEF.
-set_placement_padding -masters $tie_master -left 1 -right 1
+pad_npc_cells
 global_route -start_incremental
 repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_placement

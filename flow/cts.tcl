@@ -49,7 +49,7 @@ foreach {kind pattern} $gray_groups {
 }
 puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+pad_npc_cells
 detailed_placement
 
 # trees

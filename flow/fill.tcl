@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_corner_stage route
+load_corner_stage eco
 
 filler_placement $fill_masters
 global_connect

@@ -35,7 +35,7 @@ puts "groute: total overflow $overflow"
 # timing on the global routes, repaired where the routes cost slack
 set estimate_from global_routing
 report_slack groute_before
-set_placement_padding -masters $tie_master -left 1 -right 1
+pad_npc_cells
 global_route -start_incremental
 use_rc_rules max
 repair_design -case_ports

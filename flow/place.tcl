@@ -393,12 +393,18 @@ set tie_library [get_name [get_property [lindex [get_lib_cells $tie_master] 0] l
 repair_tie_fanout -separation 5 $tie_library/$tie_master/LO
 repair_tie_fanout -separation 5 $tie_library/$tie_master/HI
 estimate_parasitics -placement
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 repair_design
 
-# The tie cell beside some cells breaks the npc.2 rule, so it keeps a site
-# free on each side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# The test ports are held by case analysis in both modes, which leaves their
+# nets untimed and their fanout trees unrepaired. Their trees are repaired
+# with the hold lifted, with margin for the slow corner's routed wires.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $test_ports
+
+pad_npc_cells
 detailed_placement
 check_legal
 

@@ -8,6 +8,13 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+# The NPC shapes of these cells leave a notch under 0.27 um (npc.2) beside
+# some neighbours: the tie cell on either side, and2_0 on its left. Each
+# keeps a free site there at every legalization.
+set npc_padding {
+    sky130_fd_sc_hd__conb_1 {-left 1 -right 1}
+    sky130_fd_sc_hd__and2_0 {-left 1}
+}
 set signal_layers met1-met4
 set clock_layers met3-met4
 set power_nets {VDD VSS}
@@ -98,6 +105,10 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set bottom_signal_layer met1
 set top_signal_layer met4
+
+# routed repairs
+set eco_hold_margin 0.05
+set eco_rounds 3
 
 # fill
 set fill_masters {
@@ -214,6 +225,12 @@ proc report_slack {name} {
     use_rc_rules min
     report_checks -path_delay min -corner $::fast_corner -group_path_count 3 -digits 3 \
         >> [file join $::reports ${name}_paths.txt]
+}
+
+proc pad_npc_cells {} {
+    foreach {master sides} $::npc_padding {
+        set_placement_padding -masters $master {*}$sides
+    }
 }
 
 proc check_legal {} {
