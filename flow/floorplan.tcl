@@ -150,17 +150,16 @@ proc tracks_per_micron {direction} {
             continue
         }
         set pitch [microns [$layer getPitch]]
-        set tracks [expr {(1.0 - $::layer_adjustment($name)) / $pitch}]
-        if {$name eq "met4"} {
-            set strap_tracks [expr {ceil(($::strap_width + $pitch) / $pitch)}]
-            set tracks [expr {$tracks - 2 * $strap_tracks / $::met4_pitch}]
-        }
-        set total [expr {$total + $tracks}]
+        set total [expr {$total + (1.0 - $::layer_adjustment($name)) / $pitch}]
     }
     return $total
 }
 set vertical_tracks [tracks_per_micron VERTICAL]
 set horizontal_tracks [tracks_per_micron HORIZONTAL]
+
+# Each vertical corridor carries one met4 strap pair of the power grid.
+set met4_track [microns [[$tech findLayer met4] getPitch]]
+set pair_tracks [expr {2 * ceil(($strap_width + $met4_track) / $met4_track)}]
 
 # corridor demand
 set osd_bits [llength [get_ports osd_in*]]
@@ -227,8 +226,8 @@ set row_height [microns [$site getHeight]]
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
-set side_width [snap_up [expr {$side_nets / ($corridor_track_use * $vertical_tracks)}] $site_width]
-set bank_width [snap_up [expr {$bank_nets / ($corridor_track_use * $vertical_tracks)}] $site_width]
+set side_width [snap_up [expr {($side_nets / $corridor_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
+set bank_width [snap_up [expr {($bank_nets / $corridor_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
 set channel_height [snap_up [expr {$channel_nets / ($corridor_track_use * $horizontal_tracks)}] $sram_top_pitch]
 puts [format "floorplan: usable tracks per um %.2f vertical, %.2f horizontal" $vertical_tracks $horizontal_tracks]
 puts [format "floorplan: column corridors %d nets (read face %d, write face %d), %.2f um" \

@@ -55,45 +55,76 @@ foreach inst [$block getInsts] {
 set ring_straps [lsort -unique -real -index 0 $ring_straps]
 puts "pdn: [llength $ring_straps] met5 straps over SRAM rings"
 
+# Lays VDD and VSS pairs at a regular pitch along one axis of the core,
+# leaving out every pair that would overlap a keep-out span. An offset
+# places the middle of a strap.
+proc add_regular_pairs {layer pitch origin extent keepouts} {
+    set pair_height [expr {2 * $::strap_width + $::strap_spacing}]
+    set run_start {}
+    set run_count 0
+    for {set offset [expr {$pitch / 4}]} {$offset + $pair_height < $extent} {set offset [expr {$offset + $pitch}]} {
+        set low [expr {$origin + $offset - $::strap_width - $::strap_spacing}]
+        set high [expr {$origin + $offset + $pair_height + $::strap_spacing}]
+        set clear 1
+        foreach span $keepouts {
+            if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            if {$run_count == 0} {
+                set run_start $offset
+            }
+            incr run_count
+        }
+        if {(!$clear || $offset + $pitch + $pair_height >= $extent) && $run_count > 0} {
+            add_pdn_stripe -grid core -layer $layer -width $::strap_width -spacing $::strap_spacing \
+                -pitch $pitch -offset $run_start -number_of_straps $run_count
+            set run_count 0
+        }
+    }
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins met5 -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $strap_spacing \
-    -pitch $met4_pitch -offset [expr {$met4_pitch / 4}]
 
+# met4: one pair in the middle of each corridor between SRAM columns, and
+# sparse pairs over the strips
+set core_x [microns [$core xMin]]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {[microns [$box xMin]] - $sram_halo}] [expr {[microns [$box xMax]] + $sram_halo}]]
+    }
+}
+set columns [lsort -real -index 0 [lsort -unique $columns]]
+set corridors {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    if {[lindex $right 0] > [lindex $left 1]} {
+        lappend corridors [list [lindex $left 1] [lindex $right 0]]
+    }
+}
+foreach corridor $corridors {
+    set middle [expr {([lindex $corridor 0] + [lindex $corridor 1]) / 2.0}]
+    set offset [expr {$middle - ($strap_width + $strap_spacing) / 2.0 - $core_x}]
+    add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $strap_spacing \
+        -pitch $met4_pitch -offset $offset -number_of_straps 1
+}
+puts "pdn: [llength $corridors] met4 pairs in corridors"
+add_regular_pairs met4 $met4_pitch $core_x [microns [$core dx]] $corridors
+
+# met5: a strap on each SRAM ring side, and regular pairs clear of them
 foreach strap $ring_straps {
     lassign $strap middle net
     add_pdn_stripe -grid core -layer met5 -width $strap_width -nets $net \
         -offset [expr {$middle - $core_y}] -pitch $met5_pitch -number_of_straps 1
 }
-
-# Regular VDD and VSS pairs fill the rest, skipping any pair that would
-# crowd a ring strap. An offset places the middle of a strap.
-set pair_height [expr {2 * $strap_width + $strap_spacing}]
-set core_height [microns [$core dy]]
-set run_start {}
-set run_count 0
-for {set offset [expr {$met5_pitch / 4}]} {$offset + $pair_height < $core_height} {set offset [expr {$offset + $met5_pitch}]} {
-    set low [expr {$core_y + $offset - $strap_width - $strap_spacing}]
-    set high [expr {$core_y + $offset + $pair_height + $strap_spacing}]
-    set clear 1
-    foreach strap $ring_straps {
-        set middle [lindex $strap 0]
-        if {$middle > $low && $middle < $high} {
-            set clear 0
-        }
-    }
-    if {$clear} {
-        if {$run_count == 0} {
-            set run_start $offset
-        }
-        incr run_count
-    }
-    if {(!$clear || $offset + $met5_pitch + $pair_height >= $core_height) && $run_count > 0} {
-        add_pdn_stripe -grid core -layer met5 -width $strap_width -spacing $strap_spacing \
-            -pitch $met5_pitch -offset $run_start -number_of_straps $run_count
-        set run_count 0
-    }
+set ring_spans {}
+foreach strap $ring_straps {
+    lappend ring_spans [list [lindex $strap 0] [lindex $strap 0]]
 }
+add_regular_pairs met5 $met5_pitch $core_y [microns [$core dy]] $ring_spans
 
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -45,7 +45,11 @@ array set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set rail_width 0.48
 set strap_width 1.6
 set strap_spacing 1.8
-set met4_pitch 54.28
+# The via stacks under a met4 strap block half the met3 tracks of its gcell
+# column at every rail, which overflowed the north and south strips at
+# each strap. The rails carry so little current (0.03% drop at 54.28 um)
+# that the strips take a pair every 162.84 um, and each corridor its own.
+set met4_pitch 162.84
 set met5_pitch 54.4
 
 # scan
