@@ -436,39 +436,7 @@ set_io_pin_constraint -mirrored_pins $mirrored
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # utilization as the plan defines it
-proc placeable_area {block} {
-    set blocked {}
-    foreach blockage [$block getBlockages] {
-        lappend blocked [$blockage getBBox]
-    }
-    set area 0.0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set spans {}
-        foreach bbox $blocked {
-            if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
-                continue
-            }
-            set x1 [expr {max([$bbox xMin], [$box xMin])}]
-            set x2 [expr {min([$bbox xMax], [$box xMax])}]
-            if {$x2 > $x1} {
-                lappend spans [list $x1 $x2]
-            }
-        }
-        set free [expr {[$box xMax] - [$box xMin]}]
-        set reach [$box xMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span x1 x2
-            set x1 [expr {max($x1, $reach)}]
-            if {$x2 > $x1} {
-                set free [expr {$free - ($x2 - $x1)}]
-                set reach $x2
-            }
-        }
-        set area [expr {$area + [microns $free] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
-    }
-    return $area
-}
+source [file join [file dirname [info script]] placeable_area.tcl]
 set tap_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_master} {

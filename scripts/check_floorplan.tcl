@@ -41,58 +41,13 @@ if {[catch {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-proc microns_of {value} {
-    return [expr {double($value) / [$::tech getDbUnitsPerMicron]}]
-}
-
-# utilization as the plan defines it: cells, taps and ties over the rows
-# that no blockage covers
-proc utilization {block} {
-    set blocked {}
-    foreach blockage [$block getBlockages] {
-        lappend blocked [$blockage getBBox]
-    }
-    set free 0.0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set spans {}
-        foreach bbox $blocked {
-            if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
-                continue
-            }
-            set x1 [expr {max([$bbox xMin], [$box xMin])}]
-            set x2 [expr {min([$bbox xMax], [$box xMax])}]
-            if {$x2 > $x1} {
-                lappend spans [list $x1 $x2]
-            }
-        }
-        set length [expr {[$box xMax] - [$box xMin]}]
-        set reach [$box xMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span x1 x2
-            set x1 [expr {max($x1, $reach)}]
-            if {$x2 > $x1} {
-                set length [expr {$length - ($x2 - $x1)}]
-                set reach $x2
-            }
-        }
-        set free [expr {$free + [microns_of $length] * [microns_of [$box dy]]}]
-    }
-    set cells 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} {
-            continue
-        }
-        set cells [expr {$cells + [microns_of [$master getWidth]] * [microns_of [$master getHeight]]}]
-    }
-    if {$free <= 0} {
-        return 0.0
-    }
-    return [expr {100.0 * $cells / $free}]
-}
+source [file join [file dirname [info script]] .. flow placeable_area.tcl]
 
 set figure [utilization $block]
+if {$figure eq ""} {
+    verdict 0 utilization "no free rows"
+    finish
+}
 if {$::env(CHECK_STAGE) eq "start"} {
     verdict [expr {abs($figure - 100.0 * $target_utilization) <= 1.5}] utilization \
         [format "%.1f%% at the floorplan, target %.0f%% +- 1.5" $figure [expr {100.0 * $target_utilization}]]
