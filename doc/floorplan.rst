@@ -89,8 +89,9 @@ Corridors
 
 A corridor is as wide as the nets that run along it need, filling at most
 70% of the tracks that remain after the router's layer adjustment. Vertical
-corridors run on met2 and met4, and the met4 power straps take three tracks
-each. The channel between the rows runs on met1 and met3.
+corridors run on met2 and met4, and each holds one met4 strap pair of the
+power grid, whose six met4 tracks are added to the nets' share. The channel
+between the rows runs on met1 and met3.
 
 =====  =======  ==========  ================  ======================
 Layer  Pitch    Adjustment  Tracks per um     Direction
@@ -98,7 +99,7 @@ Layer  Pitch    Adjustment  Tracks per um     Direction
 met1   0.34 um  0.45        1.62              horizontal
 met2   0.46 um  0.35        1.41              vertical
 met3   0.68 um  0.10        1.32              horizontal
-met4   0.92 um  0.10        0.87 with straps  vertical
+met4   0.92 um  0.10        0.98              vertical
 =====  =======  ==========  ================  ======================
 
 The nets are counted in the netlist, on the SRAM faces that open onto each
@@ -118,7 +119,7 @@ between the rows (east-west)       bank 1 south-row write data (76), bank 0     
 
 The north row's bank 1 write data reach their SRAMs through the north strip,
 which is why they are left out of the channel's count. For example, the bank
-corridor needs 332 / (0.7 x 2.28) = 208 um, rounded up to the site grid.
+corridor needs (332 / 0.7 + 6) / 2.39 = 201 um, rounded up to the site grid.
 
 Each corridor and the channel are covered by a soft placement blockage.
 The global placer keeps logic out of them, and the legalizer still lets the
@@ -183,8 +184,15 @@ Power grid
 ==========
 
 The grid has met1 rails along the rows, met4 straps (1.6 um, VDD and VSS
-54.28 um apart) outside the SRAMs, and met5 straps (1.6 um, pairs 54.4 um
-apart) across the whole core. After the quarter turn each SRAM's met4 ring
+1.8 um apart) outside the SRAMs, and met5 straps (1.6 um, pairs 54.4 um
+apart) across the whole core. Each corridor between SRAM columns gets one
+met4 pair in its middle, since the rails there end at the halos, and the
+strips get a pair every 162.84 um. The via stack that joins a met4 strap
+to each rail takes about half the met3 tracks of its gcell column, and with
+pairs every 54.28 um the south and north strips overflowed horizontally at
+every strap column (706 of the south strip's 890 tracks). The rails draw
+little current, and the drop was 0.03% at that pitch, so the sparser pairs
+cost nothing that matters. After the quarter turn each SRAM's met4 ring
 sides run east-west, two per net, 1.74 um wide. The power grid script finds
 them from the ring's shapes and lays a met5 strap on each, so every SRAM
 joins the grid through its ring. Regular met5 pairs that would crowd a ring
@@ -288,7 +296,26 @@ once more on the global routes, and antennas are repaired with diodes,
 repeaters and load gates at a ratio margin of 30%. The SRAM's run-time LEF
 gives each input an antenna gate area of 0.06 um2, without which the
 repair would not see the long nets into the macros. The detailed router
-then routes met1 to met4, and filler cells close the rows.
+then routes met1 to met4.
+
+A last stage repairs the routed design on its own extracted parasitics,
+max rules at ss_100C_1v60 and min rules at ff_n40C_1v95. Sign-off counts
+slew and load on every net, the scan enable tree among them, so the stage
+lifts the case analysis on ``scan_en`` and ``test_mode`` while it counts
+and repairs limits, with 10% of slew and 5% of load in hand for the
+difference between the two extractions, and repairs hold to 0.05 ns. The
+unchanged cells are locked while the new and resized ones are legalized,
+the wires of every net on a changed cell are removed, and the router
+routes them again. A round repeats, up to three, until no limit is broken
+and hold holds. Filler cells then close the rows.
+
+Placement repairs the trees of ``scan_en`` and ``test_mode`` the same way,
+with their case analysis lifted, since they are constant in both modes and
+would otherwise keep all their loads. Every port but the clocks and the
+constant inputs gets a buffer. The tie cell keeps a free site on each side
+and ``and2_0`` one on its left at every legalization, because their NPC
+shapes leave a notch narrower than 0.27 um (rule npc.2) beside some
+neighbours, such as ``o21ai_0`` left of ``and2_0``.
 
 The final stage writes the database, the DEF and the netlist before it
 extracts parasitics, since extraction drops the router's patches. The GDS
