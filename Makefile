@@ -151,6 +151,90 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	    -rd layer_map=$(PLATFORM_DIR)/sky130hd.lyt -rd cell_gds=$(KIT_CELL_GDS) -rd sram_gds=$(KIT_SRAM_GDS))
 gds: $(BUILD)/final.gds
 
+# Hand-off views, each written in a session of its own from the final database
+VIEWS = $(BUILD)/views
+VIEW_SCRATCH = $(VIEWS)/scratch
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LIB_ss_100C_1v60 = $(LIB_SLOW)
+VIEW_LIB_tt_025C_1v80 = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_LIB_ff_n40C_1v95 = $(LIB_FAST)
+VIEW_RULES_ss_100C_1v60 = $(RC_RULES_MAX)
+VIEW_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+VIEW_RULES_ff_n40C_1v95 = $(RC_RULES_MIN)
+VIEW_SPEF_SLOW = $(VIEWS)/$(DESIGN_NAME)_ss_100C_1v60.spef
+VIEW_SPEF_FAST = $(VIEWS)/$(DESIGN_NAME)_ff_n40C_1v95.spef
+VIEW_MODES = func shift
+VIEW_SDC_func = $(SDC_FILE)
+VIEW_SDC_shift = $(SHIFT_SDC_FILE)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME), .gds .v .lef \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_COMMON = $(BUILD)/final.odb $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) flow/views.tcl $(FLOW_COMMON)
+WRITE_VIEW = VIEW_DB=$(BUILD)/final.odb $(LAYOUT) flow/views.tcl
+
+# A session writes into a scratch folder of its own, and its files move in
+# only when each is there and not empty, so a failed run leaves no view
+# newer than its inputs.
+# Arguments: session name, file names
+define keep_views
+	@for file in $(2); do \
+	    [ -s $(VIEW_SCRATCH)/$(1)/$$file ] || { echo "$(1): $$file is missing or empty"; exit 1; }; \
+	done
+	@cd $(VIEW_SCRATCH)/$(1) && mv $(2) $(abspath $(VIEWS))/
+endef
+
+$(eval $(call content_stamp,views_gds,$(BUILD)/final.gds,))
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/views_gds.inputs
+	@rm -rf $(VIEW_SCRATCH)/gds && mkdir -p $(VIEW_SCRATCH)/gds
+	cp $(BUILD)/final.gds $(VIEW_SCRATCH)/gds/$(notdir $@)
+	$(call keep_views,gds,$(notdir $@))
+
+$(eval $(call content_stamp,views_abstract,$(VIEW_COMMON),))
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(BUILD)/views_abstract.inputs
+	@rm -rf $(VIEW_SCRATCH)/abstract && mkdir -p $(VIEW_SCRATCH)/abstract
+	$(call run_stage,views_abstract,VIEW=abstract VIEW_LEF=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).lef \
+	    VIEW_NETLIST=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).v $(WRITE_VIEW))
+	$(call keep_views,abstract,$(DESIGN_NAME).lef $(DESIGN_NAME).v)
+
+# write_timing_model counts the clock ports' driving cell into every arc,
+# so the timing views are written from a copy of the SDC without them.
+$(VIEWS)/timing_func.sdc: $(SDC_FILE)
+	@mkdir -p $(VIEWS)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+# One session a corner: with several corners loaded, the fast view would
+# take the slow clock-to-output delays and hide hold misses at the top.
+define view_corner
+$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEWS)/timing_func.sdc $(VIEW_LIB_$(1)) $(SRAM_LIB) \
+    $(VIEW_RULES_$(1)) $(SDC_READ_DIR)/sdc.tcl,$(1)))
+$(VIEWS)/$(DESIGN_NAME)_$(1).lib $(VIEWS)/$(DESIGN_NAME)_$(1).spef &: $(BUILD)/views_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEW_SCRATCH)/$(1)
+	$$(call run_stage,views_$(1),VIEW=corner VIEW_CORNER=$(1) VIEW_CELL_LIB=$(VIEW_LIB_$(1)) \
+	    VIEW_RC_RULES=$(VIEW_RULES_$(1)) VIEW_SDC=$(VIEWS)/timing_func.sdc \
+	    VIEW_SPEF=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).spef \
+	    VIEW_LIBERTY=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).lib $(WRITE_VIEW))
+	$$(call keep_views,$(1),$(DESIGN_NAME)_$(1).lib $(DESIGN_NAME)_$(1).spef)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# The constraints as sign-off reads them, written out so that they no
+# longer source the sign-off helper. Budgets then name the register
+# nearest the mean clock arrival at both corners.
+define view_mode
+$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEW_SDC_$(1)) $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIB) \
+    $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) $(SDC_READ_DIR)/sdc.tcl,$(1)))
+$(VIEWS)/$(DESIGN_NAME)_$(1).sdc: $(BUILD)/views_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEW_SCRATCH)/$(1)
+	$$(call run_stage,views_$(1),VIEW=constraints VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_SPEF_SLOW=$(VIEW_SPEF_SLOW) \
+	    VIEW_SPEF_FAST=$(VIEW_SPEF_FAST) VIEW_SDC_OUT=$(VIEW_SCRATCH)/$(1)/$$(notdir $$@) $(WRITE_VIEW))
+	$$(call keep_views,$(1),$$(notdir $$@))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+
+views: $(VIEW_FILES)
+	@rm -rf $(VIEW_SCRATCH)
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+.PHONY: views
+
 $(eval $(call content_stamp,picture,$(BUILD)/groute.def flow/picture.tcl $(BUILD)/groute.odb $(FLOW_COMMON),))
 $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)

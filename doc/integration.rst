@@ -141,3 +141,129 @@ chains         clock
 ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns cycle outside the
 block, counted from the mean arrival of the chain's clock. The functional
 budgets keep the values above.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off set into ``views/`` in the build folder
+(``build/flow/views`` by default). Every view is made from the final database
+of the routed layout, so they all describe the same block. A view is written
+again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - how it is made
+     - corner
+   * - ``mstb.gds``
+     - layout, top cell ``mstb``, 2405.8 x 1852.3 um
+     - copy of the flow's final GDS
+     - all
+   * - ``mstb.v``
+     - routed netlist without fill cells, taps or supply pins
+     - ``write_verilog``
+     - all
+   * - ``mstb.lef``
+     - abstract with the 1,101 signal pins, the supply straps and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - all
+   * - ``mstb_ss_100C_1v60.lib``
+     - timing model, one cell ``mstb``
+     - ``write_timing_model`` on parasitics extracted with the kit's max RC
+       rules
+     - ss, 1.60 V, 100 C
+   * - ``mstb_tt_025C_1v80.lib``
+     - timing model, one cell ``mstb``
+     - the same with the nominal RC rules
+     - tt, 1.80 V, 25 C
+   * - ``mstb_ff_n40C_1v95.lib``
+     - timing model, one cell ``mstb``
+     - the same with the min RC rules
+     - ff, 1.95 V, -40 C
+   * - ``mstb_<corner>.spef``
+     - parasitics of every routed net, named as in ``mstb.v``
+     - ``extract_parasitics`` in the same session as the corner's model
+     - each of the three
+   * - ``mstb_func.sdc``
+     - constraints for operation
+     - ``write_sdc`` after reading ``constraints/mstb_func.sdc`` on the routed
+       block
+     - all
+   * - ``mstb_shift.sdc``
+     - constraints for scan shift
+     - ``write_sdc`` after reading ``constraints/mstb_shift.sdc`` on the
+       routed block
+     - all
+
+The netlist has no supply pins, so it serves timing and simulation but not
+LVS, which needs the GDS.
+
+Timing models
+-------------
+
+Each corner's model is written in a session of its own, with only that
+corner's cell library loaded. With several corners in one session the fast
+model would take the slow clock-to-output delays and hide hold misses at the
+top. The models are also written from a copy of the functional SDC without its
+``set_driving_cell`` lines, because ``write_timing_model`` would otherwise add
+the clock port's driving cell to every arc. The top times the real driver of
+each clock itself.
+
+The arcs count from the clock port, so they include our clock trees. They hold
+no on-chip variation, and a top that derates every cell by 5% early and late,
+as our sign-off does, gets the block's own figures. For example, the ss model
+gives ``port0_valid`` 4.16 ns after ``core_clk`` with 10 fF of load, and
+4.16 x 1.05 = 4.37 ns is what the netlist and SPEF give with our SDC. The
+table gives clock-to-output delays with 10 fF of load, from the routed layout
+on which the views were first checked.
+
+=================  ============  ============  ============
+output             ss (ns)       tt (ns)       ff (ns)
+=================  ============  ============  ============
+``port0_valid``    4.16          2.25          1.49
+``osd_out[0]``     3.99          2.17          1.45
+``apb_rdata[0]``   1.79          0.94          0.60
+=================  ============  ============  ============
+
+The models cover operation only. ``test_mode`` and ``scan_en`` are held at 0
+and have no arcs, and neither have ``apb_addr[1:0]`` and ``apb_wdata[31:26]``,
+which the block does not read. The resets and ``scan_in`` have setup arcs but
+no hold arcs, since their hold check is a false path. ``write_timing_model``
+leaves out exceptions given with ``-to``, so the 6.0 ns bound on ``scan_out``
+is missing from the models and ``scan_out`` has ordinary clock-to-output arcs.
+
+The SRAM has only a typical Liberty view, which stands in at every corner, as
+it does in our flow. Every port starts or ends at a register, so no port arc
+passes through an SRAM. The minimum ``core_clk`` period that each model gives
+does include the SRAM read paths, and it is an estimate.
+
+Constraints
+-----------
+
+The SDC files in ``constraints/`` source ``/opt/signoff/sdc.tcl``, a helper of
+our sign-off tool that finds the register nearest the mean clock arrival for
+the port budgets. An integrator does not have it, so the hand-off copies are
+written out by ``write_sdc`` after the originals were read on the routed block
+with the ss and ff parasitics. They need no other file. Each budget that counts
+from the mean arrival names the chosen register's clock pin with
+``-reference_pin``. That pin exists only in ``mstb.v``, so these files time the
+block from its netlist and SPEF. At the top, where the block is the Liberty
+model, the top's own SDC constrains its ports.
+
+The copies list every port on a line of its own, and their driving cells name
+no library, so one file serves at every corner. With the same netlist and
+SPEF they give the same worst slack for every clock as the originals, to
+within 1 ps at ss and at ff.
+
+Abstract
+--------
+
+The abstract obstructs the whole outline on li1 and met1 to met5, so no
+top-level wire crosses the block. The signal pins lie on met2, met3 and met4
+on the edges given under *Neighbours*. Each carries the antenna areas of the
+routed layout, except the eight unread APB inputs, which drive no gate. The
+supplies are 34 ``VDD`` and 34 ``VSS`` straps on met5, 1.6 um wide, running
+from 10.12 um inside the west edge to 10.12 um inside the east edge. The top's
+grid must join them on met5.

@@ -1,0 +1,67 @@
+# Hand-off views of the routed block, one kind of view a session
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set view $::env(VIEW)
+set database $::env(VIEW_DB)
+
+proc read_block {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    read_lef $::env(SRAM_LEF)
+    read_db $::database
+}
+
+proc read_routed_constraints {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+switch $view {
+    abstract {
+        read_block
+        write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+        write_verilog -remove_cells [list $tap_master {*}$fill_masters] $::env(VIEW_NETLIST)
+    }
+    corner {
+        # The SRAM has only its typical view, so it stands in at every corner, as in the flow.
+        read_liberty $::env(VIEW_CELL_LIB)
+        read_liberty $::env(SRAM_LIB)
+        read_block
+        read_routed_constraints $::env(VIEW_SDC)
+
+        extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+        write_spef $::env(VIEW_SPEF)
+        read_spef $::env(VIEW_SPEF)
+
+        write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIBERTY)
+    }
+    constraints {
+        # Both corners are loaded, so that each port budget names the register
+        # nearest the mean clock arrival at ss and at ff alike.
+        define_corners $slow_corner $fast_corner
+        read_liberty -corner $slow_corner $::env(LIB_SLOW)
+        read_liberty -corner $fast_corner $::env(LIB_FAST)
+        foreach corner [list $slow_corner $fast_corner] {
+            read_liberty -corner $corner $::env(SRAM_LIB)
+        }
+        read_block
+        read_spef -corner $slow_corner $::env(VIEW_SPEF_SLOW)
+        read_spef -corner $fast_corner $::env(VIEW_SPEF_FAST)
+        read_routed_constraints $::env(VIEW_SDC)
+        write_sdc $::env(VIEW_SDC_OUT)
+
+        # write_sdc names the slow library in every set_driving_cell, which a
+        # session at another corner does not load, so that name is dropped.
+        set channel [open $::env(VIEW_SDC_OUT) r]
+        set text [read $channel]
+        close $channel
+        set channel [open $::env(VIEW_SDC_OUT) w]
+        puts -nonewline $channel [regsub -all { -library \S+} $text {}]
+        close $channel
+    }
+    default {
+        fail "unknown view $view"
+    }
+}
