@@ -174,8 +174,8 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 # The placer judges congestion on all tracks, while the router keeps back
 # the layer adjustments, so the placer aims at the share left to the router.
-global_placement -timing_driven -density $place_density \
-    -routability_target_rc_metric $routability_target
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+    -routability_target_rc_metric $routability_target -routability_max_density $routability_max_density
 
 # scan chains by location
 proc clock_root {net} {

@@ -70,6 +70,12 @@ set scan_band 40.0
 set place_density 0.50
 # tracks left by the layer adjustments over all tracks, met1 to met4
 set routability_target 0.67
+# Making room for wires, the placer raised its density target to 0.79 and
+# packed the lane entries and port registers by their pins above 100% of
+# a 20 um square. Held to 0.65, global route after the tree overflowed
+# less on each of three seeds.
+set routability_max_density 0.65
+set place_seed 1
 set ocv_derate 0.05
 set max_fanout 24
 
