@@ -29,13 +29,13 @@ that holds the SRAM array and gives 46% at an outline of 1.3:1.
 Figure                                  Value
 ======================================  =====================
 standard cells with scan flops          605,700 um2
-taps                                    32,100 um2
-placeable area                          1,390,500 um2
+taps                                    32,000 um2
+placeable area                          1,389,800 um2
 utilization at the floorplan            45.9%
-die                                     2405.80 x 1852.32 um
-core (10.12 um and 10.88 um margins)    2385.56 x 1830.56 um
-strips west and east                    166.52, 249.74 um
-strips south and north                  169.32, 177.74 um
+die                                     2403.04 x 1849.60 um
+core (10.12 um and 10.88 um margins)    2382.80 x 1827.84 um
+strips west and east                    168.36, 252.50 um
+strips south and north                  169.32, 175.02 um
 ======================================  =====================
 
 North and south halve the height. West and east share the width by the
@@ -109,7 +109,7 @@ corridor. Only nets that reach beyond the SRAM count, so the unread
 =================================  ===========================================  ====  =========
 Corridor                           Nets along it                                Nets  Width
 =================================  ===========================================  ====  =========
-between the banks (north-south)    257 OSD bits, one read face (35), one        332   208.38 um
+between the banks (north-south)    257 OSD bits, one read face (35), one        332   201.02 um
                                    write face (40)
 between the columns of a bank      one read face (35), one write face (40)      75    47.38 um
 between the rows (east-west)       bank 1 south-row write data (76), bank 0     231   117.30 um
@@ -237,6 +237,13 @@ eighth against the default of 1.0. Without the placer's room for wires the
 overflow after the clock tree rose from 3,100 and 1,700 tracks to 6,600
 and 2,300 for two placer seeds.
 
+To make that room the placer swells the cells in crowded gcells and raises
+its density target to fit them. Left free it went to 0.79 and packed the
+lane elastic buffer entries against the lane pins, and the port registers
+by the port pins, above 100% of a 20 um square. The script holds the
+target to 0.65, which lowered the overflow after the tree on each of three
+seeds (run 4).
+
 Clock trees
 ===========
 
@@ -312,10 +319,11 @@ and hold holds. Filler cells then close the rows.
 Placement repairs the trees of ``scan_en`` and ``test_mode`` the same way,
 with their case analysis lifted, since they are constant in both modes and
 would otherwise keep all their loads. Every port but the clocks and the
-constant inputs gets a buffer. The tie cell keeps a free site on each side
-and ``and2_0`` one on its left at every legalization, because their NPC
-shapes leave a notch narrower than 0.27 um (rule npc.2) beside some
-neighbours, such as ``o21ai_0`` left of ``and2_0``.
+constant inputs gets a buffer. The tie cell and ``and2_0`` keep a free site on
+each side at every legalization, because their NPC shapes leave a notch
+narrower than 0.27 um (rule npc.2) beside some neighbours, such as
+``o21ai_0`` left of ``and2_0``. Every such pair among the library's cells,
+mirrored or not, holds one of the two.
 
 The final stage writes the database, the DEF and the netlist before it
 extracts parasitics, since extraction drops the router's patches. The GDS

@@ -9,11 +9,11 @@ set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 # The NPC shapes of these cells leave a notch under 0.27 um (npc.2) beside
-# some neighbours: the tie cell on either side, and2_0 on its left. Each
-# keeps a free site there at every legalization.
+# some neighbours, on either side once the placer mirrors a cell. Each
+# keeps a free site on both sides at every legalization.
 set npc_padding {
     sky130_fd_sc_hd__conb_1 {-left 1 -right 1}
-    sky130_fd_sc_hd__and2_0 {-left 1}
+    sky130_fd_sc_hd__and2_0 {-left 1 -right 1}
 }
 set signal_layers met1-met4
 set clock_layers met3-met4
