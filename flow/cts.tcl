@@ -52,8 +52,9 @@ puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 pad_npc_cells
 detailed_placement
 
-# trees
-clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells
+# trees, with any options of the tree builder's own from CTS_ARGS
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
 set_propagated_clock [all_clocks]
 detailed_placement
