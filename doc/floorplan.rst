@@ -250,7 +250,12 @@ Clock trees
 The ``core_clk`` tree reaches 12,100 clock pins at the slow corner, the
 sixteen SRAM clock pins among them, and each lane tree reaches its 643
 registers. Every clock gate is balanced against the ungated registers, so
-the deepest gated branch sets the insertion delay.
+the deepest gated branch sets the insertion delay. Some gates drive
+registers that spread over a whole strip, such as the 128 bits of a write
+staging entry, and with one gate each these branches took 3.85 ns at the
+slow corner against the 3.5 ns target (run 5). The tree builder therefore
+copies such gates, and each copy stands beside its share of the
+registers.
 
 The tree builder may spend skew on timing, so the clock tree script bounds
 the whole skew at 0.3 ns, which keeps every register on a port path within
