@@ -49,3 +49,30 @@ defines utilization.
      - 4,765
      - 2 (npc.2)
      - 45.9% floorplan, 56.0% end
+   * - 4
+     - ``r04_congestion.rst``
+     - global route, seven variants
+     - +1.716 (global route, change A); +1.893 (change F)
+     - 0
+     - not timed
+     - 1,209 (A), 862 (F)
+     - not routed
+     - 45.9% floorplan
+   * - 5
+     - ``r05_signoff.rst``
+     - GDS, whole sign-off
+     - +1.861 (ss, extracted)
+     - 0
+     - +0.087 (ff, shift)
+     - 1,209
+     - 1 (npc.2)
+     - 45.9% floorplan, 56.2% end
+   * - 6
+     - ``r05_signoff.rst``
+     - GDS, sign-off stopped
+     - not timed
+     - not timed
+     - not timed
+     - 2,987
+     - not checked
+     - 45.9% floorplan

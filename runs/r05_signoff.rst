@@ -65,4 +65,7 @@ Causes and fixes:
 Run 6, a clean checkout of ``6b53b2e`` with the padding fix and the
 placer's density held to 0.65, was stopped during its sign-off once its
 clock tree showed the same depth (3.573 to 3.757 ns by the builder's own
-report); run 7 followed with the gate copies.
+report); run 7 followed with the gate copies. Run 6's global route after
+the tree overflowed by 2,987 tracks, where the same settings before the
+padding change gave 862: the free site beside 172 cells moved the
+placement about as much as a new placer seed does (run 4).
