@@ -158,7 +158,7 @@ again only when the content of its inputs changes.
      - how it is made
      - corner
    * - ``mstb.gds``
-     - layout, top cell ``mstb``, 2405.8 x 1852.3 um
+     - layout, top cell ``mstb``, 2403.0 x 1849.6 um
      - copy of the flow's final GDS
      - all
    * - ``mstb.v``
@@ -213,18 +213,19 @@ each clock itself.
 
 The arcs count from the clock port, so they include our clock trees. They hold
 no on-chip variation, and a top that derates every cell by 5% early and late,
-as our sign-off does, gets the block's own figures. For example, the ss model
-gives ``port0_valid`` 4.16 ns after ``core_clk`` with 10 fF of load, and
-4.16 x 1.05 = 4.37 ns is what the netlist and SPEF give with our SDC. The
-table gives clock-to-output delays with 10 fF of load, from the routed layout
-on which the views were first checked.
+as our sign-off does, gets the block's own figures. On run 3's layout, where
+the views were first checked, the ss model gave ``port0_valid`` 4.16 ns after
+``core_clk`` with 10 fF of load, and 4.16 x 1.05 = 4.37 ns is what the
+netlist and SPEF gave with our SDC. The table gives clock-to-output delays
+with 10 fF of load from the views of run 7. Every one of the 624 arcs is
+slower at ss than at tt, and at tt than at ff.
 
 =================  ============  ============  ============
 output             ss (ns)       tt (ns)       ff (ns)
 =================  ============  ============  ============
-``port0_valid``    4.16          2.25          1.49
-``osd_out[0]``     3.99          2.17          1.45
-``apb_rdata[0]``   1.79          0.94          0.60
+``port0_valid``    4.35          2.33          1.53
+``osd_out[0]``     3.82          2.08          1.38
+``apb_rdata[0]``   1.78          0.93          0.59
 =================  ============  ============  ============
 
 The models cover operation only. ``test_mode`` and ``scan_en`` are held at 0
@@ -264,6 +265,6 @@ The abstract obstructs the whole outline on li1 and met1 to met5, so no
 top-level wire crosses the block. The signal pins lie on met2, met3 and met4
 on the edges given under *Neighbours*. Each carries the antenna areas of the
 routed layout, except the eight unread APB inputs, which drive no gate. The
-supplies are 34 ``VDD`` and 34 ``VSS`` straps on met5, 1.6 um wide, running
+supplies are 35 ``VDD`` and 35 ``VSS`` straps on met5 (run 7), 1.6 um wide, running
 from 10.12 um inside the west edge to 10.12 um inside the east edge. The top's
 grid must join them on met5.
