@@ -109,14 +109,17 @@ the four-state simulator.
      - Corridors hold only wrapper registers, OSD stages and buffers and count
        as blockage. The outline is computed from the first synthesis.
      - placement run, utilization figure
-     - run 3: 45.9% at the floorplan, 56.0% at the end
+     - run 7: 45.9% at the floorplan, 56.5% at the end
    * - R11
      - The channel between the SRAM rows cannot carry the east-west buses.
      - high
      - Corridors are sized from their net counts at 70% of the adjusted
        tracks, and the floorplan document lists the counts.
      - global route, no overflow
-     - open: run 3's global route overflows by 4,765 tracks after the tree; detailed route clean
+     - open: in run 7 the corridors and the row channel hold 10 tracks of
+       the global route's overflow after the tree and its repairs, and the
+       strips 1,337 (none over the real tracks); detailed routing is
+       clean, and run 4 records seven attempts
    * - R12
      - No single orientation gives write pins west and read pins east.
      - medium
@@ -132,7 +135,7 @@ the four-state simulator.
        stages, with 0.1 ns of local skew. The Gray report counts clock arrival
        and data together.
      - Gray report, skew script
-     - passes, Gray report and clock report of run 3
+     - passes, Gray report and clock report of runs 3 and 7
    * - S1
      - A line's last bytes sit in the demapper's part-filled word until later
        data arrive, so the line end waits and the tail can be lost.

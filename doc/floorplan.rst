@@ -284,15 +284,15 @@ scan inputs get hold repair as the functional ones do.
 ====================  =========  ==============  ==============  ===========
 Clock (ss_100C_1v60)  Registers  Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,126     3.45            0.49            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.36 to 2.02    0.05 to 0.17    3.0, 0.5
-``pclk``              82         0.75            0.02
+``core_clk``          12,126     3.42            0.42            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.51 to 1.80    0.05 to 0.07    3.0, 0.5
+``pclk``              82         0.61            0.02
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of the routed design with its extracted
-parasitics and the constraints' 5% derate. At ff_n40C_1v95 the ``core_clk``
-tree is 1.29 ns deep with 0.18 ns of skew. The Gray groups show no local
-skew at either corner.
+The figures are the late arrivals of run 7's routed design with its
+extracted parasitics and the constraints' 5% derate. At ff_n40C_1v95 the
+``core_clk`` tree is 1.29 ns deep with 0.17 ns of skew. The Gray groups
+show at most 0.001 ns of local skew at either corner.
 
 Routing
 =======

@@ -42,7 +42,7 @@ STREAMS    cells   registers
 =========  ======  =========
 
 After the timing work on both sides the design is 43,163 cells at
-``STREAMS`` = 2 (run 3).
+``STREAMS`` = 2 (runs 3 to 7).
 
 Symbols and framing
 ===================

@@ -76,3 +76,12 @@ defines utilization.
      - 2,987
      - not checked
      - 45.9% floorplan
+   * - 7
+     - ``r07_signoff.rst``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +2.103 (ss, extracted)
+     - 0
+     - +0.099 (ff, shift)
+     - 1,432
+     - 0
+     - 45.9% floorplan, 56.5% end

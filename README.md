@@ -10,37 +10,40 @@ the value whose synthesis came nearest the planned 36,000 cells.
 
 ![placed and routed layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off run (run 3) ended
-`SIGNOFF FAIL` with 26 checks passed and three failed: electrical (slews on
-the scan enable tree, one capacitance, unbuffered outputs), drc (two `npc.2`
-markers beside tie cells) and crossings (a shift entry that matched nothing,
-since removed from the configuration). The open items stand in
-`signoff/pending`.
+The design is **signed off**: run 7, a clean checkout of commit `3529d8a`
+rebuilt to GDS with `make gds picture views`, ended `SIGNOFF PASS` with 29
+checks passed, and every one of the project's own checks passed on it
+(`runs/r07_signoff.rst`). One target that the sign-off command does not
+judge is missed: global routing after the clock tree still overflows the
+adjusted track capacity in the edge strips, though no gcell lacks real
+tracks and detailed routing is clean. It stands in `signoff/pending`, and
+`runs/r04_congestion.rst` records the attempts.
 
 ## Targets and results
 
-Figures from run 3 (`runs/r03_signoff.rst`): the committed flow of commit
-`65eb7f5` rebuilt from a clean checkout, then `signoff run` and the project's
-own checks on it. Timing is at 5% OCV with extracted parasitics. Paths that
+Figures from run 7: `signoff run` and the project's own checks on the
+rebuilt layout. Timing is at 5% OCV with extracted parasitics. Paths that
 touch the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| setup, func, all clocks | slack of 0 or more | +1.504 ns at ss, +4.067 at tt, +4.520 at ff | sign-off `slack` |
-| hold, func | slack of 0 or more | +0.110 ns at ss, +0.163 at tt, +0.082 at ff | sign-off `slack` |
-| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.738 ns, hold +0.082 ns at worst | sign-off `slack` |
+| setup, func, all clocks | slack of 0 or more | +2.103 ns at ss, +4.093 at tt, +4.516 at ff | sign-off `slack` |
+| hold, func | slack of 0 or more | +0.377 ns at ss, +0.187 at tt, +0.100 at ff | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.842 ns, hold +0.099 ns at worst | sign-off `slack` |
 | lane symbols per lane clock | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,163 after synthesis, 62,618 placed with taps | sign-off `size`, `placement` |
-| utilization at the floorplan | 46% | 45.9% (56.0% at the end) | clock report |
-| outline | 1.3:1 | 2405.8 x 1852.3 um die | sign-off `placement` |
-| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.054 ns, data at most 0.881 ns at ss | Gray report |
-| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.465 ns, 3.450 ns at ss | clock report |
-| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.204 ns, 1.976 ns at ss | clock report |
-| static IR drop | 3% per rail | 0.03% on each rail, 168 mW | sign-off `ir`, `power` |
-| DRC, LVS | clean | 2 DRC markers (`npc.2`), LVS clean | sign-off `drc`, `lvs` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.4%; 29 of 30, 19 of 20 | sign-off |
+| cells | about 36,000 | 43,163 after synthesis, 63,657 placed with taps | sign-off `size`, `placement` |
+| utilization at the floorplan | 46% | 45.9% (56.5% at the end) | clock report |
+| outline | 1.3:1 | 2403.0 x 1849.6 um die | sign-off `placement` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.080 ns, data at most 0.874 ns at ss | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.423 ns, 3.421 ns at ss | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.069 ns, 1.804 ns at ss | clock report |
+| static IR drop | 3% per rail | 0.09% on each rail, 168.7 mW | sign-off `ir`, `power` |
+| DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | sign-off `electrical` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.4%; 30 of 30, 20 of 20 | sign-off |
 | signals on met1 to met4, power on met4 and met5 | | as required | sign-off `routing`, floorplan check |
+| global route after the clock tree | no overflow | 1,432 tracks over the adjusted capacity, none over the real tracks (missed) | flow's global route stage |
 
 The Gray report and the clock report read the routed design with the flow's
 extracted parasitics at ss_100C_1v60 and ff_n40C_1v95. The IR figure feeds
@@ -62,7 +65,8 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 |---|---|
 | `make synth` | synthesizes `rtl/` with `constraints/mstb_func.sdc` |
 | `make place` | floorplan, power grid, scan insertion, placement with scan stitching |
-| `make gds` | clock trees, repair, routing, antenna repair, fill, final views and GDS |
+| `make gds` | clock trees, repair, routing, antenna repair, routed repairs, fill, final views and GDS |
+| `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC per mode |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
 | `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` on it, then the own checks |
