@@ -421,7 +421,7 @@ own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad
 # Whole sign-off: the layout to GDS, the sign-off command on it, then the
 # project's own checks. A clean checkout rebuilds everything first.
 SIGNOFF_OUT ?= $(BUILD)/signoff
-signoff: gds
+signoff: gds views
 	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
 .PHONY: signoff

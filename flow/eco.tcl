@@ -127,17 +127,7 @@ proc repair_round {round} {
     global_route -end_incremental -allow_congestion
     puts "eco round $round: $changed new or resized cells, [array size touched] nets routed again"
 
-    utl::teeStringBegin
-    detailed_route -bottom_routing_layer $::bottom_signal_layer -top_routing_layer $::top_signal_layer \
-        -output_drc [file join $::reports eco_drc.rpt] -verbose 1
-    set log [utl::teeStringEnd]
-    set violations ""
-    foreach line [split $log \n] {
-        regexp {Number of violations = (\d+)} $line -> violations
-    }
-    if {$violations eq ""} {
-        fail "no violation count in the router's log"
-    }
+    set violations [route_in_detail [file join $::reports eco_drc.rpt]]
     puts "eco round $round: $violations routing violations left"
     if {$violations > 0} {
         fail "routing violations after the repairs"

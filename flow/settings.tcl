@@ -243,6 +243,22 @@ proc pad_npc_cells {} {
     }
 }
 
+# detailed route on the signal layers; returns the router's violation count
+proc route_in_detail {drc_report} {
+    utl::teeStringBegin
+    detailed_route -bottom_routing_layer $::bottom_signal_layer -top_routing_layer $::top_signal_layer \
+        -output_drc $drc_report -verbose 1
+    set log [utl::teeStringEnd]
+    set violations ""
+    foreach line [split $log \n] {
+        regexp {Number of violations = (\d+)} $line -> violations
+    }
+    if {$violations eq ""} {
+        fail "no violation count in the router's log"
+    }
+    return $violations
+}
+
 proc check_legal {} {
     utl::teeStringBegin
     check_placement -verbose

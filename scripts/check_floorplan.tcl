@@ -2,23 +2,8 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set passed 0
-set failed 0
-
-proc verdict {ok item detail} {
-    if {$ok} {
-        puts "PASS $item: $detail"
-        incr ::passed
-    } else {
-        puts "FAIL $item: $detail"
-        incr ::failed
-    }
-}
-
-proc finish {} {
-    puts "check_floorplan: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0}]
-}
+set report_name check_floorplan
+source [file join [file dirname [info script]] layout_common.tcl]
 
 # CHECK_DB names the database and CHECK_STAGE says which it is: "start" is
 # the design after the scan swap and before placement, which holds the
@@ -40,8 +25,6 @@ if {[catch {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-
-source [file join [file dirname [info script]] .. flow placeable_area.tcl]
 
 set figure [utilization $block]
 if {$figure eq ""} {
