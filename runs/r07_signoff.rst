@@ -7,8 +7,10 @@ views with ``make gds picture views`` at 8 threads in 8 minutes 7 seconds
 (clock trees 89 s, global route 52 s, detailed route 37 s, routed repairs
 69 s, GDS 71 s). ``signoff run signoff/mstb.toml -j 8 --record`` then ran
 every check on it in 50 minutes, and ``make own-checks`` ran the project's
-own checks. The commits after ``3529d8a`` change only documents and run
-records.
+own checks. The commits after ``3529d8a`` change documents and run records,
+and fold repeated code in the flow and the floorplan check. A clean rebuild
+of ``087849f`` with ``make gds`` at 8 threads gave byte-identical
+``synth.v``, ``place.def``, ``groute.def``, ``final.def`` and ``final.v``.
 
 Sign-off
 ========
