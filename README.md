@@ -69,7 +69,7 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC per mode |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
-| `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` on it, then the own checks |
+| `make signoff` | the layout to GDS and the hand-off views, `signoff run signoff/mstb.toml` on them, then the own checks |
 
 ## RTL freeze
 
