@@ -119,7 +119,9 @@ the four-state simulator.
      - open: in run 7 the corridors and the row channel hold 10 tracks of
        the global route's overflow after the tree and its repairs, and the
        strips 1,337 (none over the real tracks); detailed routing is
-       clean, and run 4 records seven attempts
+       clean. Run 4 records seven attempts, and run 8 six more and the
+       cause: the side strips are about 5 to 10% short of vertical tracks
+       for the buses that run along them
    * - R12
      - No single orientation gives write pins west and read pins east.
      - medium

@@ -47,7 +47,10 @@ the west, while each strip offered about 460 tracks. The west strip
 therefore gets 40% of the side width. On one netlist, the first global
 route after placement overflowed by 5,300 tracks with equal strips, by
 5,000 with 43% for the west and by 450 to 1,900 (two placer seeds) with
-40%. Widths sized by cell area are worse still, because the write side
+40%. On the final netlist (run 8) the router's guides cross the middle of
+the west strip with 438 nets and the east strip with 593, against about
+395 and 590 adjusted vertical tracks, and a 46% share for the west moved
+the overflow to the east strip, so the share stays at 40%. Widths sized by cell area are worse still, because the write side
 counts to the west and the read side then spills all round the array
 (64,100 tracks of overflow in an early run). No strip is narrower than two
 tap distances and the halo (36 um), because rows that short get no taps,
