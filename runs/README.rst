@@ -85,3 +85,22 @@ defines utilization.
      - 1,432
      - 0
      - 45.9% floorplan, 56.5% end
+   * - 8
+     - ``r08_strip_capacity.rst``
+     - global route, six variants over one to three seeds
+     - +0.412 (place), +1.772 (global route), base seed 1
+     - 0
+     - not timed
+     - 1,432 (base; 1,347 after repair); variants 1,129 to 4,841 after
+       repair
+     - not routed
+     - 45.9% floorplan
+   * - 9
+     - ``r09_signoff.rst``
+     - GDS, whole sign-off on a new machine: SIGNOFF PASS
+     - +2.103 (ss, extracted)
+     - 0
+     - +0.099 (ff, shift)
+     - 1,432
+     - 0
+     - 45.9% floorplan, 56.5% end
