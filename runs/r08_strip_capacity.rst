@@ -2,7 +2,7 @@
 Run 8: routing capacity of the edge strips
 ==============================================
 
-Run 7 signed off with the global route after the clock tree 1,432 tracks
+Run 7 passed sign-off with the global route after the clock tree 1,432 tracks
 over the adjusted capacity (1,347 after its repairs), none over the real
 tracks. This run looked for the cause on a new machine and tried six more
 changes, each taken from synthesis to global route at 8 threads.
