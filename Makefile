@@ -418,10 +418,21 @@ xcheck-bad: $(SRAM_LEF)
 
 own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad
 
+# IR feed points of the sign-off configuration, written from the final
+# layout. The committed file must match the layout that is signed off.
+POWER_SOURCES = signoff/power_sources.toml
+$(BUILD)/power_sources.toml: $(BUILD)/final.odb flow/power_sources.tcl $(FLOW_COMMON)
+	$(call run_stage,power_sources,SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$@ $(LAYOUT) flow/power_sources.tcl)
+power-sources: $(BUILD)/power_sources.toml
+	cp $< $(POWER_SOURCES)
+power-sources-current: $(BUILD)/power_sources.toml
+	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) does not match the layout: run make power-sources"; exit 1; }
+.PHONY: power-sources power-sources-current
+
 # Whole sign-off: the layout to GDS, the sign-off command on it, then the
 # project's own checks. A clean checkout rebuilds everything first.
 SIGNOFF_OUT ?= $(BUILD)/signoff
-signoff: gds views
+signoff: gds views power-sources-current
 	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
 .PHONY: signoff

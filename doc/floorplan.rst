@@ -202,6 +202,15 @@ joins the grid through its ring. Regular met5 pairs that would crowd a ring
 strap are left out. The met5 straps are the block's VDD and VSS pins. The
 stage fails if any supply pin is left off its net or the grid.
 
+Since nothing lies above met5, the hub can only feed a strap at its two
+ends, and the static IR analysis feeds it there. The drop then lies mostly
+along the met5 straps and is largest at the SRAMs in the middle of the die,
+each of which draws its 8 mW over 1.2 mm of strap from either end: 2.03% on
+VSS and 2.02% on VDD in run 10, against 0.09% with every strap fed along
+its whole length (run 9). ``make power-sources`` writes the feed points
+into the sign-off configuration from the final layout, and ``make signoff``
+stops if they no longer match it.
+
 Scan
 ====
 

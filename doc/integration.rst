@@ -265,6 +265,10 @@ The abstract obstructs the whole outline on li1 and met1 to met5, so no
 top-level wire crosses the block. The signal pins lie on met2, met3 and met4
 on the edges given under *Neighbours*. Each carries the antenna areas of the
 routed layout, except the eight unread APB inputs, which drive no gate. The
-supplies are 35 ``VDD`` and 35 ``VSS`` straps on met5 (run 7), 1.6 um wide, running
-from 10.12 um inside the west edge to 10.12 um inside the east edge. The top's
-grid must join them on met5.
+supplies are 34 ``VDD`` and 34 ``VSS`` straps on met5, 1.6 um wide, running
+from 10.12 um inside the west edge to 10.12 um inside the east edge. Nothing
+lies above met5, so the top's grid must join each strap on met5 at both of
+its ends. The block's static IR analysis feeds the straps at exactly those
+points, and with ideal supplies there the drop inside the block reaches
+2.03% on ``VSS`` and 2.02% on ``VDD`` (run 10), worst at the SRAMs in the
+middle of the die. The hub's own drop to the strap ends adds to this.

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run 9: whole sign-off on a new machine, SIGNOFF PASS
-==================================================
+====================================================
 
 The machine was replaced, so a clean checkout of commit ``f958017`` was
 rebuilt from an empty ``build/`` with ``make signoff picture`` at 8 threads.

@@ -1,4 +1,4 @@
-include = "signoff/mstb.limits.toml"
+include = ["signoff/mstb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # the layout folder; a run on a snapshot gives -D layout=build/NAME
@@ -200,7 +200,8 @@ from = ["core_rst_n", "rx_rst*_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets from the hub, released through reset synchronizers"
 
-# Static IR drop. The hub feeds us over our own VDD and VSS pins, which are the met5 straps of the
-# power grid, so signoff feeds each net there and no other sources are listed.
+# Static IR drop. Our VDD and VSS pins are the met5 straps of the power grid, and nothing lies
+# above met5, so the hub's grid meets them only where they end at the west and east edges. The
+# feed points there are in power_sources.toml, and the drop along each strap counts as ours.
 [power]
 mode = "func"

@@ -44,7 +44,7 @@ view and are estimates.
 | Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.080 ns, data at most 0.874 ns at ss | Gray report |
 | core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.423 ns, 3.421 ns at ss | clock report |
 | lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.069 ns, 1.804 ns at ss | clock report |
-| static IR drop | 3% per rail | 0.09% on each rail, 168.7 mW | sign-off `ir`, `power` |
+| static IR drop | 3% per rail | 2.02% on VDD, 2.03% on VSS, 168.7 mW | sign-off `ir`, `power` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | sign-off `electrical` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.4%; 30 of 30, 20 of 20 | sign-off |
@@ -53,7 +53,8 @@ view and are estimates.
 
 The Gray report and the clock report read the routed design with the flow's
 extracted parasitics at ss_100C_1v60 and ff_n40C_1v95. The IR figure feeds
-each rail over the block's met5 pin shapes, which the hub's grid reaches.
+each met5 strap at its west and east ends, the only places where the hub's
+grid can meet it, so the drop along the straps counts as the block's.
 
 ## Using it
 
@@ -74,6 +75,7 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make gds` | clock trees, repair, routing, antenna repair, routed repairs, fill, final views and GDS |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC per mode |
 | `make equivalence` | proves the placed netlist equal to the RTL |
+| `make power-sources` | writes the IR feed points of `signoff/power_sources.toml` from the final layout |
 | `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
 | `make signoff` | the layout to GDS and the hand-off views, `signoff run signoff/mstb.toml` on them, then the own checks |
 
