@@ -104,3 +104,12 @@ defines utilization.
      - 1,432
      - 0
      - 45.9% floorplan, 56.5% end
+   * - 10
+     - ``r10_signoff.rst``
+     - GDS, whole sign-off, IR fed at the strap ends: SIGNOFF PASS
+     - +2.103 (ss, extracted)
+     - 0
+     - +0.099 (ff, shift)
+     - 1,432
+     - 0
+     - 45.9% floorplan, 56.5% end

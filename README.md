@@ -10,26 +10,25 @@ the value whose synthesis came nearest the planned 36,000 cells.
 
 ![placed and routed layout](runs/layout.png)
 
-The design is **not signed off**. Its sign-off runs pass: run 9, a clean
-checkout of commit `f958017` rebuilt on a new machine with `make signoff`,
-ended `SIGNOFF PASS` with 30 checks passed, every figure equal to run 7's,
-and every one of the project's own checks passed on it
-(`runs/r09_signoff.rst`). One target that the sign-off command does not
-judge is missed: global routing after the clock tree overflows the
-adjusted track capacity of the edge strips by 1,432 tracks, though no gcell
-lacks real tracks and detailed routing is clean. Thirteen attempts in runs
-4 and 8 moved the overflow between the strips and the corridors without
-removing it. At the 46% starting utilization and the 1.3:1 outline, the
-side strips have about 5 to 10% fewer adjusted vertical tracks than the
-buses that run along them (`runs/r08_strip_capacity.rst`). The item stands in
-`signoff/pending`, and the hand-off views are built from this layout.
+The design is **not signed off**. Its sign-off runs pass: run 10, a clean
+checkout of commit `21836b0` rebuilt with `make signoff`, ended
+`SIGNOFF PASS` with 30 checks passed, and every one of the project's own checks
+passed on it (`runs/r10_signoff.rst`). Its layout is that of runs 7 and 9.
+One target that the sign-off command does not judge is missed: global
+routing after the clock tree overflows the adjusted track capacity of the
+edge strips by 1,432 tracks, though no gcell lacks real tracks and detailed
+routing is clean. Thirteen attempts in runs 4 and 8 moved the overflow
+between the strips and the corridors without removing it. At the 46%
+starting utilization and the 1.3:1 outline, the side strips have about 5 to
+10% fewer adjusted vertical tracks than the buses that run along them
+(`runs/r08_strip_capacity.rst`). The item stands in `signoff/pending`, and
+the hand-off views are built from this layout.
 
 ## Targets and results
 
-Figures from run 9 (equal to run 7's): `signoff run` and the project's
-own checks on the rebuilt layout. Timing is at 5% OCV with extracted
-parasitics. Paths that touch the SRAMs rest on their typical-only timing
-view and are estimates.
+Figures from run 10: `signoff run` and the project's own checks on the
+rebuilt layout. Timing is at 5% OCV with extracted parasitics. Paths that
+touch the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | requirement | measured | from |
 |---|---|---|---|
