@@ -65,3 +65,6 @@ What stays open
 The global route after the clock tree overflows the adjusted capacity by
 1,432 tracks (1,347 after its repairs), as in runs 7 to 9. That target is
 listed in ``signoff/pending``, so the design is not signed off.
+
+CI (``.ci/run`` on a clean clone of ``0e40538``, empty ``HOME``) passed 7
+of 7 in 3 minutes 2 seconds.
