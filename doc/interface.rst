@@ -107,7 +107,7 @@ offset  name               type  fields
 0x0C    ``DSC``            RW    [12:0] ``SLICE_WIDTH`` pixels, [25:16] ``BPP``
                                  in sixteenths of a bit
 0x10    ``LEVEL``          RO    [9:0] words buffered, [21:16] control entries
-0x14    ``OVERFLOW``       CNT   words dropped on a full region
+0x14    ``OVERFLOW``       CNT   words dropped on a full region or staging
 0x18    ``UNDERFLOW``      CNT   slots stuffed inside a line with payload left
 0x1C    ``BROKEN``         CNT   times the stream was marked broken
 0x20    ``RESTART``        CNT   restarts at LS

@@ -342,10 +342,22 @@ given to any stream, found at most 3 staged words in one stream at
 ``STREAMS`` = 2 and 3, and 4 at ``STREAMS`` = 4, with one LE per stream at the
 worst moment. A replay of the worst traces into the RTL reached the same
 figures. The staging holds 8 words, which is twice the worst case at 4
-streams; 4 would do at 2 streams. An assertion in the RTL holds it below
-overflow at every size. Lines shorter than the 640-byte minimum (an LE and a
-data slot of one stream in every group) complete two words a cycle against
-one write, and no staging depth bounds that.
+streams; 4 would do at 2 streams.
+
+Lines shorter than the 640-byte minimum can complete two words a cycle in
+one stream against its one write a cycle (an LE and a data slot of that
+stream in every group), and no staging depth bounds that. A staging overflow
+is therefore handled like a region overflow. The packer decides each word
+before the staging sees it, so it bounds the staging from what it knows:
+the words staged three cycles earlier plus every word completed since, with
+no writes counted in between. A word that would take this bound above
+``STAGE_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
+broken, which then restarts at its next LS. Three cycles of writes are at
+most three words, so for lines of 640 bytes or more the bound stays at 7 or
+less and never drops a word. Another stream loses at most one bank write
+after each cycle in which it had nothing staged, so it keeps to the figures
+above. An assertion in the RTL holds the staging below overflow at every
+size.
 
 The stream's level is the number of words written and not yet read, plus the
 completed words still in staging, and reads 0 while the stream is broken. A word that completes when the level equals
@@ -446,6 +458,32 @@ tracker counts the data bytes that its port sends after each LS. When the count
 reaches the chunk length, that byte's ``port<p>_chunk_end`` bit is high and the
 count starts again from 0. An LS sent at the port clears the count. Only data
 bytes count.
+
+Line length
+-----------
+
+A line is what a stream carries from an LS to its LE, the chunks of every
+slice across one picture line. The control FIFO depth and the write staging
+assume lines of at least 640 data bytes. A line of K slices carries K chunks of
+``ceil(SLICE_WIDTH * BPP / 128)`` bytes each, so it stays at 640 bytes or
+more when the picture width in pixels times the bits per pixel is at least
+5,120 bits:
+
+==============  =========================================
+bits per pixel  narrowest picture width for 640-byte lines
+==============  =========================================
+6               854
+8               640
+10              512
+12              427
+16              320
+==============  =========================================
+
+For example, a 480-pixel head-up display at 8 bits per pixel sends lines of
+480 bytes, which is under the minimum. Shorter lines are carried while the
+region and the staging have room, and a control FIFO or staging overflow
+breaks the stream and is counted, as described under `Control FIFO`_ and
+`Write path`_.
 
 Read latency
 ------------
