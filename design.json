@@ -112,7 +112,8 @@
       "+test=flow",
       "+test=banks",
       "+test=read_path",
-      "+test=control"
+      "+test=control",
+      "+test=short_lines"
     ]
   },
   "spec": "doc/specification.rst",
