@@ -108,20 +108,24 @@ the four-state simulator.
      - high
      - Corridors hold only wrapper registers, OSD stages and buffers and count
        as blockage. The outline is computed from the first synthesis.
-     - placement run, utilization figure
-     - run 7: 45.9% at the floorplan, 56.5% at the end
+     - utilization figure, detailed route and DRC of the sign-off runs,
+       net counts across the strips (run 8)
+     - passes in runs 7, 9 and 10, with 45.9% at the floorplan and 56.5%
+       at the end, no violation left by the detailed router and DRC clean.
+       Run 8's counts give the strips' routing margin (*Terceira-MSTB
+       floorplan*, *Routing margin*)
    * - R11
      - The channel between the SRAM rows cannot carry the east-west buses.
      - high
      - Corridors are sized from their net counts at 70% of the adjusted
        tracks, and the floorplan document lists the counts.
-     - global route, no overflow
-     - open: in run 7 the corridors and the row channel hold 10 tracks of
-       the global route's overflow after the tree and its repairs, and the
-       strips 1,337 (none over the real tracks); detailed routing is
-       clean. Run 4 records seven attempts, and run 8 six more and the
-       cause: the side strips are about 5 to 10% short of vertical tracks
-       for the buses that run along them
+     - detailed route and DRC of the sign-off runs, global route
+       congestion by region (run 8)
+     - passes in runs 7, 9 and 10, with no violation left by the detailed
+       router and DRC clean. On the sign-off placement (run 8, seed 1) the
+       array with its corridors and row channel held 11 tracks of the
+       global route's excess over the adjusted capacity, and none over the
+       real tracks
    * - R12
      - No single orientation gives write pins west and read pins east.
      - medium
@@ -188,8 +192,14 @@ Weaknesses found later
      - Lines shorter than the 640-byte minimum, with an LE and a data slot of
        one stream in every group, complete two words a cycle against one bank
        write, and the write staging overflows silently in silicon.
-     - Outside the specification. The RTL assertion fires in simulation. Not
-       counted or flagged by the hardware.
+     - Fixed. The packer bounds the staging from the writer's count and
+       drops a word that it could not hold, as at a full region: counted in
+       ``OVERFLOW``, the stream broken until its next LS. Test short_lines
+       sends bursts of 4-byte lines on stream 0 beside legal lines at full
+       rate on stream 1, and checks the counters, the broken flag, the
+       restart at the next LS and every byte of stream 1. On the RTL before
+       the fix the assertion fired and the stream went out of step with
+       ``OVERFLOW`` at 0.
    * - W2
      - A stuck bit of the lane side's settle counter and an inverted reload
        condition of the deskew's SR positions survived the mutants, since the
@@ -200,3 +210,22 @@ Weaknesses found later
        mutant runs read 30 of 30 and 20 of 20. These rounds run one lane
        clock 5% off the others and hold SRs back, which is outside normal
        operation.
+   * - W3
+     - Short lines can bring three control slots of one stream into one port
+       group (LE, LS, a data slot and LE). The slot filler sends at most two
+       a cycle and sent the data behind the third in its place, so padding
+       bytes left as data where an LE belonged. Test short_lines found it on
+       about one random seed in five.
+     - Fixed. The filler stops the stream's data at a third control slot in
+       the cycle, which then waits for the next cycle, as the specification
+       now states under *Filling a stream's slot*. Test short_lines passes
+       on 24 simulator seeds, including the two that failed before.
+   * - W4
+     - A second mutant draw, beside the sign-off's, left four survivors: the
+       writer's ``broken`` input held at 0, the pacer's restart constant, the
+       reset synchronizer's test-mode path and the APB bridge's
+       ``running_q`` never reset. The first only leaves a stale staged count
+       for a cycle after a restart, which the pins show only when a restart
+       follows an overflow with seven or more words staged.
+     - Open. No test kills them yet. The sign-off draw reads 30 of 30 and 20
+       of 20.

@@ -436,6 +436,12 @@ repacker sends:
 Control slots do not use payload. All four slots of a cycle are decided in one
 cycle, with the slot table looked up one cycle ahead.
 
+At most two control slots of one stream are sent in a cycle. Lines of 640
+bytes or more never bring a third into one cycle, but shorter lines can (LE,
+LS, one data slot and LE). The third control slot then waits for the
+stream's next slot, and the stream's slots from it to the end of the cycle
+carry STUFF under rule 4, so no data byte overtakes a control slot.
+
 Payload pacer
 -------------
 
