@@ -49,6 +49,111 @@ foreach {kind pattern} $gray_groups {
 }
 puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 
+# Clock gate copies
+# A staging entry's gate drives 128 registers that follow their bits to the
+# SRAM columns, over most of a strip, and the branches below such gates were
+# the deepest of the tree. Each gate whose registers spread wider than
+# gate_span is copied here, before the tree, and its registers are split by
+# halving the longer side until each share fits. Every copy takes the
+# gate's inputs and stands at the middle of its share.
+proc span_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [center_of [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc center_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_share {iterms} {
+    lassign [span_of $iterms] width height
+    if {max($width, $height) <= [dbu $::gate_span] || [llength $iterms] <= $::gate_share_min} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [center_of [[$iterm getInst] getBBox]] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low {}
+    set high {}
+    foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
+        lappend low [lindex $pair 1]
+    }
+    foreach pair [lrange $keyed $half end] {
+        lappend high [lindex $pair 1]
+    }
+    return [concat [split_share $low] [split_share $high]]
+}
+
+set copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+    if {![string match $gate_master_pattern [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [$gate findITerm GCLK]
+    set gated [$output getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    set shares [split_share $loads]
+    if {[llength $shares] < 2} {
+        continue
+    }
+    incr split_gates
+    set index 0
+    foreach share [lrange $shares 1 end] {
+        incr index
+        set name "[$gate getName]_copy$index"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach term {CLK GATE SCE} {
+            [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach iterm $share {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [center_of [[$iterm getInst] getBBox]] cx cy
+            set x [expr {$x + $cx}]
+            set y [expr {$y + $cy}]
+        }
+        $copy setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    # the original gate moves to its own share
+    set x 0
+    set y 0
+    foreach iterm [lindex $shares 0] {
+        lassign [center_of [[$iterm getInst] getBBox]] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+    }
+    $gate setLocation [expr {$x / [llength [lindex $shares 0]]}] [expr {$y / [llength [lindex $shares 0]]}]
+}
+puts "cts: $split_gates clock gates split by location into $copies more copies"
+
 pad_npc_cells
 detailed_placement
 

@@ -95,6 +95,12 @@ set clock_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16
 }
+# clock gate copies: widest span of one gate's registers, in microns, and
+# the smallest share that is split further
+set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
+set gate_span 150
+set gate_share_min 8
+
 set gray_bits 5
 set gray_leaf_cell sky130_fd_sc_hd__clkbuf_4
 set gray_groups {
