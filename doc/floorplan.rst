@@ -47,14 +47,14 @@ the west, while each strip offered about 460 tracks. The west strip
 therefore gets 40% of the side width. On one netlist, the first global
 route after placement overflowed by 5,300 tracks with equal strips, by
 5,000 with 43% for the west and by 450 to 1,900 (two placer seeds) with
-40%. On the final netlist (run 8) the router's guides cross the middle of
-the west strip with 438 nets and the east strip with 593, against about
-395 and 590 adjusted vertical tracks, and a 46% share for the west moved
-the overflow to the east strip, so the share stays at 40%. Widths sized by cell area are worse still, because the write side
-counts to the west and the read side then spills all round the array
-(64,100 tracks of overflow in an early run). No strip is narrower than two
-tap distances and the halo (36 um), because rows that short get no taps,
-so no SRAM meets the core edge.
+40%. On the final netlist a 46% share for the west moved the overflow from
+the west strip to the east one (run 8), so the share stays at 40%. The nets
+that cross each strip are counted under *Routing margin* below. Widths
+sized by cell area are worse still, because the write side counts to the
+west and the read side then spills all round the array (64,100 tracks of
+overflow in an early run). No strip is narrower than two tap distances and
+the halo (36 um), because rows that short get no taps, so no SRAM meets
+the core edge.
 
 SRAM array
 ==========
@@ -267,7 +267,15 @@ registers that spread over a whole strip, such as the 128 bits of a write
 staging entry, and with one gate each these branches took 3.85 ns at the
 slow corner against the 3.5 ns target (run 5). The tree builder therefore
 copies such gates, and each copy stands beside its share of the
-registers.
+registers. Its copies are made after the tree, though, and in the trial
+builds of run 11, on the netlist with the write staging change, the
+registers behind a staging gate still came 3.72 ns after the clock pin.
+So the clock tree script copies every gate whose registers spread over
+more than 150 um before the tree is built. It halves the longer side of
+the spread until each share fits, or holds 8 registers or fewer, and puts
+each copy at the middle of its share. On that netlist 118 gates gave 527
+copies, and the insertion fell to 3.49 ns. Run 11, with the slot filler's
+change as well, measured 3.32 ns.
 
 The tree builder may spend skew on timing, so the clock tree script bounds
 the whole skew at 0.3 ns, which keeps every register on a port path within
@@ -348,6 +356,45 @@ is the final DEF streamed by KLayout with the platform's layer map, the
 kit's cell layouts and the SRAM's layout. The pin shapes of the top cell
 are copied from the pin datatype (16) to the drawing one (20), so that a
 wire that ends on a pin ends on metal.
+
+Routing margin
+==============
+
+Before detailed routing we judged floorplans by the global router's
+overflow against its adjusted capacity, the tracks left after the layer
+adjustments above. By that measure the side strips have little room to
+spare. In run 8 we counted the nets that the router's guides take across a
+cut through each strip, on the sign-off placement:
+
+=======================  ====  =========================================
+Cut                      Nets  Adjusted tracks across the cut
+=======================  ====  =========================================
+west strip, y = 1040 um  438   about 395, vertical
+east strip, y = 1040 um  593   about 590, vertical
+south strip, x = 372 um  425   about 330, horizontal, in the gcell column
+                               of a met4 strap pair (about 470 elsewhere)
+=======================  ====  =========================================
+
+The west strip carries the lane buses and the write data on their way
+south, and the east strip the read data of all eight SRAMs. In the south
+strip the via stacks under each met4 pair take about a third of the
+horizontal tracks of their gcell column. After the clock tree the global
+route exceeds the adjusted capacity by 1,432 tracks on 1,296 gcell edges,
+nearly all of them in the strips, and every one of those edges still has
+free real tracks (run 10, the layout of runs 7 and 9). met2 takes 854 of
+the 1,432, and the timing repairs on the global routes leave 1,347.
+
+The strips therefore route on part of the tracks that the adjustments
+hold back, and what is left of those is their routing margin. A gcell is
+6.9 um, and its column holds 15 met2 tracks and 7 or 8 met4 tracks, of
+which the global router counts 15 or 16. Across the west cut that makes
+about 550 real vertical tracks for 438 nets, and across the east cut
+about 830 for 593, though the detailed router also needs part of them to
+reach the cell pins. In run 10 the detailed router went from 3,337
+violations after its first pass to none after its sixth, and DRC was
+clean in runs 7, 9 and 10. Thirteen changes to placement and the grid in
+runs 4 and 8 moved the excess between the strips and the corridors
+without removing it, so the floorplan was kept.
 
 Checks
 ======

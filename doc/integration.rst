@@ -3,12 +3,94 @@ Terceira-MSTB integration
 =========================
 
 Terceira-MSTB (``mstb``) is a flat sky130hd block in the hub's two-port
-DisplayPort MST path. The four lane PHYs abut its west edge, the two transmit
-blocks its east edge, and the APB interconnect its north edge. The compositor's
-257-bit on-screen-display bus enters on the north edge and leaves on the south
-edge, with two of its pipeline stages inside our outline. The constraints are
-``constraints/mstb_func.sdc`` for operation and ``constraints/mstb_shift.sdc``
-for scan shift.
+DisplayPort MST path, 2403.04 x 1849.60 um. The four lane PHYs abut its west
+edge, the two transmit blocks its east edge, and the APB interconnect its north
+edge. The compositor's 257-bit on-screen-display bus enters on the north edge
+and leaves on the south edge, with two of its pipeline stages inside our
+outline. The constraints are ``constraints/mstb_func.sdc`` for operation and
+``constraints/mstb_shift.sdc`` for scan shift. The measured figures come from
+run 10, the last sign-off run, whose layout is that of runs 7 and 9.
+
+Neighbours and pins
+===================
+
+Each neighbour should stand against the edge that carries its pins, so that the
+loads under *Drivers and loads* hold. Positions are in um from the lower left
+corner of the block, as the abstract of run 10 gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 30 6 10 31
+
+   * - edge
+     - neighbour
+     - ports
+     - pins
+     - layer
+     - position
+   * - west
+     - lane PHYs
+     - ``rx_clk<n>``, ``rx_rst<n>_n``, ``lane<n>_data``, ``lane<n>_k``,
+       ``lane<n>_valid``
+     - 156
+     - met3
+     - y = 639 to 1835, a band of 39 pins per lane, lane 0 at the top
+   * - west
+     - test controller
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 8
+     - met3
+     - each chain's pair just below its lane's band
+   * - east
+     - transmit blocks
+     - ``port0_*``, ``port1_*``
+     - 326
+     - met3
+     - y = 774 to 1556, the two ports interleaved
+   * - north
+     - APB interconnect
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - met2, met4
+     - x = 954 to 1496, with ``pclk`` on met4 at x = 1125, and the eight
+       unread APB inputs at the two corners
+   * - north
+     - hub PLL and reset controller
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - met2
+     - ``core_clk`` at x = 1306, ``core_rst_n`` at x = 536
+   * - north
+     - compositor
+     - ``osd_in``
+     - 257
+     - met2, met4
+     - x = 1060 to 1260, over the corridor between the banks
+   * - north
+     - test controller
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 2
+     - met2
+     - ``scan_in[8]`` at x = 2, ``scan_out[8]`` at x = 993
+   * - south
+     - compositor
+     - ``osd_out``
+     - 257
+     - met2, met4
+     - each bit straight below its ``osd_in`` bit, on the same layer
+   * - south
+     - test controller
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 10
+     - met2, met4
+     - ``scan_in[0]`` at the west corner and ``scan_in[3:1]`` at the east
+       corner, ``scan_out[3:0]`` at x = 984 to 988, ``scan_en`` on met4 at
+       x = 1184
+
+That is 1,101 signal pins. Each is a rectangle at the die edge, 0.8 x 0.3 um on
+met3, 0.14 x 0.485 um on met2 and 0.3 x 0.8 um on met4, and the LEF gives its
+exact place. The GDS carries the pin shapes on the drawing datatype too, so a
+top-level wire that ends on a pin ends on metal.
 
 Clocks
 ======
@@ -27,20 +109,64 @@ clock          frequency  SDC period  setup margin  insertion  skew
 =============  =========  ==========  ============  =========  ========
 
 Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
-at the slow corner. The ``core_clk`` insertion matches the transmit blocks, so
-their port registers and ours see the same edge. The lane clocks carry the host's 0.5%
-down-spread. That only lengthens their period, so the nominal 67.5 MHz is the
-timed case.
+at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
+only lengthens their period, so the nominal 67.5 MHz is the timed case.
+
+The trees as built are given below, on the routed layout of run 10 with its
+extracted parasitics and the constraints' 5% derate, in ns. Insertion is the
+latest arrival at a register after the clock pin, and skew is the latest less
+the earliest. The mean is the mean arrival at the clock's registers, from which
+the port budgets count. The ``core_clk`` sinks are 12,110 registers and the 16
+SRAM clock pins.
+
+============  ======  =========  =====  =====  =========  =====  =====
+clock         sinks   insertion  skew   mean   insertion  skew   mean
+                      at ss      at ss  at ss  at ff      at ff  at ff
+============  ======  =========  =====  =====  =========  =====  =====
+``core_clk``  12,126  3.421      0.423  3.136  1.293      0.165  1.200
+``rx_clk0``   643     1.792      0.055  1.718  0.674      0.029  0.650
+``rx_clk1``   643     1.804      0.045  1.701  0.683      0.033  0.641
+``rx_clk2``   643     1.728      0.069  1.633  0.640      0.039  0.604
+``rx_clk3``   643     1.514      0.061  1.422  0.558      0.029  0.526
+``pclk``      82      0.608      0.015  0.577  0.240      0.008  0.230
+============  ======  =========  =====  =====  =========  =====  =====
+
+The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
+blocks, so that the hub can feed our pin and theirs from balanced points of its
+tree and both sides' port registers see about the same edge. Our tree came out
+shorter. At ss our 844 port registers clock within 0.087 ns of the 3.136 ns
+mean, so at most 3.223 ns after the pin, which is 0.28 to 0.45 ns before a
+transmit block register at the full 3.5 ns. Fed from balanced points, that
+offset adds setup margin and takes hold margin on our port outputs, and does
+the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
+so the hub should either delay our ``core_clk`` pin by the difference between
+the transmit blocks' arrival at their port registers and ours (3.136 ns at ss,
+1.200 ns at ff), or time the port paths at the top with both arrivals. The same
+holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
+
+The lane trees need not match anything in the PHYs, because the lane window
+counts from our ``rx_clk<n>`` pin (see *Port timing*). ``pclk`` has no
+insertion target, and the APB budgets count from its mean arrival.
 
 Resets
 ======
 
 ``core_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n`` and ``presetn`` are active low
 and may change at any time. Each asserts at once inside the block and releases
-through a reset synchronizer on its own clock, so the hub needs no release
-timing. Their delay from the pin is bounded at 6.0 ns, and they have no hold
-check. What a reset of one domain does to the others is given in the
-specification's *Resets* section.
+through a two-stage reset synchronizer on its own clock, so the hub needs no
+release timing, but a release takes effect only while that clock runs. Their
+delay from the pin is bounded at 6.0 ns, and they have no hold check. What a
+reset of one domain does to the others is given in the specification's
+*Resets* section.
+
+The block needs no order between its resets, and each may be asserted alone
+while the others run. From power-up we expect every reset to be held until the
+clocks run and then released in any order. Software's first access should come
+after both ``presetn`` and ``core_rst_n`` are released, because a transfer
+while the core is in reset completes with ``apb_slverr``. The bridge also
+starts no transfer for 8 ``pclk`` cycles after ``presetn`` releases, and an
+access in that time waits in its access phase. The lanes align at the first SR
+after all four have left reset, and an enabled stream starts at its next LS.
 
 Port timing
 ===========
@@ -99,53 +225,104 @@ port, since each hub tree ends in one at our pin. If a neighbour drives weaker
 or loads more than this, the port budgets above no longer hold and the block
 must be timed again.
 
-Neighbours
-==========
+OSD pass-through
+================
 
-Each neighbour should stand against the edge that carries its pins, so that the
-loads above hold:
+``osd_out`` is ``osd_in`` two ``core_clk`` cycles earlier, and the
+compositor's latency budget counts those two cycles. The bus passes through
+two stages of 257 registers with no reset, so it keeps flowing through a core
+reset. The first stage stands beside the ``osd_in`` pins and the second beside
+the ``osd_out`` pins, and the bits run from one to the other down the corridor
+between the banks within one cycle. The compositor's stages on either side
+therefore see a short route, within the budgets under *Port timing*.
 
-=================  ======  =========================================================
-neighbour          edge    pins
-=================  ======  =========================================================
-lane PHYs          west    ``rx_clk<n>``, ``rx_rst<n>_n``, ``lane<n>_*``
-transmit blocks    east    ``port<p>_*``
-APB interconnect   north   ``pclk``, ``presetn``, ``apb_*``
-hub PLL and reset  north   ``core_clk``, ``core_rst_n``
-compositor         north   ``osd_in``
-compositor         south   ``osd_out``
-test controller    south   ``test_mode``, ``scan_en``, chains 0 to 3
-test controller    west    chains 4 to 7, beside their lanes
-test controller    north   chain 8, beside the APB pins
-=================  ======  =========================================================
-
-Our first OSD stage sits near the north pins and the second near the south
-pins, so the compositor's stages on either side see a short route.
-
-Scan shift
-==========
+Scan
+====
 
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains:
+resets high during shift. There are nine chains (run 10):
 
-=============  ==========================
-chains         clock
-=============  ==========================
-0 to 3         ``core_clk``
-4 to 7         ``rx_clk0`` to ``rx_clk3``
-8              ``pclk``
-=============  ==========================
+=====  ============  =========  =====
+chain  clock         registers  edge
+=====  ============  =========  =====
+0      ``core_clk``  3,028      south
+1      ``core_clk``  3,027      south
+2      ``core_clk``  3,028      south
+3      ``core_clk``  3,027      south
+4      ``rx_clk0``   643        west
+5      ``rx_clk1``   643        west
+6      ``rx_clk2``   643        west
+7      ``rx_clk3``   643        west
+8      ``pclk``      82         north
+=====  ============  =========  =====
 
-``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns cycle outside the
-block, counted from the mean arrival of the chain's clock. The functional
-budgets keep the values above.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
+one of the 14,764 registers. Filling the longest chain takes 3,028 shifts, or
+151.4 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+cycle outside the block, counted from the mean arrival of the chain's clock.
+The functional budgets keep the values above.
+
+Power
+=====
+
+The block's supply pins are 34 ``VDD`` and 34 ``VSS`` straps on met5, 1.6 um
+wide, running east-west from 10.12 um inside the west edge to 10.12 um inside
+the east edge (x = 10.12 to 2392.92 um). Most of them form pairs, ``VSS``
+3.4 um above ``VDD``, every 54.4 um, and a few lie on the SRAMs' rings in place
+of regular straps of their net. Nothing lies above met5, so
+the hub's grid can meet a strap only at its two ends, and every strap must be
+fed at both ends. The 136 feed points, on each strap's centre line at
+x = 10.92 and 2392.12 um, are listed in ``signoff/power_sources.toml``, which
+is generated from the final layout.
+
+Our static IR analysis puts ideal supplies at exactly those points, so the drop
+that it reports is the block's own, from the strap ends to the cells. The hub's
+drop from its supply to the strap ends adds to it, and the two together must
+stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
+hub the last column:
+
+====  =================  ============================  =================
+rail  our drop (run 10)  worst place                   left for the hub
+====  =================  ============================  =================
+VDD   2.02% (36.4 mV)    ``u_sram_b0_c1`` (851, 1322)  0.98% (17.6 mV)
+VSS   2.03% (36.6 mV)    ``u_sram_b1_c2`` (1469, 522)  0.97% (17.4 mV)
+====  =================  ============================  =================
+
+The analysis uses the power of the testbench's sustained workload at tt
+(168.7 mW, about 94 mA on each rail) and counts 8 mW for each SRAM, a figure
+that the specification sets rather than one taken from the SRAM's model, so
+both drops are estimates. The drop lies mostly along the met5 straps and is
+largest at the SRAMs in the middle of the die, which draw their current over
+1.2 mm of strap from either end.
+
+Limits of the function
+======================
+
+The specification keeps these limits, and the hub's traffic and software must
+stay within them:
+
+===========================  ======================================  ============================
+limit                        value                                   specification section
+===========================  ======================================  ============================
+line length of a stream      at least 640 data bytes                 *Line length*
+streams carried              2 (``STREAMS``), 8 KB of buffer each    *Parameters*
+lane skew                    at most 8 symbols                       *Depth*
+lane clocks                  one transmitter's, with one frequency   *Clocks, resets and modes*
+                             and down-spread, in any phase
+stream parameter changes     only while the stream is disabled       *Registers and counters*
+===========================  ======================================  ============================
+
+The *Line length* section tables the narrowest picture width for each number
+of bits per pixel, such as 640 pixels at 8 bits per pixel. A 480-pixel display
+at that depth sends lines under the minimum. What happens to shorter lines is
+given in the same section.
 
 Hand-off views
 ==============
 
-``make views`` writes the hand-off set into ``views/`` in the build folder
+``make views`` writes the views into ``views/`` in the build folder
 (``build/flow/views`` by default). Every view is made from the final database
 of the routed layout, so they all describe the same block. A view is written
 again only when the content of its inputs changes.
@@ -235,11 +412,6 @@ no hold arcs, since their hold check is a false path. ``write_timing_model``
 leaves out exceptions given with ``-to``, so the 6.0 ns bound on ``scan_out``
 is missing from the models and ``scan_out`` has ordinary clock-to-output arcs.
 
-The SRAM has only a typical Liberty view, which stands in at every corner, as
-it does in our flow. Every port starts or ends at a register, so no port arc
-passes through an SRAM. The minimum ``core_clk`` period that each model gives
-does include the SRAM read paths, and it is an estimate.
-
 Constraints
 -----------
 
@@ -262,13 +434,73 @@ Abstract
 --------
 
 The abstract obstructs the whole outline on li1 and met1 to met5, so no
-top-level wire crosses the block. The signal pins lie on met2, met3 and met4
-on the edges given under *Neighbours*. Each carries the antenna areas of the
-routed layout, except the eight unread APB inputs, which drive no gate. The
-supplies are 34 ``VDD`` and 34 ``VSS`` straps on met5, 1.6 um wide, running
-from 10.12 um inside the west edge to 10.12 um inside the east edge. Nothing
-lies above met5, so the top's grid must join each strap on met5 at both of
-its ends. The block's static IR analysis feeds the straps at exactly those
-points, and with ideal supplies there the drop inside the block reaches
-2.03% on ``VSS`` and 2.02% on ``VDD`` (run 10), worst at the SRAMs in the
-middle of the die. The hub's own drop to the strap ends adds to this.
+top-level wire crosses the block. The signal pins lie on the edges and layers
+given under *Neighbours and pins*. Each carries the antenna areas of the routed
+layout, except the eight unread APB inputs, which drive no gate. The supply
+straps and where they must be fed are given under *Power*.
+
+What the views leave out
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - left out
+     - what it means at the top
+   * - SRAM timing at ss and ff
+     - The SRAM has only a typical Liberty view, which stands in at every
+       corner, as it does in our flow, where its own delays get 10% derate
+       each way. Every port starts or ends at a register, so no port arc passes
+       through an SRAM, but the minimum ``core_clk`` period of each model
+       includes the SRAM read paths. That period and every other figure
+       through an SRAM are estimates.
+   * - the shift mode
+     - The timing models cover ``func`` only. Shift is timed at the top from
+       ``mstb.v``, the SPEF and ``mstb_shift.sdc``.
+   * - on-chip variation
+     - The models hold none. A top that derates every cell by 5% early and
+       late, as our sign-off does, gets the block's own figures (see *Timing
+       models*).
+   * - metal fill and density
+     - The layout has no metal fill. The block's DRC (run 10) ran the kit's
+       KLayout rules for the front end, the back end and off-grid shapes, 236
+       rules in all, and not the density rules. The hub must add fill over
+       our outline and check density on the merged layout. Our SPEF has no
+       fill in it.
+   * - the SRAMs' insides
+     - DRC and LVS took the kit's SRAM as a black box.
+   * - room for later changes
+     - The side strips have little spare routing capacity (see *Later
+       changes in the side strips*).
+
+Later changes in the side strips
+--------------------------------
+
+The side strips carry their buses with little room to spare in the global
+router's adjusted capacity, the tracks that it counts after holding back a
+share of each layer for the detailed router. Run 8 counted 438 nets across
+the middle of the west strip against about 395 adjusted vertical tracks, 593
+across the east strip against about 590, and 425 across the south strip
+against about 330 horizontal tracks in the gcell column of a met4 strap pair.
+After the clock tree the global route of run 10 exceeds the adjusted capacity
+by 1,432 tracks, nearly all in these strips, and by none of the real tracks.
+The detailed router finishes on the tracks that were held back, with no
+violation left, and DRC is clean. Counting real tracks, the west cut has about
+550 for its 438 nets and the east cut about 830 for its 593, and the detailed
+router needs part of the difference to reach the cell pins.
+
+A metal-only change in the side strips should therefore expect its new wires
+to take real tracks beyond the adjusted capacity, and the global router will
+report more overflow there. Keep such a change to a few nets, because the west
+strip has about 110 real vertical tracks left across its middle, and fewer once
+pin access is counted. The
+layout has no spare cells, so a metal-only change can only rewire cells that
+are already placed. Route the changed nets again with the detailed router and
+check the result as a new layout, with the router's violations, DRC, LVS,
+antennas and timing on newly extracted parasitics.
+
+Hand-off set
+============
+
+The list of files in the hand-off set follows the ``make handoff`` target.

@@ -6,9 +6,10 @@ Each row is a run that decided something. Its record (``runs/*.rst``) gives
 the failing paths or report lines, the diagnosis, the fix that followed, and
 the figures before and after. WNS and TNS are for ``core_clk`` at
 ss_100C_1v60 with 5% OCV and the SDC's uncertainty, with ideal clocks before
-the clock tree. Overflow is the global router's total. Area is the
+the clock tree. Overflow is the global router's total. Utilization is the
 standard-cell area over the placeable core, as the floorplan document
-defines utilization.
+defines it. Die area is the die's width times its height, as the run's
+record or the sign-off figures that it recorded give them.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,7 @@ defines utilization.
      - overflow
      - DRC
      - utilization
+     - die area (um2)
    * - 1
      - ``r01_first_placement.rst``
      - global route
@@ -31,6 +33,7 @@ defines utilization.
      - 15,100
      - not routed
      - 46.0% floorplan, 53.6% placed
+     - 4,351,754 (2377.28 x 1830.56 um)
    * - 2
      - ``r02_first_signoff.rst``
      - GDS, whole sign-off
@@ -40,6 +43,7 @@ defines utilization.
      - 3,523
      - 1 (npc.2)
      - 46.0% floorplan
+     - about 4,456,300 (2405.8 x 1852.3 um)
    * - 3
      - ``r03_signoff.rst``
      - GDS, whole sign-off
@@ -49,6 +53,7 @@ defines utilization.
      - 4,765
      - 2 (npc.2)
      - 45.9% floorplan, 56.0% end
+     - 4,456,310 (sign-off figure)
    * - 4
      - ``r04_congestion.rst``
      - global route, seven variants
@@ -58,6 +63,7 @@ defines utilization.
      - 1,209 (A), 862 (F)
      - not routed
      - 45.9% floorplan
+     - not recorded for A and F, about 4,369,300 for D (2383.3 x 1833.3 um)
    * - 5
      - ``r05_signoff.rst``
      - GDS, whole sign-off
@@ -67,6 +73,7 @@ defines utilization.
      - 1,209
      - 1 (npc.2)
      - 45.9% floorplan, 56.2% end
+     - about 4,444,600 (2403.0 x 1849.6 um)
    * - 6
      - ``r05_signoff.rst``
      - GDS, sign-off stopped
@@ -76,6 +83,7 @@ defines utilization.
      - 2,987
      - not checked
      - 45.9% floorplan
+     - not recorded
    * - 7
      - ``r07_signoff.rst``
      - GDS, whole sign-off: SIGNOFF PASS
@@ -85,6 +93,7 @@ defines utilization.
      - 1,432
      - 0
      - 45.9% floorplan, 56.5% end
+     - 4,444,663 (2403.04 x 1849.60 um)
    * - 8
      - ``r08_strip_capacity.rst``
      - global route, six variants over one to three seeds
@@ -95,6 +104,7 @@ defines utilization.
        repair
      - not routed
      - 45.9% floorplan
+     - not recorded
    * - 9
      - ``r09_signoff.rst``
      - GDS, whole sign-off on a new machine: SIGNOFF PASS
@@ -104,6 +114,7 @@ defines utilization.
      - 1,432
      - 0
      - 45.9% floorplan, 56.5% end
+     - 4,444,663 (2403.04 x 1849.60 um)
    * - 10
      - ``r10_signoff.rst``
      - GDS, whole sign-off, IR fed at the strap ends: SIGNOFF PASS
@@ -113,3 +124,4 @@ defines utilization.
      - 1,432
      - 0
      - 45.9% floorplan, 56.5% end
+     - 4,444,663 (2403.04 x 1849.60 um)
