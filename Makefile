@@ -10,6 +10,8 @@ SDC_FILE ?= constraints/mstb_func.sdc
 SHIFT_SDC_FILE ?= constraints/mstb_shift.sdc
 # Runs repeat exactly only at a fixed thread count.
 NUM_CORES ?= 8
+# a Python that has the klayout module
+PYTHON_EXE ?= python3
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref
@@ -235,15 +237,57 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 .PHONY: views
 
+# The hand-off folder: the views, the Gray and clock reports and a manifest.
+# It takes the views that exist and builds no layout, so that a source
+# changed after sign-off cannot put a new layout under the old verdict.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FILES = $(VIEW_FILES) $(OWN_BUILD)/gray.txt=$(DESIGN_NAME)_gray_report.txt \
+    $(OWN_BUILD)/clock.txt=$(DESIGN_NAME)_clock_report.txt
+HANDOFF_MANIFEST = $(PYTHON_EXE) scripts/handoff_manifest.py --design $(DESIGN_NAME) \
+    --manifest $(DESIGN_NAME)_manifest.txt
+handoff:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(OWN_BUILD)
+	@for check in gray-report clock-report; do \
+	    log=$(OWN_BUILD)/$$check.log; \
+	    $(MAKE) --no-print-directory $$check > $$log 2>&1 \
+	        || { tail -5 $$log; echo "handoff: $$check failed, see $$log"; exit 1; }; \
+	    echo "handoff: $$check: $$(grep -c '^PASS ' $$log) passed, see $$log"; \
+	done
+	@$(HANDOFF_MANIFEST) --report $(SIGNOFF_OUT)/report.json --out $(HANDOFF) $(HANDOFF_FILES)
+.PHONY: handoff
+
+# The manifest must refuse a missing or empty file, and a sign-off report
+# that is missing, cut short or without a verdict.
+HANDOFF_CASES = $(BUILD)/cases/handoff
+handoff-bad:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@echo view > $(HANDOFF_CASES)/view.txt && : > $(HANDOFF_CASES)/empty.txt
+	@status=0; $(HANDOFF_MANIFEST) --report $(HANDOFF_CASES)/report.json --out $(HANDOFF_CASES)/out \
+	    $(HANDOFF_CASES)/view.txt $(HANDOFF_CASES)/absent.txt $(HANDOFF_CASES)/empty.txt \
+	    > $(HANDOFF_CASES)/missing.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/missing.log,'^handoff: no sign-off report at ' \
+	    '^handoff: missing file .*absent.txt' '^handoff: empty file .*empty.txt')
+	@status=0; $(HANDOFF_MANIFEST) --report tests/cases/handoff_report_cut.json --out $(HANDOFF_CASES)/out \
+	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/cut.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/cut.log,'^handoff: the sign-off report .* cannot be read')
+	@status=0; $(HANDOFF_MANIFEST) --report tests/cases/handoff_report_no_verdict.json --out $(HANDOFF_CASES)/out \
+	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/no_verdict.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/no_verdict.log,'^handoff: the sign-off report .* has no verdict')
+	@if [ -e $(HANDOFF_CASES)/out ]; then echo "handoff-bad: a refused hand-off left files behind"; exit 1; fi
+.PHONY: handoff-bad
+
 $(eval $(call content_stamp,picture,$(BUILD)/groute.def flow/picture.tcl $(BUILD)/groute.odb $(FLOW_COMMON),))
 $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 picture: $(BUILD)/congestion.png
 
-# the README's picture, a third of the layout picture's size
-PYTHON_EXE ?= python3
-readme-picture: $(BUILD)/layout.png flow/shrink_picture.py
-	$(PYTHON_EXE) flow/shrink_picture.py $(BUILD)/layout.png runs/layout.png 3
+# The README's picture of the units, drawn from the final DEF that exists.
+# Like the own checks it builds no layout.
+UNIT_PICTURE ?= runs/layout.png
+readme-picture: $(SRAM_LEF) flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py --def $(BUILD)/final.def --lef $(SC_LEF) --lef $(SRAM_LEF) \
+	    --width 800 --out $(UNIT_PICTURE)
 .PHONY: readme-picture
 
 # equivalence of the last netlist of the flow
@@ -431,8 +475,18 @@ power-sources-current: $(BUILD)/power_sources.toml
 
 # Whole sign-off: the layout to GDS, the sign-off command on it, then the
 # project's own checks. A clean checkout rebuilds everything first.
+# SIGNOFF_ARGS takes --record after a change that moves the figures.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
 signoff: gds views power-sources-current
-	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
+	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 .PHONY: signoff
+
+# Release: the layout to GDS, the sign-off command with the release bars,
+# the own checks, then the hand-off folder.
+release: gds views power-sources-current
+	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) --release
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff
+.PHONY: release

@@ -1,0 +1,172 @@
+"""Collects the hand-off files into one folder and writes their manifest."""
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+VERDICTS = ("PASS", "OPEN", "PARTIAL", "FAIL", "ERROR")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(repo, *arguments, text=True):
+    return subprocess.run(["git", "-C", repo, *arguments], check=True, capture_output=True, text=text).stdout
+
+
+def read_report(path, faults):
+    if not os.path.isfile(path):
+        faults.append(f"no sign-off report at {path}: run make signoff")
+        return None
+    try:
+        with open(path) as data:
+            report = json.load(data)
+    except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+        faults.append(f"the sign-off report {path} cannot be read: {error}")
+        return None
+    verdict = report.get("verdict") if isinstance(report, dict) else None
+    if verdict not in VERDICTS:
+        faults.append(f"the sign-off report {path} has no verdict (found {verdict!r})")
+        return None
+    return report
+
+
+def read_commit(repo, faults):
+    try:
+        commit = git(repo, "rev-parse", "HEAD").strip()
+        changes = git(repo, "status", "--porcelain").splitlines()
+        tracked = set(git(repo, "ls-tree", "-r", "--name-only", "HEAD").splitlines())
+    except (OSError, subprocess.CalledProcessError) as error:
+        faults.append(f"the commit of {repo} cannot be read: {error}")
+        return None
+    return commit, changes, tracked
+
+
+def find_source_commit(repo, sums, depth=200):
+    """The latest commit that holds every source as the sign-off run read it."""
+    blob_sums = {}
+    for commit in git(repo, "rev-list", f"--max-count={depth}", "HEAD").split():
+        blobs = {}
+        for line in git(repo, "ls-tree", "-r", commit, "--", *sums).splitlines():
+            info, path = line.split("\t", 1)
+            blobs[path] = info.split()[2]
+        if set(blobs) != set(sums):
+            continue
+        for blob in blobs.values():
+            if blob not in blob_sums:
+                blob_sums[blob] = hashlib.sha256(git(repo, "cat-file", "blob", blob, text=False)).hexdigest()
+        if all(blob_sums[blobs[path]] == digest for path, digest in sums.items()):
+            return git(repo, "rev-parse", "--short", commit).strip()
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--out", required=True, help="hand-off folder")
+    parser.add_argument("--manifest", default="manifest.txt")
+    parser.add_argument("--design", default="mstb")
+    parser.add_argument("--repo", default=".")
+    parser.add_argument("files", nargs="+", help="FILE, or FILE=NAME to rename it in the folder")
+    arguments = parser.parse_args()
+
+    # every fault is found before anything is copied
+    faults = []
+    files = []
+    for argument in arguments.files:
+        source, _, name = argument.partition("=")
+        name = name or os.path.basename(source)
+        if not os.path.isfile(source):
+            faults.append(f"missing file {source}")
+        elif os.path.getsize(source) == 0:
+            faults.append(f"empty file {source}")
+        if name in [known for _, known in files] or name == arguments.manifest:
+            faults.append(f"two files would be named {name}")
+        files.append((source, name))
+    report = read_report(arguments.report, faults)
+    commit = read_commit(arguments.repo, faults)
+    if faults:
+        for fault in faults:
+            print(f"handoff: {fault}", file=sys.stderr)
+        sys.exit(1)
+
+    os.makedirs(arguments.out, exist_ok=True)
+    rows = []
+    for source, name in files:
+        target = os.path.join(arguments.out, name)
+        shutil.copyfile(source, target)
+        size = os.path.getsize(target)
+        if size != os.path.getsize(source):
+            print(f"handoff: {target} has {size} bytes, {source} has {os.path.getsize(source)}", file=sys.stderr)
+            sys.exit(1)
+        rows.append((name, size, sha256(target)))
+
+    # The sign-off run lists the sum of every file it read. Sources are
+    # compared with this commit, and build outputs with the hand-off files.
+    head, changes, tracked = commit
+    inputs = report.get("inputs") if isinstance(report.get("inputs"), dict) else {}
+    sources = sorted(path for path in inputs if path in tracked)
+    changed_sources = [path for path in sources
+                       if hashlib.sha256(git(arguments.repo, "cat-file", "blob", f"HEAD:{path}", text=False)).hexdigest()
+                       != inputs[path]]
+    source_commit = None
+    if changed_sources:
+        source_commit = find_source_commit(arguments.repo, {path: inputs[path] for path in sources})
+    handed = {digest: name for name, _, digest in rows}
+    matches = [(handed[digest], path) for path, digest in sorted(inputs.items()) if digest in handed]
+
+    lines = [f"{arguments.design} hand-off",
+             f"written by scripts/handoff_manifest.py at "
+             f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
+             "",
+             f"commit           {head}"]
+    if changes:
+        lines.append(f"working tree     dirty, {len(changes)} paths changed or untracked:")
+        lines += [f"                   {change}" for change in changes]
+    else:
+        lines.append("working tree     clean")
+    not_run = report.get("not_run") or []
+    lines.append(f"sign-off         SIGNOFF {report['verdict']} ({report.get('name', '?')}, signoff "
+                 f"{report.get('version', '?')}{', not run: ' + ', '.join(not_run) if not_run else ''})")
+    lines.append(f"sign-off report  {arguments.report}")
+    if not inputs:
+        lines.append("sign-off inputs  the report lists none")
+    elif changed_sources:
+        lines.append(f"sign-off inputs  {len(changed_sources)} of {len(sources)} sources differ from this commit:")
+        lines += [f"                   {path}" for path in changed_sources]
+        if source_commit:
+            lines.append(f"                 all {len(sources)} are as in commit {source_commit}, the latest that holds them")
+        else:
+            lines.append("                 and none of the last 200 commits holds them all")
+    else:
+        lines.append(f"sign-off inputs  {len(sources)} sources, each as in this commit")
+    if inputs and not matches:
+        lines.append("                 no hand-off file is one that the sign-off run read")
+    for name, path in matches:
+        lines.append(f"                 {name} is {path} of the sign-off run")
+    lines.append("")
+    width = max(len(name) for name, _, _ in rows)
+    lines.append(f"{'file':<{width}}  {'bytes':>11}  sha256")
+    lines += [f"{name:<{width}}  {size:>11}  {digest}" for name, size, digest in rows]
+
+    with open(os.path.join(arguments.out, arguments.manifest), "w") as manifest:
+        manifest.write("\n".join(lines) + "\n")
+    print(f"handoff: {len(rows)} files and {arguments.manifest} in {arguments.out}, SIGNOFF {report['verdict']}")
+    if changed_sources:
+        print(f"handoff: note that the sign-off run read {len(changed_sources)} sources unlike this commit's, "
+              f"see {arguments.manifest}")
+    if inputs and not matches:
+        print("handoff: note that the sign-off run read none of the hand-off files")
+
+
+if __name__ == "__main__":
+    main()
