@@ -125,3 +125,14 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.9% floorplan, 56.5% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 11
+     - ``r11_signoff.rst``
+     - GDS, whole sign-off with nothing pending, staging and filler fixes,
+       clock gate copies: SIGNOFF PASS
+     - +2.108 (ss, extracted)
+     - 0
+     - +0.032 (ff, func and shift)
+     - 971
+     - 0
+     - 45.9% floorplan, 57.7% end
+     - 4,444,663 (2403.04 x 1849.60 um)

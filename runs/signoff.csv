@@ -1,19 +1,45 @@
 name,figure,value
 mstb,bench_cycles,5883
 mstb,bench_lane_symbols_per_clock,16
+mstb,bench_other_broken,0
+mstb,bench_other_bytes,11808
+mstb,bench_other_ctrl_overflow,0
+mstb,bench_other_overflow,0
+mstb,bench_other_underflow,0
 mstb,bench_port_symbols_per_cycle,16
+mstb,bench_short_broken,3
+mstb,bench_short_bursts,3
+mstb,bench_short_clean_bytes,15624
+mstb,bench_short_line_bytes,4
+mstb,bench_short_overflow,3
+mstb,bench_short_restart,3
+mstb,bench_short_resumes,3
+mstb,bench_short_status_broken_reads,9
+mstb,bench_skew_align_loss,0
+mstb,bench_skew_down_spread_pct,0.5
+mstb,bench_skew_lane0_phase_ns,0
+mstb,bench_skew_lane1_phase_ns,4.45
+mstb,bench_skew_lane2_phase_ns,8.16
+mstb,bench_skew_lane3_phase_ns,6.67
+mstb,bench_skew_lane_skew_symbols,8
+mstb,bench_skew_level_reads,85
+mstb,bench_skew_min_level_words,62
+mstb,bench_skew_stream0_overflow,0
+mstb,bench_skew_stream0_underflow,0
+mstb,bench_skew_stream1_overflow,0
+mstb,bench_skew_stream1_underflow,0
 mstb,bench_workload_end_ns,65163
 mstb,bench_workload_start_ns,28797
-mstb,cell_area_um2,753370
+mstb,cell_area_um2,769755
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
 mstb,excepted_endpoints,1179
 mstb,exceptions,24
-mstb,hold_slack_ns,0.09906
+mstb,hold_slack_ns,0.031923
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,168.673
-mstb,setup_slack_ns,2.10261
-mstb,synth_cells,43163
-mstb,timed_endpoints,66601
-mstb,wire_length_um,5.15506e+06
+mstb,power_mw,173.08
+mstb,setup_slack_ns,2.10779
+mstb,synth_cells,42918
+mstb,timed_endpoints,69696
+mstb,wire_length_um,4.90172e+06
