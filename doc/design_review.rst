@@ -110,8 +110,9 @@ the four-state simulator.
        as blockage. The outline is computed from the first synthesis.
      - utilization figure, detailed route and DRC of the sign-off runs,
        net counts across the strips (run 8)
-     - passes in runs 7, 9 and 10, with 45.9% at the floorplan and 56.5%
-       at the end, no violation left by the detailed router and DRC clean.
+     - passes in runs 7, 9, 10 and 11, with 45.9% at the floorplan and
+       56.5% at the end (57.7% in run 11), no violation left by the
+       detailed router and DRC clean.
        Run 8's counts give the strips' routing margin (*Terceira-MSTB
        floorplan*, *Routing margin*)
    * - R11
@@ -121,8 +122,8 @@ the four-state simulator.
        tracks, and the floorplan document lists the counts.
      - detailed route and DRC of the sign-off runs, global route
        congestion by region (run 8)
-     - passes in runs 7, 9 and 10, with no violation left by the detailed
-       router and DRC clean. On the sign-off placement (run 8, seed 1) the
+     - passes in runs 7, 9, 10 and 11, with no violation left by the
+       detailed router and DRC clean. On the sign-off placement (run 8, seed 1) the
        array with its corridors and row channel held 11 tracks of the
        global route's excess over the adjusted capacity, and none over the
        real tracks

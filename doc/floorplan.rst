@@ -205,8 +205,8 @@ stage fails if any supply pin is left off its net or the grid.
 Since nothing lies above met5, the hub can only feed a strap at its two
 ends, and the static IR analysis feeds it there. The drop then lies mostly
 along the met5 straps and is largest at the SRAMs in the middle of the die,
-each of which draws its 8 mW over 1.2 mm of strap from either end: 2.03% on
-VSS and 2.02% on VDD in run 10, against 0.09% with every strap fed along
+each of which draws its 8 mW over 1.2 mm of strap from either end: 2.05% on
+VSS and 2.03% on VDD in run 11, against 0.09% with every strap fed along
 its whole length (run 9). ``make power-sources`` writes the feed points
 into the sign-off configuration from the final layout, and ``make signoff``
 stops if they no longer match it.
@@ -304,14 +304,14 @@ scan inputs get hold repair as the functional ones do.
 ====================  =========  ==============  ==============  ===========
 Clock (ss_100C_1v60)  Registers  Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,126     3.42            0.42            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.51 to 1.80    0.05 to 0.07    3.0, 0.5
-``pclk``              82         0.61            0.02
+``core_clk``          12,130     3.32            0.41            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.45 to 1.81    0.09 to 0.16    3.0, 0.5
+``pclk``              82         0.78            0.03
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of run 7's routed design with its
+The figures are the late arrivals of run 11's routed design with its
 extracted parasitics and the constraints' 5% derate. At ff_n40C_1v95 the
-``core_clk`` tree is 1.29 ns deep with 0.17 ns of skew. The Gray groups
+``core_clk`` tree is 1.24 ns deep with 0.17 ns of skew. The Gray groups
 show at most 0.001 ns of local skew at either corner.
 
 Routing
@@ -382,7 +382,9 @@ horizontal tracks of their gcell column. After the clock tree the global
 route exceeds the adjusted capacity by 1,432 tracks on 1,296 gcell edges,
 nearly all of them in the strips, and every one of those edges still has
 free real tracks (run 10, the layout of runs 7 and 9). met2 takes 854 of
-the 1,432, and the timing repairs on the global routes leave 1,347.
+the 1,432, and the timing repairs on the global routes leave 1,347. On the
+netlist of run 11 the excess after the tree was 971 tracks on 901 edges,
+and 1,415 after the repairs, again all on edges with free real tracks.
 
 The strips therefore route on part of the tracks that the adjustments
 hold back, and what is left of those is their routing margin. A gcell is
@@ -390,9 +392,9 @@ hold back, and what is left of those is their routing margin. A gcell is
 which the global router counts 15 or 16. Across the west cut that makes
 about 550 real vertical tracks for 438 nets, and across the east cut
 about 830 for 593, though the detailed router also needs part of them to
-reach the cell pins. In run 10 the detailed router went from 3,337
+reach the cell pins. In run 11 the detailed router went from 3,030
 violations after its first pass to none after its sixth, and DRC was
-clean in runs 7, 9 and 10. Thirteen changes to placement and the grid in
+clean in runs 7, 9, 10 and 11. Thirteen changes to placement and the grid in
 runs 4 and 8 moved the excess between the strips and the corridors
 without removing it, so the floorplan was kept.
 

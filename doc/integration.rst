@@ -9,14 +9,14 @@ edge. The compositor's 257-bit on-screen-display bus enters on the north edge
 and leaves on the south edge, with two of its pipeline stages inside our
 outline. The constraints are ``constraints/mstb_func.sdc`` for operation and
 ``constraints/mstb_shift.sdc`` for scan shift. The measured figures come from
-run 10, the last sign-off run, whose layout is that of runs 7 and 9.
+run 11, the sign-off run of this layout.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the abstract of run 10 gives them.
+corner of the block, as the abstract of run 11 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -46,20 +46,20 @@ corner of the block, as the abstract of run 10 gives them.
      - ``port0_*``, ``port1_*``
      - 326
      - met3
-     - y = 774 to 1556, the two ports interleaved
+     - y = 731 to 1609, the two ports interleaved
    * - north
      - APB interconnect
      - ``pclk``, ``presetn``, ``apb_*``
      - 83
      - met2, met4
-     - x = 954 to 1496, with ``pclk`` on met4 at x = 1125, and the eight
+     - x = 862 to 1454, with ``pclk`` on met4 at x = 1117, and the eight
        unread APB inputs at the two corners
    * - north
      - hub PLL and reset controller
      - ``core_clk``, ``core_rst_n``
      - 2
      - met2
-     - ``core_clk`` at x = 1306, ``core_rst_n`` at x = 536
+     - ``core_clk`` at x = 1313, ``core_rst_n`` at x = 38
    * - north
      - compositor
      - ``osd_in``
@@ -71,7 +71,7 @@ corner of the block, as the abstract of run 10 gives them.
      - ``scan_in[8]``, ``scan_out[8]``
      - 2
      - met2
-     - ``scan_in[8]`` at x = 2, ``scan_out[8]`` at x = 993
+     - ``scan_in[8]`` at x = 2, ``scan_out[8]`` at x = 996
    * - south
      - compositor
      - ``osd_out``
@@ -84,8 +84,8 @@ corner of the block, as the abstract of run 10 gives them.
      - 10
      - met2, met4
      - ``scan_in[0]`` at the west corner and ``scan_in[3:1]`` at the east
-       corner, ``scan_out[3:0]`` at x = 984 to 988, ``scan_en`` on met4 at
-       x = 1184
+       corner, ``scan_out[3:0]`` at x = 946 to 958, ``scan_en`` on met4 at
+       x = 1185, ``test_mode`` at x = 40
 
 That is 1,101 signal pins. Each is a rectangle at the die edge, 0.8 x 0.3 um on
 met3, 0.14 x 0.485 um on met2 and 0.3 x 0.8 um on met4, and the LEF gives its
@@ -112,7 +112,7 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 10 with its
+The trees as built are given below, on the routed layout of run 11 with its
 extracted parasitics and the constraints' 5% derate, in ns. Insertion is the
 latest arrival at a register after the clock pin, and skew is the latest less
 the earliest. The mean is the mean arrival at the clock's registers, from which
@@ -123,25 +123,25 @@ SRAM clock pins.
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,126  3.421      0.423  3.136  1.293      0.165  1.200
-``rx_clk0``   643     1.792      0.055  1.718  0.674      0.029  0.650
-``rx_clk1``   643     1.804      0.045  1.701  0.683      0.033  0.641
-``rx_clk2``   643     1.728      0.069  1.633  0.640      0.039  0.604
-``rx_clk3``   643     1.514      0.061  1.422  0.558      0.029  0.526
-``pclk``      82      0.608      0.015  0.577  0.240      0.008  0.230
+``core_clk``  12,130  3.318      0.408  3.100  1.239      0.165  1.182
+``rx_clk0``   643     1.713      0.092  1.615  0.625      0.038  0.594
+``rx_clk1``   643     1.453      0.156  1.308  0.552      0.053  0.501
+``rx_clk2``   643     1.810      0.093  1.719  0.691      0.039  0.656
+``rx_clk3``   643     1.481      0.087  1.385  0.566      0.042  0.529
+``pclk``      82      0.776      0.029  0.723  0.308      0.010  0.294
 ============  ======  =========  =====  =====  =========  =====  =====
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.087 ns of the 3.136 ns
-mean, so at most 3.223 ns after the pin, which is 0.28 to 0.45 ns before a
+shorter. At ss our 844 port registers clock within 0.201 ns of the 3.100 ns
+mean, so at most 3.301 ns after the pin, which is 0.20 to 0.60 ns before a
 transmit block register at the full 3.5 ns. Fed from balanced points, that
 offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.136 ns at ss,
-1.200 ns at ff), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (3.100 ns at ss,
+1.182 ns at ff), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -242,15 +242,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 10):
+resets high during shift. There are nine chains (run 11):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,028      south
-1      ``core_clk``  3,027      south
-2      ``core_clk``  3,028      south
-3      ``core_clk``  3,027      south
+0      ``core_clk``  3,029      south
+1      ``core_clk``  3,028      south
+2      ``core_clk``  3,029      south
+3      ``core_clk``  3,028      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -259,8 +259,8 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,764 registers. Filling the longest chain takes 3,028 shifts, or
-151.4 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+one of the 14,768 registers. Filling the longest chain takes 3,029 shifts, or
+151.5 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
 cycle outside the block, counted from the mean arrival of the chain's clock.
 The functional budgets keep the values above.
 
@@ -284,14 +284,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 10)  worst place                   left for the hub
+rail  our drop (run 11)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.02% (36.4 mV)    ``u_sram_b0_c1`` (851, 1322)  0.98% (17.6 mV)
-VSS   2.03% (36.6 mV)    ``u_sram_b1_c2`` (1469, 522)  0.97% (17.4 mV)
+VDD   2.03% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.97% (17.4 mV)
+VSS   2.05% (36.9 mV)    ``u_sram_b1_c2`` (1469, 522)  0.95% (17.1 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt
-(168.7 mW, about 94 mA on each rail) and counts 8 mW for each SRAM, a figure
+(173.1 mW, about 96 mA on each rail) and counts 8 mW for each SRAM, a figure
 that the specification sets rather than one taken from the SRAM's model, so
 both drops are estimates. The drop lies mostly along the met5 straps and is
 largest at the SRAMs in the middle of the die, which draw their current over
@@ -463,7 +463,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 10) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 11) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -483,8 +483,9 @@ share of each layer for the detailed router. Run 8 counted 438 nets across
 the middle of the west strip against about 395 adjusted vertical tracks, 593
 across the east strip against about 590, and 425 across the south strip
 against about 330 horizontal tracks in the gcell column of a met4 strap pair.
-After the clock tree the global route of run 10 exceeds the adjusted capacity
-by 1,432 tracks, nearly all in these strips, and by none of the real tracks.
+After the clock tree the global route of run 11 exceeds the adjusted capacity
+by 971 tracks (1,415 after the timing repairs), nearly all in these strips,
+and by none of the real tracks.
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed
@@ -503,4 +504,35 @@ antennas and timing on newly extracted parasitics.
 Hand-off set
 ============
 
-The list of files in the hand-off set follows the ``make handoff`` target.
+``make handoff`` gathers what the hub takes into one folder,
+``handoff/`` in the build folder. It copies the views above as they stand,
+runs the Gray report and the clock report on the routed layout, and builds
+no layout of its own, so that a source changed after sign-off cannot slip a
+new layout under the old verdict. ``make release`` rebuilds the layout,
+runs the sign-off command with its release bars and the project's own
+checks, and then the hand-off.
+
+=============================  =================================================
+file                           contents
+=============================  =================================================
+``mstb.gds``                   layout
+``mstb.lef``                   abstract
+``mstb.v``                     routed netlist
+``mstb_<corner>.lib``          timing model at ss_100C_1v60, tt_025C_1v80 and
+                               ff_n40C_1v95
+``mstb_<corner>.spef``         parasitics at the same three corners
+``mstb_func.sdc``              constraints for operation, all six clocks
+``mstb_shift.sdc``             constraints for scan shift, all six clocks
+``mstb_gray_report.txt``       every Gray bus's bit spread and launch-to-first-
+                               stage delay at ss and ff, from the flow's
+                               extracted parasitics
+``mstb_clock_report.txt``      insertion and skew of every clock at ss and ff
+``mstb_manifest.txt``          each file with its size and SHA-256, the commit,
+                               and the verdict of the sign-off run that read
+                               the layout
+=============================  =================================================
+
+The manifest compares the sources that the sign-off run read with the
+commit, and the GDS with the one the run read, and says so where they
+differ. It refuses to write the folder when a file is missing or empty or
+when the sign-off report is missing or has no verdict.

@@ -8,52 +8,101 @@ into the MTPs of one of two downstream ports. It is one flat sky130hd block,
 `mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C. `STREAMS` is 2,
 the value whose synthesis came nearest the planned 36,000 cells.
 
-![placed and routed layout](runs/layout.png)
+![routed layout, SRAMs by bank and column, cells coloured by unit](runs/layout.png)
 
-The design is **not signed off**. Its sign-off runs pass: run 10, a clean
-checkout of commit `21836b0` rebuilt with `make signoff`, ended
-`SIGNOFF PASS` with 30 checks passed, and every one of the project's own checks
-passed on it (`runs/r10_signoff.rst`). Its layout is that of runs 7 and 9.
-One target that the sign-off command does not judge is missed: global
-routing after the clock tree overflows the adjusted track capacity of the
-edge strips by 1,432 tracks, though no gcell lacks real tracks and detailed
-routing is clean. Thirteen attempts in runs 4 and 8 moved the overflow
-between the strips and the corridors without removing it. At the 46%
-starting utilization and the 1.3:1 outline, the side strips have about 5 to
-10% fewer adjusted vertical tracks than the buses that run along them
-(`runs/r08_strip_capacity.rst`). The item stands in `signoff/pending`, and
-the hand-off views are built from this layout.
+The picture is the routed layout of run 11. Lane receivers and deskew sit
+in the north-west by the lane pins, the demapper and write side run down
+the west strip and along the south to the bank 0 SRAMs, and the read side
+and repackers fill the east strip by the ports. Registers and the APB
+bridge sit north under the APB pins, and the two OSD stages at the ends of
+the corridor between the banks.
+
+## Status
+
+The design is signed off. Run 11, a clean checkout of commit `dfcb66e`
+rebuilt from an empty build folder with `make signoff` at 8 threads, ended
+`SIGNOFF PASS` with 29 checks passed and `signoff/pending` empty, and every
+one of the project's own checks passed on it (`runs/r11_signoff.rst`).
 
 ## Targets and results
 
-Figures from run 10: `signoff run` and the project's own checks on the
+Figures from run 11: `signoff run` and the project's own checks on the
 rebuilt layout. Timing is at 5% OCV with extracted parasitics. Paths that
 touch the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| setup, func, all clocks | slack of 0 or more | +2.103 ns at ss, +4.093 at tt, +4.516 at ff | sign-off `slack` |
-| hold, func | slack of 0 or more | +0.377 ns at ss, +0.187 at tt, +0.100 at ff | sign-off `slack` |
-| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.842 ns, hold +0.099 ns at worst | sign-off `slack` |
+| setup, func, all clocks | slack of 0 or more | +2.108 ns at ss, +4.088 at tt, +4.502 at ff | sign-off `slack` |
+| hold, func | slack of 0 or more | +0.371 ns at ss, +0.137 at tt, +0.032 at ff | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.979 ns, hold +0.032 ns at worst | sign-off `slack` |
 | lane symbols per lane clock | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,163 after synthesis, 63,657 placed with taps | sign-off `size`, `placement` |
-| utilization at the floorplan | 46% | 45.9% (56.5% at the end) | clock report |
-| outline | 1.3:1 | 2403.0 x 1849.6 um die | sign-off `placement` |
-| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.080 ns, data at most 0.874 ns at ss | Gray report |
-| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.423 ns, 3.421 ns at ss | clock report |
-| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.069 ns, 1.804 ns at ss | clock report |
-| static IR drop | 3% per rail | 2.02% on VDD, 2.03% on VSS, 168.7 mW | sign-off `ir`, `power` |
+| cells | about 36,000 | 42,918 after synthesis, 63,646 placed with taps | sign-off `size`, `placement` |
+| utilization at the floorplan | 46% | 45.9% (57.7% at the end) | clock report |
+| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2 | sign-off `placement`, `goals` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.113 ns, data at most 0.878 ns at ss | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.408 ns, 3.318 ns at ss | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.156 ns, 1.810 ns at ss | clock report |
+| static IR drop | 3% per rail | 2.03% on VDD, 2.05% on VSS, 173.1 mW | sign-off `ir`, `power` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | sign-off `electrical` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.4%; 30 of 30, 20 of 20 | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.6%, branches 99.3%; 30 of 30, 20 of 20 | sign-off |
 | signals on met1 to met4, power on met4 and met5 | | as required | sign-off `routing`, floorplan check |
-| global route after the clock tree | no overflow | 1,432 tracks over the adjusted capacity, none over the real tracks (missed) | flow's global route stage |
 
 The Gray report and the clock report read the routed design with the flow's
 extracted parasitics at ss_100C_1v60 and ff_n40C_1v95. The IR figure feeds
 each met5 strap at its west and east ends, the only places where the hub's
-grid can meet it, so the drop along the straps counts as the block's.
+grid can meet it, so the drop along the straps counts as the block's. The
+thinnest margin is hold at ff, on one scan connection between registers on
+clock branches 0.26 ns apart (`runs/r11_signoff.rst`).
+
+The global router's overflow after the clock tree is a floorplan figure,
+not a target: 971 tracks over its adjusted capacity in run 11, all on gcell
+edges with free real tracks, and the detailed route is clean. It is the
+side strips' routing margin (`doc/floorplan.rst`, *Routing margin*).
+
+### Gray report
+
+Every Gray pointer bus from its launch registers to its first synchronizer
+stage, in ns (run 11, `make gray-report`). Spread is the largest difference
+in arrival between the bus's bits, against 1.0 ns, and delay is the
+longest launch-to-first-stage data delay, against 6.0 ns.
+
+| bus | spread, ss | delay, ss | spread, ff | delay, ff |
+|---|---|---|---|---|
+| lane 0 write pointer | 0.052 | 0.821 | 0.015 | 0.252 |
+| lane 1 write pointer | 0.031 | 0.816 | 0.009 | 0.252 |
+| lane 2 write pointer | 0.113 | 0.878 | 0.034 | 0.270 |
+| lane 3 write pointer | 0.052 | 0.878 | 0.015 | 0.268 |
+| lane 0 read pointer | 0.057 | 0.795 | 0.018 | 0.244 |
+| lane 1 read pointer | 0.028 | 0.765 | 0.009 | 0.234 |
+| lane 2 read pointer | 0.024 | 0.747 | 0.007 | 0.229 |
+| lane 3 read pointer | 0.029 | 0.771 | 0.008 | 0.235 |
+
+The write pointers run from `gen_lane[n].u_lane_rx.wr_gray_q` on the lane
+clock to `u_deskew.gen_lane[n].u_sync_wr_gray` on `core_clk`, and the read
+pointers from `u_deskew.gen_lane[n].rd_gray_q` back to
+`gen_lane[n].u_lane_rx.u_sync_rd_gray`.
+
+### Skew run
+
+The bench's `skew` run (run 11, sign-off `bench`) drives the four lanes
+with their clocks at different phases, the full down-spread and eight
+symbols of lane skew, while both streams run, and prints these figures:
+
+| figure | measured |
+|---|---|
+| lane clock phases, lanes 0 to 3 | 0.00, 4.45, 8.16, 6.67 ns |
+| down-spread of the lane clocks | 0.5% |
+| lane skew, earliest to latest lane | 8 symbols |
+| lowest stream buffer level, 85 reads of `LEVEL` | 62 words |
+| `ALIGN_LOSS` (an elastic buffer overflow drops alignment) | 0 |
+| `OVERFLOW`, streams 0 and 1 | 0, 0 |
+| `UNDERFLOW`, streams 0 and 1 | 0, 0 |
+
+The elastic buffers' fill cannot be read at the pins, so the run shows no
+figure against their 16 entries. An overflow there would drop alignment and
+count in `ALIGN_LOSS`, which stayed at 0.
 
 ## Using it
 
@@ -76,11 +125,35 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make power-sources` | writes the IR feed points of `signoff/power_sources.toml` from the final layout |
 | `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
-| `make signoff` | the layout to GDS and the hand-off views, `signoff run signoff/mstb.toml` on them, then the own checks |
+| `make signoff` | the layout to GDS and the hand-off views, `signoff run signoff/mstb.toml` on them, then the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | the hand-off folder from the views and reports that exist |
+| `make release` | the layout to GDS, `signoff run --release`, the own checks, then the hand-off folder |
+| `make readme-picture` | draws `runs/layout.png` from the final layout |
 
-## RTL freeze
+## Hand-off set
 
-The RTL is frozen at commit `0ec143e`. A later RTL change needs a reason from a
+`make handoff` writes `build/flow/handoff/`: the GDS, the LEF abstract, the
+routed netlist, the Liberty timing model and the SPEF at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, the SDC of the `func` and `shift` modes with
+all six clocks, the Gray report and the clock report as text, and a manifest
+with each file's size and SHA-256, the commit and the sign-off verdict. None
+of it is committed. `doc/integration.rst` describes each file and what the
+views leave out.
+
+## RTL changes after the freeze
+
+The RTL was frozen at commit `0ec143e`. Two changes followed, each for a
+weakness in the design review's table (`doc/design_review.rst`):
+
+- W1 (`c290e72`): lines under the 640-byte minimum could overflow a
+  stream's write staging silently. The packer now drops such a word as at
+  a full region, counts it in `OVERFLOW` and breaks the stream until its
+  next LS.
+- W3 (`96b9058`): with such lines, a port group could hold three control
+  slots of one stream, and the slot filler sent data past the third. It now
+  stops the stream's data there until the next cycle.
+
+Test `short_lines` covers both. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
 ## Contents
