@@ -113,7 +113,8 @@
       "+test=banks",
       "+test=read_path",
       "+test=control",
-      "+test=short_lines"
+      "+test=short_lines",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",
