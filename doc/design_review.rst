@@ -223,10 +223,16 @@ Weaknesses found later
        on 24 simulator seeds, including the two that failed before.
    * - W4
      - A second mutant draw, beside the sign-off's, left four survivors: the
-       writer's ``broken`` input held at 0, the pacer's restart constant, the
-       reset synchronizer's test-mode path and the APB bridge's
-       ``running_q`` never reset. The first only leaves a stale staged count
-       for a cycle after a restart, which the pins show only when a restart
-       follows an overflow with seven or more words staged.
-     - Open. No test kills them yet. The sign-off draw reads 30 of 30 and 20
-       of 20.
+       writer's ``broken`` input held at 0, a constant in the pacer's
+       restart, the reset synchronizer's test-mode path and the APB bridge's
+       ``running_q`` never reset.
+     - Three are killed now. Test resets ends its third round with a write
+       that clears ``ACT_SEEN`` and checks that the count survives
+       ``presetn``, which the bridge without its reset repeats as a new
+       transfer. Test test_mode runs traffic and a core reset with
+       ``test_mode`` = 1. Test short_lines follows each break with six short
+       lines after one LS, which a stale staged count cuts short. The
+       pacer's constant is equivalent: it holds for the one cycle after a
+       restart, in which the slot filler sends no data and the underflow
+       count reads only bit 0 of the payload flags. The second draw reads
+       29 of 30 and 20 of 20, the sign-off draw 30 of 30 and 20 of 20.

@@ -9,39 +9,39 @@ resource. Behaviour is defined in *Terceira-MSTB specification*.
 Ports
 =====
 
-================================  =====  =====  ============  ===================================
-port                              dir    width  clock         function
-================================  =====  =====  ============  ===================================
-``core_clk``                      in     1                    core clock, 82.5 MHz
-``core_rst_n``                    in     1      async         core reset, active low
-``rx_clk<n>``                     in     1                    lane n recovered clock, 67.5 MHz
-``rx_rst<n>_n``                   in     1      async         lane n reset, active low
-``lane<n>_data``                  in     32     ``rx_clk<n>`` four symbols, symbol i in [8i+7:8i]
-``lane<n>_k``                     in     4      ``rx_clk<n>`` K flag of each symbol
-``lane<n>_valid``                 in     1      ``rx_clk<n>`` the four symbols are valid
-``port<p>_data``                  out    128    ``core_clk``  sixteen symbols, symbol i in [8i+7:8i]
-``port<p>_k``                     out    16     ``core_clk``  K flag of each symbol
-``port<p>_chunk_end``             out    16     ``core_clk``  the symbol ends a DSC chunk
-``port<p>_mtp_start``             out    1      ``core_clk``  the word holds slot 0 of an MTP
-``port<p>_valid``                 out    1      ``core_clk``  the word is valid
-``port<p>_ready``                 in     1      ``core_clk``  the transmit block takes the word
-``osd_in``                        in     257    ``core_clk``  compositor bus in, north
-``osd_out``                       out    257    ``core_clk``  compositor bus out, south
-``pclk``                          in     1                    APB clock, 50 MHz
-``presetn``                       in     1      async         APB reset, active low
-``apb_addr``                      in     12     ``pclk``      byte address
-``apb_sel``                       in     1      ``pclk``      select
-``apb_enable``                    in     1      ``pclk``      access phase
-``apb_write``                     in     1      ``pclk``      write
-``apb_wdata``                     in     32     ``pclk``      write data
-``apb_rdata``                     out    32     ``pclk``      read data
-``apb_ready``                     out    1      ``pclk``      end of the access phase
-``apb_slverr``                    out    1      ``pclk``      the transfer failed
-``test_mode``                     in     1      static        scan test; 0 in operation
-``scan_en``                       in     1      static        scan shift; 0 in operation
-``scan_in``                       in     9      per chain     chain inputs
-``scan_out``                      out    9      per chain     chain outputs
-================================  =====  =====  ============  ===================================
+================================  =====  =====  =============  ===================================
+port                              dir    width  clock          function
+================================  =====  =====  =============  ===================================
+``core_clk``                      in     1                     core clock, 82.5 MHz
+``core_rst_n``                    in     1      async          core reset, active low
+``rx_clk<n>``                     in     1                     lane n recovered clock, 67.5 MHz
+``rx_rst<n>_n``                   in     1      async          lane n reset, active low
+``lane<n>_data``                  in     32     ``rx_clk<n>``  four symbols, symbol i in [8i+7:8i]
+``lane<n>_k``                     in     4      ``rx_clk<n>``  K flag of each symbol
+``lane<n>_valid``                 in     1      ``rx_clk<n>``  the four symbols are valid
+``port<p>_data``                  out    128    ``core_clk``   sixteen symbols, symbol i in [8i+7:8i]
+``port<p>_k``                     out    16     ``core_clk``   K flag of each symbol
+``port<p>_chunk_end``             out    16     ``core_clk``   the symbol ends a DSC chunk
+``port<p>_mtp_start``             out    1      ``core_clk``   the word holds slot 0 of an MTP
+``port<p>_valid``                 out    1      ``core_clk``   the word is valid
+``port<p>_ready``                 in     1      ``core_clk``   the transmit block takes the word
+``osd_in``                        in     257    ``core_clk``   compositor bus in, north
+``osd_out``                       out    257    ``core_clk``   compositor bus out, south
+``pclk``                          in     1                     APB clock, 50 MHz
+``presetn``                       in     1      async          APB reset, active low
+``apb_addr``                      in     12     ``pclk``       byte address
+``apb_sel``                       in     1      ``pclk``       select
+``apb_enable``                    in     1      ``pclk``       access phase
+``apb_write``                     in     1      ``pclk``       write
+``apb_wdata``                     in     32     ``pclk``       write data
+``apb_rdata``                     out    32     ``pclk``       read data
+``apb_ready``                     out    1      ``pclk``       end of the access phase
+``apb_slverr``                    out    1      ``pclk``       the transfer failed
+``test_mode``                     in     1      static         scan test; 0 in operation
+``scan_en``                       in     1      static         scan shift; 0 in operation
+``scan_in``                       in     9      per chain      chain inputs
+``scan_out``                      out    9      per chain      chain outputs
+================================  =====  =====  =============  ===================================
 
 Chains 0 to 3 are on ``core_clk``, chains 4 to 7 on ``rx_clk0`` to ``rx_clk3``,
 and chain 8 on ``pclk``.

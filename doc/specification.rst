@@ -1,6 +1,6 @@
-=========================
+===========================
 Terceira-MSTB specification
-=========================
+===========================
 
 Terceira-MSTB is the branch switch of a two-port DisplayPort MST hub. It takes
 one four-lane upstream link, aligns and descrambles the lanes, recovers up to
@@ -122,6 +122,10 @@ straight through and every clock gate is open. The core's clock gates are also
 open while the core is in reset, so that every register behind them sees a
 clock edge during reset, as the register resets do in a simulation that
 starts inside reset.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0, as in a scan capture, the block
+works as in ``func``, except that every reset synchronizer still passes its
+raw reset straight through, so each reset also releases at once.
 
 Resets
 ------
