@@ -1,4 +1,9 @@
 name,figure,value
+mstb,bench_chain_broken,3
+mstb,bench_chain_other_broken,0
+mstb,bench_chain_other_overflow,0
+mstb,bench_chain_overflow,3
+mstb,bench_chain_restart,3
 mstb,bench_cycles,5883
 mstb,bench_lane_symbols_per_clock,16
 mstb,bench_other_broken,0
