@@ -136,3 +136,24 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.9% floorplan, 57.7% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 12
+     - ``r13_release.rst``
+     - release run (``make release``): SIGNOFF PASS with the release bars
+     - +2.108 (ss, extracted)
+     - 0
+     - +0.032 (ff, func and shift)
+     - 971
+     - 0
+     - 45.9% floorplan, 57.7% end
+     - 4,444,663 (2403.04 x 1849.60 um)
+   * - 13
+     - ``r13_release.rst``
+     - release run of release 1.0, with the twelve-run bench: SIGNOFF PASS
+       with the release bars, hand-off built
+     - +2.108 (ss, extracted)
+     - 0
+     - +0.032 (ff, func and shift)
+     - 971
+     - 0
+     - 45.9% floorplan, 57.7% end
+     - 4,444,663 (2403.04 x 1849.60 um)

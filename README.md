@@ -19,15 +19,18 @@ the corridor between the banks.
 
 ## Status
 
-The design is signed off. Run 11, a clean checkout of commit `dfcb66e`
-rebuilt from an empty build folder with `make signoff` at 8 threads, ended
-`SIGNOFF PASS` with 29 checks passed and `signoff/pending` empty, and every
-one of the project's own checks passed on it (`runs/r11_signoff.rst`).
+The design is signed off and released as 1.0. Run 11, a clean checkout of
+commit `dfcb66e` rebuilt from an empty build folder with `make signoff` at
+8 threads, ended `SIGNOFF PASS` with `signoff/pending` empty, and every one
+of the project's own checks passed on it (`runs/r11_signoff.rst`). The
+release run 13 rebuilt the same layout from commit `f359d1b` (see *Release
+1.0*).
 
 ## Targets and results
 
 Figures from run 11: `signoff run` and the project's own checks on the
-rebuilt layout. Timing is at 5% OCV with extracted parasitics. Paths that
+rebuilt layout. Runs 12 and 13 rebuilt the same layout, and their record
+checks found the same figures. Timing is at 5% OCV with extracted parasitics. Paths that
 touch the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | requirement | measured | from |
@@ -46,7 +49,7 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
 | static IR drop | 3% per rail | 2.03% on VDD, 2.05% on VSS, 173.1 mW | sign-off `ir`, `power` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | sign-off `electrical` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.6%, branches 99.3%; 30 of 30, 20 of 20 | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 (run 13, twelve bench runs) | sign-off |
 | signals on met1 to met4, power on met4 and met5 | | as required | sign-off `routing`, floorplan check |
 
 The Gray report and the clock report read the routed design with the flow's
@@ -139,6 +142,30 @@ all six clocks, the Gray report and the clock report as text, and a manifest
 with each file's size and SHA-256, the commit and the sign-off verdict. None
 of it is committed. `doc/integration.rst` describes each file and what the
 views leave out.
+
+## Release 1.0
+
+Release 1.0 is commit `f359d1b`. Run 13, `make release NUM_CORES=8` on a
+clean clone of it with an empty build folder, rebuilt the layout to GDS,
+ran `signoff run signoff/mstb.toml --release` to
+`SIGNOFF PASS mstb: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+passed every own check and built the hand-off folder: 14 files, 536 MB,
+with a manifest that ties them to the commit and the verdict
+(`runs/r13_release.rst`). The commits after it change only this README and
+the run records.
+
+What was not run or checked:
+
+- DRC and LVS took the kit's SRAM as a black box, and DRC ran without the
+  density rules, since the layout has no metal fill. The hub adds fill and
+  checks density on the merged layout.
+- The SRAM has only a typical timing view, which stands in at ss and ff, so
+  every figure through it is an estimate.
+- The timing models cover the `func` mode only and hold no on-chip
+  variation.
+- The manifest ties the GDS to the sign-off run by its checksum. The other
+  views are taken as the flow wrote them from the same final database.
+- The fill of the lane elastic buffers is not measured by the bench.
 
 ## RTL changes after the freeze
 
