@@ -68,3 +68,6 @@ view only, which stands in at ss and ff, so every figure through it is an
 estimate. The hand-off views other than the GDS are taken as the flow wrote
 them and are not compared with the layout by the manifest. The fill of the
 elastic buffers is not measured (see the README's skew run).
+
+CI (``.ci/run`` on a clean clone of ``53824c8`` with an empty ``HOME``)
+passed 8 of 8 in 3 minutes 20 seconds.
