@@ -88,6 +88,9 @@ address  name            type  fields
                                [2] ``PORT1_COMMIT``; each clears when taken
 0x010    ``STATUS``      RO    [0] aligned, [7:4] lane valid, [11:8] lane in
                                reset, [21:16] stream broken
+0x014    ``EB_PEAK``     PEAK  [4:0] lane 0, [12:8] lane 1, [20:16] lane 2,
+                               [28:24] lane 3: largest elastic buffer fill in
+                               words; new in 1.1
 0x020    ``ALIGN_LOSS``  CNT   losses of alignment
 0x024    ``MALFORMED``   CNT   malformed slots
 0x028    ``ACT_SEEN``    CNT   ACT headers received while aligned
@@ -134,8 +137,9 @@ written like the others and ignored by the hardware.
 
 Types: RO reads only, and writes to it are ignored without error. RW reads back
 what was written. RW1S sets the bits written as 1. CNT is a counter that a write
-clears. Unused bits read 0. Stream blocks at or above ``STREAMS`` and all other
-unused addresses read 0 and answer with ``apb_slverr``.
+clears. PEAK holds the largest value seen, and a write of any data clears it.
+Unused bits read 0. Stream blocks at or above ``STREAMS`` and all other unused
+addresses read 0 and answer with ``apb_slverr``.
 
 Reset values
 ------------
@@ -156,6 +160,9 @@ copies it to the active one                      before the write; the write sta
 APB write to an active table                     ignored, as for every RO address
 counter read while it counts                     the value at one core edge, no tear
 counter clear in a cycle with events             the counter takes that cycle's event count
+``EB_PEAK`` write in a cycle with a new peak     each field takes that cycle's fill, so the
+                                                 new peak is kept
+``EB_PEAK`` read while a fill changes            the value at one core edge, no tear
 ``UP_ARM`` set in the MTP that carries ACT       taken if the write reaches the core before
                                                  the header; otherwise waits for the next ACT
 ``PORT<p>_COMMIT`` set mid-MTP                   ACT in the port's next MTP header; the bit
@@ -174,6 +181,10 @@ access in the first cycle after ``presetn``      taken normally
 releases
 lane symbols in the first cycle after            written; the lane realigns on the next SR
 ``rx_rst<n>_n`` releases
+``EB_PEAK`` read in the first cycle after        the peaks from before the reset, or larger
+``rx_rst<n>_n`` or ``presetn`` releases
+``EB_PEAK`` read in the first cycle after        the fills since the release, 0 with the
+``core_rst_n`` releases                          lanes idle
 ``ready`` in the first cycle after               ignored while ``valid`` is low; the first word
 ``core_rst_n`` releases                          after enabling a port is an MTP start
 ===============================================  =================================================

@@ -234,6 +234,43 @@ alignment wait after the first SR is found (8 core cycles)    7
 That is 13 words against 16, so the buffer never fills in operation. An aligned
 lane's level stays near 3 words, since all lanes share one frequency.
 
+Peak fill
+---------
+
+From release 1.1 the core records, for each lane, the largest fill of its
+elastic buffer since software last looked, in ``EB_PEAK`` (see *Terceira-MSTB
+interface*, *Global registers*). It lets bring-up see how close a lane runs to
+full, which no other register shows.
+
+A lane's fill in a core cycle is its registered synchronized write pointer, in
+binary, minus its read pointer, modulo 32. This is the difference that the
+depth check compares with 16. It counts only while the lane is usable, that is
+out of reset and past the two-cycle wait after its release. In every other
+cycle the lane's fill is 0. In each core cycle each 5-bit field of ``EB_PEAK``
+takes the larger of its own value and its lane's fill, so a field reads 0 to 16
+in operation. A value from 17 to 31 records a pointer difference above 16,
+which has also dropped alignment.
+
+A write to ``EB_PEAK``, of any data, clears the four fields in the cycle in
+which it takes effect, and each field takes that cycle's fill as its new value.
+This is the rule of a counter clear, so a new peak in the cycle of a clear is
+kept. For example, a lane at fill 5 in the cycle of the clear reads 5 after it,
+not 0. Fills between a read and the clear that follows it are not recorded,
+so software that reads and then clears can miss a peak in that gap.
+
+The resets act on it as follows:
+
+- ``core_rst_n`` clears all four fields. A read right after the reset shows only
+  fills since the release, which are 0 while the lanes are idle.
+- ``rx_rst<n>_n`` leaves ``EB_PEAK`` as it was. Lane n's fill is 0 during the
+  reset and its release wait, so its field keeps the peak from before the reset
+  until a larger fill comes.
+- ``presetn`` changes nothing, since the register is in the core.
+
+The skew run reads ``EB_PEAK`` after its traffic. With up to 8 symbols of lane
+skew the first lane's fill can reach 13 words during alignment, the bound in
+the table above, and an aligned lane's fill stays near 3.
+
 Alignment and deskew
 ====================
 
