@@ -183,8 +183,9 @@ lane symbols in the first cycle after            written; the lane realigns on t
 ``rx_rst<n>_n`` releases
 ``EB_PEAK`` read in the first cycle after        the peaks from before the reset, or larger
 ``rx_rst<n>_n`` or ``presetn`` releases
-``EB_PEAK`` read in the first cycle after        the fills since the release, 0 with the
-``core_rst_n`` releases                          lanes idle
+``EB_PEAK`` read in the first cycle after        as for any access after ``core_rst_n``; if it
+``core_rst_n`` releases                          completes, the fills since the release, which
+                                                 are 0 with the lanes idle
 ``ready`` in the first cycle after               ignored while ``valid`` is low; the first word
 ``core_rst_n`` releases                          after enabling a port is an MTP start
 ===============================================  =================================================

@@ -226,30 +226,42 @@ depth has to cover, for the lane that arrives first:
 item                                                          words
 ===========================================================  =========
 lane skew, 8 symbols                                          2
-write pointer latency, register and 3 core stages (3.6 ns)    2
+write pointer latency, register and 3 core stages (36.4 ns)   3
 read pointer latency into the lane clock, 2 stages            2
 alignment wait after the first SR is found (8 core cycles)    7
 ===========================================================  =========
 
-That is 13 words against 16, so the buffer never fills in operation. An aligned
-lane's level stays near 3 words, since all lanes share one frequency.
+That is 14 words against 16, so the buffer never fills in operation. An aligned
+lane's level stays near 3 words, since all lanes share one frequency. (Release
+1.0 gave the write pointer latency as 3.6 ns and 2 words, and the sum as 13.
+Three core stages take 36.4 ns, which is 3 words.)
 
 Peak fill
 ---------
 
 From release 1.1 the core records, for each lane, the largest fill of its
-elastic buffer since software last looked, in ``EB_PEAK`` (see *Terceira-MSTB
+elastic buffer since the last write to ``EB_PEAK`` (see *Terceira-MSTB
 interface*, *Global registers*). It lets bring-up see how close a lane runs to
 full, which no other register shows.
 
-A lane's fill in a core cycle is its registered synchronized write pointer, in
-binary, minus its read pointer, modulo 32. This is the difference that the
-depth check compares with 16. It counts only while the lane is usable, that is
+A lane's fill in a core cycle is its synchronized write pointer (the third
+stage, registered once more and turned to binary) minus its read pointer,
+modulo 32. This is the difference that the depth check compares with 16. The
+read decision compares the third stage itself, a cycle earlier, so a word
+counts in the fill for at least one cycle before it is read. It counts only while the lane is usable, that is
 out of reset and past the two-cycle wait after its release. In every other
 cycle the lane's fill is 0. In each core cycle each 5-bit field of ``EB_PEAK``
 takes the larger of its own value and its lane's fill, so a field reads 0 to 16
 in operation. A value from 17 to 31 records a pointer difference above 16,
-which has also dropped alignment.
+which the depth check treats as a fault (it drops alignment if the block was
+aligned, and restarts the hunt otherwise).
+
+The fill is the core's view. Words whose write has not yet come through the
+write pointer's synchronizer are not in it, and the lane's full test sees the
+read pointer two lane cycles late, so the lane side can count up to 5 words
+more than the field shows (the two latency rows of the table above). A field
+of 11 or more therefore means that the lane may have been full. A lane whose
+reads stop for longer than those latencies while it keeps writing reads 16.
 
 A write to ``EB_PEAK``, of any data, clears the four fields in the cycle in
 which it takes effect, and each field takes that cycle's fill as its new value.
@@ -264,12 +276,18 @@ The resets act on it as follows:
   fills since the release, which are 0 while the lanes are idle.
 - ``rx_rst<n>_n`` leaves ``EB_PEAK`` as it was. Lane n's fill is 0 during the
   reset and its release wait, so its field keeps the peak from before the reset
-  until a larger fill comes.
-- ``presetn`` changes nothing, since the register is in the core.
+  until a larger fill comes. The other lanes' fields keep counting, and they
+  can rise while the other lanes wait for lane n during the hunt.
+- ``presetn`` changes nothing, since the register is in the core. A write to
+  ``EB_PEAK`` that had already reached the core half when ``presetn`` asserted
+  completes, as the table above says of every such write, so a read after the
+  release shows either the old peaks or the fills since that clear.
 
-The skew run reads ``EB_PEAK`` after its traffic. With up to 8 symbols of lane
-skew the first lane's fill can reach 13 words during alignment, the bound in
-the table above, and an aligned lane's fill stays near 3.
+The skew run reads ``EB_PEAK`` after its traffic, and every field must be at
+most 14, the bound of the table above, and above 0 on a lane that carried
+traffic. Since the field is the core's view, it stays below that bound by the
+write pointer's latency, and an aligned lane's field stays near its skew in
+words plus 1.
 
 Alignment and deskew
 ====================
