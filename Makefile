@@ -52,10 +52,11 @@ FLOW_COMMON = flow/settings.tcl tools/flow.mk
 # A stage is redone when the content of its inputs changes, not their
 # dates. Each stage keeps a file of their sha256 sums, which is rewritten
 # only when a sum moves, and its outputs depend on that file alone.
-# Arguments: stage name, inputs, variables whose values count too.
+# Arguments: stage name, inputs, variables whose values count too, and
+# the folder of the stamp if not $(BUILD).
 define content_stamp
-$(BUILD)/$(1).inputs: FORCE $(2)
-	@mkdir -p $(BUILD) $(REPORTS_DIR) $(LOGS)
+$(or $(4),$(BUILD))/$(1).inputs: FORCE $(2)
+	@mkdir -p $(or $(4),$(BUILD)) $(REPORTS_DIR) $(LOGS)
 	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -153,8 +154,16 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	    -rd layer_map=$(PLATFORM_DIR)/sky130hd.lyt -rd cell_gds=$(KIT_CELL_GDS) -rd sram_gds=$(KIT_SRAM_GDS))
 gds: $(BUILD)/final.gds
 
-# Hand-off views, each written in a session of its own from the final database
-VIEWS = $(BUILD)/views
+# Hand-off views, each written in a session of its own from the final
+# database of one layout folder. That is the base flow's, unless
+# VIEW_LAYOUT names another that holds the same final files and sram/
+# views, such as an ECO's.
+VIEW_LAYOUT ?= $(BUILD)
+VIEWS = $(VIEW_LAYOUT)/views
+VIEW_DB = $(VIEW_LAYOUT)/final.odb
+VIEW_GDS = $(VIEW_LAYOUT)/final.gds
+VIEW_SRAM_LEF = $(VIEW_LAYOUT)/sram/$(notdir $(SRAM_LEF))
+VIEW_SRAM_LIB = $(VIEW_LAYOUT)/sram/$(notdir $(SRAM_LIB))
 VIEW_SCRATCH = $(VIEWS)/scratch
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_ss_100C_1v60 = $(LIB_SLOW)
@@ -168,10 +177,19 @@ VIEW_SPEF_FAST = $(VIEWS)/$(DESIGN_NAME)_ff_n40C_1v95.spef
 VIEW_MODES = func shift
 VIEW_SDC_func = $(SDC_FILE)
 VIEW_SDC_shift = $(SHIFT_SDC_FILE)
+SHIFT_MODEL_CORNERS = ss_100C_1v60 ff_n40C_1v95
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME), .gds .v .lef \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-VIEW_COMMON = $(BUILD)/final.odb $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) flow/views.tcl $(FLOW_COMMON)
-WRITE_VIEW = VIEW_DB=$(BUILD)/final.odb $(LAYOUT) flow/views.tcl
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+    $(foreach corner,$(SHIFT_MODEL_CORNERS),_shift_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_COMMON = $(VIEW_DB) $(TECH_LEF) $(SC_LEF) $(VIEW_SRAM_LEF) flow/views.tcl $(FLOW_COMMON)
+WRITE_VIEW = VIEW_DB=$(VIEW_DB) SRAM_LEF=$(VIEW_SRAM_LEF) SRAM_LIB=$(VIEW_SRAM_LIB) $(LAYOUT) flow/views.tcl
+
+# The sessions keep their content stamps and logs among the views, so
+# that they only read the layout folder. LOGS is private to the views,
+# because a stage that they rebuild must still log into $(LOGS).
+VIEW_STAMPS = $(VIEWS)/inputs
+$(VIEW_FILES): private LOGS = $(VIEWS)/logs
+
 
 # A session writes into a scratch folder of its own, and its files move in
 # only when each is there and not empty, so a failed run leaves no view
@@ -184,33 +202,36 @@ define keep_views
 	@cd $(VIEW_SCRATCH)/$(1) && mv $(2) $(abspath $(VIEWS))/
 endef
 
-$(eval $(call content_stamp,views_gds,$(BUILD)/final.gds,))
-$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/views_gds.inputs
-	@rm -rf $(VIEW_SCRATCH)/gds && mkdir -p $(VIEW_SCRATCH)/gds
-	cp $(BUILD)/final.gds $(VIEW_SCRATCH)/gds/$(notdir $@)
+$(eval $(call content_stamp,views_gds,$(VIEW_GDS),,$(VIEW_STAMPS)))
+$(VIEWS)/$(DESIGN_NAME).gds: $(VIEW_STAMPS)/views_gds.inputs
+	@rm -rf $(VIEW_SCRATCH)/gds && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/gds
+	cp $(VIEW_GDS) $(VIEW_SCRATCH)/gds/$(notdir $@)
 	$(call keep_views,gds,$(notdir $@))
 
-$(eval $(call content_stamp,views_abstract,$(VIEW_COMMON),))
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(BUILD)/views_abstract.inputs
-	@rm -rf $(VIEW_SCRATCH)/abstract && mkdir -p $(VIEW_SCRATCH)/abstract
+$(eval $(call content_stamp,views_abstract,$(VIEW_COMMON),,$(VIEW_STAMPS)))
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(VIEW_STAMPS)/views_abstract.inputs
+	@rm -rf $(VIEW_SCRATCH)/abstract && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/abstract
 	$(call run_stage,views_abstract,VIEW=abstract VIEW_LEF=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).lef \
 	    VIEW_NETLIST=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).v $(WRITE_VIEW))
 	$(call keep_views,abstract,$(DESIGN_NAME).lef $(DESIGN_NAME).v)
 
 # write_timing_model counts the clock ports' driving cell into every arc,
-# so the timing views are written from a copy of the SDC without them.
-$(VIEWS)/timing_func.sdc: $(SDC_FILE)
+# so the timing models are written from copies of the SDC without them.
+define timing_sdc
+$(VIEWS)/timing_$(1).sdc: $(VIEW_SDC_$(1))
 	@mkdir -p $(VIEWS)
-	sed '/^ *set_driving_cell /d' $< > $@
+	sed '/^ *set_driving_cell /d' $$< > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call timing_sdc,$(mode))))
 
 # One session a corner: with several corners loaded, the fast view would
 # take the slow clock-to-output delays and hide hold misses at the top.
 define view_corner
-$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEWS)/timing_func.sdc $(VIEW_LIB_$(1)) $(SRAM_LIB) \
-    $(VIEW_RULES_$(1)) $(SDC_READ_DIR)/sdc.tcl,$(1)))
-$(VIEWS)/$(DESIGN_NAME)_$(1).lib $(VIEWS)/$(DESIGN_NAME)_$(1).spef &: $(BUILD)/views_$(1).inputs
-	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEW_SCRATCH)/$(1)
-	$$(call run_stage,views_$(1),VIEW=corner VIEW_CORNER=$(1) VIEW_CELL_LIB=$(VIEW_LIB_$(1)) \
+$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEWS)/timing_func.sdc $(VIEW_LIB_$(1)) $(VIEW_SRAM_LIB) \
+    $(VIEW_RULES_$(1)) $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
+$(VIEWS)/$(DESIGN_NAME)_$(1).lib $(VIEWS)/$(DESIGN_NAME)_$(1).spef &: $(VIEW_STAMPS)/views_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/$(1)
+	$$(call run_stage,views_$(1),VIEW=corner VIEW_CELL_LIB=$(VIEW_LIB_$(1)) \
 	    VIEW_RC_RULES=$(VIEW_RULES_$(1)) VIEW_SDC=$(VIEWS)/timing_func.sdc \
 	    VIEW_SPEF=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).spef \
 	    VIEW_LIBERTY=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).lib $(WRITE_VIEW))
@@ -218,14 +239,28 @@ $(VIEWS)/$(DESIGN_NAME)_$(1).lib $(VIEWS)/$(DESIGN_NAME)_$(1).spef &: $(BUILD)/v
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
+# The scan shift models, also one session a corner. Each reads the SPEF
+# that its corner's own session extracted, so that both models of a corner
+# rest on the same parasitics.
+define shift_model
+$(eval $(call content_stamp,views_shift_$(1),$(VIEW_COMMON) $(VIEWS)/timing_shift.sdc $(VIEW_LIB_$(1)) $(VIEW_SRAM_LIB) \
+    $(VIEWS)/$(DESIGN_NAME)_$(1).spef $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
+$(VIEWS)/$(DESIGN_NAME)_shift_$(1).lib: $(VIEW_STAMPS)/views_shift_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/shift_$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/shift_$(1)
+	$$(call run_stage,views_shift_$(1),VIEW=model VIEW_CELL_LIB=$(VIEW_LIB_$(1)) VIEW_SDC=$(VIEWS)/timing_shift.sdc \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(1).spef VIEW_LIBERTY=$(VIEW_SCRATCH)/shift_$(1)/$$(notdir $$@) $(WRITE_VIEW))
+	$$(call keep_views,shift_$(1),$$(notdir $$@))
+endef
+$(foreach corner,$(SHIFT_MODEL_CORNERS),$(eval $(call shift_model,$(corner))))
+
 # The constraints as sign-off reads them, written out so that they no
 # longer source the sign-off helper. Budgets then name the register
 # nearest the mean clock arrival at both corners.
 define view_mode
-$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEW_SDC_$(1)) $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIB) \
-    $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) $(SDC_READ_DIR)/sdc.tcl,$(1)))
-$(VIEWS)/$(DESIGN_NAME)_$(1).sdc: $(BUILD)/views_$(1).inputs
-	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEW_SCRATCH)/$(1)
+$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEW_SDC_$(1)) $(LIB_SLOW) $(LIB_FAST) $(VIEW_SRAM_LIB) \
+    $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
+$(VIEWS)/$(DESIGN_NAME)_$(1).sdc: $(VIEW_STAMPS)/views_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/$(1)
 	$$(call run_stage,views_$(1),VIEW=constraints VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_SPEF_SLOW=$(VIEW_SPEF_SLOW) \
 	    VIEW_SPEF_FAST=$(VIEW_SPEF_FAST) VIEW_SDC_OUT=$(VIEW_SCRATCH)/$(1)/$$(notdir $$@) $(WRITE_VIEW))
 	$$(call keep_views,$(1),$$(notdir $$@))
@@ -240,25 +275,29 @@ views: $(VIEW_FILES)
 # The hand-off folder: the views, the Gray and clock reports and a manifest.
 # It takes the views that exist and builds no layout, so that a source
 # changed after sign-off cannot put a new layout under the old verdict.
-HANDOFF = $(BUILD)/handoff
+# The reports judge the routed design of the same layout folder, and the
+# manifest refuses a sign-off report of any configuration but HANDOFF_CONFIG.
+HANDOFF = $(VIEW_LAYOUT)/handoff
+HANDOFF_CONFIG = $(DESIGN_NAME)
 HANDOFF_FILES = $(VIEW_FILES) $(OWN_BUILD)/gray.txt=$(DESIGN_NAME)_gray_report.txt \
     $(OWN_BUILD)/clock.txt=$(DESIGN_NAME)_clock_report.txt
 HANDOFF_MANIFEST = $(PYTHON_EXE) scripts/handoff_manifest.py --design $(DESIGN_NAME) \
-    --manifest $(DESIGN_NAME)_manifest.txt
-handoff:
+    --config $(HANDOFF_CONFIG) --manifest $(DESIGN_NAME)_manifest.txt
+handoff-set:
 	@rm -rf $(HANDOFF)
+	@[ -s $(VIEW_LAYOUT)/final.def ] || { echo "handoff: no routed layout at $(VIEW_LAYOUT)/final.def"; exit 1; }
 	@mkdir -p $(OWN_BUILD)
 	@for check in gray-report clock-report; do \
 	    log=$(OWN_BUILD)/$$check.log; \
-	    $(MAKE) --no-print-directory $$check > $$log 2>&1 \
+	    $(MAKE) --no-print-directory $$check ROUTED_DEF=$(VIEW_LAYOUT)/final.def > $$log 2>&1 \
 	        || { tail -5 $$log; echo "handoff: $$check failed, see $$log"; exit 1; }; \
 	    echo "handoff: $$check: $$(grep -c '^PASS ' $$log) passed, see $$log"; \
 	done
 	@$(HANDOFF_MANIFEST) --report $(SIGNOFF_OUT)/report.json --out $(HANDOFF) $(HANDOFF_FILES)
-.PHONY: handoff
+.PHONY: handoff-set
 
 # The manifest must refuse a missing or empty file, and a sign-off report
-# that is missing, cut short or without a verdict.
+# that is missing, cut short, without a verdict or of another configuration.
 HANDOFF_CASES = $(BUILD)/cases/handoff
 handoff-bad:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
@@ -274,6 +313,13 @@ handoff-bad:
 	@status=0; $(HANDOFF_MANIFEST) --report tests/cases/handoff_report_no_verdict.json --out $(HANDOFF_CASES)/out \
 	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/no_verdict.log 2>&1 || status=1; \
 	$(call expect_failure,$(HANDOFF_CASES)/no_verdict.log,'^handoff: the sign-off report .* has no verdict')
+	@status=0; $(HANDOFF_MANIFEST) --report tests/cases/handoff_report_no_name.json --out $(HANDOFF_CASES)/out \
+	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/no_name.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/no_name.log,'^handoff: the sign-off report .* names no configuration')
+	@status=0; $(HANDOFF_MANIFEST) --report tests/cases/handoff_report_other_config.json --out $(HANDOFF_CASES)/out \
+	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/other_config.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/other_config.log, \
+	    '^handoff: the sign-off report .* is the verdict of mstb_spare instead of $(HANDOFF_CONFIG)$$')
 	@if [ -e $(HANDOFF_CASES)/out ]; then echo "handoff-bad: a refused hand-off left files behind"; exit 1; fi
 .PHONY: handoff-bad
 
@@ -282,12 +328,13 @@ $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 picture: $(BUILD)/congestion.png
 
-# The README's picture of the units, drawn from the final DEF that exists.
-# Like the own checks it builds no layout.
+# The README's picture of the units, drawn from the ECO's final DEF that
+# exists, with the cells that the ECO added marked. Like the own checks it
+# builds no layout.
 UNIT_PICTURE ?= runs/layout.png
 readme-picture: $(SRAM_LEF) flow/unit_picture.py
-	$(PYTHON_EXE) flow/unit_picture.py --def $(BUILD)/final.def --lef $(SC_LEF) --lef $(SRAM_LEF) \
-	    --width 800 --out $(UNIT_PICTURE)
+	$(PYTHON_EXE) flow/unit_picture.py --def $(ECO_BUILD)/final.def --changed-from $(BUILD)/final.def \
+	    --lef $(SC_LEF) --lef $(SRAM_LEF) --width 800 --out $(UNIT_PICTURE)
 .PHONY: readme-picture
 
 # equivalence of the last netlist of the flow
@@ -295,9 +342,10 @@ equivalence: equivalence-run
 
 # floorplan and scan targets: utilization before placement, the rest after it
 CHECK = $(LAYOUT) scripts/check_floorplan.tcl
-check-floorplan: $(BUILD)/place.odb $(BUILD)/scan.odb
+FLOORPLAN_PLACED_DB ?= $(BUILD)/place.odb
+check-floorplan: $(FLOORPLAN_PLACED_DB) $(BUILD)/scan.odb
 	CHECK_DB=$(BUILD)/scan.odb CHECK_STAGE=start $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
-	CHECK_DB=$(BUILD)/place.odb CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
+	CHECK_DB=$(FLOORPLAN_PLACED_DB) CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
 
 # the same check must fail on a damaged copy of the placed design
 check-floorplan-bad: $(BUILD)/place.odb
@@ -413,9 +461,10 @@ scan-sim: $(SRAM_LEF)
 	$(call scan_run,$(NETLIST_NOW),$(OWN_BUILD)/scan/scan.log); \
 	exit $$status
 
+XCHECK_RTL ?= $(RTL_SOURCES)
 xcheck: $(SRAM_LEF)
 	@status=0; \
-	echo "xcheck: RTL"; $(call xcheck_run,$(RTL_SOURCES),$(OWN_BUILD)/xcheck/rtl.log); \
+	echo "xcheck: RTL"; $(call xcheck_run,$(XCHECK_RTL),$(OWN_BUILD)/xcheck/rtl.log); \
 	echo "xcheck: $(NETLIST_NOW)"; $(call xcheck_run,$(NETLIST_NOW),$(OWN_BUILD)/xcheck/netlist.log); \
 	exit $$status
 
@@ -473,20 +522,27 @@ power-sources-current: $(BUILD)/power_sources.toml
 	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) does not match the layout: run make power-sources"; exit 1; }
 .PHONY: power-sources power-sources-current
 
-# Whole sign-off: the layout to GDS, the sign-off command on it, then the
-# project's own checks. A clean checkout rebuilds everything first.
-# SIGNOFF_ARGS takes --record after a change that moves the figures.
+# Whole sign-off: 1.0 to GDS and the sign-off command on it, then the
+# release 1.1 ECO on that database and the command on the ECO's own
+# configuration, with the project's own checks on both layouts. A clean
+# checkout rebuilds everything first. Every step runs, and any failure
+# fails the target. SIGNOFF_ARGS takes --record after a change that moves
+# the figures, and --release for the release bars.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
-signoff: gds views power-sources-current
-	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
+signoff: gds power-sources-current
+	@status=0; \
+	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
 .PHONY: signoff
 
-# Release: the layout to GDS, the sign-off command with the release bars,
-# the own checks, then the hand-off folder.
-release: gds views power-sources-current
-	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) --release
-	$(MAKE) --no-print-directory own-checks
+# Release: the whole sign-off with the release bars, then the hand-off
+# folder of the ECO layout.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff
 .PHONY: release
+
+include eco/eco.mk

@@ -34,6 +34,9 @@ TEXT = (30, 30, 30)
 # name without a unit belongs to the flow: buffers, clock tree, taps, fill.
 SYNTHESIS_NAME = re.compile(r"^(_\d+_|remap\d+)$")
 SRAM_NAME = re.compile(r"u_sram_b(\d+)_c(\d+)$")
+FILL_MASTER = re.compile(r"__(fill|tapvpwrvgnd)_")
+ADDED_COLOUR = (20, 20, 20)
+ADDED_LEGEND = "cells added by the release 1.1 ECO"
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -119,6 +122,22 @@ def read_def(path):
         fail(f"{path}: {len(components)} components and {len(nets)} nets read, "
              f"{declared.get('components')} and {declared.get('nets')} declared")
     return units, die, components, nets
+
+
+def component_names(path):
+    names = set()
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    if not names:
+        fail(f"no components in {path}")
+    return names
 
 
 def unit_of(name, owners):
@@ -238,6 +257,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed-from", dest="base_def",
+                        help="DEF of the layout that an ECO started from: cells new since then are marked")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file] + arguments.lef:
@@ -296,7 +317,7 @@ def main():
     legend_columns = 2
     legend_entries = [(label, colour) for label, colour, _ in UNITS]
     legend_entries += [(SRAM_LEGEND, SRAM_COLOUR), (NEUTRAL_LEGEND, NEUTRAL)]
-    legend_rows = math.ceil(len(legend_entries) / legend_columns)
+    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0)) / legend_columns)
     width = arguments.width
     height = margin + rows + 10 + legend_rows * legend_row + margin
     canvas = numpy.empty((height, width, 3))
@@ -336,6 +357,23 @@ def main():
             paint(canvas, text_alpha(line, size, left, baseline, width, height), (255, 255, 255))
             baseline += gap
 
+    # cells that an ECO added, each as a dot large enough to see
+    added = []
+    if arguments.base_def:
+        base_names = component_names(arguments.base_def)
+        for name, master, x, y, orient in components:
+            if name not in base_names and not FILL_MASTER.search(master):
+                added.append((x, y))
+        if not added:
+            fail(f"no cell of {arguments.def_file} is new against {arguments.base_def}")
+        dots = numpy.zeros((height, width))
+        for x, y in added:
+            column = margin + int((x - die[0]) / pitch)
+            row = margin + rows - 1 - int((y - die[1]) / pitch)
+            dots[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = 1.0
+        paint(canvas, dots, ADDED_COLOUR)
+        legend_entries.append((ADDED_LEGEND, ADDED_COLOUR))
+
     # die outline
     outline = numpy.zeros((height, width))
     outline[margin - 1, margin - 1:margin + columns + 1] = 1.0
@@ -367,6 +405,8 @@ def main():
     })
     for index, (label, _, _) in enumerate(UNITS):
         print(f"unit_picture: {label}: {named[index]} cells by name, {traced[index]} traced")
+    if arguments.base_def:
+        print(f"unit_picture: {len(added)} cells new against {arguments.base_def} marked")
     print(f"unit_picture: {width} x {height} pixels, {pitch / units:.2f} um a pixel, written to {arguments.out}")
 
 

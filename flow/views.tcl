@@ -18,6 +18,20 @@ proc read_routed_constraints {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# The SRAM has only its typical view, so it stands in at every corner, as in the flow.
+proc read_corner {} {
+    read_liberty $::env(VIEW_CELL_LIB)
+    read_liberty $::env(SRAM_LIB)
+    read_block
+    read_routed_constraints $::env(VIEW_SDC)
+}
+
+# the library takes the file's name, such as mstb_shift_ff_n40C_1v95
+proc write_model {} {
+    set library [file rootname [file tail $::env(VIEW_LIBERTY)]]
+    write_timing_model -library_name $library -cell_name $::design $::env(VIEW_LIBERTY)
+}
+
 switch $view {
     abstract {
         read_block
@@ -25,17 +39,16 @@ switch $view {
         write_verilog -remove_cells [list $tap_master {*}$fill_masters] $::env(VIEW_NETLIST)
     }
     corner {
-        # The SRAM has only its typical view, so it stands in at every corner, as in the flow.
-        read_liberty $::env(VIEW_CELL_LIB)
-        read_liberty $::env(SRAM_LIB)
-        read_block
-        read_routed_constraints $::env(VIEW_SDC)
-
+        read_corner
         extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
         write_spef $::env(VIEW_SPEF)
         read_spef $::env(VIEW_SPEF)
-
-        write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIBERTY)
+        write_model
+    }
+    model {
+        read_corner
+        read_spef $::env(VIEW_SPEF)
+        write_model
     }
     constraints {
         # Both corners are loaded, so that each port budget names the register

@@ -20,10 +20,12 @@ def sha256(path):
 
 
 def git(repo, *arguments, text=True):
-    return subprocess.run(["git", "-C", repo, *arguments], check=True, capture_output=True, text=text).stdout
+    # Without optional locks, git status leaves the index alone while others work in the checkout.
+    command = ["git", "--no-optional-locks", "-C", repo, *arguments]
+    return subprocess.run(command, check=True, capture_output=True, text=text).stdout
 
 
-def read_report(path, faults):
+def read_report(path, config, faults):
     if not os.path.isfile(path):
         faults.append(f"no sign-off report at {path}: run make signoff")
         return None
@@ -36,6 +38,13 @@ def read_report(path, faults):
     verdict = report.get("verdict") if isinstance(report, dict) else None
     if verdict not in VERDICTS:
         faults.append(f"the sign-off report {path} has no verdict (found {verdict!r})")
+        return None
+    name = report.get("name")
+    if not isinstance(name, str) or not name:
+        faults.append(f"the sign-off report {path} names no configuration (found {name!r})")
+        return None
+    if name != config:
+        faults.append(f"the sign-off report {path} is the verdict of {name} instead of {config}")
         return None
     return report
 
@@ -72,6 +81,7 @@ def find_source_commit(repo, sums, depth=200):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose verdict the hand-off carries")
     parser.add_argument("--out", required=True, help="hand-off folder")
     parser.add_argument("--manifest", default="manifest.txt")
     parser.add_argument("--design", default="mstb")
@@ -92,7 +102,7 @@ def main():
         if name in [known for _, known in files] or name == arguments.manifest:
             faults.append(f"two files would be named {name}")
         files.append((source, name))
-    report = read_report(arguments.report, faults)
+    report = read_report(arguments.report, arguments.config, faults)
     commit = read_commit(arguments.repo, faults)
     if faults:
         for fault in faults:
@@ -135,7 +145,8 @@ def main():
     else:
         lines.append("working tree     clean")
     not_run = report.get("not_run") or []
-    lines.append(f"sign-off         SIGNOFF {report['verdict']} ({report.get('name', '?')}, signoff "
+    lines.append(f"configuration    {report['name']}")
+    lines.append(f"sign-off         SIGNOFF {report['verdict']} (signoff "
                  f"{report.get('version', '?')}{', not run: ' + ', '.join(not_run) if not_run else ''})")
     lines.append(f"sign-off report  {arguments.report}")
     if not inputs:
@@ -160,7 +171,8 @@ def main():
 
     with open(os.path.join(arguments.out, arguments.manifest), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
-    print(f"handoff: {len(rows)} files and {arguments.manifest} in {arguments.out}, SIGNOFF {report['verdict']}")
+    print(f"handoff: {len(rows)} files and {arguments.manifest} in {arguments.out}, "
+          f"SIGNOFF {report['verdict']} of {report['name']}")
     if changed_sources:
         print(f"handoff: note that the sign-off run read {len(changed_sources)} sources unlike this commit's, "
               f"see {arguments.manifest}")
