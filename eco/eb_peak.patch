@@ -108,7 +108,7 @@ diff -ruN a/rtl/mstb_registers.sv b/rtl/mstb_registers.sv
  
    for (genvar k = 0; k < 3; k++) begin : gen_global_clear
      assign counter_clear[k] = write_strobe && global_hit && (global_word == 6'(8 + k));
-@@ -191,6 +194,25 @@
+@@ -191,6 +194,28 @@
    assign up_arm = up_arm_q;
    assign port_commit = port_commit_q;
  
@@ -129,12 +129,15 @@ diff -ruN a/rtl/mstb_registers.sv b/rtl/mstb_registers.sv
 +    end
 +
 +    assign peak_value[lane] = peak_q;
++
++    // a clear takes the fill of its own cycle
++    assert property (@(posedge clk) disable iff (!rst_n) peak_write |=> (peak_q == $past(lane_fill[lane])));
 +  end
 +
    // stream parameters
    logic [STREAMS-1:0][12:0] slice_width;
    logic [STREAMS-1:0][9:0]  bits_per_pixel;
-@@ -550,6 +572,7 @@
+@@ -550,6 +575,7 @@
        6'd2: global_value = {30'd0, port_enable_q};
        6'd3: global_value = {29'd0, port_commit_q, up_arm_q};
        6'd4: global_value = {10'd0, broken_bits, 4'd0, lane_in_reset, lane_valid, 3'd0, aligned};
