@@ -342,10 +342,12 @@ equivalence: equivalence-run
 
 # floorplan and scan targets: utilization before placement, the rest after it
 CHECK = $(LAYOUT) scripts/check_floorplan.tcl
-FLOORPLAN_PLACED_DB ?= $(BUILD)/place.odb
-check-floorplan: $(FLOORPLAN_PLACED_DB) $(BUILD)/scan.odb
+# FLOORPLAN_ROUTED_DB adds a routed layout, such as the ECO's.
+FLOORPLAN_ROUTED_DB ?=
+check-floorplan: $(BUILD)/place.odb $(BUILD)/scan.odb $(FLOORPLAN_ROUTED_DB)
 	CHECK_DB=$(BUILD)/scan.odb CHECK_STAGE=start $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
-	CHECK_DB=$(FLOORPLAN_PLACED_DB) CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
+	CHECK_DB=$(BUILD)/place.odb CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
+	$(if $(FLOORPLAN_ROUTED_DB),CHECK_DB=$(FLOORPLAN_ROUTED_DB) CHECK_STAGE=routed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)')
 
 # the same check must fail on a damaged copy of the placed design
 check-floorplan-bad: $(BUILD)/place.odb

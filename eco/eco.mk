@@ -126,7 +126,7 @@ eco-power-sources-current: $(ECO_BUILD)/power_sources.toml
 # the project's own checks, on the ECO layout and the patched RTL
 ECO_CHECK_VARS = ROUTED_DEF=$(ECO_BUILD)/final.def ROUTED_NETLIST=$(ECO_BUILD)/final.v \
     SCAN_REPORT=$(ECO_BUILD)/reports/scan_chains.txt XCHECK_RTL="$(ECO_RTL_SOURCES)" \
-    FLOORPLAN_PLACED_DB=$(ECO_BUILD)/final.odb OWN_BUILD=$(ECO_BUILD)/own
+    FLOORPLAN_ROUTED_DB=$(ECO_BUILD)/final.odb OWN_BUILD=$(ECO_BUILD)/own
 eco-own-checks: eco
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 .PHONY: eco-own-checks

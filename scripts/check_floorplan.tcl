@@ -7,11 +7,13 @@ source [file join [file dirname [info script]] layout_common.tcl]
 
 # CHECK_DB names the database and CHECK_STAGE says which it is: "start" is
 # the design after the scan swap and before placement, which holds the
-# utilization that the floorplan starts from, and "placed" holds the rest.
+# utilization that the floorplan starts from, "placed" holds the rest, and
+# "routed" is a final layout, such as an ECO's, held to the same rules but
+# the placement's scan_en fan-out budget.
 # Anything that can't be read is a failure, never a pass.
 if {![info exists ::env(CHECK_DB)] || ![info exists ::env(CHECK_STAGE)]
-    || $::env(CHECK_STAGE) ni {start placed}} {
-    puts "FAIL arguments: set CHECK_DB, and CHECK_STAGE to start or placed"
+    || $::env(CHECK_STAGE) ni {start placed routed}} {
+    puts "FAIL arguments: set CHECK_DB, and CHECK_STAGE to start, placed or routed"
     incr failed
     finish
 }
@@ -401,14 +403,22 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$enables == $scan_flops}] scan_en "reaches the enable of $enables of $scan_flops scan flops"
-verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
+# The budget holds for the tree as placement buffered it. The clock tree's
+# gate copies then take their test enable from their originals' nets, so a
+# routed layout is left to the sign-off limits on slew and capacitance.
+if {$::env(CHECK_STAGE) eq "routed"} {
+    puts "INFO scan_en: largest net of its tree has $widest pins; the $max_fanout-load budget is judged after placement"
+} else {
+    verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
+}
 
 # The clock gates' test enable is scan_en, which the core's gates combine
 # with the core reset, so scan_en need only lie in its fan-in.
 proc hears_scan_en {net} {
     set nets [list $net]
     set seen {}
-    while {[llength $nets] && [llength $seen] < 64} {
+    # a budget for the search, which the tree's repair buffers lengthen
+    while {[llength $nets] && [llength $seen] < 4096} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         if {$net eq "NULL" || $net in $seen} {
