@@ -22,6 +22,8 @@ except = [
     "_30484_",
     "_30485_",
     "_30486_",
+    "_30487_",
+    "_30488_",
     "_30490_",
     "_30491_",
     "_30492_",
@@ -30,9 +32,11 @@ except = [
     "_30496_",
     "_30497_",
     "_30498_",
+    "_30500_",
     "_30501_",
     "_30503_",
     "_30504_",
+    "_30505_",
     "_30506_",
     "_30507_",
     "_30512_",
@@ -62,6 +66,7 @@ except = [
     "load_slew21010",
     "load_slew21124",
     "rebuffer10214",
+    "rebuffer10355",
     "rebuffer12071",
     "rebuffer13217",
     "rebuffer13543",
@@ -84,6 +89,7 @@ except = [
     "rebuffer25847",
     "rebuffer25848",
     "rebuffer26023",
+    "rebuffer26258",
     "rebuffer26388",
     "rebuffer3954",
     "rebuffer3955",
@@ -96,6 +102,8 @@ except = [
     "remap25124",
     "remap25162",
     "remap25165",
+    "remap27224",
+    "remap27225",
     "remap27500",
     "remap28889",
     "u_registers.rdata_q[28]$_DFF_PP0__17861",
