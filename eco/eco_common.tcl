@@ -8,6 +8,9 @@ set eco_anchor_weight 3
 # that the change does not become the block's worst path by far (1.0 left
 # 2.108 ns). No 1.0 path lies below it, and the repairs touch none.
 set eco_setup_margin 1.0
+# Flops on one new leaf buffer: a copy of a 1.0 leaf's clkbuf_4 reached
+# 269 ps of clock slew at tt with all 20 new flops, against 150.
+set eco_leaf_sinks 7
 
 proc is_buffer_master {name} {
     return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $name]
@@ -600,4 +603,92 @@ proc eco_cell_names {cones} {
         }
     }
     return [array get names]
+}
+
+# The new flops get a leaf buffer of their own, a copy of the nearest 1.0
+# leaf's driver on that driver's input net, so they sit at the depth of the
+# leaves around them. Hung on a 1.0 leaf, they slowed its clock slew past
+# the limit. Returns the new buffers and the nets changed.
+proc clock_new_flops {clock_pins} {
+    global block
+    array set groups {}
+    foreach item $clock_pins {
+        lassign $item iterm reference
+        if {[lrange $reference 0 1] ne {clock port}} {
+            fail "clock reference $reference is not a clock port"
+        }
+        lappend groups([lindex $reference 2]) $iterm
+    }
+    # groups of at most eco_leaf_sinks flops, split by position
+    array set shares {}
+    foreach port [lsort [array names groups]] {
+        set sorted {}
+        foreach iterm $groups($port) {
+            lappend sorted [list $iterm {*}[inst_center [$iterm getInst]]]
+        }
+        set sorted [lsort -integer -index 1 $sorted]
+        set count [expr {int(ceil(double([llength $sorted]) / $::eco_leaf_sinks))}]
+        set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+        for {set share 0} {$share < $count} {incr share} {
+            set members {}
+            foreach item [lrange $sorted [expr {$share * $size}] [expr {($share + 1) * $size - 1}]] {
+                lappend members [lindex $item 0]
+            }
+            set shares($port,$share) $members
+        }
+    }
+
+    set buffers {}
+    set touched {}
+    foreach key [lsort -dictionary [array names shares]] {
+        set port [lindex [split $key ,] 0]
+        set points {}
+        foreach iterm $shares($key) {
+            lappend points [inst_center [$iterm getInst]]
+        }
+        set centre [mean_point $points {0 0}]
+        # 1.0 leaves only, and not the Gray pointers' launch leaves, which
+        # are kept to their own registers
+        set leaves {}
+        foreach leaf [clock_leaves [[$block findBTerm $port] getNet]] {
+            foreach iterm [$leaf getITerms] {
+                set name [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal] && ![string match gray_* $name] && ![string match eco_* $name]} {
+                    lappend leaves $leaf
+                }
+            }
+        }
+        set leaf [nearest_net $leaves $centre]
+        set driver "NULL"
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            fail "the clock leaf [$leaf getName] has no buffer or inverter with an input net"
+        }
+        set parent [$input getNet]
+        set name eco_clock_buffer_[llength $buffers]
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block eco_clock_[llength $buffers]]
+        $net setSigType CLOCK
+        foreach output [$buffer getITerms] {
+            if {[$output isOutputSignal]} {
+                $output connect $net
+            }
+        }
+        foreach iterm $shares($key) {
+            $iterm connect $net
+        }
+        lassign $centre x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        lappend touched [$parent getName] [$net getName]
+        puts "eco: [llength $shares($key)] new flops on $name, a copy of [$driver getName] on [$parent getName]"
+    }
+    return [list $buffers $touched]
 }

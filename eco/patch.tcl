@@ -68,13 +68,22 @@ foreach item $eco_reconnections {
 # first places: the mean of each new cell's fixed neighbours and new ones
 place_new_cells $new_cells $waiting
 
-# signals from the 1.0 logic, each from its nearest buffered copy
+# signals from the 1.0 logic, each from its nearest buffered copy, and the
+# new flops' clock from a leaf buffer of their own
+set clock_pins {}
 foreach item $waiting {
     lassign $item iterm reference
+    if {[lindex $reference 0] eq "clock"} {
+        lappend clock_pins $item
+        continue
+    }
     set net [reference_net $iterm $reference]
     $iterm connect $net
     lappend touched_nets [$net getName]
 }
+lassign [clock_new_flops $clock_pins] clock_buffers clock_nets
+set new_cells [concat $new_cells $clock_buffers]
+set touched_nets [concat $touched_nets $clock_nets]
 
 # dead logic of the replaced cones
 set removed [sweep_dead_logic $touched_nets]

@@ -15,8 +15,9 @@ gds = "$layout/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # the new registers, clock sinks that 1.0 did not have
+    # the new registers, clock sinks that 1.0 did not have, and their own leaf buffer
     "u_registers.gen_peak*",
+    "eco_clock_buffer*",
     # the replaced read-select logic and its buffers and diodes, dead once the new logic drives the read data
     "_30483_",
     "_30484_",
@@ -108,15 +109,15 @@ except = [
     "remap28889",
     "u_registers.rdata_q[28]$_DFF_PP0__17861",
 ]
-reason = "The ECO adds the EB_PEAK registers, which are new sinks of the core clock tree, and removes the gates of the read-data and error select that the new logic replaces, with their repair buffers and antenna diodes."
+reason = "The ECO adds the EB_PEAK registers, which are new sinks of the core clock tree, with a leaf buffer of their own on the input net of the nearest 1.0 leaf buffer, and removes the gates of the read-data and error select that the new logic replaces, with their repair buffers and antenna diodes."
 
-# Size of the change, from its first trial (377 cells added, none moved,
-# 1,151 nets routed again, of which the router's rip-up of neighbours is
-# most): a later run that needs far more than this has changed more than
-# the register.
+# Size of the change, from its trials: 443 cells added with the new
+# registers on one leaf buffer, none moved, 1,202 nets routed again, most of
+# them neighbours that the router ripped up. A run that needs far more has
+# changed more than the register.
 [[goal]]
 figure = "cells_added"
-max = 420
+max = 480
 
 [[goal]]
 figure = "cells_moved"
