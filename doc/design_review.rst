@@ -236,3 +236,166 @@ Weaknesses found later
        restart, in which the slot filler sends no data and the underflow
        count reads only bit 0 of the payload flags. The second draw reads
        29 of 30 and 20 of 20, the sign-off draw 30 of 30 and 20 of 20.
+   * - W5
+     - The floorplan check, first run on a routed layout for the ECO, found
+       that after the clock tree the ``scan_en`` tree has nets of up to 37
+       pins against the placement's budget of 24 loads, in 1.0 as in the
+       ECO, since the tree's gate copies take their test enable from their
+       originals' nets. Its search for ``scan_en`` behind each gate's test
+       enable also stopped at 64 nets, short of the repair buffers.
+     - The check has a routed stage, which reports the largest net and
+       leaves the budget to the placed stage, where it holds (25 pins).
+       Slew and capacitance on the tree are the sign-off's limits and pass.
+       The search budget is 4,096 nets, and all 1,768 gates pass. The
+       ``scan_en`` timing in capture is not analysed, as before.
+
+Review of release 1.1
+=====================
+
+Release 1.1 adds ``EB_PEAK`` as an ECO on the routed 1.0 layout. The change as
+specified (the *Peak fill* section of *Terceira-MSTB specification*, the
+interface rows, and how it is built) was reviewed by a reviewer who had no
+part in it, with the requirements, the floorplan and the integration notes.
+The reviewer worked the cases below and one timing estimate in the static
+timer on a hand-built path. Rows P1 to P13 are the reviewer's, P14 and P15
+were found while the testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - P1
+     - The fill is taken on the core side, so words still in the write
+       pointer's synchronizer, and the lane's late view of the read pointer,
+       are not in it. A lane that filled reads about 11 to 13, so "how close
+       a lane runs to full" is read low.
+     - high
+     - The register stays the core's view, as the change asks. The
+       specification states that the lane side can count up to 5 words
+       more, so a field of 11 or more means the lane may have been full, and
+       that a lane whose reads stop for longer reads 16. A lane-side measure
+       would need a handshake back into the core for each lane.
+     - test ``lane_resets`` (overrun rounds read 11 and 12, the stall round
+       reads 16)
+     - passes
+   * - P2
+     - The skew run's bound of 13 words cannot fail falsely but can miss an
+       overflow, since the core-side field stays below the lane's count.
+     - medium
+     - The bound stays the depth table's, now 14 (P13). Overflow is judged by
+       the ``OVERFLOW`` and ``ALIGN_LOSS`` counters, which the skew run
+       already requires to stay at 0.
+     - test ``skew``
+     - passes
+   * - P3
+     - Which copy of the write pointer gives the fill was not named. With
+       the third stage itself, a lane with no skew would read 0 while it
+       carries traffic.
+     - medium
+     - The fill uses the third stage registered once more, and the read
+       decision the third stage a cycle earlier, so every word counts for
+       at least one cycle.
+     - test ``skew`` (no lane reads 0)
+     - passes
+   * - P4
+     - A clear already in the core half when ``presetn`` asserts completes,
+       which "presetn changes nothing" did not allow for.
+     - medium
+     - Stated: a read after the release shows the old peaks or the fills
+       since that clear.
+     - none; at the peaks of the reset test (2 to 3 words) the two outcomes
+       cannot be told apart
+     - not tested
+   * - P5
+     - The fill runs from the deskew in the west strip to the peak registers
+       in the north strip, 0.7 to 1.8 mm. Unbuffered, the reviewer's path
+       missed setup by 0.087 ns and broke the slew limit.
+     - medium
+     - The ECO's repairs, timed on the sign-off parasitics, buffer these
+       nets. Before them the worst path missed by 1.345 ns.
+     - sign-off ``slack`` and ``electrical`` on the ECO layout
+     - run 14
+   * - P6
+     - With every 1.0 cell locked there is no free site, since fillers close
+       every gap.
+     - medium
+     - The ECO lifts the fillers while it legalizes, then puts back, under
+       its own name, every filler whose sites no new cell took.
+     - sign-off ``frozen`` (no 1.0 cell moved)
+     - run 14
+   * - P7
+     - Scan was not specified for the new flops.
+     - medium
+     - They are scan flops on ``scan_en``, stitched into core chain 1 ahead
+       of the register block's flop nearest to them (3,028 to 3,048 flops).
+       The chain report is traced from the ECO layout.
+     - scan shift simulation on the ECO layout
+     - run 14
+   * - P8
+     - "Since software last looked" suggests that a read clears.
+     - low
+     - Now "since the last write to ``EB_PEAK``".
+     - text
+     - done
+   * - P9
+     - During one lane's reset the other lanes hunt and wait for it, so their
+       fields rise.
+     - low
+     - Stated.
+     - text
+     - done
+   * - P10
+     - A value from 17 to 31 while hunting drops no alignment.
+     - low
+     - Reworded: the depth check treats it as a fault, which drops alignment
+       if the block was aligned and restarts the hunt otherwise.
+     - text
+     - done
+   * - P11
+     - On the core side an aligned lane reads its skew in words plus 1, not
+       the lane side's 3.
+     - low
+     - Reworded.
+     - test ``skew`` (lanes read 2 to 4)
+     - passes
+   * - P12
+     - The row for a read right after ``core_rst_n`` left out the
+       ``apb_slverr`` outcome.
+     - low
+     - The row refers to the outcome of any access after ``core_rst_n``.
+     - test ``resets``
+     - passes
+   * - P13
+     - The depth table gave the write pointer latency as 3.6 ns and 2 words.
+       Three core stages take 36.4 ns, 3 words.
+     - low
+     - Corrected in release 1.1. The sum is 14 words of 16, not 13, and the
+       skew run's bound follows it.
+     - text
+     - done
+   * - P14
+     - A clear that loads 0 in place of its own cycle's fill is not seen at
+       the pins, because the fill of that cycle is rarely above every later
+       fill. That mutant passed every run.
+     - medium
+     - An assertion in the register block checks that a clear takes the
+       fill of its own cycle. The mutant now fails runs ``apb`` and
+       ``lane_resets``.
+     - tests ``apb``, ``lane_resets``
+     - passes
+   * - P15
+     - Round 5 of ``lane_resets`` (a slow core) lost alignment twice once the
+       new register reads moved its timing, because an SR arrived while the
+       buffers were still full.
+     - low
+     - The round now holds SRs back during the slow window and for 120 core
+       cycles after it, as the overrun rounds already do. Its pass in 1.0
+       rested on its timing, which is listed here rather than left silent.
+     - test ``lane_resets``
+     - passes

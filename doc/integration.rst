@@ -290,12 +290,30 @@ VDD   2.03% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.97% (17.4 mV)
 VSS   2.05% (36.9 mV)    ``u_sram_b1_c2`` (1469, 522)  0.95% (17.1 mV)
 ====  =================  ============================  =================
 
-The analysis uses the power of the testbench's sustained workload at tt
-(173.1 mW, about 96 mA on each rail) and counts 8 mW for each SRAM, a figure
-that the specification sets rather than one taken from the SRAM's model, so
-both drops are estimates. The drop lies mostly along the met5 straps and is
-largest at the SRAMs in the middle of the die, which draw their current over
-1.2 mm of strap from either end.
+The analysis uses the power of the testbench's sustained workload at tt,
+173.1 mW or about 96 mA on each rail. That total counts the SRAMs more heavily
+than the specification does. In run 13, the release run on the layout of run
+11, each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
+sign-off configuration adds 8 mW to every SRAM instance on top of that
+(``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
+together 100.6 mW, where the specification asks for 8 mW per SRAM. Both drops
+are pessimistic against the specification's figure, and they are estimates,
+because the SRAM power rests on a typical-only model and a set figure. The drop
+lies mostly along the met5 straps and is largest at the SRAMs in the middle of
+the die, which draw their current over 1.2 mm of strap from either end.
+
+The two ways of counting give these totals at the workload (run 13, tt):
+
+=============================  ===========  ================  ========
+count                          other cells  eight SRAMs       total
+=============================  ===========  ================  ========
+the specification, 8 mW each   72.4 mW      64.0 mW           136.4 mW
+the IR analysis                72.4 mW      100.6 mW          173.1 mW
+=============================  ===========  ================  ========
+
+The hub's power budget should take 136.4 mW. The 173.1 mW of the IR analysis
+adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
+specification's 8 mW each, and serves only to keep the drop on the safe side.
 
 Limits of the function
 ======================
@@ -322,10 +340,12 @@ given in the same section.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``views/`` in the build folder
-(``build/flow/views`` by default). Every view is made from the final database
-of the routed layout, so they all describe the same block. A view is written
-again only when the content of its inputs changes.
+``make views`` writes the views into ``views/`` in the layout folder, which is
+``build/flow`` for the base flow. ``VIEW_LAYOUT`` names another folder that
+holds the same final files and SRAM views, such as an ECO's. Every view is
+made from the final database of that routed layout, so they all describe the
+same block. A view is written again only when the content of its inputs
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +378,14 @@ again only when the content of its inputs changes.
    * - ``mstb_ff_n40C_1v95.lib``
      - timing model, one cell ``mstb``
      - the same with the min RC rules
+     - ff, 1.95 V, -40 C
+   * - ``mstb_shift_ss_100C_1v60.lib``
+     - timing model for scan shift, one cell ``mstb``
+     - ``write_timing_model`` with the shift constraints, on the ss SPEF
+     - ss, 1.60 V, 100 C
+   * - ``mstb_shift_ff_n40C_1v95.lib``
+     - timing model for scan shift, one cell ``mstb``
+     - the same on the ff SPEF
      - ff, 1.95 V, -40 C
    * - ``mstb_<corner>.spef``
      - parasitics of every routed net, named as in ``mstb.v``
@@ -405,12 +433,33 @@ output             ss (ns)       tt (ns)       ff (ns)
 ``apb_rdata[0]``   1.78          0.93          0.59
 =================  ============  ============  ============
 
-The models cover operation only. ``test_mode`` and ``scan_en`` are held at 0
+The func models cover operation. ``test_mode`` and ``scan_en`` are held at 0
 and have no arcs, and neither have ``apb_addr[1:0]`` and ``apb_wdata[31:26]``,
 which the block does not read. The resets and ``scan_in`` have setup arcs but
 no hold arcs, since their hold check is a false path. ``write_timing_model``
 leaves out exceptions given with ``-to``, so the 6.0 ns bound on ``scan_out``
 is missing from the models and ``scan_out`` has ordinary clock-to-output arcs.
+
+The shift models let the hub time its scan chains through the block. They are
+written in the same way from a copy of the shift SDC without its
+``set_driving_cell`` lines, at ss and ff, and each reads the SPEF that its
+corner's func session extracted, so both models of a corner rest on the same
+parasitics. Each ``scan_in[n]`` has setup and hold arcs to the clock of chain
+n (``core_clk`` for chains 0 to 3, ``rx_clk0`` to ``rx_clk3`` for 4 to 7 and
+``pclk`` for 8), and each ``scan_out[n]`` a clock-to-output arc from the same
+clock. The resets, ``test_mode`` and ``scan_en`` are held at 1 in shift and
+have no arcs. On the layout of runs 11 to 13 the other arcs agreed with those
+of the func model at the same corner to within a few ps, since an arc does not
+depend on the clock period.
+
+A Liberty model holds no clock period, so the 20 MHz shift clocks are set by
+the hub's own SDC. The minimum period that each clock pin carries comes from
+the block's internal paths with the setup uncertainty of the mode. In shift
+that uncertainty is 1.5 ns rather than 3% of the period, so the minimum periods
+of the shift models are longer than those of the func models by about the
+difference, and still far below 50 ns. As in the func models, the arcs count
+from the clock pin, so the ``scan_in`` hold arcs include the insertion of our
+trees.
 
 Constraints
 -----------
@@ -455,9 +504,10 @@ What the views leave out
        through an SRAM, but the minimum ``core_clk`` period of each model
        includes the SRAM read paths. That period and every other figure
        through an SRAM are estimates.
-   * - the shift mode
-     - The timing models cover ``func`` only. Shift is timed at the top from
-       ``mstb.v``, the SPEF and ``mstb_shift.sdc``.
+   * - the shift mode at tt
+     - From release 1.1 the hand-off holds shift models at ss and ff (see
+       *Timing models*). At tt, shift is timed at the top from ``mstb.v``, the
+       SPEF and ``mstb_shift.sdc``.
    * - on-chip variation
      - The models hold none. A top that derates every cell by 5% early and
        late, as our sign-off does, gets the block's own figures (see *Timing
@@ -504,11 +554,11 @@ antennas and timing on newly extracted parasitics.
 Hand-off set
 ============
 
-``make handoff`` gathers what the hub takes into one folder,
-``handoff/`` in the build folder. It copies the views above as they stand,
-runs the Gray report and the clock report on the routed layout, and builds
-no layout of its own, so that a source changed after sign-off cannot slip a
-new layout under the old verdict. ``make release`` rebuilds the layout,
+``make handoff`` gathers what the hub takes into one folder, ``handoff/`` in
+the layout folder. It copies the views above as they stand, runs the Gray
+report and the clock report on the routed design of the same folder, and
+builds no layout of its own, so that a source changed after sign-off cannot
+slip a new layout under the old verdict. ``make release`` rebuilds the layout,
 runs the sign-off command with its release bars and the project's own
 checks, and then the hand-off.
 
@@ -521,6 +571,8 @@ file                           contents
 ``mstb_<corner>.lib``          timing model at ss_100C_1v60, tt_025C_1v80 and
                                ff_n40C_1v95
 ``mstb_<corner>.spef``         parasitics at the same three corners
+``mstb_shift_<corner>.lib``    timing model for scan shift at ss_100C_1v60 and
+                               ff_n40C_1v95
 ``mstb_func.sdc``              constraints for operation, all six clocks
 ``mstb_shift.sdc``             constraints for scan shift, all six clocks
 ``mstb_gray_report.txt``       every Gray bus's bit spread and launch-to-first-
@@ -528,11 +580,13 @@ file                           contents
                                extracted parasitics
 ``mstb_clock_report.txt``      insertion and skew of every clock at ss and ff
 ``mstb_manifest.txt``          each file with its size and SHA-256, the commit,
-                               and the verdict of the sign-off run that read
-                               the layout
+                               and the sign-off configuration and verdict of
+                               the run that read the layout
 =============================  =================================================
 
 The manifest compares the sources that the sign-off run read with the
 commit, and the GDS with the one the run read, and says so where they
-differ. It refuses to write the folder when a file is missing or empty or
-when the sign-off report is missing or has no verdict.
+differ. It refuses to write the folder when a file is missing or empty, and
+when the sign-off report is missing, has no verdict or belongs to another
+configuration than ``HANDOFF_CONFIG`` (``mstb``, the configuration of
+``signoff/mstb.toml``, by default).
