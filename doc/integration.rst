@@ -8,8 +8,17 @@ edge, the two transmit blocks its east edge, and the APB interconnect its north
 edge. The compositor's 257-bit on-screen-display bus enters on the north edge
 and leaves on the south edge, with two of its pipeline stages inside our
 outline. The constraints are ``constraints/mstb_func.sdc`` for operation and
-``constraints/mstb_shift.sdc`` for scan shift. The measured figures come from
-run 11, the sign-off run of this layout.
+``constraints/mstb_shift.sdc`` for scan shift.
+
+Release 1.1 is the 1.0 layout of run 11 with one functional ECO, the
+``EB_PEAK`` register (see *Terceira-MSTB interface*). The ECO kept the outline,
+every pin and every 1.0 cell where it was, so the pins, the outline and
+everything that they fix are as in 1.0. The ECO added 449 cells (20 scan
+flops, three clock leaf buffers, the new read-select and peak logic, and the
+repairs' buffers), removed the 89 gates of the read select that it replaced,
+and routed 1,122 nets again, nearly all in the north strip between the deskew
+and the register block. Figures that the ECO moved come from run 14, the
+sign-off run of the ECO layout, and the rest from run 11.
 
 Neighbours and pins
 ===================
@@ -112,36 +121,38 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 11 with its
-extracted parasitics and the constraints' 5% derate, in ns. Insertion is the
-latest arrival at a register after the clock pin, and skew is the latest less
-the earliest. The mean is the mean arrival at the clock's registers, from which
-the port budgets count. The ``core_clk`` sinks are 12,110 registers and the 16
-SRAM clock pins.
+The trees as built are given below, on the routed ECO layout of run 14 with
+its extracted parasitics and the constraints' 5% derate, in ns. Insertion is
+the latest arrival at a register after the clock pin, and skew is the latest
+less the earliest. The mean is the mean arrival at the clock's registers, from
+which the port budgets count. The ``core_clk`` sinks are 12,134 registers,
+twenty of them the ECO's, and the 16 SRAM clock pins. The ECO moved
+``core_clk`` by at most 0.02 ns (1.0: 3.318 and 0.408 at ss) and left the
+other trees as they were.
 
 ============  ======  =========  =====  =====  =========  =====  =====
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,130  3.318      0.408  3.100  1.239      0.165  1.182
-``rx_clk0``   643     1.713      0.092  1.615  0.625      0.038  0.594
-``rx_clk1``   643     1.453      0.156  1.308  0.552      0.053  0.501
-``rx_clk2``   643     1.810      0.093  1.719  0.691      0.039  0.656
+``core_clk``  12,150  3.336      0.426  3.106  1.239      0.165  1.184
+``rx_clk0``   643     1.716      0.086  1.621  0.626      0.036  0.596
+``rx_clk1``   643     1.454      0.156  1.312  0.552      0.053  0.503
+``rx_clk2``   643     1.812      0.093  1.720  0.691      0.039  0.656
 ``rx_clk3``   643     1.481      0.087  1.385  0.566      0.042  0.529
-``pclk``      82      0.776      0.029  0.723  0.308      0.010  0.294
+``pclk``      82      0.775      0.028  0.725  0.308      0.009  0.294
 ============  ======  =========  =====  =====  =========  =====  =====
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.201 ns of the 3.100 ns
+shorter. At ss our 844 port registers clock within 0.195 ns of the 3.106 ns
 mean, so at most 3.301 ns after the pin, which is 0.20 to 0.60 ns before a
 transmit block register at the full 3.5 ns. Fed from balanced points, that
 offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.100 ns at ss,
-1.182 ns at ff), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (3.106 ns at ss,
+1.184 ns at ff), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -242,13 +253,13 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 11):
+resets high during shift. There are nine chains (run 14, the ECO layout):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
 0      ``core_clk``  3,029      south
-1      ``core_clk``  3,028      south
+1      ``core_clk``  3,048      south
 2      ``core_clk``  3,029      south
 3      ``core_clk``  3,028      south
 4      ``rx_clk0``   643        west
@@ -259,8 +270,10 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,768 registers. Filling the longest chain takes 3,029 shifts, or
-151.5 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+one of the 14,788 registers. The ECO's twenty flops joined chain 1 ahead of
+``u_registers.level_q[2]``, so chain 1 is 20 longer than in 1.0 and the chains
+are no longer within one register of each other. Filling the longest chain
+takes 3,048 shifts, or 152.4 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
 cycle outside the block, counted from the mean arrival of the chain's clock.
 The functional budgets keep the values above.
 
@@ -284,16 +297,16 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 11)  worst place                   left for the hub
+rail  our drop (run 14)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.03% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.97% (17.4 mV)
+VDD   2.04% (36.7 mV)    ``u_sram_b0_c1`` (851, 1322)  0.96% (17.3 mV)
 VSS   2.05% (36.9 mV)    ``u_sram_b1_c2`` (1469, 522)  0.95% (17.1 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-173.1 mW or about 96 mA on each rail. That total counts the SRAMs more heavily
-than the specification does. In run 13, the release run on the layout of run
-11, each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
+173.5 mW or about 96 mA on each rail (run 14, the ECO layout; 173.1 mW in
+1.0). That total counts the SRAMs more heavily than the specification does.
+Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
 together 100.6 mW, where the specification asks for 8 mW per SRAM. Both drops
@@ -302,18 +315,19 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 13, tt):
+The two ways of counting give these totals at the workload (run 14, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   72.4 mW      64.0 mW           136.4 mW
-the IR analysis                72.4 mW      100.6 mW          173.1 mW
+the specification, 8 mW each   72.8 mW      64.0 mW           136.8 mW
+the IR analysis                72.8 mW      100.6 mW          173.5 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 136.4 mW. The 173.1 mW of the IR analysis
+The hub's power budget should take 136.8 mW. The 173.5 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
+In release 1.0 (run 13) the same counts gave 136.4 and 173.1 mW.
 
 Limits of the function
 ======================
@@ -555,7 +569,7 @@ Hand-off set
 ============
 
 ``make handoff`` gathers what the hub takes into one folder, ``handoff/`` in
-the layout folder. It copies the views above as they stand, runs the Gray
+the layout folder (``build/eco/handoff`` for release 1.1). It copies the views above as they stand, runs the Gray
 report and the clock report on the routed design of the same folder, and
 builds no layout of its own, so that a source changed after sign-off cannot
 slip a new layout under the old verdict. ``make release`` rebuilds the layout,
@@ -588,5 +602,7 @@ The manifest compares the sources that the sign-off run read with the
 commit, and the GDS with the one the run read, and says so where they
 differ. It refuses to write the folder when a file is missing or empty, and
 when the sign-off report is missing, has no verdict or belongs to another
-configuration than ``HANDOFF_CONFIG`` (``mstb``, the configuration of
-``signoff/mstb.toml``, by default).
+configuration than ``HANDOFF_CONFIG``. ``make handoff`` builds the set of
+release 1.1 from the ECO layout in ``build/eco`` under the verdict of
+``signoff/mstb_eb_peak.toml``. The base layout's set (``make handoff-set``)
+takes ``mstb``, the configuration of ``signoff/mstb.toml``.
