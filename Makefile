@@ -354,16 +354,18 @@ check-floorplan-bad: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/cases
 	CASE_INPUT=$(BUILD)/place.odb CASE_OUTPUT=$(BUILD)/cases/floorplan_bad.odb \
 	    $(LAYOUT) tests/cases/floorplan_bad.tcl > $(BUILD)/cases/damage.log 2>&1
-	@if CHECK_DB=$(BUILD)/cases/floorplan_bad.odb CHECK_STAGE=placed \
-	    $(CHECK) > $(BUILD)/cases/floorplan_bad.log 2>&1; then \
-	    echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
-	fi
-	@for fault in 'orientation:' 'halo:' 'corridor:' 'pins:' 'scan: chain [0-9]+: ' \
-	    'scan: chain [0-9]+ ends on .*meta_q'; do \
-	    grep -m1 -E "^FAIL $$fault" $(BUILD)/cases/floorplan_bad.log \
-	        || { echo "check-floorplan-bad: no fault found for '$$fault'"; exit 1; }; \
+	@for stage in placed routed; do \
+	    if CHECK_DB=$(BUILD)/cases/floorplan_bad.odb CHECK_STAGE=$$stage \
+	        $(CHECK) > $(BUILD)/cases/floorplan_bad_$$stage.log 2>&1; then \
+	        echo "check-floorplan-bad: the $$stage check passed a damaged floorplan"; exit 1; \
+	    fi; \
+	    for fault in 'orientation:' 'halo:' 'corridor:' 'pins:' 'scan: chain [0-9]+: ' \
+	        'scan: chain [0-9]+ ends on .*meta_q'; do \
+	        grep -m1 -E "^FAIL $$fault" $(BUILD)/cases/floorplan_bad_$$stage.log \
+	            || { echo "check-floorplan-bad: no $$stage fault found for '$$fault'"; exit 1; }; \
+	    done; \
 	done
-	@echo "check-floorplan-bad: every fault was caught"
+	@echo "check-floorplan-bad: every fault was caught at both stages"
 
 clean:
 	rm -rf $(BUILD)

@@ -146,3 +146,11 @@ handoff: eco
 	$(MAKE) --no-print-directory handoff-set VIEW_LAYOUT=$(ECO_BUILD) HANDOFF_CONFIG=$(basename $(notdir $(ECO_CONFIG))) \
 	    SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_BUILD=$(ECO_BUILD)/own
 .PHONY: handoff
+
+# The chain report must refuse a chain that does not reach its scan
+# output, here the damaged floorplan of check-floorplan-bad.
+eco-scan-report-bad: check-floorplan-bad
+	@status=0; SCAN_DB=$(BUILD)/cases/floorplan_bad.odb SCAN_REPORT=$(BUILD)/cases/scan_chains_bad.txt \
+	    $(LAYOUT) eco/scan_report.tcl > $(BUILD)/cases/scan_report_bad.log 2>&1 || status=1; \
+	$(call expect_failure,$(BUILD)/cases/scan_report_bad.log,'^FLOW ERROR: the chain after .* reaches 0 scan inputs or outputs')
+.PHONY: eco-scan-report-bad
