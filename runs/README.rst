@@ -157,3 +157,15 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.9% floorplan, 57.7% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 14
+     - ``r14_eco.rst``
+     - release 1.1 ECO on the 1.0 routed layout, whole sign-off of the ECO
+       configuration: SIGNOFF PASS
+     - +1.446 (ss, extracted)
+     - 0
+     - +0.032 (ff, func and shift)
+     - 971 in 1.0; the ECO's incremental routes left 40 tracks over the
+       adjusted capacity on 37 gcell edges, all with free tracks
+     - 0
+     - 45.9% floorplan, 57.9% end
+     - 4,444,663 (2403.04 x 1849.60 um)
