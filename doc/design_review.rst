@@ -258,7 +258,8 @@ interface rows, and how it is built) was reviewed by a reviewer who had no
 part in it, with the requirements, the floorplan and the integration notes.
 The reviewer worked the cases below and one timing estimate in the static
 timer on a hand-built path. Rows P1 to P13 are the reviewer's, P14 and P15
-were found while the testbench was written.
+were found while the testbench was written, and P16 by the sign-off's
+mutant draw.
 
 .. list-table::
    :header-rows: 1
@@ -398,4 +399,20 @@ were found while the testbench was written.
        cycles after it, as the overrun rounds already do. Its pass in 1.0
        rested on its timing, which is listed here rather than left silent.
      - test ``lane_resets``
+     - passes
+   * - P16
+     - The sign-off mutant draw on the patched RTL reached 1.0 logic that no
+       draw had before: with ``!loss`` held at 1 in the hunt, the block
+       aligned in a cycle in which all four lanes found SR while a loss held,
+       and counted a loss that the specification says is not counted. No
+       run caught it (control draw 19 of 20).
+     - medium
+     - Test ``resets`` gains a round in the hunt that lines the lanes' SR
+       words up and drops lane 1's ``valid`` right after its SR word, then
+       checks that ``ALIGN_LOSS`` stays 0 and that the block aligns at the
+       next SR. The mutant fails it on 32 seeds and 8 core periods, and the
+       draw reads 20 of 20. After the round the run's last traffic has the
+       lane clocks in phase, and only a ``valid`` loss is tried in that
+       cycle, not an overflow or a lane reset.
+     - test ``resets``
      - passes

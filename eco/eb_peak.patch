@@ -221,7 +221,37 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
      // waits
  
      task wait_cycles(input int cycles);
-@@ -1202,6 +1241,7 @@
+@@ -927,6 +966,29 @@
+       poll(ADDR_STATUS, 32'h1, 32'h1, 200, "alignment");
+     endtask
+ 
++    // number of the next SR that no lane has sent yet
++    function int next_sr();
++      int count;
++      count = 0;
++      for (int lane = 0; lane < 4; lane++) begin
++        if (link.sr_symbols[lane].size() > count) begin
++          count = link.sr_symbols[lane].size();
++        end
++      end
++      return count + 1;
++    endfunction
++
++    // Returns 3 ns after the lane clock edge that sends the word with the
++    // lane's SR of that number. The driver has taken valid for that word by
++    // then, so a change of lane_valid_next applies from the next word on.
++    task wait_sr_word(input int lane, input int number, output realtime sent);
++      while (link.sr_symbols[lane].size() < number) begin
++        wait_lane_edge(lane);
++        sent = $realtime;
++        #3.0;
++      end
++    endtask
++
+     // configuration
+ 
+     task power_on();
+@@ -1202,6 +1264,7 @@
          models[s].clear();
        end
        link.forget_table();
@@ -229,7 +259,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
      endtask
  
      task check_clean_counters(input bit check_underflow);
-@@ -1462,6 +1502,16 @@
+@@ -1462,6 +1525,16 @@
        end
        $display("FIGURE skew_level_reads %0d", level_reads);
        $display("FIGURE skew_min_level_words %0d", level_min[0]);
@@ -246,7 +276,23 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
        counter_figure(-1, ADDR_ALIGN_LOSS, "skew_align_loss", 0);
        for (int s = 0; s < used_streams; s++) begin
          counter_figure(s, STREAM_OVERFLOW, $sformatf("skew_stream%0d_overflow", s), 0);
-@@ -1571,6 +1621,24 @@
+@@ -1472,11 +1545,14 @@
+ 
+     // presetn and core_rst_n alone, mid-traffic, after odd and even
+     // transfer counts, at several core_clk phases, with an access in the
+-    // first cycle after each.
++    // first cycle after each. After the last core reset, SR reaches every
++    // lane in the hunt while one lane's valid is low.
+     task run_resets();
+       logic [31:0] value;
+       logic [31:0] scratch;
+       int act_count;
++      int sr_number;
++      realtime sr_edge[4];
+       bit slverr;
+       real offsets[4];
+       real widths[4];
+@@ -1571,6 +1647,24 @@
          wait_cycles(100);
        end
  
@@ -271,7 +317,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
        // core_rst_n at several phases, the last one a pulse of a few ns
        offsets[0] = -0.2;
        offsets[1] = 0.3;
-@@ -1628,6 +1696,7 @@
+@@ -1628,6 +1722,7 @@
          reg_expect(TABLE_UPSTREAM + 12'h4, 32'h0, "upstream entry 1 after core reset");
          reg_expect(stream_address(0, STREAM_RATE), 32'h0, "RATE after core reset");
          reg_expect(ADDR_ALIGN_LOSS, 32'h0, "ALIGN_LOSS after core reset");
@@ -279,7 +325,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
          wait_cycles(30);
          for (int p = 0; p < 2; p++) begin
            if (vif.port_valid[p] !== 1'b0) begin
-@@ -1636,7 +1705,40 @@
+@@ -1636,7 +1731,87 @@
          end
        end
  
@@ -313,15 +359,119 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
 +      take_peaks("first read after core reset with the lanes idle", value, 0);
 +      read_identity();
 +      read_peaks("EB_PEAK after core reset with the lanes idle", 0, value);
++
++      // SR in the hunt with a lane fault
++      // The lanes are lined up, so the core finds all four SR words in one
++      // cycle. Lane 1's valid falls right behind its SR word and reaches the
++      // core through two stages against the write pointer's three, so the
++      // fault is already seen when the SR is found. That SR must not align,
++      // and a fault while hunting is not counted.
++      line_up_lanes();
 +      for (int n = 0; n < 4; n++) begin
 +        vif.lane_valid_next[n] = 1'b1;
++      end
++      sr_number = next_sr();
++      fork
++        wait_sr_word(0, sr_number, sr_edge[0]);
++        wait_sr_word(1, sr_number, sr_edge[1]);
++        wait_sr_word(2, sr_number, sr_edge[2]);
++        wait_sr_word(3, sr_number, sr_edge[3]);
++      join
++      vif.lane_valid_next[1] = 1'b0;
++      for (int n = 1; n < 4; n++) begin
++        if (sr_edge[n] - sr_edge[0] > 0.05 || sr_edge[0] - sr_edge[n] > 0.05) begin
++          fail($sformatf("lane %0d sends its SR word %0.3f ns after lane 0 once lined up", n,
++                         sr_edge[n] - sr_edge[0]));
++        end
++      end
++
++      // Eight words without valid keep the fault up for several core cycles
++      // after the SR is found, so an alignment on that SR would be lost and
++      // counted.
++      repeat (8) begin
++        wait_lane_edge(1);
++      end
++      vif.lane_valid_next[1] = 1'b1;
++      reg_read(ADDR_STATUS, value);
++      if (value[0] !== 1'b0) begin
++        fail($sformatf("STATUS %08h after an SR that came with lane 1's valid low", value));
++      end
++
++      // the next SR aligns
++      wait_sr_word(1, next_sr(), sr_edge[1]);
++      wait_cycles(20);
++      reg_read(ADDR_STATUS, value);
++      if (value[0] !== 1'b1) begin
++        fail($sformatf("STATUS %08h after the first SR since lane 1's valid returned", value));
++      end
++      reg_read(ADDR_ALIGN_LOSS, value);
++      if (value !== '0) begin
++        fail($sformatf("ALIGN_LOSS %0d after SR in the hunt with lane 1's valid low, expected 0",
++                       value));
 +      end
 +
 +      // traffic again
        wait_aligned();
        for (int s = 0; s < used_streams; s++) begin
          set_dsc(s, 200 + 40 * s, 128);
-@@ -1678,11 +1780,15 @@
+@@ -1656,6 +1831,56 @@
+       end
+     endtask
+ 
++    // Each lane clock runs up to 5% slow until its SR word leaves together
++    // with the latest lane's, so that from then on the core sees the four
++    // SR words in one cycle.
++    task line_up_lanes();
++      realtime period;
++      realtime sent[4];
++      realtime latest;
++      int number;
++
++      // lane period, with the down-spread of the moment
++      wait_lane_edge(0);
++      period = $realtime;
++      wait_lane_edge(0);
++      period = $realtime - period;
++      #3.0;
++
++      number = next_sr();
++      fork
++        wait_sr_word(0, number, sent[0]);
++        wait_sr_word(1, number, sent[1]);
++        wait_sr_word(2, number, sent[2]);
++        wait_sr_word(3, number, sent[3]);
++      join
++      latest = sent[0];
++      for (int lane = 1; lane < 4; lane++) begin
++        if (sent[lane] > latest) begin
++          latest = sent[lane];
++        end
++      end
++      fork
++        slow_lane(0, latest - sent[0], period);
++        slow_lane(1, latest - sent[1], period);
++        slow_lane(2, latest - sent[2], period);
++        slow_lane(3, latest - sent[3], period);
++      join
++    endtask
++
++    task slow_lane(input int lane, input real delay, input real period);
++      int cycles;
++      cycles = int'($ceil(delay / (0.05 * period)));
++      if (cycles > 0) begin
++        wait_lane_edge(lane);
++        lane_stretch[lane] = 1.0 + delay / (cycles * period);
++        repeat (cycles) begin
++          wait_lane_edge(lane);
++        end
++        lane_stretch[lane] = 1.0;
++      end
++    endtask
++
+     // Wait until every stream shows a line from first on.
+     task wait_new_lines(input int first[MAX_STREAMS], input int limit);
+       int waited;
+@@ -1678,11 +1903,15 @@
  
      // Each lane reset alone at several phases and widths, lane valid low, a
      // slow core clock that overflows the elastic buffers, each lane's clock
@@ -340,7 +490,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
        int losses;
        int first[MAX_STREAMS];
        int first_mtp;
-@@ -1715,7 +1821,8 @@
+@@ -1715,7 +1944,8 @@
        widths[4] = 5.0 * LANE_PERIOD;
        widths[5] = 200.0 * LANE_PERIOD;
        losses = 0;
@@ -350,7 +500,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
          int lane;
          lane = round % 4;
          while (!sources[0].in_line()) begin
-@@ -1744,22 +1851,53 @@
+@@ -1744,22 +1974,53 @@
              #(widths[round]);
            end
            vif.rx_rst_n[lane] = 1'b1;
@@ -406,7 +556,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
          end
          release_mtp = link.mtp;
          losses++;
-@@ -1776,8 +1914,11 @@
+@@ -1776,8 +2037,11 @@
            end
          end
          expect_counter(-1, ADDR_ALIGN_LOSS, "ALIGN_LOSS", losses, losses);
@@ -418,7 +568,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
        stop_and_drain(3000);
        expect_counter(-1, ADDR_MALFORMED, "MALFORMED", 0, 0);
        for (int s = 0; s < used_streams; s++) begin
-@@ -1824,6 +1965,35 @@
+@@ -1824,6 +2088,35 @@
        link.sr_period = sr_period;
      endtask
  
@@ -454,7 +604,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
      // The lane gains or loses symbols just ahead of the next SR, and the
      // run goes on once that SR has reached the core.
      task slip_lane(input int lane, input int symbols);
-@@ -2005,7 +2175,7 @@
+@@ -2005,7 +2298,7 @@
        reg_write(TABLE_PORT1 + 12'h07C, 32'h0);
  
        // unmapped addresses read 0 with slverr
@@ -463,7 +613,7 @@ diff -ruN a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
                     12'hB00, 12'hC04, 12'hFFC};
        unmapped.push_back(stream_address(cfg.streams, STREAM_CTRL));
        unmapped.push_back(stream_address(cfg.streams, STREAM_CHUNK));
-@@ -2052,6 +2222,10 @@
+@@ -2052,6 +2345,10 @@
        wait_mtps(3);
        reg_expect(ADDR_ACT_SEEN, 32'h3, "ACT_SEEN after three ACT headers");
  
