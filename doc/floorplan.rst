@@ -205,8 +205,9 @@ stage fails if any supply pin is left off its net or the grid.
 Since nothing lies above met5, the hub can only feed a strap at its two
 ends, and the static IR analysis feeds it there. The drop then lies mostly
 along the met5 straps and is largest at the SRAMs in the middle of the die,
-each of which draws its 8 mW over 1.2 mm of strap from either end: 2.05% on
-VSS and 2.03% on VDD in run 11, against 0.09% with every strap fed along
+each of which draws its current over 1.2 mm of strap from either end: 2.05%
+on VSS and 2.03% on VDD in run 11, with each SRAM counted at its Liberty power
+plus the specification's 8 mW (*Terceira-MSTB integration*, *Power*), against 0.09% with every strap fed along
 its whole length (run 9). ``make power-sources`` writes the feed points
 into the sign-off configuration from the final layout, and ``make signoff``
 stops if they no longer match it.
@@ -398,6 +399,20 @@ clean in runs 7, 9, 10 and 11. Thirteen changes to placement and the grid in
 runs 4 and 8 moved the excess between the strips and the corridors
 without removing it, so the floorplan was kept.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 built the ``EB_PEAK`` register into the routed 1.0 layout with
+every 1.0 cell locked. Each new cell was first placed at the mean of the
+cells it connects to, with the 1.0 ones counted three times, and then
+legalized into free sites, the fillers lifted and put back wherever no new
+cell took their sites. Most of the 449 new cells stand in the north strip
+between the deskew and the register block, where the peak registers sit
+beside the read select, with three leaf buffers of their own on the input
+net of the nearest 1.0 leaf buffer. A few repair buffers stand along the long
+nets that the new loads joined. The utilization at the end rose from 57.7%
+to 57.9% (run 14), and the outline, pins and power grid are those of 1.0.
+
 Checks
 ======
 
@@ -408,4 +423,9 @@ chains traced from ``scan_in`` to ``scan_out``, the ``scan_en`` tree, and
 the layers of signals, pins and power. ``make check-floorplan-bad`` damages
 a copy of the placed design (an SRAM turned back, a lane pin moved east,
 the channel's blockage removed, a chain cut, a lane chain rewired to end on
-a synchronizer) and passes only if the check reports each of these faults.
+a synchronizer) and passes only if the check reports each of these faults,
+at the placed stage and at the routed stage. The routed stage holds a final
+layout, such as the ECO's, to the same rules but the ``scan_en`` tree's
+fan-out budget of 24 loads, which binds the tree as placement buffered it:
+the clock tree's gate copies later share their originals' test enable nets,
+37 pins at most in 1.0 and in the ECO.
