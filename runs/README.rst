@@ -169,3 +169,15 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.9% floorplan, 57.9% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 15
+     - ``r15_release.rst``
+     - release run of release 1.1: 1.0 rebuilt exactly and the ECO applied,
+       SIGNOFF PASS on both configurations with the release bars, hand-off
+       built from the ECO layout
+     - +1.446 (ss, extracted)
+     - 0
+     - +0.032 (ff, func and shift)
+     - as in run 14
+     - 0
+     - 45.9% floorplan, 57.9% end
+     - 4,444,663 (2403.04 x 1849.60 um)
