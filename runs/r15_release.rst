@@ -116,6 +116,15 @@ fill path from lane 3's read pointer to ``gen_peak[3].peak_q[0]``; hold in
 ``func`` and ``shift`` +0.032 ns at ff, on 1.0 paths that the ECO did not
 touch. The skew run's ``EB_PEAK`` read 4, 4, 2 and 3 words on lanes 0 to 3.
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``3f71a46``, the commit after this record's
+first version, with an empty home folder: 11 of 11 steps passed in 4
+minutes 57 seconds, among them the patch applied and the ECO
+configuration's ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` (85 seconds).
+
 What was not run or checked
 ===========================
 
