@@ -123,7 +123,7 @@ CI
 first version, with an empty home folder: 11 of 11 steps passed in 4
 minutes 57 seconds, among them the patch applied and the ECO
 configuration's ``lock``, ``design``, ``bench``, ``coverage`` and
-``mutants`` (85 seconds).
+``mutants`` (104 seconds).
 
 What was not run or checked
 ===========================
