@@ -6,13 +6,6 @@ SYNTHESIZE = gatesyn --run-record $(REPORTS_DIR)/synth.run.json tools/synth.tcl
 # layout stages and the floorplan check: laypnr runs the OpenROAD scripts
 LAYOUT = laypnr -exit
 
-# laypnr's tree builder may copy a clock gate so that each copy stands by
-# its share of registers. The deepest core_clk branches hung behind gates
-# whose registers spread over a strip (a staging entry's 128 bits), and
-# the rest of the tree was balanced to them: with copies the tree's own
-# latency fell from 3.76 to 3.03 ns on one placement.
-export CTS_ARGS = -clone_clock_gates
-
 # pictures: OpenROAD itself, since laypnr draws none and reads no other .odb
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
