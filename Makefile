@@ -126,14 +126,44 @@ $(BUILD)/antenna.odb: $(BUILD)/antenna.inputs
 antenna: $(BUILD)/antenna.odb
 
 $(eval $(call content_stamp,route,$(BUILD)/antenna.odb flow/detail_route.tcl $(FLOW_COMMON),$(SDC_FILE)))
-$(BUILD)/route.odb: $(BUILD)/route.inputs
+$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.inputs
 	$(call run_stage,route,$(LAYOUT) flow/detail_route.tcl)
 route: $(BUILD)/route.odb
 
-# last repairs on extracted parasitics, and their routes
-$(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(SHIFT_SDC_FILE) $(LIB_FAST) $(FLOW_COMMON),$(SDC_FILE)))
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+# The routed repairs are timed on the sign-off command's own parasitics of
+# the layout before them, extracted into a folder of their own.
+# Argument: the stage whose DEF is extracted
+define signoff_extraction
+$(eval $(call content_stamp,extract_$(1),$(BUILD)/$(1).def $(SYNTH_NETLIST) $(SRAM_LEF),,))
+$(BUILD)/extract_$(1)/signoff/parasitics/$(SLOW_CORNER).spef: $(BUILD)/extract_$(1).inputs
+	@rm -rf $(BUILD)/extract_$(1) && mkdir -p $(BUILD)/extract_$(1)
+	@ln -s ../$(1).def $(BUILD)/extract_$(1)/final.def
+	@ln -s ../synth.v $(BUILD)/extract_$(1)/synth.v
+	@ln -s ../sram $(BUILD)/extract_$(1)/sram
+	$$(call run_stage,extract_$(1),signoff run signoff/mstb.toml -D layout=$(BUILD)/extract_$(1) \
+	    --only parasitics --out $(BUILD)/extract_$(1)/signoff)
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    test -s $(BUILD)/extract_$(1)/signoff/parasitics/$$$$corner.spef \
+	        || { echo "extract_$(1): no parasitics for $$$$corner"; exit 1; }; \
+	done
+endef
+SLOW_CORNER = ss_100C_1v60
+FAST_CORNER = ff_n40C_1v95
+
+# Arguments: the stage written, the stage it repairs
+define routed_repair
+$(eval $(call content_stamp,$(1),$(BUILD)/$(2).odb $(BUILD)/extract_$(2)/signoff/parasitics/$(SLOW_CORNER).spef \
+    flow/eco.tcl $(SHIFT_SDC_FILE) $(LIB_FAST) $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(BUILD)/$(1).inputs
+	$$(call run_stage,$(1),REPAIR_FROM=$(2) REPAIR_TO=$(1) \
+	    SIGNOFF_SPEF_DIR=$(BUILD)/extract_$(2)/signoff/parasitics $(LAYOUT) flow/eco.tcl)
+endef
+
+# two rounds: the first on the routed design, the second on what it left
+$(eval $(call signoff_extraction,route))
+$(eval $(call routed_repair,repair,route))
+$(eval $(call signoff_extraction,repair))
+$(eval $(call routed_repair,eco,repair))
 eco: $(BUILD)/eco.odb
 
 $(eval $(call content_stamp,fill,$(BUILD)/eco.odb flow/fill.tcl $(FLOW_COMMON),))
@@ -328,12 +358,11 @@ $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 picture: $(BUILD)/congestion.png
 
-# The README's picture of the units, drawn from the ECO's final DEF that
-# exists, with the cells that the ECO added marked. Like the own checks it
-# builds no layout.
+# The README's picture of the units, drawn from the final DEF that exists.
+# Like the own checks it builds no layout.
 UNIT_PICTURE ?= runs/layout.png
 readme-picture: $(SRAM_LEF) flow/unit_picture.py
-	$(PYTHON_EXE) flow/unit_picture.py --def $(ECO_BUILD)/final.def --changed-from $(BUILD)/final.def \
+	$(PYTHON_EXE) flow/unit_picture.py --def $(BUILD)/final.def \
 	    --lef $(SC_LEF) --lef $(SRAM_LEF) --width 800 --out $(UNIT_PICTURE)
 .PHONY: readme-picture
 
@@ -342,8 +371,8 @@ equivalence: equivalence-run
 
 # floorplan and scan targets: utilization before placement, the rest after it
 CHECK = $(LAYOUT) scripts/check_floorplan.tcl
-# FLOORPLAN_ROUTED_DB adds a routed layout, such as the ECO's.
-FLOORPLAN_ROUTED_DB ?=
+# The routed stage judges the final layout where one exists.
+FLOORPLAN_ROUTED_DB ?= $(wildcard $(BUILD)/final.odb)
 check-floorplan: $(BUILD)/place.odb $(BUILD)/scan.odb $(FLOORPLAN_ROUTED_DB)
 	CHECK_DB=$(BUILD)/scan.odb CHECK_STAGE=start $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
 	CHECK_DB=$(BUILD)/place.odb CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
@@ -526,27 +555,21 @@ power-sources-current: $(BUILD)/power_sources.toml
 	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) does not match the layout: run make power-sources"; exit 1; }
 .PHONY: power-sources power-sources-current
 
-# Whole sign-off: 1.0 to GDS and the sign-off command on it, then the
-# release 1.1 ECO on that database and the command on the ECO's own
-# configuration, with the project's own checks on both layouts. A clean
-# checkout rebuilds everything first. Every step runs, and any failure
-# fails the target. SIGNOFF_ARGS takes --record after a change that moves
-# the figures, and --release for the release bars.
+# Whole sign-off: the layout to GDS, the sign-off command on it and the
+# project's own checks. A clean checkout rebuilds everything first. Every
+# step runs, and any failure fails the target. SIGNOFF_ARGS takes --record
+# after a change that moves the figures, and --release for the release bars.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 signoff: gds power-sources-current
 	@status=0; \
 	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 .PHONY: signoff
 
-# Release: the whole sign-off with the release bars, then the hand-off
-# folder of the ECO layout.
+# Release: the whole sign-off with the release bars, then the hand-off folder.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff
 .PHONY: release
-
-include eco/eco.mk

@@ -49,55 +49,19 @@ foreach {kind pattern} $gray_groups {
 }
 puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 
-# Clock gate copies
-# A staging entry's gate drives 128 registers that follow their bits to the
-# SRAM columns, over most of a strip, and the branches below such gates were
-# the deepest of the tree. Each gate whose registers spread wider than
-# gate_span is copied here, before the tree, and its registers are split by
-# halving the longer side until each share fits. Every copy takes the
-# gate's inputs and stands at the middle of its share.
-proc span_of {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [center_of [[$iterm getInst] getBBox]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
-}
-
+# Clock gates at their registers
+# The placer leaves a clock gate by the logic of its enable, up to 800 um
+# from its registers, since it does not see the gated clock net. Each gate
+# moves to the middle of the clock pins that it drives before the tree is
+# built, so that the branch below it stays short and no gate needs a copy.
+# On the first placement of release 1.2 this took the core_clk insertion,
+# as estimated after the tree, from 3.98 to 3.11 ns with one gate per
+# group.
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_share {iterms} {
-    lassign [span_of $iterms] width height
-    if {max($width, $height) <= [dbu $::gate_span] || [llength $iterms] <= $::gate_share_min} {
-        return [list $iterms]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed {}
-    foreach iterm $iterms {
-        lappend keyed [list [lindex [center_of [[$iterm getInst] getBBox]] $axis] $iterm]
-    }
-    set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set low {}
-    set high {}
-    foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
-        lappend low [lindex $pair 1]
-    }
-    foreach pair [lrange $keyed $half end] {
-        lappend high [lindex $pair 1]
-    }
-    return [concat [split_share $low] [split_share $high]]
-}
-
-set copies 0
-set split_gates 0
+set moved_gates 0
 foreach gate [$block getInsts] {
     if {![string match $gate_master_pattern [[$gate getMaster] getName]]} {
         continue
@@ -107,59 +71,31 @@ foreach gate [$block getInsts] {
     if {$gated eq "NULL"} {
         continue
     }
-    set loads {}
-    foreach iterm [$gated getITerms] {
-        if {$iterm ne $output} {
-            lappend loads $iterm
-        }
-    }
-    set shares [split_share $loads]
-    if {[llength $shares] < 2} {
-        continue
-    }
-    incr split_gates
-    set index 0
-    foreach share [lrange $shares 1 end] {
-        incr index
-        set name "[$gate getName]_copy$index"
-        set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach term {CLK GATE SCE} {
-            [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        set x 0
-        set y 0
-        foreach iterm $share {
-            $iterm disconnect
-            $iterm connect $net
-            lassign [center_of [[$iterm getInst] getBBox]] cx cy
-            set x [expr {$x + $cx}]
-            set y [expr {$y + $cy}]
-        }
-        $copy setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
-        $copy setPlacementStatus PLACED
-        incr copies
-    }
-    # the original gate moves to its own share
     set x 0
     set y 0
-    foreach iterm [lindex $shares 0] {
+    set loads 0
+    foreach iterm [$gated getITerms] {
+        if {$iterm eq $output} {
+            continue
+        }
         lassign [center_of [[$iterm getInst] getBBox]] cx cy
         set x [expr {$x + $cx}]
         set y [expr {$y + $cy}]
+        incr loads
     }
-    $gate setLocation [expr {$x / [llength [lindex $shares 0]]}] [expr {$y / [llength [lindex $shares 0]]}]
+    if {$loads == 0} {
+        continue
+    }
+    $gate setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved_gates
 }
-puts "cts: $split_gates clock gates split by location into $copies more copies"
+puts "cts: $moved_gates clock gates moved to the middle of their registers"
 
 pad_npc_cells
 detailed_placement
 
-# trees, with any options of the tree builder's own from CTS_ARGS
-set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells {*}$tree_options
+# trees
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells
 report_cts -out_file [file join $reports cts.txt]
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -193,6 +129,45 @@ read_shift_mode
 # under case analysis keep all their loads unless asked.
 use_rc_rules max
 report_slack cts_before
+
+# gated branches, latest register first
+proc latest_arrival {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set latest [expr {max($latest, [latest_arrival [$output getNet]])}]
+                }
+            }
+            continue
+        }
+        set pin [pin_of $iterm]
+        set vertex [lindex [sta::Pin_vertices $pin] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL" && $path ne ""} {
+            set latest [expr {max($latest, 1e9 * [$path arrival])}]
+        }
+    }
+    return $latest
+}
+
+set branches {}
+foreach gate [$block getInsts] {
+    if {[string match $gate_master_pattern [[$gate getMaster] getName]]} {
+        lappend branches [list [latest_arrival [[$gate findITerm GCLK] getNet]] [$gate getName]]
+    }
+}
+set report [open [file join $reports cts_gates.txt] w]
+puts $report "[llength $branches] clock gates, latest register below each at $slow_corner, estimated (ns)"
+foreach branch [lsort -real -decreasing -index 0 $branches] {
+    puts $report [format "%7.3f  %s" {*}$branch]
+}
+close $report
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min

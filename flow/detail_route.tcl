@@ -12,3 +12,4 @@ set antenna_nets [check_antennas -report_file [file join $reports route_antenna.
 puts "route: $antenna_nets nets over the antenna limit"
 
 save_stage route
+write_def [file join $results route.def]

@@ -1,19 +1,24 @@
-# Last repairs on the routed design, timed on extracted parasitics
+# One round of repairs on the routed design, timed on the sign-off
+# command's own parasitics of the layout that it starts from
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_corner_stage route
+set from $::env(REPAIR_FROM)
+set name $::env(REPAIR_TO)
+load_corner_stage $from
 set block [ord::get_db_block]
 
-proc extract_corners {} {
-    foreach {side corner} [list max $::slow_corner min $::fast_corner] {
-        extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $side])
-        set spef [file join $::results eco_$corner.spef]
-        write_spef $spef
-        read_spef -corner $corner $spef
-        read_spef -corner shift_$corner $spef
+# The flow's own extraction read hold at ff 46 ps better than sign-off did
+# on one scan connection (release 1.1), so no repair saw it. The repairs
+# therefore time on the sign-off extraction of this very layout.
+foreach corner [list $slow_corner $fast_corner] {
+    set spef [file join $::env(SIGNOFF_SPEF_DIR) $corner.spef]
+    if {![file exists $spef]} {
+        fail "no sign-off parasitics at $spef"
     }
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
 }
 
 # Sign-off counts slews and loads on every net, so the test ports' trees are
@@ -40,57 +45,72 @@ proc limit_violations {} {
         + [sta::max_fanout_violation_count]}]
 }
 
-proc worst_hold {} {
+proc worst_slack {delay corner} {
     set worst inf
-    foreach corner [list $::fast_corner shift_$::fast_corner $::slow_corner] {
-        foreach path [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -corner $corner] {
-            set worst [expr {min($worst, [$path slack] * 1e9)}]
-        }
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -corner $corner] {
+        set worst [expr {min($worst, [$path slack] * 1e9)}]
     }
     return $worst
 }
 
-# Returns 1 while limits are broken or hold misses its margin.
-proc report_eco {name} {
-    set hold [worst_hold]
+# Worst setup at the slow corner and hold at the fast one in each mode, and
+# the limit violations. Returns 1 while limits are broken or hold misses its
+# margin.
+proc report_round {label} {
+    set line [format "%-16s" $label]
+    set hold inf
+    foreach {delay corner} [list max $::slow_corner min $::fast_corner max shift_$::slow_corner min shift_$::fast_corner] {
+        set slack [worst_slack $delay $corner]
+        append line [format " %10.3f" $slack]
+        if {$delay eq "min"} {
+            set hold [expr {min($hold, $slack)}]
+        }
+    }
     lift_test_ports
     set violations [limit_violations]
-    set line [format "%s: %d slew, capacitance and fanout violations, worst hold %.3f ns" \
-        $name $violations $hold]
-    puts $line
-    set report [open [file join $::reports eco.txt] a]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [file join $::reports ${label}_limits.txt]
+    hold_test_ports
+    append line [format " %10d" $violations]
+    puts "$::name: $line"
+    set report [open [file join $::reports $::name.txt] a]
     puts $report $line
     close $report
-    report_check_types -max_slew -max_capacitance -max_fanout -violators \
-        > [file join $::reports ${name}_limits.txt]
-    hold_test_ports
-    return [expr {$violations > 0 || $hold < $::eco_hold_margin / 2}]
+    return [expr {$violations > 0 || $hold < $::eco_hold_margin}]
 }
 
+file delete [file join $reports $name.txt]
+set report [open [file join $reports $name.txt] w]
+puts $report "timing on the sign-off parasitics of $from, slack in ns"
+puts $report [format "%-16s %10s %10s %10s %10s %10s" stage "func setup" "func hold" "shift setup" "shift hold" violations]
+close $report
+set open [report_round ${name}_before]
+report_checks -path_delay min -corner $fast_corner -group_path_count 5 -digits 3 \
+    > [file join $reports ${name}_before_paths.txt]
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    >> [file join $reports ${name}_before_paths.txt]
 
-# One round repairs, legalizes the new and resized cells around the others,
-# and routes again every net on a cell that changed.
-proc repair_round {round} {
-    set block [ord::get_db_block]
+if {$open} {
     array set routed {}
     foreach inst [$block getInsts] {
         set routed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
 
-    # The repairs keep a margin for the sign-off extraction, which read some
-    # loads about 1% above ours.
+    # The repairs keep a margin for the sign-off extraction of the wires
+    # that they add.
     global_route -start_incremental
     pad_npc_cells
     lift_test_ports
     repair_design -slew_margin 10 -cap_margin 5
     hold_test_ports
-    repair_timing -hold -hold_margin $::eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 
+    # only new and resized cells move
     set changed 0
     set locked {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists routed($name)] && [lindex $routed($name) 0] eq [[$inst getMaster] getName]} {
+        set inst_name [$inst getName]
+        if {[info exists routed($inst_name)] && [lindex $routed($inst_name) 0] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -105,10 +125,12 @@ proc repair_round {round} {
     }
     check_legal
 
+    # every net on a new, resized or moved cell is routed again
     array set touched {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists routed($name)] && $routed($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set inst_name [$inst getName]
+        if {[info exists routed($inst_name)]
+            && $routed($inst_name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -118,34 +140,28 @@ proc repair_round {round} {
             }
         }
     }
-    foreach name [array names touched] {
-        set wire [$touched($name) getWire]
+    foreach net_name [array names touched] {
+        set wire [$touched($net_name) getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental -allow_congestion
-    puts "eco round $round: $changed new or resized cells, [array size touched] nets routed again"
+    puts "$name: $changed new or resized cells, [array size touched] nets routed again"
 
-    set violations [route_in_detail [file join $::reports eco_drc.rpt]]
-    puts "eco round $round: $violations routing violations left"
+    set violations [route_in_detail [file join $reports ${name}_drc.rpt]]
+    puts "$name: $violations routing violations left"
     if {$violations > 0} {
         fail "routing violations after the repairs"
     }
+} else {
+    puts "$name: limits and hold met, nothing to repair"
 }
 
-file delete [file join $reports eco.txt]
-extract_corners
-set open [report_eco eco_before]
-for {set round 1} {$open && $round <= $eco_rounds} {incr round} {
-    repair_round $round
-    extract_corners
-    set open [report_eco eco_round$round]
+set antenna_nets [check_antennas -report_file [file join $reports ${name}_antenna.txt]]
+puts "$name: $antenna_nets nets over the antenna limit"
+if {$antenna_nets > 0} {
+    fail "antenna violations after the repairs"
 }
-if {$open} {
-    puts "eco: limits or hold still open after $eco_rounds rounds"
-}
-
-set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.txt]]
-puts "eco: $antenna_nets nets over the antenna limit"
-save_stage eco
+save_stage $name
+write_def [file join $results $name.def]

@@ -95,11 +95,7 @@ set clock_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16
 }
-# clock gate copies: widest span of one gate's registers, in microns, and
-# the smallest share that is split further
 set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
-set gate_span 150
-set gate_share_min 8
 
 set gray_bits 5
 set gray_leaf_cell sky130_fd_sc_hd__clkbuf_4
@@ -123,8 +119,9 @@ set bottom_signal_layer met1
 set top_signal_layer met4
 
 # routed repairs
-set eco_hold_margin 0.05
-set eco_rounds 3
+# Hold at ff is held to +0.060 ns at sign-off; the repairs aim above it
+# for the wires that they add.
+set eco_hold_margin 0.08
 
 # fill
 set fill_masters {

@@ -1,5 +1,4 @@
-# Modes, port drivers, crossings and the rest that both the 1.0 layout and
-# its ECO share
+# Modes, port drivers, crossings and the rest of the layout's checks
 
 # Modes
 [[mode]]
