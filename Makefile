@@ -187,8 +187,13 @@ gds: $(BUILD)/final.gds
 # Hand-off views, each written in a session of its own from the final
 # database of one layout folder. That is the base flow's, unless
 # VIEW_LAYOUT names another that holds the same final files and sram/
-# views, such as an ECO's.
+# views, such as an ECO's. The netlist and the SPEF files are not written
+# here: they are the ones that the sign-off run in SIGNOFF_OUT exported and
+# extracted, and the timing models and constraints are written on them.
 VIEW_LAYOUT ?= $(BUILD)
+# The views' rules name the sign-off folder as the Makefile is read, before
+# the sign-off target below sets its default.
+SIGNOFF_OUT ?= $(BUILD)/signoff
 VIEWS = $(VIEW_LAYOUT)/views
 VIEW_DB = $(VIEW_LAYOUT)/final.odb
 VIEW_GDS = $(VIEW_LAYOUT)/final.gds
@@ -199,9 +204,6 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_ss_100C_1v60 = $(LIB_SLOW)
 VIEW_LIB_tt_025C_1v80 = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEW_LIB_ff_n40C_1v95 = $(LIB_FAST)
-VIEW_RULES_ss_100C_1v60 = $(RC_RULES_MAX)
-VIEW_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-VIEW_RULES_ff_n40C_1v95 = $(RC_RULES_MIN)
 VIEW_SPEF_SLOW = $(VIEWS)/$(DESIGN_NAME)_ss_100C_1v60.spef
 VIEW_SPEF_FAST = $(VIEWS)/$(DESIGN_NAME)_ff_n40C_1v95.spef
 VIEW_MODES = func shift
@@ -232,18 +234,26 @@ define keep_views
 	@cd $(VIEW_SCRATCH)/$(1) && mv $(2) $(abspath $(VIEWS))/
 endef
 
-$(eval $(call content_stamp,views_gds,$(VIEW_GDS),,$(VIEW_STAMPS)))
-$(VIEWS)/$(DESIGN_NAME).gds: $(VIEW_STAMPS)/views_gds.inputs
-	@rm -rf $(VIEW_SCRATCH)/gds && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/gds
-	cp $(VIEW_GDS) $(VIEW_SCRATCH)/gds/$(notdir $@)
-	$(call keep_views,gds,$(notdir $@))
+# Copies: the GDS from the layout folder, the netlist and each corner's
+# SPEF from the sign-off folder. A new sign-off run redoes them, and the
+# views written on them, by their content.
+# Arguments: session name, source, file name
+define copy_view
+$(eval $(call content_stamp,views_$(1),$(2),,$(VIEW_STAMPS)))
+$(VIEWS)/$(3): $(VIEW_STAMPS)/views_$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/$(1)
+	cp $(2) $(VIEW_SCRATCH)/$(1)/$(3)
+	$$(call keep_views,$(1),$(3))
+endef
+$(eval $(call copy_view,gds,$(VIEW_GDS),$(DESIGN_NAME).gds))
+$(eval $(call copy_view,netlist,$(SIGNOFF_OUT)/layout/final.v,$(DESIGN_NAME).v))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call copy_view,spef_$(corner),$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(DESIGN_NAME)_$(corner).spef)))
 
 $(eval $(call content_stamp,views_abstract,$(VIEW_COMMON),,$(VIEW_STAMPS)))
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(VIEW_STAMPS)/views_abstract.inputs
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_STAMPS)/views_abstract.inputs
 	@rm -rf $(VIEW_SCRATCH)/abstract && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/abstract
-	$(call run_stage,views_abstract,VIEW=abstract VIEW_LEF=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).lef \
-	    VIEW_NETLIST=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).v $(WRITE_VIEW))
-	$(call keep_views,abstract,$(DESIGN_NAME).lef $(DESIGN_NAME).v)
+	$(call run_stage,views_abstract,VIEW=abstract VIEW_LEF=$(VIEW_SCRATCH)/abstract/$(DESIGN_NAME).lef $(WRITE_VIEW))
+	$(call keep_views,abstract,$(DESIGN_NAME).lef)
 
 # write_timing_model counts the clock ports' driving cell into every arc,
 # so the timing models are written from copies of the SDC without them.
@@ -254,38 +264,25 @@ $(VIEWS)/timing_$(1).sdc: $(VIEW_SDC_$(1))
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call timing_sdc,$(mode))))
 
-# One session a corner: with several corners loaded, the fast view would
-# take the slow clock-to-output delays and hide hold misses at the top.
-define view_corner
-$(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEWS)/timing_func.sdc $(VIEW_LIB_$(1)) $(VIEW_SRAM_LIB) \
-    $(VIEW_RULES_$(1)) $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
-$(VIEWS)/$(DESIGN_NAME)_$(1).lib $(VIEWS)/$(DESIGN_NAME)_$(1).spef &: $(VIEW_STAMPS)/views_$(1).inputs
-	@rm -rf $(VIEW_SCRATCH)/$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/$(1)
-	$$(call run_stage,views_$(1),VIEW=corner VIEW_CELL_LIB=$(VIEW_LIB_$(1)) \
-	    VIEW_RC_RULES=$(VIEW_RULES_$(1)) VIEW_SDC=$(VIEWS)/timing_func.sdc \
-	    VIEW_SPEF=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).spef \
-	    VIEW_LIBERTY=$(VIEW_SCRATCH)/$(1)/$(DESIGN_NAME)_$(1).lib $(WRITE_VIEW))
-	$$(call keep_views,$(1),$(DESIGN_NAME)_$(1).lib $(DESIGN_NAME)_$(1).spef)
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
-
-# The scan shift models, also one session a corner. Each reads the SPEF
-# that its corner's own session extracted, so that both models of a corner
-# rest on the same parasitics.
-define shift_model
-$(eval $(call content_stamp,views_shift_$(1),$(VIEW_COMMON) $(VIEWS)/timing_shift.sdc $(VIEW_LIB_$(1)) $(VIEW_SRAM_LIB) \
+# Timing models, one session a corner and mode, each on the sign-off SPEF
+# of its corner. With several corners loaded, the fast model would take
+# the slow clock-to-output delays and hide hold misses at the top.
+# Arguments: corner, mode, prefix of the file name
+define timing_model
+$(eval $(call content_stamp,views_$(3)$(1),$(VIEW_COMMON) $(VIEWS)/timing_$(2).sdc $(VIEW_LIB_$(1)) $(VIEW_SRAM_LIB) \
     $(VIEWS)/$(DESIGN_NAME)_$(1).spef $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
-$(VIEWS)/$(DESIGN_NAME)_shift_$(1).lib: $(VIEW_STAMPS)/views_shift_$(1).inputs
-	@rm -rf $(VIEW_SCRATCH)/shift_$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/shift_$(1)
-	$$(call run_stage,views_shift_$(1),VIEW=model VIEW_CELL_LIB=$(VIEW_LIB_$(1)) VIEW_SDC=$(VIEWS)/timing_shift.sdc \
-	    VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(1).spef VIEW_LIBERTY=$(VIEW_SCRATCH)/shift_$(1)/$$(notdir $$@) $(WRITE_VIEW))
-	$$(call keep_views,shift_$(1),$$(notdir $$@))
+$(VIEWS)/$(DESIGN_NAME)_$(3)$(1).lib: $(VIEW_STAMPS)/views_$(3)$(1).inputs
+	@rm -rf $(VIEW_SCRATCH)/$(3)$(1) && mkdir -p $(VIEWS)/logs $(VIEW_SCRATCH)/$(3)$(1)
+	$$(call run_stage,views_$(3)$(1),VIEW=model VIEW_CELL_LIB=$(VIEW_LIB_$(1)) VIEW_SDC=$(VIEWS)/timing_$(2).sdc \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(1).spef VIEW_LIBERTY=$(VIEW_SCRATCH)/$(3)$(1)/$$(notdir $$@) $(WRITE_VIEW))
+	$$(call keep_views,$(3)$(1),$$(notdir $$@))
 endef
-$(foreach corner,$(SHIFT_MODEL_CORNERS),$(eval $(call shift_model,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner),func,)))
+$(foreach corner,$(SHIFT_MODEL_CORNERS),$(eval $(call timing_model,$(corner),shift,shift_)))
 
 # The constraints as sign-off reads them, written out so that they no
 # longer source the sign-off helper. Budgets then name the register
-# nearest the mean clock arrival at both corners.
+# nearest the mean clock arrival at both corners, on the sign-off SPEF.
 define view_mode
 $(eval $(call content_stamp,views_$(1),$(VIEW_COMMON) $(VIEW_SDC_$(1)) $(LIB_SLOW) $(LIB_FAST) $(VIEW_SRAM_LIB) \
     $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) $(SDC_READ_DIR)/sdc.tcl,$(1),$(VIEW_STAMPS)))
@@ -307,14 +304,19 @@ views: $(VIEW_FILES)
 # changed after sign-off cannot put a new layout under the old verdict.
 # The reports judge the routed design of the same layout folder, and the
 # manifest refuses a sign-off report of any configuration but HANDOFF_CONFIG.
+# It also refuses a GDS or layout that the report does not list with the
+# same sum, and a netlist or SPEF unlike the sign-off folder's.
 HANDOFF = $(VIEW_LAYOUT)/handoff
 HANDOFF_CONFIG = $(DESIGN_NAME)
 HANDOFF_FILES = $(VIEW_FILES) $(OWN_BUILD)/gray.txt=$(DESIGN_NAME)_gray_report.txt \
     $(OWN_BUILD)/clock.txt=$(DESIGN_NAME)_clock_report.txt
+HANDOFF_SIGNOFF_FILES = --signoff-input $(VIEW_GDS)=$(DESIGN_NAME).gds --signoff-input $(VIEW_LAYOUT)/final.def \
+    --signoff-input $(VIEW_SRAM_LEF) --signoff-output $(SIGNOFF_OUT)/layout/final.v=$(DESIGN_NAME).v \
+    $(foreach corner,$(VIEW_CORNERS),--signoff-output $(SIGNOFF_OUT)/parasitics/$(corner).spef=$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_MANIFEST = $(PYTHON_EXE) scripts/handoff_manifest.py --design $(DESIGN_NAME) \
     --config $(HANDOFF_CONFIG) --manifest $(DESIGN_NAME)_manifest.txt
 handoff-set:
-	@rm -rf $(HANDOFF)
+	@rm -rf $(HANDOFF) $(HANDOFF).partial
 	@[ -s $(VIEW_LAYOUT)/final.def ] || { echo "handoff: no routed layout at $(VIEW_LAYOUT)/final.def"; exit 1; }
 	@mkdir -p $(OWN_BUILD)
 	@for check in gray-report clock-report; do \
@@ -323,12 +325,30 @@ handoff-set:
 	        || { tail -5 $$log; echo "handoff: $$check failed, see $$log"; exit 1; }; \
 	    echo "handoff: $$check: $$(grep -c '^PASS ' $$log) passed, see $$log"; \
 	done
-	@$(HANDOFF_MANIFEST) --report $(SIGNOFF_OUT)/report.json --out $(HANDOFF) $(HANDOFF_FILES)
+	@$(HANDOFF_MANIFEST) --report $(SIGNOFF_OUT)/report.json --out $(HANDOFF) $(HANDOFF_SIGNOFF_FILES) $(HANDOFF_FILES)
 .PHONY: handoff-set
 
-# The manifest must refuse a missing or empty file, and a sign-off report
-# that is missing, cut short, without a verdict or of another configuration.
+# the base layout's hand-off set, under the verdict of its sign-off run
+handoff:
+	$(MAKE) --no-print-directory views VIEW_LAYOUT=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory handoff-set VIEW_LAYOUT=$(BUILD) HANDOFF_CONFIG=$(DESIGN_NAME) \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT)
+.PHONY: handoff
+
+# The manifest must refuse a missing or empty file, a sign-off report
+# that is missing, cut short, without a verdict or of another
+# configuration, and a file that is not the sign-off run's. The last cases
+# take a small sign-off folder made here, which must first be accepted.
 HANDOFF_CASES = $(BUILD)/cases/handoff
+HANDOFF_CASE_RUN = $(HANDOFF_CASES)/signoff
+HANDOFF_CASE_SPEF = $(HANDOFF_CASE_RUN)/parasitics/ss_100C_1v60.spef
+HANDOFF_CASE = $(HANDOFF_MANIFEST) --report $(HANDOFF_CASE_RUN)/report.json \
+    --signoff-input $(HANDOFF_CASES)/layout.gds=$(DESIGN_NAME).gds \
+    --signoff-output $(HANDOFF_CASE_RUN)/layout/final.v=$(DESIGN_NAME).v \
+    --signoff-output $(HANDOFF_CASE_SPEF)=$(DESIGN_NAME)_ss_100C_1v60.spef
+# GDS, netlist and SPEF to hand off
+handoff_case_files = $(HANDOFF_CASES)/$(1)=$(DESIGN_NAME).gds $(HANDOFF_CASES)/$(2)=$(DESIGN_NAME).v \
+    $(HANDOFF_CASES)/$(3)=$(DESIGN_NAME)_ss_100C_1v60.spef
 handoff-bad:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@echo view > $(HANDOFF_CASES)/view.txt && : > $(HANDOFF_CASES)/empty.txt
@@ -350,6 +370,40 @@ handoff-bad:
 	    $(HANDOFF_CASES)/view.txt > $(HANDOFF_CASES)/other_config.log 2>&1 || status=1; \
 	$(call expect_failure,$(HANDOFF_CASES)/other_config.log, \
 	    '^handoff: the sign-off report .* is the verdict of mstb_spare instead of $(HANDOFF_CONFIG)$$')
+	@mkdir -p $(HANDOFF_CASE_RUN)/layout $(HANDOFF_CASE_RUN)/parasitics
+	@cd $(HANDOFF_CASES) && echo layout > layout.gds && echo netlist > netlist.v && echo parasitics > parasitics.spef \
+	    && echo "other layout" > other.gds && echo "other netlist" > other.v && echo "other parasitics" > other.spef \
+	    && echo "layout after sign-off" > changed.def
+	@cp $(HANDOFF_CASES)/netlist.v $(HANDOFF_CASE_RUN)/layout/final.v
+	@cp $(HANDOFF_CASES)/parasitics.spef $(HANDOFF_CASE_SPEF)
+	@printf '{"name": "%s", "verdict": "PASS", "inputs": {"%s": "%s", "%s": "%s"}}\n' $(HANDOFF_CONFIG) \
+	    $(HANDOFF_CASES)/layout.gds $$(sha256sum < $(HANDOFF_CASES)/layout.gds | cut -d ' ' -f 1) \
+	    $(HANDOFF_CASES)/changed.def $$(echo "layout at sign-off" | sha256sum | cut -d ' ' -f 1) \
+	    > $(HANDOFF_CASE_RUN)/report.json
+	@$(HANDOFF_CASE) --out $(HANDOFF_CASES)/accepted $(call handoff_case_files,layout.gds,netlist.v,parasitics.spef) \
+	    > $(HANDOFF_CASES)/accepted.log 2>&1 || { cat $(HANDOFF_CASES)/accepted.log; echo "$@: the sound case was refused"; exit 1; }
+	@[ $$(grep -c ' by the sign-off run as ' $(HANDOFF_CASES)/accepted/$(DESIGN_NAME)_manifest.txt) -eq 3 ] \
+	    || { echo "$@: the manifest does not tie three files to the sign-off run"; exit 1; }
+	@status=0; $(HANDOFF_CASE) --out $(HANDOFF_CASES)/out $(call handoff_case_files,layout.gds,other.v,parasitics.spef) \
+	    > $(HANDOFF_CASES)/other_netlist.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/other_netlist.log, \
+	    '^handoff: $(DESIGN_NAME).v differs from .*/layout/final.v of the sign-off run$$')
+	@status=0; $(HANDOFF_CASE) --out $(HANDOFF_CASES)/out $(call handoff_case_files,layout.gds,netlist.v,other.spef) \
+	    > $(HANDOFF_CASES)/other_spef.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/other_spef.log, \
+	    '^handoff: $(DESIGN_NAME)_ss_100C_1v60.spef differs from .*/parasitics/ss_100C_1v60.spef of the sign-off run$$')
+	@status=0; $(HANDOFF_CASE) --out $(HANDOFF_CASES)/out $(call handoff_case_files,other.gds,netlist.v,parasitics.spef) \
+	    > $(HANDOFF_CASES)/other_gds.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/other_gds.log, \
+	    '^handoff: $(DESIGN_NAME).gds differs from .*/layout.gds of the sign-off run$$')
+	@status=0; $(HANDOFF_CASE) --out $(HANDOFF_CASES)/out $(call handoff_case_files,layout.gds,netlist.v,parasitics.spef) \
+	    --signoff-output $(HANDOFF_CASE_RUN)/parasitics/ff_n40C_1v95.spef=$(DESIGN_NAME)_ss_100C_1v60.spef \
+	    --signoff-input $(HANDOFF_CASES)/changed.def --signoff-input $(HANDOFF_CASES)/netlist.v \
+	    > $(HANDOFF_CASES)/not_signed.log 2>&1 || status=1; \
+	$(call expect_failure,$(HANDOFF_CASES)/not_signed.log, \
+	    '^handoff: the sign-off run left no .*/parasitics/ff_n40C_1v95.spef$$' \
+	    '^handoff: .*/changed.def differs from .*/changed.def as the sign-off run read it$$' \
+	    '^handoff: the sign-off report .* lists no sum of .*/netlist.v$$')
 	@if [ -e $(HANDOFF_CASES)/out ]; then echo "handoff-bad: a refused hand-off left files behind"; exit 1; fi
 .PHONY: handoff-bad
 

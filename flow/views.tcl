@@ -36,15 +36,8 @@ switch $view {
     abstract {
         read_block
         write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-        write_verilog -remove_cells [list $tap_master {*}$fill_masters] $::env(VIEW_NETLIST)
     }
-    corner {
-        read_corner
-        extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-        write_spef $::env(VIEW_SPEF)
-        read_spef $::env(VIEW_SPEF)
-        write_model
-    }
+    # a timing model on the sign-off run's parasitics of one corner
     model {
         read_corner
         read_spef $::env(VIEW_SPEF)
