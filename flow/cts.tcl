@@ -53,10 +53,12 @@ puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 # The placer leaves a clock gate by the logic of its enable, up to 800 um
 # from its registers, since it does not see the gated clock net. Each gate
 # moves to the middle of the clock pins that it drives before the tree is
-# built, so that the branch below it stays short and no gate needs a copy.
-# On the first placement of release 1.2 this took the core_clk insertion,
-# as estimated after the tree, from 3.98 to 3.11 ns with one gate per
-# group.
+# built, so that the branch below it stays short. On the first placement of
+# release 1.2 this took the core_clk insertion, as estimated after the
+# tree, from 3.98 to 3.11 ns with one gate per group. No gate is copied:
+# copies of the 45 gates whose branch took over 0.9 ns made the tree
+# builder's own latency 0.8 ns longer on the same placement (2.91 to 3.17
+# against 3.78 to 3.97 ns), and no branch missed the insertion without them.
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -91,6 +93,51 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $moved_gates clock gates moved to the middle of their registers"
 
+# Latest register below a gate, and the gate's own clock arrival, at the
+# slow corner on estimated parasitics
+proc arrival_at {iterm} {
+    set vertex [lindex [sta::Pin_vertices [pin_of $iterm]] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    return [expr {$path eq "NULL" || $path eq "" ? 0.0 : 1e9 * [$path arrival]}]
+}
+
+proc latest_arrival {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set latest [expr {max($latest, [latest_arrival [$output getNet]])}]
+                }
+            }
+            continue
+        }
+        set latest [expr {max($latest, [arrival_at $iterm])}]
+    }
+    return $latest
+}
+
+proc write_branches {path} {
+    set branches {}
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {[string match $::gate_master_pattern [[$gate getMaster] getName]]} {
+            set latest [latest_arrival [[$gate findITerm GCLK] getNet]]
+            set branch [expr {$latest - [arrival_at [$gate findITerm CLK]]}]
+            lappend branches [list $branch $latest [$gate getName]]
+        }
+    }
+    set report [open $path w]
+    puts $report "[llength $branches] clock gates: branch below the gate and latest register, at $::slow_corner, estimated (ns)"
+    foreach branch [lsort -real -decreasing -index 0 $branches] {
+        puts $report [format "%7.3f %7.3f  %s" {*}$branch]
+    }
+    close $report
+}
+
 pad_npc_cells
 detailed_placement
 
@@ -99,6 +146,8 @@ clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock
 report_cts -out_file [file join $reports cts.txt]
 set_propagated_clock [all_clocks]
 detailed_placement
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # each Gray group still on one net of its own
 foreach name [lsort [array names gray_leaf]] {
@@ -130,45 +179,14 @@ read_shift_mode
 use_rc_rules max
 report_slack cts_before
 
-# gated branches, latest register first
-proc latest_arrival {net} {
-    set latest 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set latest [expr {max($latest, [latest_arrival [$output getNet]])}]
-                }
-            }
-            continue
-        }
-        set pin [pin_of $iterm]
-        set vertex [lindex [sta::Pin_vertices $pin] 0]
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        if {$path ne "NULL" && $path ne ""} {
-            set latest [expr {max($latest, 1e9 * [$path arrival])}]
-        }
-    }
-    return $latest
-}
+write_branches [file join $reports cts_gates.txt]
 
-set branches {}
-foreach gate [$block getInsts] {
-    if {[string match $gate_master_pattern [[$gate getMaster] getName]]} {
-        lappend branches [list [latest_arrival [[$gate findITerm GCLK] getNet]] [$gate getName]]
-    }
-}
-set report [open [file join $reports cts_gates.txt] w]
-puts $report "[llength $branches] clock gates, latest register below each at $slow_corner, estimated (ns)"
-foreach branch [lsort -real -decreasing -index 0 $branches] {
-    puts $report [format "%7.3f  %s" {*}$branch]
-}
-close $report
+# repairs
+set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
+lift_test_ports
+repair_design -slew_margin 20 -cap_margin 10
+hold_test_ports
 repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin

@@ -22,24 +22,7 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 
 # Sign-off counts slews and loads on every net, so the test ports' trees are
-# timed for their limits with the case analysis lifted in both modes, and
-# held again, as the SDCs hold them, for timing.
-proc lift_test_ports {} {
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_case_analysis [get_ports {scan_en test_mode}]
-    }
-    set_mode func
-}
-
-proc hold_test_ports {} {
-    foreach {mode value} {func 0 shift 1} {
-        set_mode $mode
-        set_case_analysis $value [get_ports {scan_en test_mode}]
-    }
-    set_mode func
-}
-
+# timed for their limits with the case analysis lifted.
 proc limit_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
@@ -100,6 +83,7 @@ if {$open} {
     # that they add.
     global_route -start_incremental
     pad_npc_cells
+    set_max_fanout $::max_fanout [current_design]
     lift_test_ports
     repair_design -slew_margin 10 -cap_margin 5
     hold_test_ports

@@ -255,6 +255,44 @@ set die_height [expr {($linear + sqrt($linear ** 2 - 4.0 * $aspect_ratio \
     * (4.0 * $margin_x * $margin_y - $total))) / (2.0 * $aspect_ratio)}]
 set core_width [snap_up [expr {$aspect_ratio * $die_height - 2 * $margin_x}] $site_width]
 set core_height [snap_up [expr {$die_height - 2 * $margin_y}] $row_height]
+
+# A later release keeps the footprint of the one that the hub was built
+# with: die, core and pins come from its footprint file instead.
+proc read_footprint {path} {
+    if {[catch {open $path} handle]} {
+        fail "cannot read the footprint $path"
+    }
+    set text [read $handle]
+    close $handle
+    if {![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x1 y1 x2 y2]} {
+        fail "no die area in $path"
+    }
+    set rows [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$} $text]
+    if {[llength $rows] == 0} {
+        fail "no rows in $path"
+    }
+    set core [list inf inf -inf -inf]
+    foreach {line x y count step} $rows {
+        lassign $core cx1 cy1 cx2 cy2
+        set core [list [expr {min($cx1, $x)}] [expr {min($cy1, $y)}] \
+            [expr {max($cx2, $x + $count * $step)}] [expr {max($cy2, $y)}]]
+    }
+    set pins [regexp -all -inline -line \
+        {^    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} $text]
+    return [list [list $x1 $y1 $x2 $y2] $core $pins]
+}
+if {$footprint ne ""} {
+    lassign [read_footprint $footprint] footprint_die footprint_core footprint_pins
+    set margin_x [microns [lindex $footprint_core 0]]
+    set margin_y [microns [lindex $footprint_core 1]]
+    set core_width [expr {[microns [lindex $footprint_core 2]] - $margin_x}]
+    set core_height [expr {[microns [lindex $footprint_core 3]] + $row_height - $margin_y}]
+    if {abs([microns [lindex $footprint_die 2]] - $core_width - 2 * $margin_x) > 0.001
+        || abs([microns [lindex $footprint_die 3]] - $core_height - 2 * $margin_y) > 0.001} {
+        fail "the footprint's core is not centred in its die"
+    }
+    puts "floorplan: die, core and [expr {[llength $footprint_pins] / 9}] pins from $footprint"
+}
 set strip_width [expr {$core_width - $array_width}]
 set strip_height [expr {$core_height - $array_height}]
 if {$strip_width < 0 || $strip_height < 0} {
@@ -389,51 +427,72 @@ proc bus_order {base width} {
 set bank_x1 [expr {[lindex $column_x 1] + $sram_width}]
 set bank_x2 [lindex $column_x 2]
 
-# Lane pins lane by lane over the upper two thirds of the west edge, lane 0
-# at the top. The front end then stands by the registers in the north
-# strip, and the write side below it by the south row's write faces.
-proc place_in_order {names low high} {
-    set x [microns [[$::block getDieArea] xMin]]
-    set step [expr {($high - $low) / [llength $names]}]
-    set y [expr {$high - $step / 2}]
-    foreach name $names {
-        place_pin -pin_name $name -layer $::pin_layers_horizontal -location [list $x $y] \
-            -force_to_die_boundary
-        set y [expr {$y - $step}]
-    }
-}
-set names {}
-foreach lane {0 1 2 3} {
-    for {set symbol 0} {$symbol < 4} {incr symbol} {
-        for {set bit [expr {8 * $symbol}]} {$bit < 8 * $symbol + 8} {incr bit} {
-            lappend names "lane${lane}_data\[$bit\]"
+if {$footprint ne ""} {
+    foreach {line name layer_name x1 y1 x2 y2 x y} $footprint_pins {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "footprint pin $name is no port of the design"
         }
-        lappend names "lane${lane}_k\[$symbol\]"
-        if {$symbol == 1} {
-            lappend names lane${lane}_valid rx_clk$lane rx_rst${lane}_n
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus FIRM
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            fail "port [$bterm getName] has no pin in the footprint"
         }
     }
-    lappend names "scan_in\[[expr {4 + $lane}]\]" "scan_out\[[expr {4 + $lane}]\]"
+} else {
+    # Lane pins lane by lane over the upper two thirds of the west edge, lane 0
+    # at the top. The front end then stands by the registers in the north
+    # strip, and the write side below it by the south row's write faces.
+    proc place_in_order {names low high} {
+        set x [microns [[$::block getDieArea] xMin]]
+        set step [expr {($high - $low) / [llength $names]}]
+        set y [expr {$high - $step / 2}]
+        foreach name $names {
+            place_pin -pin_name $name -layer $::pin_layers_horizontal -location [list $x $y] \
+                -force_to_die_boundary
+            set y [expr {$y - $step}]
+        }
+    }
+    set names {}
+    foreach lane {0 1 2 3} {
+        for {set symbol 0} {$symbol < 4} {incr symbol} {
+            for {set bit [expr {8 * $symbol}]} {$bit < 8 * $symbol + 8} {incr bit} {
+                lappend names "lane${lane}_data\[$bit\]"
+            }
+            lappend names "lane${lane}_k\[$symbol\]"
+            if {$symbol == 1} {
+                lappend names lane${lane}_valid rx_clk$lane rx_rst${lane}_n
+            }
+        }
+        lappend names "scan_in\[[expr {4 + $lane}]\]" "scan_out\[[expr {4 + $lane}]\]"
+    }
+    set west_ports [ports_like {lane\d_.*|rx_clk\d|rx_rst\d_n|scan_(in|out)\[[4-7]\]}]
+    if {[llength $names] != [llength $west_ports]} {
+        fail "[llength $west_ports] west pins, [llength $names] placed by lane"
+    }
+    set core_top [expr {$margin_y + $core_height}]
+    place_in_order $names [expr {$core_top - $core_height * $lane_pin_share}] $core_top
+    set_io_pin_constraint -region right:* -pin_names [ports_like {port\d_.*}]
+    set_io_pin_constraint -region top:* \
+        -pin_names [ports_like {apb_.*|pclk|presetn|core_clk|core_rst_n|scan_(in|out)\[8\]}]
+    set_io_pin_constraint -region bottom:* -pin_names [ports_like {test_mode|scan_en|scan_(in|out)\[[0-3]\]}]
+    # Each osd_out bit mirrors its osd_in bit, so the pass-through runs
+    # straight down the bank corridor.
+    set_io_pin_constraint -region top:$bank_x1-$bank_x2 -pin_names [bus_order osd_in $osd_bits]
+    set mirrored {}
+    foreach in_pin [bus_order osd_in $osd_bits] out_pin [bus_order osd_out $osd_bits] {
+        lappend mirrored $in_pin $out_pin
+    }
+    set_io_pin_constraint -mirrored_pins $mirrored
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 }
-set west_ports [ports_like {lane\d_.*|rx_clk\d|rx_rst\d_n|scan_(in|out)\[[4-7]\]}]
-if {[llength $names] != [llength $west_ports]} {
-    fail "[llength $west_ports] west pins, [llength $names] placed by lane"
-}
-set core_top [expr {$margin_y + $core_height}]
-place_in_order $names [expr {$core_top - $core_height * $lane_pin_share}] $core_top
-set_io_pin_constraint -region right:* -pin_names [ports_like {port\d_.*}]
-set_io_pin_constraint -region top:* \
-    -pin_names [ports_like {apb_.*|pclk|presetn|core_clk|core_rst_n|scan_(in|out)\[8\]}]
-set_io_pin_constraint -region bottom:* -pin_names [ports_like {test_mode|scan_en|scan_(in|out)\[[0-3]\]}]
-# Each osd_out bit mirrors its osd_in bit, so the pass-through runs
-# straight down the bank corridor.
-set_io_pin_constraint -region top:$bank_x1-$bank_x2 -pin_names [bus_order osd_in $osd_bits]
-set mirrored {}
-foreach in_pin [bus_order osd_in $osd_bits] out_pin [bus_order osd_out $osd_bits] {
-    lappend mirrored $in_pin $out_pin
-}
-set_io_pin_constraint -mirrored_pins $mirrored
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # utilization as the plan defines it
 source [file join [file dirname [info script]] placeable_area.tcl]

@@ -37,8 +37,12 @@ set estimate_from global_routing
 report_slack groute_before
 pad_npc_cells
 global_route -start_incremental
+set_max_fanout $max_fanout [current_design]
 use_rc_rules max
 repair_design -case_ports
+lift_test_ports
+repair_design -slew_margin 20 -cap_margin 10
+hold_test_ports
 repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin

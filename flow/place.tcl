@@ -169,9 +169,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $wrapper_count wrapper and [expr {[llength $preplaced] - $wrapper_count}] OSD registers placed by their pins"
 
-# global placement, pins placed again once the logic has a place
+# global placement, and pins placed once the logic has a place unless the
+# footprint fixes them
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {$footprint eq ""} {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 # The placer judges congestion on all tracks, while the router keeps back
 # the layer adjustments, so the placer aims at the share left to the router.
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
@@ -396,13 +399,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# The test ports are held by case analysis in both modes, which leaves their
-# nets untimed and their fanout trees unrepaired. Their trees are repaired
-# with the hold lifted, with margin for the slow corner's routed wires.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
+# the test ports' trees, with margin for the slow corner's routed wires
+lift_test_ports
 repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 $test_ports
+hold_test_ports
 
 pad_npc_cells
 detailed_placement

@@ -37,6 +37,8 @@ set tap_distance 14
 set lane_pin_share [expr {2.0 / 3}]
 set pin_layers_horizontal met3
 set pin_layers_vertical {met2 met4}
+# Release 1.2 keeps the die, core and pins of releases 1.0 and 1.1.
+set footprint signoff/mstb_footprint.def
 
 # global route, also used to size the corridors
 array set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
@@ -109,7 +111,11 @@ set gray_groups {
 # timing repair after the tree
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
-set setup_margin 0.0
+# Setup is repaired to 2.3 ns of slack, not to zero: the release aims at
+# +2.0 ns in func at ss after sign-off extraction, and a repair to zero
+# left +1.61 ns on a long demapper path between flops 0.59 ns apart on the
+# tree (release 1.2, first build).
+set setup_margin 2.3
 set hold_margin 0.1
 
 # global route, antennas and detailed route
@@ -200,6 +206,35 @@ proc read_shift_mode {} {
     read_constraints
     set ::env(SDC_FILE) $sdc
     set_propagated_clock [all_clocks]
+    set_mode func
+    set ::shift_mode_read 1
+}
+
+# The test ports are held by case analysis in both modes, which leaves
+# their nets untimed and their fanout trees unrepaired. Repairs of their
+# trees lift the hold in every mode read, and put it back as the SDCs have
+# it.
+proc lift_test_ports {} {
+    if {![info exists ::shift_mode_read]} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        return
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+}
+
+proc hold_test_ports {} {
+    if {![info exists ::shift_mode_read]} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        return
+    }
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
     set_mode func
 }
 
