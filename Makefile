@@ -110,7 +110,8 @@ $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 place: $(BUILD)/place.odb
 
-$(eval $(call content_stamp,cts,$(BUILD)/place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_FAST) flow/cts.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_FAST) flow/cts.tcl \
+    flow/scan_order.tcl $(FLOW_COMMON),$(SDC_FILE)))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 cts: $(BUILD)/cts.odb
@@ -210,7 +211,7 @@ VIEW_MODES = func shift
 VIEW_SDC_func = $(SDC_FILE)
 VIEW_SDC_shift = $(SHIFT_SDC_FILE)
 SHIFT_MODEL_CORNERS = ss_100C_1v60 ff_n40C_1v95
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME), .gds .v .lef \
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME), .gds .v .pg.v .lef \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
     $(foreach corner,$(SHIFT_MODEL_CORNERS),_shift_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_COMMON = $(VIEW_DB) $(TECH_LEF) $(SC_LEF) $(VIEW_SRAM_LEF) flow/views.tcl $(FLOW_COMMON)
@@ -234,8 +235,8 @@ define keep_views
 	@cd $(VIEW_SCRATCH)/$(1) && mv $(2) $(abspath $(VIEWS))/
 endef
 
-# Copies: the GDS from the layout folder, the netlist and each corner's
-# SPEF from the sign-off folder. A new sign-off run redoes them, and the
+# Copies: the GDS from the layout folder, the netlists (with and without
+# supply pins) and each corner's SPEF from the sign-off folder. A new sign-off run redoes them, and the
 # views written on them, by their content.
 # Arguments: session name, source, file name
 define copy_view
@@ -247,6 +248,7 @@ $(VIEWS)/$(3): $(VIEW_STAMPS)/views_$(1).inputs
 endef
 $(eval $(call copy_view,gds,$(VIEW_GDS),$(DESIGN_NAME).gds))
 $(eval $(call copy_view,netlist,$(SIGNOFF_OUT)/layout/final.v,$(DESIGN_NAME).v))
+$(eval $(call copy_view,pg_netlist,$(SIGNOFF_OUT)/layout/final.pg.v,$(DESIGN_NAME).pg.v))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call copy_view,spef_$(corner),$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(DESIGN_NAME)_$(corner).spef)))
 
 $(eval $(call content_stamp,views_abstract,$(VIEW_COMMON),,$(VIEW_STAMPS)))
@@ -312,6 +314,7 @@ HANDOFF_FILES = $(VIEW_FILES) $(OWN_BUILD)/gray.txt=$(DESIGN_NAME)_gray_report.t
     $(OWN_BUILD)/clock.txt=$(DESIGN_NAME)_clock_report.txt
 HANDOFF_SIGNOFF_FILES = --signoff-input $(VIEW_GDS)=$(DESIGN_NAME).gds --signoff-input $(VIEW_LAYOUT)/final.def \
     --signoff-input $(VIEW_SRAM_LEF) --signoff-output $(SIGNOFF_OUT)/layout/final.v=$(DESIGN_NAME).v \
+    --signoff-output $(SIGNOFF_OUT)/layout/final.pg.v=$(DESIGN_NAME).pg.v \
     $(foreach corner,$(VIEW_CORNERS),--signoff-output $(SIGNOFF_OUT)/parasitics/$(corner).spef=$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_MANIFEST = $(PYTHON_EXE) scripts/handoff_manifest.py --design $(DESIGN_NAME) \
     --config $(HANDOFF_CONFIG) --manifest $(DESIGN_NAME)_manifest.txt
@@ -443,7 +446,7 @@ check-floorplan-bad: $(BUILD)/place.odb
 	        echo "check-floorplan-bad: the $$stage check passed a damaged floorplan"; exit 1; \
 	    fi; \
 	    for fault in 'orientation:' 'halo:' 'corridor:' 'pins:' 'scan: chain [0-9]+: ' \
-	        'scan: chain [0-9]+ ends on .*meta_q'; do \
+	        'scan: chain [0-9]+ ends on .*meta_q' 'scan_en: largest test enable net of the clock gates'; do \
 	        grep -m1 -E "^FAIL $$fault" $(BUILD)/cases/floorplan_bad_$$stage.log \
 	            || { echo "check-floorplan-bad: no $$stage fault found for '$$fault'"; exit 1; }; \
 	    done; \
@@ -597,6 +600,13 @@ xcheck-bad: $(SRAM_LEF)
 	$(call expect_failure,$(OWN_BUILD)/cases/xcheck.out,'^FAIL [0-9.]+ ns: port0_valid x')
 
 own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad
+
+# Clock power per tree, from the sign-off run's power of each instance
+clock-power:
+	@mkdir -p $(OWN_BUILD)
+	$(PYTHON_EXE) scripts/clock_power.py --def $(ROUTED_DEF) --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	    core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk | tee $(OWN_BUILD)/clock_power.txt
+.PHONY: clock-power
 
 # IR feed points of the sign-off configuration, written from the final
 # layout. The committed file must match the layout that is signed off.

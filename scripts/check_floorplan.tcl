@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] layout_common.tcl]
 # CHECK_DB names the database and CHECK_STAGE says which it is: "start" is
 # the design after the scan swap and before placement, which holds the
 # utilization that the floorplan starts from, "placed" holds the rest, and
-# "routed" is a final layout, such as an ECO's, held to the same rules but
-# the placement's scan_en fan-out budget.
+# "routed" is a final layout, held to the same rules.
 # Anything that can't be read is a failure, never a pass.
 if {![info exists ::env(CHECK_DB)] || ![info exists ::env(CHECK_STAGE)]
     || $::env(CHECK_STAGE) ni {start placed routed}} {
@@ -232,7 +231,7 @@ proc is_scan_flop {inst} {
     return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
 }
 proc passes_through {inst} {
-    return [regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
 }
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
@@ -403,14 +402,20 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$enables == $scan_flops}] scan_en "reaches the enable of $enables of $scan_flops scan flops"
-# The budget holds for the tree as placement buffered it. The clock tree's
-# gate copies then take their test enable from their originals' nets, so a
-# routed layout is left to the sign-off limits on slew and capacitance.
-if {$::env(CHECK_STAGE) eq "routed"} {
-    puts "INFO scan_en: largest net of its tree has $widest pins; the $max_fanout-load budget is judged after placement"
-} else {
-    verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
+verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
+
+# the clock gates' test enable nets, to the same budget
+set widest_gate_enable 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+        set net [[$inst findITerm SCE] getNet]
+        if {$net ne "NULL"} {
+            set widest_gate_enable [expr {max($widest_gate_enable, [llength [$net getITerms]] + [llength [$net getBTerms]])}]
+        }
+    }
 }
+verdict [expr {$widest_gate_enable <= $max_fanout + 1}] scan_en \
+    "largest test enable net of the clock gates has $widest_gate_enable pins, limit $max_fanout loads"
 
 # The clock gates' test enable is scan_en, which the core's gates combine
 # with the core reset, so scan_en need only lie in its fan-in.

@@ -135,7 +135,7 @@ proc is_register {inst} {
 }
 
 proc is_buffer {inst} {
-    return [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
 }
 
 proc clock_pin_of {inst} {

@@ -83,4 +83,18 @@ $successor connect $before
 $out_buffer disconnect
 $out_buffer connect [[$moved findITerm Q] getNet]
 
+# thirty clock gates' test enables moved onto the net of one, as copies of
+# a gate that share their original's net would be
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+set shared [[[lindex $gates 0] findITerm SCE] getNet]
+foreach inst [lrange $gates 1 30] {
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $shared
+}
+
 write_db $::env(CASE_OUTPUT)
