@@ -257,6 +257,10 @@ foreach {index clock} $scan_clocks {
     }
     set chain_head($index) $head
 
+    # The tail is the input of the first buffer, walking back from the
+    # port, whose input net carries anything but the way to scan_out. A
+    # repair buffer on the last flop's Q can also drive functional loads,
+    # which must stay on that flop.
     set net [[$block findBTerm scan_out\[$index\]] getNet]
     set tail NULL
     for {set depth 0} {$depth < 40 && $tail eq "NULL"} {incr depth} {
@@ -270,7 +274,8 @@ foreach {index clock} $scan_clocks {
             break
         }
         set source [net_driver $net]
-        if {$source ne "NULL" && [is_scan_flop [$source getInst]] && [[$source getMTerm] getName] eq "Q"} {
+        if {$source eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
+            || ([is_scan_flop [$source getInst]] && [[$source getMTerm] getName] eq "Q")} {
             set tail $input
         }
     }
@@ -395,6 +400,17 @@ foreach index [lsort -integer [array names scan_order]] {
     set scan_order($index) $flops
 }
 
+# Every input but the scan inputs and the chain tails keeps its net, which
+# is checked once the chains are wired.
+set kept {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && [$iterm getNet] ne "NULL"} {
+            lappend kept [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        }
+    }
+}
+
 # wiring: the head net, SCD to Q along the chain, the last Q to the tail
 set old_nets {}
 foreach {index clock} $scan_clocks {
@@ -442,6 +458,34 @@ while {[llength $nets]} {
     incr removed
     if {$upstream ne "NULL"} {
         lappend nets $upstream
+    }
+}
+
+# buffers that drive nothing but the way to a scan_out port
+set scan_only {}
+foreach {index clock} $scan_clocks {
+    set net [[$block findBTerm scan_out\[$index\]] getNet]
+    while {[llength [$net getITerms]] == 1 + ([llength [$net getBTerms]] == 0)} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [buffer_output [$driver getInst]] ne $driver} {
+            break
+        }
+        lappend scan_only [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+}
+foreach item $kept {
+    lassign $item inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || $inst_name in $scan_only} {
+        continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+        fail "restitching moved $inst_name/$pin off $net_name"
     }
 }
 
