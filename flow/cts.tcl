@@ -55,10 +55,11 @@ puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 # moves to the middle of the clock pins that it drives before the tree is
 # built, so that the branch below it stays short. On the first placement of
 # release 1.2 this took the core_clk insertion, as estimated after the
-# tree, from 3.98 to 3.11 ns with one gate per group. No gate is copied:
-# copies of the 45 gates whose branch took over 0.9 ns made the tree
+# tree, from 3.98 to 3.11 ns with one gate per group. This script copies no
+# gate: copies of the 45 gates whose branch took over 0.9 ns made the tree
 # builder's own latency 0.8 ns longer on the same placement (2.91 to 3.17
-# against 3.78 to 3.97 ns), and no branch missed the insertion without them.
+# against 3.78 to 3.97 ns). The tree builder may still copy a gate after
+# the tree where it measures a late branch (see tools/).
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -141,8 +142,9 @@ proc write_branches {path} {
 pad_npc_cells
 detailed_placement
 
-# trees
-clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells
+# trees, with any options of the tree builder's own from CTS_ARGS
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -6,20 +6,12 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 set from $::env(REPAIR_FROM)
 set name $::env(REPAIR_TO)
-load_corner_stage $from
-set block [ord::get_db_block]
 
 # The flow's own extraction read hold at ff 46 ps better than sign-off did
 # on one scan connection (release 1.1), so no repair saw it. The repairs
 # therefore time on the sign-off extraction of this very layout.
-foreach corner [list $slow_corner $fast_corner] {
-    set spef [file join $::env(SIGNOFF_SPEF_DIR) $corner.spef]
-    if {![file exists $spef]} {
-        fail "no sign-off parasitics at $spef"
-    }
-    read_spef -corner $corner $spef
-    read_spef -corner shift_$corner $spef
-}
+load_corner_stage $from $::env(SIGNOFF_SPEF_DIR)
+set block [ord::get_db_block]
 
 # Sign-off counts slews and loads on every net, so the test ports' trees are
 # timed for their limits with the case analysis lifted.

@@ -174,8 +174,10 @@ proc load_stage {name} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# Both corners, for the stages from the clock tree on
-proc load_corner_stage {name} {
+# Both corners, for the stages from the clock tree on. A folder of SPEF
+# files, one a corner, is read before the constraints, as sign-off reads
+# them, so that the port budgets count from the same mean clock arrivals.
+proc load_corner_stage {name {spef_dir ""}} {
     define_corners $::slow_corner $::fast_corner
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
@@ -186,21 +188,23 @@ proc load_corner_stage {name} {
         read_liberty -corner $corner $::env(SRAM_LIB)
     }
     read_db [file join $::results $name.odb]
+    read_corner_parasitics $spef_dir {}
     set_mode func
     read_constraints
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
-        read_shift_mode
+        read_shift_mode $spef_dir
     }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 # Shift is timed beside func once the tree stands, so that hold repair
 # also sees the scan inputs and the chains between the flops.
-proc read_shift_mode {} {
+proc read_shift_mode {{spef_dir ""}} {
     set_mode shift
     define_scene shift_$::slow_corner -mode shift -liberty [list $::env(LIB_SLOW) $::env(SRAM_LIB)]
     define_scene shift_$::fast_corner -mode shift -liberty [list $::env(LIB_FAST) $::env(SRAM_LIB)]
+    read_corner_parasitics $spef_dir shift_
     set sdc $::env(SDC_FILE)
     set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
     read_constraints
@@ -208,6 +212,19 @@ proc read_shift_mode {} {
     set_propagated_clock [all_clocks]
     set_mode func
     set ::shift_mode_read 1
+}
+
+proc read_corner_parasitics {spef_dir prefix} {
+    if {$spef_dir eq ""} {
+        return
+    }
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set spef [file join $spef_dir $corner.spef]
+        if {![file exists $spef]} {
+            fail "no parasitics at $spef"
+        }
+        read_spef -corner $prefix$corner $spef
+    }
 }
 
 # The test ports are held by case analysis in both modes, which leaves
