@@ -231,7 +231,7 @@ proc is_scan_flop {inst} {
     return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
 }
 proc passes_through {inst} {
-    return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
 }
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
