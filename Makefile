@@ -601,6 +601,15 @@ xcheck-bad: $(SRAM_LEF)
 
 own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad
 
+# The flow's timing of the final layout on the sign-off run's parasitics,
+# worst setup at ss and hold at ff per mode, beside the sign-off figures
+correlation: $(BUILD)/final.odb
+	@[ -s $(SIGNOFF_OUT)/parasitics/$(SLOW_CORNER).spef ] || { echo "correlation: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	$(call run_stage,correlation,REPAIR_FROM=final REPAIR_TO=correlation REPAIR_REPORT_ONLY=1 \
+	    SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(LAYOUT) flow/eco.tcl)
+	@cat $(REPORTS_DIR)/correlation.txt
+.PHONY: correlation
+
 # Clock power per tree, from the sign-off run's power of each instance
 clock-power:
 	@mkdir -p $(OWN_BUILD)

@@ -54,18 +54,10 @@ proc report_round {label} {
     return [expr {$violations > 0 || $hold < $::eco_hold_margin}]
 }
 
-file delete [file join $reports $name.txt]
-set report [open [file join $reports $name.txt] w]
-puts $report "timing on the sign-off parasitics of $from, slack in ns"
-puts $report [format "%-16s %10s %10s %10s %10s %10s" stage "func setup" "func hold" "shift setup" "shift hold" violations]
-close $report
-set open [report_round ${name}_before]
-report_checks -path_delay min -corner $fast_corner -group_path_count 5 -digits 3 \
-    > [file join $reports ${name}_before_paths.txt]
-report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-    >> [file join $reports ${name}_before_paths.txt]
-
-if {$open} {
+# One round: repairs, the new and resized cells legalized around the
+# others, and every net on a changed cell routed again
+proc repair_and_route {label} {
+    set block [ord::get_db_block]
     array set routed {}
     foreach inst [$block getInsts] {
         set routed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -75,11 +67,10 @@ if {$open} {
     # that they add.
     global_route -start_incremental
     pad_npc_cells
-    set_max_fanout $::max_fanout [current_design]
     lift_test_ports
     repair_design -slew_margin 10 -cap_margin 5
     hold_test_ports
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin
 
     # only new and resized cells move
     set changed 0
@@ -123,12 +114,61 @@ if {$open} {
         }
     }
     global_route -end_incremental -allow_congestion
-    puts "$name: $changed new or resized cells, [array size touched] nets routed again"
+    puts "$label: $changed new or resized cells, [array size touched] nets routed again"
 
-    set violations [route_in_detail [file join $reports ${name}_drc.rpt]]
-    puts "$name: $violations routing violations left"
+    set violations [route_in_detail [file join $::reports ${label}_drc.rpt]]
+    puts "$label: $violations routing violations left"
     if {$violations > 0} {
         fail "routing violations after the repairs"
+    }
+}
+
+file delete [file join $reports $name.txt]
+set report [open [file join $reports $name.txt] w]
+puts $report "timing on the sign-off parasitics of $from, slack in ns"
+puts $report [format "%-16s %10s %10s %10s %10s %10s" stage "func setup" "func hold" "shift setup" "shift hold" violations]
+close $report
+set open [report_round ${name}_before]
+report_checks -path_delay min -corner $fast_corner -group_path_count 5 -digits 3 \
+    > [file join $reports ${name}_before_paths.txt]
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    >> [file join $reports ${name}_before_paths.txt]
+
+# The correlation report times a final layout on its sign-off parasitics
+# and changes nothing.
+if {[info exists ::env(REPAIR_REPORT_ONLY)] && $::env(REPAIR_REPORT_ONLY)} {
+    exit
+}
+
+if {$open} {
+    repair_and_route $name
+
+    # A round's new routes, and the neighbours that the router moved, are
+    # judged on the flow's own extraction, which read slews and loads
+    # within about 1% of sign-off's, and repaired again until no limit is
+    # broken: one such reroute once took an output net round a 300 um
+    # detour.
+    for {set round 1} {$round <= 3} {incr round} {
+        foreach {side corner} [list max $slow_corner min $fast_corner] {
+            extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $side])
+            set spef [file join $results ${name}_$corner.spef]
+            write_spef $spef
+            read_spef -corner $corner $spef
+            read_spef -corner shift_$corner $spef
+        }
+        lift_test_ports
+        set violations [limit_violations]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            > [file join $reports ${name}_round${round}_limits.txt]
+        hold_test_ports
+        puts "$name: $violations slew, capacitance and fanout violations after round $round"
+        if {$violations == 0} {
+            break
+        }
+        repair_and_route ${name}_$round
+    }
+    if {$violations > 0} {
+        fail "limits still broken after the repairs"
     }
 } else {
     puts "$name: limits and hold met, nothing to repair"
