@@ -247,7 +247,9 @@ Weaknesses found later
        leaves the budget to the placed stage, where it holds (25 pins).
        Slew and capacitance on the tree are the sign-off's limits and pass.
        The search budget is 4,096 nets, and all 1,768 gates pass. The
-       ``scan_en`` timing in capture is not analysed, as before.
+       ``scan_en`` timing in capture is not analysed, as before. Release 1.2
+       found the cause elsewhere and judges the budget at the routed stage
+       too (row C7).
 
 Review of release 1.1
 =====================
@@ -416,3 +418,113 @@ mutant draw.
        cycle, not an overflow or a lane reset.
      - test ``resets``
      - passes
+
+Review of release 1.2
+=====================
+
+Release 1.2 rebuilds the block with ``EB_PEAK`` in the RTL, moves every
+clock gate to the middle of its registers before the clock tree instead of
+copying gates, and restitches the scan chains after the tree by clock
+leaf. The change as planned was reviewed by a reviewer who had no part in
+it, with the requirements, the plan and two databases after the clock tree
+on one placement (1.2's clock flow and 1.1's), timed on estimated
+parasitics. The chain cases were worked on the restitch script run on the
+1.2 database. The reviewer reported one fault (C7), and the sign-off's
+equivalence check and gate simulation found another (C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - C1
+     - The widest gated groups keep one gate: a write staging entry's 128
+       registers spread over about 1,000 x 700 um, the reader rings, the
+       repackers and the banks. Their branches run 5 levels and reach their
+       last register at 3.01 to 3.17 ns at ss, below the tree's own latest
+       register, with slews up to 0.38 ns.
+     - none
+     - No fault shown.
+     - clock report, sign-off ``clocks``
+     - run 16, passes
+   * - C2
+     - A gate now stands up to 703 um from the cell that drives its enable.
+       The clock gating setup at ss is +2.71 ns at worst (1.1's flow:
+       +1.83 ns), hold at ff +0.42 ns.
+     - none
+     - No fault shown.
+     - sign-off ``slack``
+     - run 16, passes
+   * - C3
+     - Insertion and skew at ss and ff: ``core_clk`` 3.17 ns and 0.31 ns at
+       ss, 1.31 and 0.14 ns at ff (1.1's flow on the same placement:
+       3.78 ns at ss, over the limit), lanes 1.48 to 1.68 ns, ``pclk``
+       0.80 ns.
+     - none
+     - No fault shown.
+     - clock report, sign-off ``clocks``
+     - run 16, passes
+   * - C4
+     - A chain restitched by clock leaf runs through gated and ungated
+       branches in tree order. Each chain keeps one clock, so no lockup is
+       needed, none ends on a ``meta_q`` flop, and there are no falling-edge
+       flops for the ordering rule to act on. 7 of 14,779 connections
+       capture more than 0.05 ns after they launch at ff (45 before), the
+       chain ends run up to 3.2 mm to their ports, and shift hold at ff is
+       +0.10 ns after repair.
+     - none
+     - No fault shown.
+     - scan shift simulation, sign-off ``slack``
+     - run 16, passes
+   * - C5
+     - Registers on port paths must stay within 300 ps of their clock's
+       mean arrival. The worst on ``core_clk`` is 188 ps from the mean at
+       ss (1.1's flow: 132 ps), the lanes and ``pclk`` below 95 ps.
+     - none
+     - No fault shown.
+     - sign-off ``slack`` (port skew)
+     - run 16, passes
+   * - C6
+     - The lane trees and the Gray groups' own leaves are left as they are.
+       Each Gray group shows no local skew at either corner on estimated
+       parasitics, which cannot show skew within a net; the routed
+       extraction can.
+     - none
+     - No fault shown.
+     - Gray report, clock report
+     - run 16, passes
+   * - C7
+     - After the tree, 9 nets of the ``scan_en`` tree carry 25 to 33 loads
+       against the floorplan's budget of 24, most of them scan flop enables
+       only, so the gate copies of 1.1 were not their cause. The repairs
+       after the tree ran with the test ports under case analysis and with
+       no fanout limit set, and rebuffered the tree freely.
+     - medium
+     - The repairs after the tree and on the global routes set the fanout
+       budget and repair the test ports' trees with their case analysis
+       lifted, as placement does. The floorplan check judges the budget on
+       the routed design too, and the clock gates' test enable nets with it.
+     - floorplan check, routed stage
+     - run 16, passes
+   * - C8
+     - The restitch took as a chain's tail the input of the first buffer
+       behind ``scan_out`` whose net a flop drives. On one chain that was a
+       repair buffer on the old last flop's Q that also drove the flop's own
+       feedback into its enable mux, so the feedback moved onto the new
+       last flop. Six registers of the stream 0 control FIFO differed from
+       the synthesized netlist, and the final netlist sent data in place of
+       LS symbols. The reviewer's chain case did not show it, nor did the
+       scan shift simulation, which only shifts.
+     - high
+     - The tail is the first buffer, walking back from the port, whose input
+       net carries anything but the way to ``scan_out``. After wiring, the
+       restitch fails the stage if any input but a scan input, or a buffer
+       that drives only a ``scan_out`` port, has changed its net; the old
+       tail rule, tried on the same tree, stops the stage.
+     - sign-off ``equiv``, ``gatesim``
+     - run 16, passes

@@ -10,7 +10,9 @@ and registers north. Corridors between the SRAMs carry the wires that must
 cross the array, and only the SRAM wrapper's registers, the two OSD stages
 and repair buffers stand in them. The floorplan script
 (``flow/floorplan.tcl``) derives every size below from the netlist that it
-places, prints it, and the next run recomputes it.
+places, prints it, and the next run recomputes it. From release 1.2 the die,
+the core and the pins are those of release 1.0, read from its footprint
+(*Footprint* below), and only the figures inside the core are derived.
 
 Outline and utilization
 =======================
@@ -37,6 +39,9 @@ core (10.12 um and 10.88 um margins)    2382.80 x 1827.84 um
 strips west and east                    168.36, 252.50 um
 strips south and north                  169.32, 175.02 um
 ======================================  =====================
+
+Release 1.2 synthesizes to 607,970 um2 of cells with scan flops, and in
+1.0's die that gives 46.0% at the floorplan and 58.1% at the end (run 16).
 
 North and south halve the height. West and east share the width by the
 nets that run along them rather than by their cell area. The read side
@@ -138,6 +143,21 @@ Soft blockages over the corridors' mouths in the north and south strips,
 overflow from 450 to 2,100 tracks, so the strips stay open up to the
 halos.
 
+Footprint
+=========
+
+A later release must drop into the hub's floorplan in place of the one
+before, so its die, core and pins cannot follow its own netlist.
+``scripts/footprint.py`` writes release 1.0's final DEF (SHA-256
+``7c43654e...a37bf6a``, which it checks) down to its die area, rows, SRAM
+placements and pin shapes, in ``signoff/mstb_footprint.def``. With that
+file named in the settings, the floorplan script takes the die and the core
+from it instead of from the utilization target, and fixes every signal pin
+on its shape, so the pin placer below is not run. The SRAM array and the
+strips, computed from the same core, come out where 1.0 had them. The
+sign-off configuration's frozen table compares the ports, pins, pin order
+and outline of the final layout with the same file.
+
 Pins
 ====
 
@@ -206,7 +226,7 @@ Since nothing lies above met5, the hub can only feed a strap at its two
 ends, and the static IR analysis feeds it there. The drop then lies mostly
 along the met5 straps and is largest at the SRAMs in the middle of the die,
 each of which draws its current over 1.2 mm of strap from either end: 2.05%
-on VSS and 2.03% on VDD in run 11, with each SRAM counted at its Liberty power
+on VSS and 2.04% on VDD in run 16, with each SRAM counted at its Liberty power
 plus the specification's 8 mW (*Terceira-MSTB integration*, *Power*), against 0.09% with every strap fed along
 its whole length (run 9). ``make power-sources`` writes the feed points
 into the sign-off configuration from the final layout, and ``make signoff``
@@ -216,8 +236,9 @@ Scan
 ====
 
 Every flop is swapped for its scan twin after the floorplan, with its scan
-enable on ``scan_en``. After the first global placement nine chains are
-stitched by location.
+enable on ``scan_en``. After the timing-driven global placement nine chains
+are stitched by location, and after the clock tree they are stitched again
+by clock leaf.
 
 =====  ==========================  ============================================
 Chain  Clock                       Ports
@@ -235,12 +256,28 @@ that would end on a synchronizer's first stage (``meta_q``) has that flop
 moved one place forward. The last flop drives the ``scan_out`` port buffer
 that synthesis left on the tied-low output.
 
+A chain stitched by location joins neighbours that may hang on different
+leaves of the clock tree. In release 1.1 the thinnest hold at ff, +0.032 ns,
+was such a connection between leaves 0.26 ns apart. Since release 1.2 the
+clock tree stage restitches the chains (``flow/scan_order.tcl``) once the
+tree stands. It walks each clock's tree depth first from its port, through
+buffers, inverters and clock gates, and visits the subtrees and each leaf's
+flops in a short path. The ``core_clk`` walk is cut into four chains of equal
+length, and the membership of the other chains stays as before. A
+connection then joins two flops on one leaf, or on the next leaf of the
+walk. On the tree of release 1.2's first build, 13,352 of the 14,779
+connections share a leaf (5,260 with the chains by location), and the
+worst scan hold at ff, estimated before repair, went from +0.090 to +0.129
+ns. The price is about 8% more scan wire, and the core chains' ends run up
+to 3.2 mm to their ports, since the cuts fall inside the die.
+
 Placement
 =========
 
 Placement runs twice. A first global placement without timing places the
-logic so that the pin placer can put the pins that are not fixed next to
-it, and the scan chains are stitched after the second, timing-driven one.
+logic so that the pin placer could put the pins that are not fixed next to
+it (1.0 and 1.1, whose pins the footprint now holds), and the scan chains
+are stitched after the second, timing-driven one.
 The placer judges room for wires on all tracks, while the global router
 keeps back the layer adjustments below and so offers about two thirds of
 them (1,362,600 of 2,022,400 gcell tracks on met1 to met4). The second
@@ -260,23 +297,47 @@ seeds (run 4).
 Clock trees
 ===========
 
-The ``core_clk`` tree reaches 12,100 clock pins at the slow corner, the
-sixteen SRAM clock pins among them, and each lane tree reaches its 643
-registers. Every clock gate is balanced against the ungated registers, so
-the deepest gated branch sets the insertion delay. Some gates drive
-registers that spread over a whole strip, such as the 128 bits of a write
-staging entry, and with one gate each these branches took 3.85 ns at the
-slow corner against the 3.5 ns target (run 5). The tree builder therefore
-copies such gates, and each copy stands beside its share of the
-registers. Its copies are made after the tree, though, and in the trial
-builds of run 11, on the netlist with the write staging change, the
-registers behind a staging gate still came 3.72 ns after the clock pin.
-So the clock tree script copies every gate whose registers spread over
-more than 150 um before the tree is built. It halves the longer side of
-the spread until each share fits, or holds 8 registers or fewer, and puts
-each copy at the middle of its share. On that netlist 118 gates gave 527
-copies, and the insertion fell to 3.49 ns. Run 11, with the slot filler's
-change as well, measured 3.32 ns.
+The ``core_clk`` tree reaches 12,150 clock pins, the sixteen SRAM clock
+pins among them, and each lane tree reaches its 643 registers. The design
+has 333 clock gates, 269 of them on ``core_clk``. The tree builder balances
+every gated branch against the ungated registers, so the deepest branch,
+counted from the clock pin, sets the insertion delay.
+
+The placer does not see a gated clock net, so it leaves each gate by the
+logic of its enable: a median of 30 um from the middle of its registers for
+the register table entries, 200 um for the lane elastic buffer entries, and
+800 um for the write staging entries, whose 128 registers follow their bits
+to the SRAM columns over about 1,000 x 700 um. Releases 1.0 and 1.1 answered
+the deep branches that this made by copying gates: every gate whose
+registers spread over 150 um was split into copies at the middle of their
+shares before the tree, and the tree builder copied more after it. 1.1 had
+1,768 gates on its trees (573 copies of our own and 862 of the builder's),
+each a sink that the always-running part of the tree must reach, and its
+clock power at the workload was 24.99 mW against 19.6 mW before the copies.
+
+Since release 1.2 the clock tree script moves every gate to the mean place
+of the clock pins that it drives, before the tree is built, and copies none
+of its own. On the first placement of 1.2 that took the insertion,
+estimated after the tree, from 3.98 ns (no copies, gates left where the
+placer put them) to 3.11 ns, against 3.78 ns for 1.1's flow on the same
+placement. Copies of our own only lengthened the tree: on a later placement
+the 45 gates whose branch took over 0.9 ns, split into 225 copies over at
+most 300 um of registers each, made the builder's own latency 0.8 ns
+longer (3.78 to 3.97 ns against 2.91 to 3.17 ns), and the 16 write staging
+entries alone, split into 72 or 106 copies, 0.5 to 0.6 ns longer.
+
+The widest groups keep their registers spread, because their data runs to
+or from the SRAM columns and the ports. The write staging entries wrap
+round the south-west SRAM, 128 registers from x = 15 to 1,000 um and
+y = 12 to 720 um. Without any copies their branches took 1.33 ns below the
+gate, and once routed they were the latest registers of the tree, 3.553 ns
+at ss against the 3.5 ns limit, with 0.618 ns of skew. The tree builder
+can copy a gate after the tree where its own timing of the tree shows a
+late branch, and given that freedom it made 294 copies, against 862 on the
+uncentred gates of 1.1. The routed insertion then came to 3.42 ns and the
+skew to 0.36 ns, for 1.7 mW more clock power on ``core_clk``. The script
+writes each gate's branch, from its clock pin to its latest register, to
+``reports/cts_gates.txt``.
 
 The tree builder may spend skew on timing, so the clock tree script bounds
 the whole skew at 0.3 ns, which keeps every register on a port path within
@@ -303,17 +364,18 @@ rules. ``scan_en`` is left free in the flow, so the shift paths into the
 scan inputs get hold repair as the functional ones do.
 
 ====================  =========  ==============  ==============  ===========
-Clock (ss_100C_1v60)  Registers  Insertion (ns)  Skew (ns)       Limits (ns)
+Clock (ss_100C_1v60)  Sinks      Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,130     3.32            0.41            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.45 to 1.81    0.09 to 0.16    3.0, 0.5
-``pclk``              82         0.78            0.03
+``core_clk``          12,150     3.42            0.36            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.37 to 2.04    0.06 to 0.09    3.0, 0.5
+``pclk``              82         0.69            0.03
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of run 11's routed design with its
-extracted parasitics and the constraints' 5% derate. At ff_n40C_1v95 the
-``core_clk`` tree is 1.24 ns deep with 0.17 ns of skew. The Gray groups
-show at most 0.001 ns of local skew at either corner.
+The figures are the late arrivals of run 16's routed design with its
+extracted parasitics and the constraints' 5% derate, the SRAMs' clock pins
+among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.29 ns deep with
+0.13 ns of skew. The Gray groups show at most 0.001 ns of local skew at
+either corner.
 
 Routing
 =======
@@ -331,20 +393,30 @@ gives each input an antenna gate area of 0.06 um2, without which the
 repair would not see the long nets into the macros. The detailed router
 then routes met1 to met4.
 
-A last stage repairs the routed design on its own extracted parasitics,
-max rules at ss_100C_1v60 and min rules at ff_n40C_1v95. Sign-off counts
-slew and load on every net, the scan enable tree among them, so the stage
-lifts the case analysis on ``scan_en`` and ``test_mode`` while it counts
-and repairs limits, with 10% of slew and 5% of load in hand for the
-difference between the two extractions, and repairs hold to 0.05 ns. The
-unchanged cells are locked while the new and resized ones are legalized,
-the wires of every net on a changed cell are removed, and the router
-routes them again. A round repeats, up to three, until no limit is broken
-and hold holds. Filler cells then close the rows.
+Two last rounds repair the routed design. Each is timed on the sign-off
+command's own extraction of the layout that it starts from (``signoff run
+--only parasitics`` on its DEF), because the flow's extraction read the
+thinnest hold of release 1.1 46 ps better than sign-off did, and so no
+repair had seen it. Sign-off counts slew and load on every net, the scan
+enable tree among them, so a round lifts the case analysis on ``scan_en``
+and ``test_mode`` while it counts and repairs limits, with 10% of slew and
+5% of load in hand for the wires that it adds, and repairs hold to 0.08 ns
+at ff. The unchanged cells are locked while the new and resized ones are
+legalized, the wires of every net on a changed cell are removed, and the
+router routes them again. A round with no broken limit and hold above its
+margin changes nothing. Filler cells then close the rows.
 
-Placement repairs the trees of ``scan_en`` and ``test_mode`` the same way,
-with their case analysis lifted, since they are constant in both modes and
-would otherwise keep all their loads. Every port but the clocks and the
+Setup is repaired after the tree and on the global routes to 2.3 ns of
+slack, not to zero. Release 1.2 aims at +2.0 ns in ``func`` at ss after
+sign-off extraction, and a repair to zero left +1.61 ns on a long path of
+the demapper between flops 0.59 ns apart on the tree.
+
+Placement, the clock tree stage and the global route stage repair the
+trees of ``scan_en`` and ``test_mode`` the same way, with their case
+analysis lifted and the fanout budget of 24 set, since they are constant
+in both modes and would otherwise keep all their loads. Before release
+1.2 only placement did, and the repairs after the tree left nets of up to
+37 pins on the tree. Every port but the clocks and the
 constant inputs gets a buffer. The tie cell and ``and2_0`` keep a free site on
 each side at every legalization, because their NPC shapes leave a notch
 narrower than 0.27 um (rule npc.2) beside some neighbours, such as
@@ -385,7 +457,11 @@ nearly all of them in the strips, and every one of those edges still has
 free real tracks (run 10, the layout of runs 7 and 9). met2 takes 854 of
 the 1,432, and the timing repairs on the global routes leave 1,347. On the
 netlist of run 11 the excess after the tree was 971 tracks on 901 edges,
-and 1,415 after the repairs, again all on edges with free real tracks.
+and 1,415 after the repairs, again all on edges with free real tracks. In
+release 1.2, whose scan chains are restitched after the tree and run up to
+3.2 mm to their ports, the excess after the repairs on the global routes
+was 5,395 tracks (run 16), and the detailed router still converged with no
+violation. Which edges carry it was not counted.
 
 The strips therefore route on part of the tracks that the adjustments
 hold back, and what is left of those is their routing margin. A gcell is
@@ -402,7 +478,8 @@ without removing it, so the floorplan was kept.
 Release 1.1 ECO
 ===============
 
-Release 1.1 built the ``EB_PEAK`` register into the routed 1.0 layout with
+This section describes the layout of release 1.1, which stays buildable
+from its release commit. Release 1.1 built the ``EB_PEAK`` register into the routed 1.0 layout with
 every 1.0 cell locked. Each new cell was first placed at the mean of the
 cells it connects to, with the 1.0 ones counted three times, and then
 legalized into free sites, the fillers lifted and put back wherever no new
@@ -423,9 +500,8 @@ chains traced from ``scan_in`` to ``scan_out``, the ``scan_en`` tree, and
 the layers of signals, pins and power. ``make check-floorplan-bad`` damages
 a copy of the placed design (an SRAM turned back, a lane pin moved east,
 the channel's blockage removed, a chain cut, a lane chain rewired to end on
-a synchronizer) and passes only if the check reports each of these faults,
-at the placed stage and at the routed stage. The routed stage holds a final
-layout, such as the ECO's, to the same rules but the ``scan_en`` tree's
-fan-out budget of 24 loads, which binds the tree as placement buffered it:
-the clock tree's gate copies later share their originals' test enable nets,
-37 pins at most in 1.0 and in the ECO.
+a synchronizer, thirty clock gates' test enables on one net) and passes
+only if the check reports each of these faults, at the placed stage and at
+the routed stage. The routed stage holds the final layout to the same
+rules, the ``scan_en`` tree's fan-out budget of 24 loads and that of the
+clock gates' test enable nets among them.

@@ -10,22 +10,20 @@ and leaves on the south edge, with two of its pipeline stages inside our
 outline. The constraints are ``constraints/mstb_func.sdc`` for operation and
 ``constraints/mstb_shift.sdc`` for scan shift.
 
-Release 1.1 is the 1.0 layout of run 11 with one functional ECO, the
-``EB_PEAK`` register (see *Terceira-MSTB interface*). The ECO kept the outline,
-every pin and every 1.0 cell where it was, so the pins, the outline and
-everything that they fix are as in 1.0. The ECO added 449 cells (20 scan
-flops, three clock leaf buffers, the new read-select and peak logic, and the
-repairs' buffers), removed the 89 gates of the read select that it replaced,
-and routed 1,122 nets again, nearly all in the north strip between the deskew
-and the register block. Figures that the ECO moved come from run 14, the
-sign-off run of the ECO layout, and the rest from run 11.
+Release 1.2 is a new layout of the block with release 1.1's function, the
+``EB_PEAK`` register included (see *Terceira-MSTB interface*). Its ports,
+pins, pin order and outline are those of releases 1.0 and 1.1, which the
+sign-off configuration compares with a footprint written from 1.0's final
+layout, so it replaces 1.1 in the hub's floorplan unchanged. The figures
+below come from run 16, the sign-off run of the 1.2 layout.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the abstract of run 11 gives them.
+corner of the block, as the abstract of run 16 gives them (the same as
+releases 1.0 and 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -121,38 +119,36 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed ECO layout of run 14 with
-its extracted parasitics and the constraints' 5% derate, in ns. Insertion is
-the latest arrival at a register after the clock pin, and skew is the latest
-less the earliest. The mean is the mean arrival at the clock's registers, from
-which the port budgets count. The ``core_clk`` sinks are 12,134 registers,
-twenty of them the ECO's, and the 16 SRAM clock pins. The ECO moved
-``core_clk`` by at most 0.02 ns (1.0: 3.318 and 0.408 at ss) and left the
-other trees as they were.
+The trees as built are given below, on the routed layout of run 16, in ns.
+Insertion is the latest arrival at a register or SRAM clock pin after the
+clock pin, and skew is the latest less the earliest, both with the flow's
+extracted parasitics and the constraints' 5% derate. The mean is sign-off's
+mean arrival at the clock's registers, from which the port budgets count.
+The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
 
 ============  ======  =========  =====  =====  =========  =====  =====
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,150  3.336      0.426  3.106  1.239      0.165  1.184
-``rx_clk0``   643     1.716      0.086  1.621  0.626      0.036  0.596
-``rx_clk1``   643     1.454      0.156  1.312  0.552      0.053  0.503
-``rx_clk2``   643     1.812      0.093  1.720  0.691      0.039  0.656
-``rx_clk3``   643     1.481      0.087  1.385  0.566      0.042  0.529
-``pclk``      82      0.775      0.028  0.725  0.308      0.009  0.294
+``core_clk``  12,150  3.417      0.364  3.313  1.287      0.125  1.278
+``rx_clk0``   643     1.524      0.081  1.406  0.567      0.029  0.536
+``rx_clk1``   643     1.584      0.092  1.476  0.590      0.042  0.547
+``rx_clk2``   643     1.370      0.059  1.297  0.521      0.036  0.490
+``rx_clk3``   643     2.042      0.085  2.005  0.721      0.024  0.731
+``pclk``      82      0.688      0.028  0.631  0.272      0.007  0.257
 ============  ======  =========  =====  =====  =========  =====  =====
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.195 ns of the 3.106 ns
-mean, so at most 3.301 ns after the pin, which is 0.20 to 0.60 ns before a
+shorter. At ss our 844 port registers clock within 0.146 ns of the 3.313 ns
+mean, so at most 3.459 ns after the pin, which is 0.04 to 0.33 ns before a
 transmit block register at the full 3.5 ns. Fed from balanced points, that
 offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.106 ns at ss,
-1.184 ns at ff), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (3.313 ns at ss,
+1.278 ns at ff), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -253,15 +249,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 14, the ECO layout):
+resets high during shift. There are nine chains (run 16):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,029      south
-1      ``core_clk``  3,048      south
-2      ``core_clk``  3,029      south
-3      ``core_clk``  3,028      south
+0      ``core_clk``  3,034      south
+1      ``core_clk``  3,033      south
+2      ``core_clk``  3,034      south
+3      ``core_clk``  3,033      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -270,10 +266,9 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,788 registers. The ECO's twenty flops joined chain 1 ahead of
-``u_registers.level_q[2]``, so chain 1 is 20 longer than in 1.0 and the chains
-are no longer within one register of each other. Filling the longest chain
-takes 3,048 shifts, or 152.4 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+one of the 14,788 registers. The chains follow each clock's tree, leaf by
+leaf, so the order of the registers along a chain changes with every new
+layout. Filling the longest chain takes 3,034 shifts, or 151.7 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
 cycle outside the block, counted from the mean arrival of the chain's clock.
 The functional budgets keep the values above.
 
@@ -297,15 +292,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 14)  worst place                   left for the hub
+rail  our drop (run 16)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.04% (36.7 mV)    ``u_sram_b0_c1`` (851, 1322)  0.96% (17.3 mV)
-VSS   2.05% (36.9 mV)    ``u_sram_b1_c2`` (1469, 522)  0.95% (17.1 mV)
+VDD   2.04% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.96% (17.4 mV)
+VSS   2.04% (36.8 mV)    ``u_sram_b1_c2`` (1469, 522)  0.96% (17.2 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-173.5 mW or about 96 mA on each rail (run 14, the ECO layout; 173.1 mW in
-1.0). That total counts the SRAMs more heavily than the specification does.
+169.8 mW or about 94 mA on each rail (run 16; 173.5 mW in release 1.1). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -315,19 +309,20 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 14, tt):
+The two ways of counting give these totals at the workload (run 16, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   72.8 mW      64.0 mW           136.8 mW
-the IR analysis                72.8 mW      100.6 mW          173.5 mW
+the specification, 8 mW each   69.2 mW      64.0 mW           133.2 mW
+the IR analysis                69.2 mW      100.6 mW          169.8 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 136.8 mW. The 173.5 mW of the IR analysis
+The hub's power budget should take 133.2 mW. The 169.8 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
-In release 1.0 (run 13) the same counts gave 136.4 and 173.1 mW.
+In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, and the
+clock trees' share fell from 25.0 to 19.7 mW.
 
 Limits of the function
 ======================
@@ -354,12 +349,14 @@ given in the same section.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``views/`` in the layout folder, which is
-``build/flow`` for the base flow. ``VIEW_LAYOUT`` names another folder that
-holds the same final files and SRAM views, such as an ECO's. Every view is
-made from the final database of that routed layout, so they all describe the
-same block. A view is written again only when the content of its inputs
-changes.
+``make views`` writes the views into ``views/`` in the layout folder,
+``build/flow``. The netlists and the SPEF files are not written by the flow:
+they are the sign-off run's own export of the DEF that it judged and its own
+extraction, copied from its folder, and the timing models and the SDC are
+written on those SPEF files. The other views are made from the final
+database of the same layout, so they all describe the same block. A view is
+written again only when the content of its inputs changes, a new sign-off
+run included.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +367,16 @@ changes.
      - corner
    * - ``mstb.gds``
      - layout, top cell ``mstb``, 2403.0 x 1849.6 um
-     - copy of the flow's final GDS
+     - copy of the flow's final GDS, the file that sign-off read
      - all
    * - ``mstb.v``
      - routed netlist without fill cells, taps or supply pins
-     - ``write_verilog``
+     - the sign-off run's netlist of the final DEF (``layout/final.v``)
+     - all
+   * - ``mstb.pg.v``
+     - the same netlist with the supply pins ``VDD`` and ``VSS`` on every
+       cell, the SRAMs' ``vccd1`` and ``vssd1`` among them
+     - the sign-off run's ``layout/final.pg.v``
      - all
    * - ``mstb.lef``
      - abstract with the 1,101 signal pins, the supply straps and obstructions
@@ -382,16 +384,15 @@ changes.
      - all
    * - ``mstb_ss_100C_1v60.lib``
      - timing model, one cell ``mstb``
-     - ``write_timing_model`` on parasitics extracted with the kit's max RC
-       rules
+     - ``write_timing_model`` on the sign-off run's ss SPEF
      - ss, 1.60 V, 100 C
    * - ``mstb_tt_025C_1v80.lib``
      - timing model, one cell ``mstb``
-     - the same with the nominal RC rules
+     - the same on the tt SPEF
      - tt, 1.80 V, 25 C
    * - ``mstb_ff_n40C_1v95.lib``
      - timing model, one cell ``mstb``
-     - the same with the min RC rules
+     - the same on the ff SPEF
      - ff, 1.95 V, -40 C
    * - ``mstb_shift_ss_100C_1v60.lib``
      - timing model for scan shift, one cell ``mstb``
@@ -403,7 +404,7 @@ changes.
      - ff, 1.95 V, -40 C
    * - ``mstb_<corner>.spef``
      - parasitics of every routed net, named as in ``mstb.v``
-     - ``extract_parasitics`` in the same session as the corner's model
+     - the sign-off run's extraction (``parasitics/<corner>.spef``)
      - each of the three
    * - ``mstb_func.sdc``
      - constraints for operation
@@ -416,8 +417,8 @@ changes.
        routed block
      - all
 
-The netlist has no supply pins, so it serves timing and simulation but not
-LVS, which needs the GDS.
+``mstb.v`` has no supply pins, so it serves timing and simulation, and
+``mstb.pg.v`` serves power-aware work and the hub's LVS against the GDS.
 
 Timing models
 -------------
@@ -527,7 +528,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 11) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 16) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -547,9 +548,11 @@ share of each layer for the detailed router. Run 8 counted 438 nets across
 the middle of the west strip against about 395 adjusted vertical tracks, 593
 across the east strip against about 590, and 425 across the south strip
 against about 330 horizontal tracks in the gcell column of a met4 strap pair.
-After the clock tree the global route of run 11 exceeds the adjusted capacity
-by 971 tracks (1,415 after the timing repairs), nearly all in these strips,
-and by none of the real tracks.
+After the clock tree the global route of run 11 exceeded the adjusted
+capacity by 971 tracks (1,415 after the timing repairs), nearly all in these
+strips, and by none of the real tracks. Release 1.2, whose scan chains follow
+the clock tree, exceeds it by 4,674 tracks (5,395 after the repairs, run 16),
+which edges were not counted.
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed
@@ -569,7 +572,7 @@ Hand-off set
 ============
 
 ``make handoff`` gathers what the hub takes into one folder, ``handoff/`` in
-the layout folder (``build/eco/handoff`` for release 1.1). It copies the views above as they stand, runs the Gray
+the layout folder (``build/flow/handoff``). It copies the views above as they stand, runs the Gray
 report and the clock report on the routed design of the same folder, and
 builds no layout of its own, so that a source changed after sign-off cannot
 slip a new layout under the old verdict. ``make release`` rebuilds the layout,
@@ -581,10 +584,12 @@ file                           contents
 =============================  =================================================
 ``mstb.gds``                   layout
 ``mstb.lef``                   abstract
-``mstb.v``                     routed netlist
+``mstb.v``                     routed netlist, the sign-off run's
+``mstb.pg.v``                  the same with supply pins
 ``mstb_<corner>.lib``          timing model at ss_100C_1v60, tt_025C_1v80 and
                                ff_n40C_1v95
-``mstb_<corner>.spef``         parasitics at the same three corners
+``mstb_<corner>.spef``         parasitics at the same three corners, the
+                               sign-off run's extraction
 ``mstb_shift_<corner>.lib``    timing model for scan shift at ss_100C_1v60 and
                                ff_n40C_1v95
 ``mstb_func.sdc``              constraints for operation, all six clocks
@@ -593,16 +598,18 @@ file                           contents
                                stage delay at ss and ff, from the flow's
                                extracted parasitics
 ``mstb_clock_report.txt``      insertion and skew of every clock at ss and ff
-``mstb_manifest.txt``          each file with its size and SHA-256, the commit,
-                               and the sign-off configuration and verdict of
-                               the run that read the layout
+``mstb_manifest.txt``          each file with its size, SHA-256 and origin, the
+                               commit, and the sign-off configuration and
+                               verdict of the run that read the layout
 =============================  =================================================
 
 The manifest compares the sources that the sign-off run read with the
-commit, and the GDS with the one the run read, and says so where they
-differ. It refuses to write the folder when a file is missing or empty, and
-when the sign-off report is missing, has no verdict or belongs to another
-configuration than ``HANDOFF_CONFIG``. ``make handoff`` builds the set of
-release 1.1 from the ECO layout in ``build/eco`` under the verdict of
-``signoff/mstb_eb_peak.toml``. The base layout's set (``make handoff-set``)
-takes ``mstb``, the configuration of ``signoff/mstb.toml``.
+commit, and says so where they differ. It ties each file to the sign-off run
+by its checksum: the GDS, the final DEF and the SRAM's LEF must have the
+sums that the run's report lists for the files it read, and the netlists
+and SPEF files must equal the ones in the run's folder. It refuses to write
+the folder when a file is missing, empty or unlike the run's, and when the
+sign-off report is missing, has no verdict or belongs to another
+configuration than ``mstb``. The Liberty models, the LEF and the SDC are
+the flow's, written on the run's SPEF files from the final database whose
+DEF the run read.

@@ -43,10 +43,10 @@ STREAMS    cells   registers
 
 After the timing work on both sides the design was 43,163 cells at
 ``STREAMS`` = 2 (runs 3 to 7), and release 1.0 synthesized to 42,918 cells
-(run 11, after the fixes W1 and W3 of *Design review*). Release 1.1 adds
-``EB_PEAK`` as an ECO on the routed 1.0 layout. Synthesis of its RTL gives
-43,394 cells, and the ECO builds into the 1.0 layout only the new and
-changed logic: 449 cells added and 89 removed (runs 14 and 15).
+(run 11, after the fixes W1 and W3 of *Design review*). Release 1.1 added
+``EB_PEAK`` as an ECO on the routed 1.0 layout: 449 cells added and 89
+removed (runs 14 and 15). Release 1.2 holds it in the RTL, which synthesizes
+to 43,394 cells, 66,274 placed with taps, clock trees and repairs (run 16).
 
 Symbols and framing
 ===================

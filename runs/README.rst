@@ -181,3 +181,14 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.9% floorplan, 57.9% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 16
+     - ``r16_signoff.rst``
+     - release 1.2 rebuilt on 1.0's footprint, gates at their registers,
+       chains by clock leaf, whole sign-off: SIGNOFF PASS, own checks pass
+     - +2.709 (ss, extracted)
+     - 0
+     - +0.138 (ff, func and shift)
+     - 5,395
+     - 0
+     - 46.0% floorplan, 58.1% end
+     - 4,444,663 (2403.04 x 1849.60 um)

@@ -22,6 +22,10 @@ mstb,bench_short_resumes,3
 mstb,bench_short_status_broken_reads,9
 mstb,bench_skew_align_loss,0
 mstb,bench_skew_down_spread_pct,0.5
+mstb,bench_skew_eb_peak_lane0,4
+mstb,bench_skew_eb_peak_lane1,4
+mstb,bench_skew_eb_peak_lane2,2
+mstb,bench_skew_eb_peak_lane3,3
 mstb,bench_skew_lane0_phase_ns,0
 mstb,bench_skew_lane1_phase_ns,4.45
 mstb,bench_skew_lane2_phase_ns,8.16
@@ -35,69 +39,16 @@ mstb,bench_skew_stream1_overflow,0
 mstb,bench_skew_stream1_underflow,0
 mstb,bench_workload_end_ns,65163
 mstb,bench_workload_start_ns,28797
-mstb,cell_area_um2,769755
+mstb,cell_area_um2,775621
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
 mstb,excepted_endpoints,1179
 mstb,exceptions,24
-mstb,hold_slack_ns,0.031923
+mstb,hold_slack_ns,0.137971
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,173.08
-mstb,setup_slack_ns,2.10779
-mstb,synth_cells,42918
-mstb,timed_endpoints,69696
-mstb,wire_length_um,4.90172e+06
-mstb_eb_peak,bench_chain_broken,3
-mstb_eb_peak,bench_chain_other_broken,0
-mstb_eb_peak,bench_chain_other_overflow,0
-mstb_eb_peak,bench_chain_overflow,3
-mstb_eb_peak,bench_chain_restart,3
-mstb_eb_peak,bench_cycles,5883
-mstb_eb_peak,bench_lane_symbols_per_clock,16
-mstb_eb_peak,bench_other_broken,0
-mstb_eb_peak,bench_other_bytes,11808
-mstb_eb_peak,bench_other_ctrl_overflow,0
-mstb_eb_peak,bench_other_overflow,0
-mstb_eb_peak,bench_other_underflow,0
-mstb_eb_peak,bench_port_symbols_per_cycle,16
-mstb_eb_peak,bench_short_broken,3
-mstb_eb_peak,bench_short_bursts,3
-mstb_eb_peak,bench_short_clean_bytes,15624
-mstb_eb_peak,bench_short_line_bytes,4
-mstb_eb_peak,bench_short_overflow,3
-mstb_eb_peak,bench_short_restart,3
-mstb_eb_peak,bench_short_resumes,3
-mstb_eb_peak,bench_short_status_broken_reads,9
-mstb_eb_peak,bench_skew_align_loss,0
-mstb_eb_peak,bench_skew_down_spread_pct,0.5
-mstb_eb_peak,bench_skew_eb_peak_lane0,4
-mstb_eb_peak,bench_skew_eb_peak_lane1,4
-mstb_eb_peak,bench_skew_eb_peak_lane2,2
-mstb_eb_peak,bench_skew_eb_peak_lane3,3
-mstb_eb_peak,bench_skew_lane0_phase_ns,0
-mstb_eb_peak,bench_skew_lane1_phase_ns,4.45
-mstb_eb_peak,bench_skew_lane2_phase_ns,8.16
-mstb_eb_peak,bench_skew_lane3_phase_ns,6.67
-mstb_eb_peak,bench_skew_lane_skew_symbols,8
-mstb_eb_peak,bench_skew_level_reads,85
-mstb_eb_peak,bench_skew_min_level_words,62
-mstb_eb_peak,bench_skew_stream0_overflow,0
-mstb_eb_peak,bench_skew_stream0_underflow,0
-mstb_eb_peak,bench_skew_stream1_overflow,0
-mstb_eb_peak,bench_skew_stream1_underflow,0
-mstb_eb_peak,bench_workload_end_ns,65163
-mstb_eb_peak,bench_workload_start_ns,28797
-mstb_eb_peak,cell_area_um2,772550
-mstb_eb_peak,core_area_um2,4.35538e+06
-mstb_eb_peak,die_area_um2,4.44466e+06
-mstb_eb_peak,excepted_endpoints,1181
-mstb_eb_peak,exceptions,24
-mstb_eb_peak,hold_slack_ns,0.032061
-mstb_eb_peak,max_delays_ns,6
-mstb_eb_peak,period_ns,12.121
-mstb_eb_peak,power_mw,173.452
-mstb_eb_peak,setup_slack_ns,1.4462
-mstb_eb_peak,synth_cells,43394
-mstb_eb_peak,timed_endpoints,69799
-mstb_eb_peak,wire_length_um,4.95679e+06
+mstb,power_mw,169.823
+mstb,setup_slack_ns,2.70929
+mstb,synth_cells,43394
+mstb,timed_endpoints,66563
+mstb,wire_length_um,5.07789e+06

@@ -134,7 +134,7 @@ reason = "The SRAM's Liberty limits these pins to 0.04 ns, which no sky130hd cel
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Flops become scan flops after the floorplan and the nine chains are stitched after global placement. scan_en is 0 in operation."
+reason = "Flops become scan flops after the floorplan, the nine chains are stitched after global placement and again by clock leaf after the clock tree. scan_en is 0 in operation."
 
 # Crossings, lane n to core_clk
 [[crossing]]

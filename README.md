@@ -8,87 +8,86 @@ into the MTPs of one of two downstream ports. It is one flat sky130hd block,
 `mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C. `STREAMS` is 2,
 the value whose synthesis came nearest the planned 36,000 cells.
 
-![routed layout, SRAMs by bank and column, cells coloured by unit, the ECO's cells in black](runs/layout.png)
+![routed layout, SRAMs by bank and column, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of release 1.1 (run 14): the 1.0 layout of
-run 11 with the `EB_PEAK` ECO, whose 449 new cells are drawn as black dots.
-Lane receivers and deskew sit in the north-west by the lane pins, the
-demapper and write side run down the west strip and along the south to the
-bank 0 SRAMs, and the read side and repackers fill the east strip by the
-ports. Registers and the APB bridge sit north under the APB pins, and the two
-OSD stages at the ends of the corridor between the banks. The ECO's cells lie
-mostly in the north strip, between the deskew and the register block.
+The picture is the routed layout of release 1.2 (run 16). Lane receivers
+and deskew sit in the north-west by the lane pins, the demapper and write
+side run down the west strip and along the south to the bank 0 SRAMs, and
+the read side and repackers fill the east strip by the ports. Registers and
+the APB bridge sit north under the APB pins, and the two OSD stages at the
+ends of the corridor between the banks.
 
 ## Status
 
-Release 1.1 adds one register, `EB_PEAK`, which records each lane's largest
-elastic buffer fill. It was made as a functional ECO on the routed database of
-release 1.0, which stays signed off and rebuilds exactly from the same
-sources. The release run 15, on a clean clone of commit `ec48323`, signed off
-both: `SIGNOFF PASS mstb` for 1.0 and `SIGNOFF PASS mstb_eb_peak` for the ECO
-layout, each with the release bars, and every one of the project's own checks
-passed on both (see *Release 1.1*).
+Release 1.2 rebuilds the block from RTL that holds release 1.1's `EB_PEAK`
+register, on the footprint of releases 1.0 and 1.1 (the same ports, pins,
+pin order and outline), so it drops into the hub in place of 1.1. Its clock
+gates stand at their registers, its scan chains follow the clock tree, and
+its routed repairs time on the sign-off's own parasitics. Run 16, `make signoff` on the working checkout, gave
+`SIGNOFF PASS mstb` with every own check passing, and met each aim of the
+release: clock power 19.73 mW against release 1.1's 24.99 mW, total power
+169.8 mW against 173.5 mW, hold at ff +0.138 ns and setup in `func` at ss
++2.709 ns (`runs/r16_signoff.rst`).
+
+Main builds release 1.2. Releases 1.1 and 1.0 stay buildable from their
+release commits (see *Releases*).
 
 ## Targets and results
 
-Figures from run 15, the release run of 1.1, on the ECO layout: `signoff
-run signoff/mstb_eb_peak.toml --release` and the project's own checks. Run
-14 built the same layout and gave the same figures. Release 1.0's figures
-(run 11) stand beside them. Timing is at 5%
-OCV with extracted parasitics. Paths that touch the SRAMs rest on their
-typical-only timing view and are estimates.
+Figures from run 16: `signoff run signoff/mstb.toml` and the project's own
+checks, with release 1.1's figures (run 15) beside them.
+Timing is at 5% OCV with extracted parasitics. Paths that touch the SRAMs
+rest on their typical-only timing view and are estimates.
 
-| target | requirement | measured (1.1, run 15) | 1.0 (run 11) | from |
+| target | requirement | measured (1.2) | 1.1 (run 15) | from |
 |---|---|---|---|---|
-| setup, func, all clocks | slack of 0 or more | +1.446 ns at ss, +4.092 at tt, +4.504 at ff | +2.108, +4.088, +4.502 | sign-off `slack` |
-| hold, func | slack of 0 or more | +0.371 ns at ss, +0.137 at tt, +0.032 at ff | the same | sign-off `slack` |
-| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.978 ns, hold +0.032 ns at worst | +2.979, +0.032 | sign-off `slack` |
+| setup, func, all clocks | slack of 0 or more | +2.709 ns at ss, +4.144 at tt, +4.536 at ff | +1.446, +4.092, +4.504 | sign-off `slack` |
+| hold, func | slack of 0 or more | +0.518 ns at ss, +0.254 at tt, +0.138 at ff | +0.371, +0.137, +0.032 | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +3.120 ns, hold +0.138 ns at worst | +2.978, +0.032 | sign-off `slack` |
 | lane symbols per lane clock | 16 | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,394 after synthesis, 64,007 placed with taps | 42,918, 63,646 | sign-off `size`, `placement` |
-| utilization at the floorplan | 46% | 45.9% (57.9% at the end) | 45.9% (57.7%) | clock report |
-| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2 | the same | sign-off `placement`, `goals` |
-| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.113 ns, data at most 0.878 ns at ss | the same | Gray report |
-| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.426 ns, 3.336 ns at ss | 0.408, 3.318 | clock report |
-| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.156 ns, 1.812 ns at ss | 0.156, 1.810 | clock report |
-| static IR drop | 3% per rail | 2.04% on VDD, 2.05% on VSS, 173.5 mW | 2.03%, 2.05%, 173.1 mW | sign-off `ir`, `power` |
+| cells | about 36,000 | 43,394 after synthesis, 66,274 placed with taps | 43,394, 64,007 | sign-off `size`, `placement` |
+| utilization at the floorplan | 46% | 46.0% (58.1% at the end) | 45.9% (57.9%) | clock report |
+| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2, pins and outline as 1.0 and 1.1 | the same | sign-off `placement`, `frozen`, `goals` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.132 ns, data at most 0.909 ns at ss | 0.113, 0.878 | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.364 ns, 3.417 ns at ss | 0.426, 3.336 | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.092 ns, 2.042 ns at ss | 0.156, 1.812 | clock report |
+| clock power at the workload | at most 22.4 mW (release 1.2's goal) | 19.73 mW: `core_clk` 17.62, lanes 1.99, `pclk` 0.12 | 24.99 | sign-off `power`, `goals`, `make clock-power` |
+| power at the workload | below 173.5 mW (release 1.2's goal) | 169.8 mW at tt | 173.5 | sign-off `power`, `goals` |
+| static IR drop | 3% per rail | 2.04% on VDD, 2.04% on VSS | 2.04%, 2.05% | sign-off `ir` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | clean | sign-off `drc`, `lvs` |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 135 ps at tt | all met | sign-off `electrical`, `clocks` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 | 99.8%, 99.6%; 30 of 30, 20 of 20 | sign-off |
-| ECO size | 1.0 cells kept in place | 449 cells added, 89 removed, 0 moved, 1,122 nets routed again | | sign-off `frozen`, `goals` |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 124 ps at tt | all met | sign-off `electrical`, `clocks` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 | the same | sign-off |
 | signals on met1 to met4, power on met4 and met5 | | as required | as required | sign-off `routing`, floorplan check |
 
 The Gray report and the clock report read the routed design with the flow's
-extracted parasitics at ss_100C_1v60 and ff_n40C_1v95. The IR figure feeds
-each met5 strap at its west and east ends, the only places where the hub's
-grid can meet it, so the drop along the straps counts as the block's. The
-thinnest margin is hold at ff, on one scan connection between registers on
-clock branches 0.26 ns apart (`runs/r11_signoff.rst`).
+extracted parasitics at ss_100C_1v60 and ff_n40C_1v95, and count the clock
+arrivals with the constraints' 5% derate. The IR figure feeds each met5
+strap at its west and east ends, the only places where the hub's grid can
+meet it, so the drop along the straps counts as the block's.
 
 The global router's overflow after the clock tree is a floorplan figure,
-not a target: 971 tracks over its adjusted capacity in run 11, all on gcell
-edges with free real tracks, and the detailed route is clean. It is the
-side strips' routing margin (`doc/floorplan.rst`, *Routing margin*).
+not a target: 4,674 (5,395 after the repairs on the global routes) tracks over its adjusted capacity, all on gcell
+edges with free real tracks, and the detailed route is clean
+(`doc/floorplan.rst`, *Routing margin*).
 
 ### Gray report
 
 Every Gray pointer bus from its launch registers to its first synchronizer
-stage, in ns (run 14 on the ECO layout, `make gray-report`). Spread is the
-largest difference in arrival between the bus's bits, against 1.0 ns, and
-delay is the longest launch-to-first-stage data delay, against 6.0 ns. Lane
-0's two buses, whose wires the ECO's routing passes, moved by up to 0.026 ns
-since run 11, and the others by at most 1 ps.
+stage, in ns (run 16, `make gray-report`). Spread is the largest
+difference in arrival between the bus's bits, against 1.0 ns, and delay is
+the longest launch-to-first-stage data delay, against 6.0 ns.
 
 | bus | spread, ss | delay, ss | spread, ff | delay, ff |
 |---|---|---|---|---|
-| lane 0 write pointer | 0.053 | 0.825 | 0.015 | 0.253 |
-| lane 1 write pointer | 0.031 | 0.816 | 0.009 | 0.252 |
-| lane 2 write pointer | 0.113 | 0.878 | 0.034 | 0.270 |
-| lane 3 write pointer | 0.052 | 0.878 | 0.015 | 0.268 |
-| lane 0 read pointer | 0.080 | 0.821 | 0.024 | 0.251 |
-| lane 1 read pointer | 0.028 | 0.765 | 0.009 | 0.234 |
-| lane 2 read pointer | 0.024 | 0.747 | 0.007 | 0.229 |
-| lane 3 read pointer | 0.029 | 0.771 | 0.008 | 0.235 |
+| lane 0 write pointer | 0.026 | 0.820 | 0.007 | 0.252 |
+| lane 1 write pointer | 0.132 | 0.909 | 0.039 | 0.278 |
+| lane 2 write pointer | 0.086 | 0.861 | 0.026 | 0.264 |
+| lane 3 write pointer | 0.047 | 0.824 | 0.013 | 0.253 |
+| lane 0 read pointer | 0.047 | 0.772 | 0.014 | 0.236 |
+| lane 1 read pointer | 0.012 | 0.753 | 0.003 | 0.228 |
+| lane 2 read pointer | 0.055 | 0.797 | 0.017 | 0.242 |
+| lane 3 read pointer | 0.010 | 0.753 | 0.003 | 0.230 |
 
 The write pointers run from `gen_lane[n].u_lane_rx.wr_gray_q` on the lane
 clock to `u_deskew.gen_lane[n].u_sync_wr_gray` on `core_clk`, and the read
@@ -97,7 +96,7 @@ pointers from `u_deskew.gen_lane[n].rd_gray_q` back to
 
 ### Skew run
 
-The bench's `skew` run (run 14, sign-off `bench`) drives the four lanes
+The bench's `skew` run (run 16, sign-off `bench`) drives the four lanes
 with their clocks at different phases, the full down-spread and eight
 symbols of lane skew, while both streams run, and prints these figures:
 
@@ -132,56 +131,72 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes `rtl/` with `constraints/mstb_func.sdc` |
-| `make place` | floorplan, power grid, scan insertion, placement with scan stitching |
-| `make gds` | clock trees, repair, routing, antenna repair, routed repairs, fill, final views and GDS of release 1.0 |
-| `make eco` | release 1.1: applies `eco/eb_peak.patch` to a copy of the sources, synthesizes it and builds the change into the routed 1.0 database, in `build/eco` |
-| `make views` | hand-off views of a layout folder (`VIEW_LAYOUT`, `build/flow` by default): GDS, netlist, LEF, Liberty and SPEF at three corners, shift Liberty at ss and ff, SDC per mode |
+| `make place` | floorplan on the footprint, power grid, scan insertion, placement with scan stitching |
+| `make gds` | clock trees with the chains restitched, repair, routing, antenna repair, the routed repairs on the sign-off's parasitics, fill, final views and GDS |
+| `make views` | hand-off views: GDS, netlists and SPEF from the sign-off run, LEF, Liberty at three corners, shift Liberty at ss and ff, SDC per mode |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make power-sources` | writes the IR feed points of `signoff/power_sources.toml` from the final layout |
-| `make own-checks`, `make eco-own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs, on 1.0 or on the ECO |
-| `make signoff` | 1.0 to GDS, `signoff run signoff/mstb.toml`, the own checks, then the ECO, `signoff run signoff/mstb_eb_peak.toml` and the own checks on it (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | the hand-off folder of the ECO layout, from its views and reports |
+| `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
+| `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make correlation` | the flow's timing of the final layout on the sign-off run's parasitics |
+| `make clock-power` | clock power per tree from the sign-off run's power of each instance |
+| `make handoff` | the hand-off folder, from the views and reports |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make readme-picture` | draws `runs/layout.png` from the ECO layout, its new cells marked |
+| `make readme-picture` | draws `runs/layout.png` from the final layout |
 
 ## Hand-off set
 
-`make handoff` writes `build/eco/handoff/` from the ECO layout of release
-1.1: the GDS, the LEF abstract, the routed netlist, the Liberty timing model
-and the SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the `shift`
-mode's timing model at ss and ff, the SDC of the `func` and `shift` modes
-with all six clocks, the Gray report and the clock report as text, and a
-manifest with each file's size and SHA-256, the commit, and the sign-off
-configuration (`mstb_eb_peak`) and its verdict. None of it is committed.
-`doc/integration.rst` describes each file and what the views leave out.
+`make handoff` writes `build/flow/handoff/`: the GDS, the LEF abstract, the
+routed netlist without and with supply pins, the Liberty timing model and
+the SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the `shift` mode's
+timing model at ss and ff, the SDC of the `func` and `shift` modes with all
+six clocks, the Gray report and the clock report as text, and a manifest.
+The netlists and the SPEF files are the sign-off run's own, and the timing
+models are written on its SPEF files. The manifest gives each file's size,
+SHA-256 and origin, the commit, and the sign-off configuration and verdict,
+and it refuses a file that differs from the sign-off run's. None of it is
+committed. `doc/integration.rst` describes each file and what the views
+leave out.
+
+## Releases
+
+| release | commit | configuration | verdict | run |
+|---|---|---|---|---|
+| 1.0 | `f359d1b` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 13 |
+| 1.1 | `ec48323` | `signoff/mstb.toml` and `signoff/mstb_eb_peak.toml` | SIGNOFF PASS on both | 15 |
+
+To build an earlier release, check out its commit into an empty folder and
+run its own release target, for example for 1.1:
+
+    git clone REPOSITORY mstb-1.1 && cd mstb-1.1 && git checkout ec48323
+    make release NUM_CORES=8
+
+Release 1.1's `make release` rebuilds 1.0 first and then applies its ECO
+(`eco/`), which main no longer holds. The sign-off command's `lock` check compares a
+checkout with the locked files in force, which now hold release 1.1's bench
+and model, so on release 1.0's commit it reports those files as changed.
+
+## Release 1.2
+
+Release 1.2's release run follows run 16 on its release commit.
 
 ## Release 1.1
 
-Release 1.1 is commit `ec48323`. Run 15, `make release NUM_CORES=8` on a
-clean clone of it with an empty build folder, took 55 minutes 19 seconds.
-It rebuilt 1.0 to the same final DEF as runs 11 to 13 (SHA-256
-`7c43654e...a37bf6a`), applied the ECO, ran both configurations with the
-release bars, the own checks on both layouts, and the hand-off
-(`runs/r15_release.rst`):
+Release 1.1 is commit `ec48323`. It added the `EB_PEAK` register as a
+functional ECO on the routed database of release 1.0: the RTL, model and
+bench change was a patch (`eco/eb_peak.patch`) applied to a copy of the 1.0
+sources, and scripts under `eco/` built the new logic into the 1.0 layout
+with every 1.0 cell in place (449 cells added, 89 removed, 1,122 nets
+routed again), under a configuration of its own with a frozen table. Run
+15, its release run, signed off both 1.0 and the ECO layout
+(`runs/r15_release.rst`). The ECO's change is now in `rtl/`, `model/` and
+`tb/`, and its scripts were retired from main: release 1.1 (run 15) was
+their last run, and they stay in its commit for a later ECO to start from.
 
-    SIGNOFF PASS mstb: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS mstb_eb_peak: 31 passed; not applicable: rebuilt, levels, faults
-    handoff: 15 files and mstb_manifest.txt in build/eco/handoff, SIGNOFF PASS of mstb_eb_peak
-
-The ECO added 449 cells and removed 89, moved or resized no 1.0 cell, and
-routed 1,122 nets again. Its thinnest slack is setup +1.446 ns at ss on its
-own fill path, and hold +0.032 ns at ff in both modes on 1.0 paths that it
-left alone. The hand-off holds 15 files and the manifest, 524 MB. The
-commits after it change only this README, the run records and the notes.
-
-What was not run or checked, beyond 1.0's list below:
-
-- The ECO finds changed register inputs by random-value simulation of both
-  netlists; the sign-off `equiv` check proved the result.
-- The rule that a clear in the cycle of a new peak keeps that cycle's fill
-  is checked by an RTL assertion, not at the pins, and an `EB_PEAK` clear in
-  flight during `presetn` is not tested (`doc/design_review.rst`, P4, P14).
-- The `shift` timing models cover ss and ff, not tt.
+What was not run or checked there, beyond 1.0's list: the clear in the
+cycle of a new peak is checked by an RTL assertion, not at the pins, and an
+`EB_PEAK` clear in flight during `presetn` is not tested
+(`doc/design_review.rst`, P4, P14).
 
 ## Release 1.0
 
@@ -189,24 +204,8 @@ Release 1.0 is commit `f359d1b`. Run 13, `make release NUM_CORES=8` on a
 clean clone of it with an empty build folder, rebuilt the layout to GDS,
 ran `signoff run signoff/mstb.toml --release` to
 `SIGNOFF PASS mstb: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-passed every own check and built the hand-off folder: 14 files, 536 MB,
-with a manifest that ties them to the commit and the verdict
-(`runs/r13_release.rst`). The commits after it change only this README and
-the run records.
-
-What was not run or checked:
-
-- DRC and LVS took the kit's SRAM as a black box, and DRC ran without the
-  density rules, since the layout has no metal fill. The hub adds fill and
-  checks density on the merged layout.
-- The SRAM has only a typical timing view, which stands in at ss and ff, so
-  every figure through it is an estimate.
-- The timing models covered the `func` mode only (release 1.1 adds the
-  `shift` models) and hold no on-chip variation.
-- The manifest ties the GDS to the sign-off run by its checksum. The other
-  views are taken as the flow wrote them from the same final database.
-- The fill of the lane elastic buffers was not measured by the bench
-  (release 1.1 adds `EB_PEAK` for it).
+passed every own check and built the hand-off folder: 14 files, 536 MB
+(`runs/r13_release.rst`).
 
 ## RTL changes after the freeze
 
@@ -221,13 +220,10 @@ weakness in the design review's table (`doc/design_review.rst`):
   slots of one stream, and the slot filler sent data past the third. It now
   stops the stream's data there until the next cycle.
 
-Test `short_lines` covers both. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it.
-
-After release 1.0 the sources are locked. Release 1.1's change, the
-`EB_PEAK` register with its model, bench and an assertion, is the patch
-`eco/eb_peak.patch`, which `make eco-src` applies to a copy under
-`build/eco/src`. Its review is in `doc/design_review.rst` (P1 to P15).
+Test `short_lines` covers both. Release 1.1 added the `EB_PEAK` register
+(review rows P1 to P16), first as a patch and, from release 1.2, in `rtl/`
+(`754e1e8`). Release 1.2 changes no other RTL. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
 
 ## Contents
 
@@ -237,9 +233,8 @@ After release 1.0 the sources are locked. Release 1.1's change, the
 | `tb/`, `model/` | the top-level testbench and its reference model |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, driven by the `Makefile` |
-| `eco/` | release 1.1: the patch, the ECO's scripts and make include, and the patched design's description |
 | `tools/` | the tool commands, the synthesis script and the tool versions |
-| `signoff/` | the sign-off configurations of 1.0 and of the ECO, their shared settings, the locked limits and the pending list |
-| `scripts/`, `tests/cases/` | the project's own checks and their bad-input cases |
+| `signoff/` | the sign-off configuration, its layout settings, the footprint of releases 1.0 to 1.2, the locked limits and the pending list |
+| `scripts/`, `tests/cases/` | the project's own checks, reports and their bad-input cases |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
