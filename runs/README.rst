@@ -192,3 +192,14 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 46.0% floorplan, 58.1% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 17
+     - ``r17_release.rst``
+     - release run of release 1.2 on ``da80fd0``: SIGNOFF PASS with the
+       release bars, own checks pass, hand-off built; the layout of run 16
+     - +2.709 (ss, extracted)
+     - 0
+     - +0.138 (ff, func and shift)
+     - 5,395
+     - 0
+     - 46.0% floorplan, 58.1% end
+     - 4,444,663 (2403.04 x 1849.60 um)

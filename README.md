@@ -10,7 +10,7 @@ the value whose synthesis came nearest the planned 36,000 cells.
 
 ![routed layout, SRAMs by bank and column, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of release 1.2 (run 16). Lane receivers
+The picture is the routed layout of release 1.2 (runs 16 and 17). Lane receivers
 and deskew sit in the north-west by the lane pins, the demapper and write
 side run down the west strip and along the south to the bank 0 SRAMs, and
 the read side and repackers fill the east strip by the ports. Registers and
@@ -23,19 +23,22 @@ Release 1.2 rebuilds the block from RTL that holds release 1.1's `EB_PEAK`
 register, on the footprint of releases 1.0 and 1.1 (the same ports, pins,
 pin order and outline), so it drops into the hub in place of 1.1. Its clock
 gates stand at their registers, its scan chains follow the clock tree, and
-its routed repairs time on the sign-off's own parasitics. Run 16, `make signoff` on the working checkout, gave
-`SIGNOFF PASS mstb` with every own check passing, and met each aim of the
-release: clock power 19.73 mW against release 1.1's 24.99 mW, total power
-169.8 mW against 173.5 mW, hold at ff +0.138 ns and setup in `func` at ss
-+2.709 ns (`runs/r16_signoff.rst`).
+its routed repairs time on the sign-off's own parasitics. The release run
+17, on a clean clone of commit `da80fd0`, signed it off with the release
+bars, `SIGNOFF PASS mstb`, and every one of the project's own checks
+passed (see *Release 1.2*). It met each aim of the release: clock power
+19.73 mW against release 1.1's 24.99 mW, total power 169.8 mW against 173.5
+mW, hold at ff +0.138 ns in both modes and setup in `func` at ss +2.709 ns.
 
 Main builds release 1.2. Releases 1.1 and 1.0 stay buildable from their
 release commits (see *Releases*).
 
 ## Targets and results
 
-Figures from run 16: `signoff run signoff/mstb.toml` and the project's own
-checks, with release 1.1's figures (run 15) beside them.
+Figures from run 17, the release run of 1.2: `signoff run
+signoff/mstb.toml --release` and the project's own checks, with release
+1.1's figures (run 15) beside them. Run 16 built the same layout and gave the
+same figures.
 Timing is at 5% OCV with extracted parasitics. Paths that touch the SRAMs
 rest on their typical-only timing view and are estimates.
 
@@ -74,7 +77,7 @@ edges with free real tracks, and the detailed route is clean
 ### Gray report
 
 Every Gray pointer bus from its launch registers to its first synchronizer
-stage, in ns (run 16, `make gray-report`). Spread is the largest
+stage, in ns (run 17, `make gray-report`). Spread is the largest
 difference in arrival between the bus's bits, against 1.0 ns, and delay is
 the longest launch-to-first-stage data delay, against 6.0 ns.
 
@@ -96,7 +99,7 @@ pointers from `u_deskew.gen_lane[n].rd_gray_q` back to
 
 ### Skew run
 
-The bench's `skew` run (run 16, sign-off `bench`) drives the four lanes
+The bench's `skew` run (run 17, sign-off `bench`) drives the four lanes
 with their clocks at different phases, the full down-spread and eight
 symbols of lane skew, while both streams run, and prints these figures:
 
@@ -164,6 +167,7 @@ leave out.
 |---|---|---|---|---|
 | 1.0 | `f359d1b` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 13 |
 | 1.1 | `ec48323` | `signoff/mstb.toml` and `signoff/mstb_eb_peak.toml` | SIGNOFF PASS on both | 15 |
+| 1.2 | `da80fd0` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 17 |
 
 To build an earlier release, check out its commit into an empty folder and
 run its own release target, for example for 1.1:
@@ -178,7 +182,54 @@ and model, so on release 1.0's commit it reports those files as changed.
 
 ## Release 1.2
 
-Release 1.2's release run follows run 16 on its release commit.
+Release 1.2 is commit `da80fd0`. Run 17, `make release NUM_CORES=8` on a
+clean clone of it with an empty build folder, took 30 minutes 23 seconds.
+It rebuilt the layout of run 16 exactly (final DEF SHA-256
+`bc752b72...a8bef1`), ran the sign-off with the release bars, the own checks
+and the hand-off (`runs/r17_release.rst`):
+
+    SIGNOFF PASS mstb: 31 passed; not applicable: rebuilt, levels, faults
+    handoff: 16 files and mstb_manifest.txt in build/flow/handoff, SIGNOFF PASS of mstb
+
+| figure | release 1.1 (run 15) | release 1.2 (run 17) |
+|---|---|---|
+| clock power, `core_clk` / lanes / `pclk` | 22.29 / 2.58 / 0.12 mW | 17.62 / 1.99 / 0.12 mW |
+| clock power, all trees | 24.99 mW | 19.73 mW |
+| power at the workload | 173.5 mW | 169.8 mW |
+| clock gates, of them copies | 1,768, 1,435 | 627, 294 |
+| hold at ff, func / shift | +0.032 / +0.032 ns | +0.138 / +0.138 ns |
+| setup at ss, func / shift | +1.446 / +2.978 ns | +2.709 / +3.120 ns |
+| `core_clk` insertion / skew at ss | 3.336 / 0.426 ns | 3.417 / 0.364 ns |
+
+The changes behind it, with the trials that decided them
+(`runs/r16_signoff.rst`, `doc/floorplan.rst`):
+
+- The die, core and pins come from a footprint written from release 1.0's
+  final DEF (`signoff/mstb_footprint.def`), and the configuration's frozen
+  table compares ports, pins, pin order and outline with it.
+- Every clock gate stands at the middle of its registers before the tree,
+  our flow copies none, and the tree builder copies a gate only where its
+  own timing of the tree shows a late branch.
+- The scan chains are restitched after the tree, leaf by leaf, and the
+  restitch fails the stage if it would move any functional input.
+- The repairs after the tree keep the `scan_en` tree within its 24-load
+  budget, which the floorplan check now judges on the routed design.
+- The routed repairs time on the sign-off's own parasitics, read before the
+  constraints, and judge their new routes before the stage ends. The flow
+  and sign-off agree on setup within 3 ps, and the flow reads hold 22 ps
+  low on one output budget (`make correlation`).
+- The hand-off's netlists and SPEF files are the sign-off run's, and the
+  timing models are written on its SPEF files.
+
+The hand-off holds 16 files and the manifest, 467 MB. The commits after
+`da80fd0` change only this README and the run records.
+
+What was not run or checked, beyond 1.0's and 1.1's lists below: the clock
+power trials ran on estimated parasitics with run 15's workload activity;
+the write staging entries' registers were not clustered and no finer
+gating was tried; the global route's overflow after the tree rose to 4,674
+tracks with the restitched chains, and which gcell edges carry it was not
+counted (the detailed route is clean).
 
 ## Release 1.1
 
