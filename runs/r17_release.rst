@@ -122,6 +122,15 @@ near the mean clock arrival than sign-off's, which the routed repairs take
 as the safe side. The cause of each figure and the trials that led to the
 flow are in run 16's record.
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``816229a``, the commit of this record's
+first version, with an empty home folder: 8 of 8 steps passed in 2 minutes
+43 seconds (sources, bench, coverage and mutants 73 s, the flow through
+placement 19 s, equivalence 13 s, early sign-off 55 s, the floorplan check,
+its bad case and the hand-off manifest's bad cases).
+
 What was not run or checked
 ===========================
 
