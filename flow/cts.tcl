@@ -90,9 +90,10 @@ foreach gate [$block getInsts] {
         continue
     }
     $gate setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     incr moved_gates
 }
-puts "cts: $moved_gates clock gates moved to the middle of their registers"
+puts "cts: $moved_gates clock gates moved to the middle of their registers, as $gate_cell"
 
 # Latest register below a gate, and the gate's own clock arrival, at the
 # slow corner on estimated parasitics

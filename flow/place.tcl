@@ -406,6 +406,13 @@ hold_test_ports
 
 pad_npc_cells
 detailed_placement
+
+# spares among the legal cells, then fixed
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
 check_legal
 
 # timing at ss with 5% OCV, clocks ideal
