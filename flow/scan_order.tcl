@@ -1,7 +1,8 @@
 # Scan chains restitched by clock leaf
 
 proc is_scan_flop {inst} {
-    return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+    return [expr {[regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]}]
 }
 
 proc center_point {inst} {
@@ -168,44 +169,6 @@ proc path_order {start points finish} {
     return $order
 }
 
-# Depth-first walk of the tree below a net, appending its flops to
-# walk_order. The subtrees of a net are taken on a short path from the
-# walk's position towards the target, and the flops of a leaf on a short
-# path from there. A net that drives both flops and cells is left by its
-# own flops last: their clock arrives first under the net, and a scan
-# connection from a later clock to an earlier one gains hold margin.
-proc walk_tree {net target} {
-    set children {}
-    foreach child [lsort -command compare_names $::tree_children([$net getName])] {
-        if {$::tree_count([$child getName]) > 0} {
-            lappend children $child
-        }
-    }
-    set sinks [lsort -command compare_names $::tree_sinks([$net getName])]
-    set sink_points [lmap inst $sinks {center_point $inst}]
-
-    if {[llength $children]} {
-        set exit $target
-        if {[llength $sinks]} {
-            set box {}
-            foreach point $sink_points {
-                set box [box_add $box {*}$point]
-            }
-            set exit [box_middle $box]
-        }
-        set points [lmap child $children {box_middle $::tree_box([$child getName])}]
-        set order [path_order $::here $points $exit]
-        foreach i $order next [lrange $order 1 end] {
-            walk_tree [lindex $children $i] [expr {$next eq "" ? $exit : [lindex $points $next]}]
-        }
-    }
-
-    foreach i [path_order $::here $sink_points {}] {
-        lappend ::walk_order [lindex $sinks $i]
-        set ::here [lindex $sink_points $i]
-    }
-}
-
 proc compare_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
@@ -285,34 +248,137 @@ foreach {index clock} $scan_clocks {
     set chain_tail($index) $tail
 }
 
-# walk of each scan clock's tree
-# Each walk runs from its domain's first scan_in towards its last scan_out.
+# chains of each scan clock by slices of its leaves
+# Every core chain has both its ports on the south edge, so the leaves of a
+# clock with several chains are cut into slices across the die, in the
+# order of their middles' x and at even shares of flops. Each slice goes to
+# the chain whose ports lie nearest to its flops. A chain takes its leaves
+# on a short path from its scan_in to its scan_out, and the flops of each
+# leaf on a short path towards the next leaf, so that both ends of the
+# chain lie by its ports.
+proc tree_leaves {net} {
+    set leaves {}
+    if {[llength $::tree_sinks([$net getName])]} {
+        lappend leaves $net
+    }
+    foreach child $::tree_children([$net getName]) {
+        lappend leaves {*}[tree_leaves $child]
+    }
+    return $leaves
+}
+
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend result [list $item {*}$rest]
+        }
+    }
+    return $result
+}
+
+proc nearest_flop {point flops} {
+    set best inf
+    foreach inst $flops {
+        set best [expr {min($best, [point_distance $point [center_point $inst]])}]
+    }
+    return $best
+}
+
 set walked 0
-array set domain_order {}
+array set scan_order {}
 foreach clock [lsort -unique [dict values $scan_clocks]] {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "no clock port $clock"
     }
+    set indices {}
+    foreach {index chain_clock} $scan_clocks {
+        if {$chain_clock eq $clock} {
+            lappend indices $index
+        }
+    }
+
     array unset tree_sinks
     array unset tree_children
     array unset tree_box
     array unset tree_count
     tree_extent [$port getNet] 0
+    set leaves {}
+    foreach leaf [lsort -command compare_names [tree_leaves [$port getNet]]] {
+        set sinks $tree_sinks([$leaf getName])
+        set x 0
+        foreach inst $sinks {
+            incr x [lindex [center_point $inst] 0]
+        }
+        lappend leaves [list [$leaf getName] [expr {$x / [llength $sinks]}] $sinks]
+    }
+    set leaves [lsort -integer -index 1 $leaves]
+    set total [tcl::mathop::+ {*}[lmap leaf $leaves {llength [lindex $leaf 2]}]]
 
-    set here {}
-    foreach {index chain_clock} $scan_clocks {
-        if {$chain_clock eq $clock} {
-            if {$here eq {}} {
-                set here [port_point scan_in\[$index\]]
-            }
-            set finish [port_point scan_out\[$index\]]
+    set slices {}
+    set slice {}
+    set counted 0
+    foreach leaf $leaves {
+        set share [expr {double($total) * ([llength $slices] + 1) / [llength $indices]}]
+        set size [llength [lindex $leaf 2]]
+        if {[llength $slice] && [llength $slices] < [llength $indices] - 1
+            && abs($counted + $size - $share) > abs($counted - $share)} {
+            lappend slices $slice
+            set slice {}
+        }
+        lappend slice $leaf
+        incr counted $size
+    }
+    lappend slices $slice
+    if {[llength $slices] != [llength $indices]} {
+        fail "$clock: [llength $slices] slices of leaves for [llength $indices] chains"
+    }
+
+    set best {}
+    set best_cost inf
+    foreach order [permutations [lsearch -all [lrepeat [llength $indices] x] x]] {
+        set cost 0
+        foreach index $indices s $order {
+            set flops [concat {*}[lmap leaf [lindex $slices $s] {lindex $leaf 2}]]
+            set cost [expr {$cost + [nearest_flop [port_point scan_in\[$index\]] $flops]
+                + [nearest_flop [port_point scan_out\[$index\]] $flops]}]
+        }
+        if {$cost < $best_cost} {
+            set best $order
+            set best_cost $cost
         }
     }
-    set walk_order {}
-    walk_tree [$port getNet] $finish
-    set domain_order($clock) $walk_order
-    incr walked [llength $walk_order]
+
+    foreach index $indices s $best {
+        set slice [lindex $slices $s]
+        set middles {}
+        foreach leaf $slice {
+            set box {}
+            foreach inst [lindex $leaf 2] {
+                set box [box_add $box {*}[center_point $inst]]
+            }
+            lappend middles [box_middle $box]
+        }
+        set here [port_point scan_in\[$index\]]
+        set finish [port_point scan_out\[$index\]]
+        set order [path_order $here $middles $finish]
+        set flops {}
+        foreach i $order next [lrange $order 1 end] {
+            set sinks [lsort -command compare_names [lindex $slice $i 2]]
+            set points [lmap inst $sinks {center_point $inst}]
+            set target [expr {$next eq "" ? $finish : [lindex $middles $next]}]
+            foreach j [path_order $here $points $target] {
+                lappend flops [lindex $sinks $j]
+                set here [lindex $points $j]
+            }
+        }
+        set scan_order($index) $flops
+        incr walked [llength $flops]
+    }
 }
 
 # every flop on a walk
@@ -324,8 +390,8 @@ foreach inst [$block getInsts] {
 }
 if {$walked != $flop_total} {
     set seen {}
-    foreach clock [array names domain_order] {
-        foreach inst $domain_order($clock) {
+    foreach index [array names scan_order] {
+        foreach inst $scan_order($index) {
             dict set seen $inst 1
         }
     }
@@ -335,42 +401,6 @@ if {$walked != $flop_total} {
         }
     }
     fail "$walked flops on the walks, $flop_total in the design"
-}
-
-# walks cut into chains
-# A domain with several chains is cut at even shares. A cut that would
-# end a chain on a synchronizer's first stage moves by up to four flops.
-array set scan_order {}
-foreach clock [lsort [array names domain_order]] {
-    set flops $domain_order($clock)
-    set indices {}
-    foreach {index chain_clock} $scan_clocks {
-        if {$chain_clock eq $clock} {
-            lappend indices $index
-        }
-    }
-    set count [llength $flops]
-    set share [expr {double($count) / [llength $indices]}]
-    set first 0
-    set slice 0
-    foreach index $indices {
-        incr slice
-        set cut [expr {round($slice * $share)}]
-        if {$slice < [llength $indices]} {
-            foreach step {0 -1 1 -2 2 -3 3 -4 4} {
-                set end [expr {$cut + $step - 1}]
-                if {$end > $first && $end < $count - 1 && ![is_synchronizer_input [lindex $flops $end]]} {
-                    set cut [expr {$end + 1}]
-                    break
-                }
-            }
-        }
-        set scan_order($index) [lrange $flops $first [expr {$cut - 1}]]
-        set first $cut
-        if {[llength $scan_order($index)] == 0} {
-            fail "scan chain $index is left without flops"
-        }
-    }
 }
 
 # falling-edge flops first, no synchronizer input last
