@@ -1,6 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] overflow_table.tcl]
 
 set ::clock_tree_built 1
 load_corner_stage cts
@@ -26,11 +27,20 @@ proc route_overflow {log} {
 utl::teeStringBegin
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports congestion.rpt]
-set overflow [route_overflow [utl::teeStringEnd]]
+set route_log [utl::teeStringEnd]
+set overflow [route_overflow $route_log]
 if {$overflow eq ""} {
     fail "no overflow figure in the router's report"
 }
 puts "groute: total overflow $overflow"
+
+# per-layer overflow of the route after the tree
+if {[catch {write_overflow_table $route_log [file join $reports groute_overflow.txt]} table_total]} {
+    fail $table_total
+}
+if {$table_total != $overflow} {
+    fail "the per-layer table totals $table_total tracks, the router reported $overflow"
+}
 
 # timing on the global routes, repaired where the routes cost slack
 set estimate_from global_routing
@@ -47,8 +57,11 @@ repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+# The router keeps the report file of the first call, which would lose the
+# report of the route after the tree, so the repaired route writes its own.
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $reports congestion_repaired.rpt]
 set repaired [route_overflow [utl::teeStringEnd]]
 if {$repaired ne ""} {
     set overflow $repaired
