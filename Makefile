@@ -73,7 +73,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan place cts groute antenna route eco fill final gds picture \
 	equivalence check-floorplan \
-	check-floorplan-bad clean FORCE
+	check-floorplan-bad spares clean FORCE
 
 all: gds picture
 
@@ -105,7 +105,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(call run_stage,scan,$(LAYOUT) flow/scan_insert.tcl)
 scan: $(BUILD)/scan.odb
 
-$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON),$(SDC_FILE)))
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 place: $(BUILD)/place.odb
@@ -116,7 +116,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 cts: $(BUILD)/cts.odb
 
-$(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/global_route.tcl flow/overflow_table.tcl $(FLOW_COMMON),$(SDC_FILE)))
 $(BUILD)/groute.odb $(BUILD)/groute.def &: $(BUILD)/groute.inputs
 	$(call run_stage,groute,$(LAYOUT) flow/global_route.tcl)
 groute: $(BUILD)/groute.odb
@@ -415,6 +415,31 @@ $(BUILD)/layout.png $(BUILD)/congestion.png &: $(BUILD)/picture.inputs
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 picture: $(BUILD)/congestion.png
 
+# Overflow of the route after the tree by layer, region and net, read from
+# the tree's database and the two reports that the global route stage
+# keeps of its first route. It builds no layout.
+CONGESTION_DB = $(BUILD)/cts.odb
+CONGESTION_GCELLS = $(REPORTS_DIR)/congestion.rpt
+CONGESTION_TABLE = $(REPORTS_DIR)/groute_overflow.txt
+CONGESTION_TEXT = $(REPORTS_DIR)/congestion.txt
+CONGESTION_RUN = LAYOUT_DB=$(CONGESTION_DB) LAYOUT_STAGE=tree OUT_DIR=$(REPORTS_DIR) CONGESTION_REPORT=$(1) \
+    OVERFLOW_TABLE=$(CONGESTION_TABLE) CONGESTION_OUT=$(2) $(LAYOUT) scripts/congestion_report.tcl
+$(eval $(call content_stamp,congestion,$(CONGESTION_DB) $(CONGESTION_GCELLS) $(CONGESTION_TABLE) $(SRAM_LEF) \
+    scripts/congestion_report.tcl scripts/layout_common.tcl flow/regions.tcl,))
+$(CONGESTION_TEXT): $(BUILD)/congestion.inputs
+	$(call run_stage,congestion,$(call CONGESTION_RUN,$(CONGESTION_GCELLS),$@))
+congestion: $(CONGESTION_TEXT)
+	@cat $<
+
+# The report must refuse a gcell report cut off inside a record.
+congestion-bad: $(SRAM_LEF)
+	@mkdir -p $(OWN_BUILD)/cases
+	@head -n $$(( $$(wc -l < $(CONGESTION_GCELLS)) / 2 - 1 )) $(CONGESTION_GCELLS) > $(OWN_BUILD)/cases/congestion_cut.rpt
+	@status=0; $(call CONGESTION_RUN,$(OWN_BUILD)/cases/congestion_cut.rpt,$(OWN_BUILD)/cases/congestion.txt) \
+	    > $(OWN_BUILD)/cases/congestion.log 2>&1 || status=1; \
+	$(call expect_failure,$(OWN_BUILD)/cases/congestion.log,'^FAIL run: .*congestion_cut.rpt has [0-9]+ lines. not whole records of four')
+.PHONY: congestion congestion-bad
+
 # The README's picture of the units, drawn from the final DEF that exists.
 # Like the own checks it builds no layout.
 UNIT_PICTURE ?= runs/layout.png
@@ -446,12 +471,40 @@ check-floorplan-bad: $(BUILD)/place.odb
 	        echo "check-floorplan-bad: the $$stage check passed a damaged floorplan"; exit 1; \
 	    fi; \
 	    for fault in 'orientation:' 'halo:' 'corridor:' 'pins:' 'scan: chain [0-9]+: ' \
-	        'scan: chain [0-9]+ ends on .*meta_q' 'scan_en: largest test enable net of the clock gates'; do \
+	        'scan: chain [0-9]+ ends on .*meta_q' 'scan_en: largest test enable net of the clock gates' \
+	        'spares: [0-9]+ of [0-9]+ spare inputs off the tie net .*spare_g03_nand2_0/B on nothing' \
+	        'spares: [0-9]+ of [0-9]+ registers beyond .*farthest [0-9.]+ um \(u_apb_bridge\.' \
+	        'spares: [0-9]+ spare pins on a clock net.*spare_g05_sdfrtp_0/CLK' \
+	        'spares: [0-9]+ of [0-9]+ spares not FIRM or LOCKED.*spare_g07_xor2_0 PLACED' \
+	        'spares: [0-9]+ of [0-9]+ spare gates .*without dont_touch.*spare_g09_mux2_0' \
+	        'spares: [0-9]+ inv \(.*planned' 'spares: [0-9]+ spares off the planned names and masters.*spare_g13_buf_0' \
+	        'spares: [0-9]+ of [0-9]+ groups with one tie cell' 'spares: [0-9]+ tie nets, [0-9]+ reaching beyond.*spare_g21_inv_0/A' \
+	        'spares: [0-9]+ of [0-9]+ spare outputs connected.*spare_g23_nand2_0/Y' \
+	        'spares: [0-9]+ spare pins on a scan chain or the scan_en tree.*spare_g25_sdfrtp_1/SCE'; do \
 	        grep -m1 -E "^FAIL $$fault" $(BUILD)/cases/floorplan_bad_$$stage.log \
 	            || { echo "check-floorplan-bad: no $$stage fault found for '$$fault'"; exit 1; }; \
 	    done; \
 	done
 	@echo "check-floorplan-bad: every fault was caught at both stages"
+
+# Spare cells counted after placement, after the tree and at the end, with
+# the full report from the last. None of the databases is built here, and
+# a missing one fails the report.
+SPARE_REPORT = $(REPORTS_DIR)/spares.txt
+SPARE_COUNTS = $(REPORTS_DIR)/spare_counts
+define spare_run
+SPARE_DB=$(BUILD)/$(1).odb SPARE_STAGE=$(1) SPARE_COUNTS=$(SPARE_COUNTS) $(2) \
+    $(LAYOUT) scripts/spare_report.tcl > $(LOGS)/spares_$(1).log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL|INFO) ' $(LOGS)/spares_$(1).log || { tail -5 $(LOGS)/spares_$(1).log; status=1; }
+endef
+
+spares:
+	@rm -rf $(SPARE_REPORT) $(SPARE_COUNTS); mkdir -p $(SPARE_COUNTS) $(LOGS); status=0; \
+	$(call spare_run,place); \
+	$(call spare_run,cts); \
+	$(call spare_run,final,SPARE_EARLIER='place cts' SPARE_REPORT=$(SPARE_REPORT) \
+	    LIB_TYPICAL=$(VIEW_LIB_tt_025C_1v80)); \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -558,7 +611,7 @@ xcheck: $(SRAM_LEF)
 	echo "xcheck: $(NETLIST_NOW)"; $(call xcheck_run,$(NETLIST_NOW),$(OWN_BUILD)/xcheck/netlist.log); \
 	exit $$status
 
-OWN_CHECKS = check-floorplan gray-report clock-report scan-sim xcheck
+OWN_CHECKS = check-floorplan spares gray-report clock-report scan-sim xcheck
 own-checks:
 	@mkdir -p $(OWN_BUILD)
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -646,3 +699,10 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff
 .PHONY: release
+
+# Delay at ss of each spare kind driving the wire of its reach, for the
+# floorplan document
+spare-reach:
+	@mkdir -p $(REPORTS_DIR)
+	openroad -no_init -no_splash -exit scripts/spare_reach.tcl | grep -A40 '^kind' | tee $(REPORTS_DIR)/spare_reach.txt
+.PHONY: spare-reach

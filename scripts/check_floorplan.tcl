@@ -38,6 +38,7 @@ if {$::env(CHECK_STAGE) eq "start"} {
     finish
 }
 puts [format "INFO utilization %.1f%% after placement and repair" $figure]
+set spares [find_spares $block]
 
 # SRAMs
 set srams {}
@@ -352,19 +353,31 @@ foreach {index clock} $scan_clocks {
         lappend core_lengths [llength $flops]
     }
 }
+
+# Spare flops are scan flops by master but stay off the chains, and the
+# spare rules below judge them.
 set all_scan 0
+set spare_flops 0
 set plain 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[is_scan_flop $inst]} {
+    if {[is_spare $inst]} {
+        incr spare_flops [is_scan_flop $inst]
+    } elseif {[is_scan_flop $inst]} {
         incr all_scan
     } elseif {[regexp {^sky130_fd_sc_hd__e?df} $name]} {
         incr plain
     }
 }
+set chained 0
+foreach inst [lsort -unique $on_chain] {
+    if {![is_spare $inst]} {
+        incr chained
+    }
+}
 verdict [expr {$plain == 0}] scan "$plain flops without scan"
-verdict [expr {[llength [lsort -unique $on_chain]] == $all_scan}] scan \
-    "[llength [lsort -unique $on_chain]] of $all_scan scan flops on a chain"
+verdict [expr {$chained == $all_scan}] scan \
+    "$chained of $all_scan scan flops on a chain, besides $spare_flops spare flops"
 if {[llength $core_lengths] == 4} {
     set shortest [tcl::mathfunc::min {*}$core_lengths]
     set longest [tcl::mathfunc::max {*}$core_lengths]
@@ -388,20 +401,22 @@ while {[llength $nets]} {
     set widest [expr {max($widest, [llength [$net getITerms]])}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan_flop $inst] && ![is_spare $inst]} {
             incr enables
         } elseif {[$iterm isInputSignal] && [passes_through $inst]} {
             lappend nets [output_of $inst]
         }
     }
 }
+set scan_enable_nets $seen
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
         incr scan_flops
     }
 }
-verdict [expr {$enables == $scan_flops}] scan_en "reaches the enable of $enables of $scan_flops scan flops"
+verdict [expr {$enables == $scan_flops}] scan_en \
+    "reaches the enable of $enables of $scan_flops scan flops, besides $spare_flops spare flops"
 verdict [expr {$widest <= $max_fanout + 1}] scan_en "largest net of its tree has $widest pins, limit $max_fanout loads"
 
 # the clock gates' test enable nets, to the same budget
@@ -462,6 +477,244 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $deaf] == 0}] scan_en \
     "test enable of [expr {$gates - [llength $deaf]}] of $gates clock gates follows scan_en[expr {[llength $deaf] ? ", not: [lrange $deaf 0 2]" : ""}]"
+
+# spare cells: counts by kind, one tie cell a group
+proc listed {items} {
+    return [expr {[llength $items] ? ": [join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}]" : ""}]
+}
+array set spare_count {}
+array set group_ties {}
+set planned_master [dict create]
+foreach {kind master count} [spare_plan] {
+    dict set planned_master $kind $master
+}
+set odd {}
+foreach inst $spares {
+    set kind $spare_kind($inst)
+    set master [[$inst getMaster] getName]
+    if {![dict exists $planned_master $kind] || [dict get $planned_master $kind] ne $master} {
+        lappend odd "[$inst getName] ($master)"
+        continue
+    }
+    incr spare_count($kind)
+    if {$kind eq "tie"} {
+        incr group_ties($spare_group($inst))
+    }
+}
+foreach {kind master count} [spare_plan] {
+    if {$kind eq "tie"} {
+        continue
+    }
+    set found [expr {[info exists spare_count($kind)] ? $spare_count($kind) : 0}]
+    set planned [expr {$spare_groups * $count}]
+    verdict [expr {$found == $planned}] spares "$found $kind ($master), planned $planned"
+}
+verdict [expr {[llength $odd] == 0}] spares "[llength $odd] spares off the planned names and masters[listed $odd]"
+set groups [lsort -unique [lmap inst $spares {set spare_group($inst)}]]
+set single [llength [lmap group $groups {
+    if {![info exists group_ties($group)] || $group_ties($group) != 1} continue
+    set group
+}]]
+verdict [expr {[llength $groups] == $spare_groups && $single == $spare_groups}] spares \
+    "$single of [llength $groups] groups with one tie cell, planned $spare_groups groups"
+
+# every register near a spare of each kind
+collect_spare_points $spares
+set dbu [$tech getDbUnitsPerMicron]
+set registers 0
+set beyond {}
+set farthest 0
+set farthest_at ""
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [is_spare $inst]} {
+        continue
+    }
+    incr registers
+    lassign [spare_distance {*}[centre_of $inst]] distance kind
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_at "[$inst getName] from $kind"
+    }
+    if {$distance > $spare_reach * $dbu} {
+        lappend beyond [$inst getName]
+    }
+}
+verdict [expr {$registers > 0 && [llength $beyond] == 0}] spares [format \
+    "%d of %d registers beyond %.1f um of a spare of each kind, farthest %.1f um (%s)" \
+    [llength $beyond] $registers $spare_reach [expr {$farthest / $dbu}] $farthest_at]
+
+# Gate inputs hang on the high output of their own group's tie cell and
+# flop inputs on the low one, which holds each flop in reset.
+set loose {}
+set inputs 0
+foreach inst $spares {
+    if {$spare_kind($inst) in {"" tie}} {
+        continue
+    }
+    set tie [$block findInst spare_g$spare_group($inst)_tie]
+    set wanted NULL
+    if {$tie ne "NULL"} {
+        set wanted [[$tie findITerm [expr {[is_register $inst] ? "LO" : "HI"}]] getNet]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr inputs
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net ne $wanted} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        }
+    }
+}
+verdict [expr {$inputs > 0 && [llength $loose] == 0}] spares \
+    "[llength $loose] of $inputs spare inputs off the tie net of their group[listed $loose]"
+
+set stray {}
+set tie_nets 0
+foreach inst $spares {
+    if {$spare_kind($inst) ne "tie"} {
+        continue
+    }
+    foreach pin {HI LO} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            lappend stray "[$inst getName]/$pin open"
+            continue
+        }
+        incr tie_nets
+        foreach bterm [$net getBTerms] {
+            lappend stray "[$net getName] reaches port [$bterm getName]"
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst && [[$iterm getMTerm] getName] eq $pin} {
+                continue
+            }
+            if {![is_spare $load] || $spare_kind($load) eq "tie" || ![$iterm isInputSignal]
+                || $spare_group($load) ne $spare_group($inst)} {
+                lappend stray "[$net getName] reaches [$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict [expr {$tie_nets > 0 && [llength $stray] == 0}] spares \
+    "$tie_nets tie nets, [llength $stray] reaching beyond the spares of their group[listed $stray]"
+
+# spare outputs open
+set outputs 0
+set driving {}
+foreach inst $spares {
+    if {$spare_kind($inst) in {"" tie}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend driving "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
+}
+verdict [expr {$outputs > 0 && [llength $driving] == 0}] spares \
+    "[llength $driving] of $outputs spare outputs connected[listed $driving]"
+
+# Clock nets are those of the clock ports and of the buffers, inverters
+# and clock gates below them, and every net at a clock pin of a register.
+array set clock_net {}
+set nets {}
+foreach {index clock} $scan_clocks {
+    set bterm [$block findBTerm $clock]
+    if {$bterm ne "NULL"} {
+        lappend nets [$bterm getNet]
+    }
+}
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [info exists clock_net($net)]} {
+        continue
+    }
+    set clock_net($net) 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "A" && [passes_through $inst] && ![is_spare $inst]} {
+            lappend nets [output_of $inst]
+        } elseif {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![is_spare $inst]} {
+        set clock_net([[clock_pin_of $inst] getNet]) 1
+    }
+}
+unset -nocomplain clock_net(NULL)
+set clocked {}
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [info exists clock_net([$iterm getNet])]} {
+            lappend clocked "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+        }
+    }
+}
+verdict [expr {[array size clock_net] > 0 && [llength $clocked] == 0}] spares \
+    "[llength $clocked] spare pins on a clock net, of [array size clock_net] clock nets[listed $clocked]"
+
+# off the scan chains and the scan_en tree
+array set enable_net {}
+foreach net $scan_enable_nets {
+    set enable_net($net) 1
+}
+array set chained_flop {}
+foreach inst $on_chain {
+    set chained_flop($inst) 1
+}
+set scanned {}
+foreach inst $spares {
+    if {[info exists chained_flop($inst)]} {
+        lappend scanned "[$inst getName] on a chain"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[info exists enable_net([$iterm getNet])]} {
+            lappend scanned "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+        }
+    }
+}
+verdict [expr {[llength $scanned] == 0}] spares \
+    "[llength $scanned] spare pins on a scan chain or the scan_en tree[listed $scanned]"
+
+# fixed placement and dont_touch
+set loose_placed {}
+set touchable {}
+set spare_gates 0
+foreach inst $spares {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose_placed "[$inst getName] [$inst getPlacementStatus]"
+    }
+    if {![is_register $inst]} {
+        incr spare_gates
+        if {![$inst isDoNotTouch]} {
+            lappend touchable [$inst getName]
+        }
+    }
+}
+verdict [expr {[llength $spares] > 0 && [llength $loose_placed] == 0}] spares \
+    "[llength $loose_placed] of [llength $spares] spares not FIRM or LOCKED[listed $loose_placed]"
+foreach group $groups {
+    foreach name [list spare_g${group}_high spare_g${group}_low] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} {
+            lappend touchable $name
+        }
+    }
+}
+verdict [expr {$spare_gates > 0 && [llength $touchable] == 0}] spares \
+    "[llength $touchable] of $spare_gates spare gates and tie cells and [expr {2 * [llength $groups]}] tie nets without dont_touch[listed $touchable]"
 
 # routing layers: signals met1 to met4, power met4 and met5 over met1 rails
 verdict [expr {$signal_layers eq "met1-met4"}] layers "signal layers in the settings $signal_layers"

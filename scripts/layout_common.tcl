@@ -302,3 +302,93 @@ proc find_gray_buses {block} {
 }
 
 source [file join [file dirname [info script]] .. flow placeable_area.tcl]
+
+# Spare cells are known by their names: spare_gNN_tie and
+# spare_gNN_<kind>_<i>, where the kind is the master without its library
+# prefix and drive (nand2 for sky130_fd_sc_hd__nand2_2). Fills spare_group
+# and spare_kind for each spare instance, and returns them all. A name
+# that follows neither pattern gets the kind "".
+proc spare_kind_of_master {master} {
+    return [regsub {^sky130_fd_sc_hd__(.*)_\d+$} $master {\1}]
+}
+
+proc find_spares {block} {
+    array unset ::spare_group
+    array unset ::spare_kind
+    set spares {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        lappend spares $inst
+        set ::spare_group($inst) ""
+        set ::spare_kind($inst) ""
+        if {[regexp {^spare_g(\d+)_tie$} $name -> group]} {
+            set ::spare_group($inst) $group
+            set ::spare_kind($inst) tie
+        } elseif {[regexp {^spare_g(\d+)_([a-z0-9]+)_\d+$} $name -> group kind]} {
+            set ::spare_group($inst) $group
+            set ::spare_kind($inst) $kind
+        }
+    }
+    return $spares
+}
+
+proc is_spare {inst} {
+    return [info exists ::spare_kind($inst)]
+}
+
+# kind, master and cells a group of each, tie cell first
+proc spare_plan {} {
+    set plan [list tie $::tie_master 1]
+    foreach {master count} $::spare_cells {
+        lappend plan [spare_kind_of_master $master] $master $count
+    }
+    return $plan
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Centres of the spares of each planned kind, tie cells apart. A spare
+# whose master is not the planned one counts for no kind.
+proc collect_spare_points {spares} {
+    array unset ::spare_points
+    foreach {kind master count} [spare_plan] {
+        if {$kind ne "tie"} {
+            set ::spare_points($kind) {}
+        }
+    }
+    foreach inst $spares {
+        set kind $::spare_kind($inst)
+        if {[info exists ::spare_points($kind)]
+            && [spare_kind_of_master [[$inst getMaster] getName]] eq $kind} {
+            lappend ::spare_points($kind) {*}[centre_of $inst]
+        }
+    }
+}
+
+# A register's distance is the largest, over the kinds, of the straight
+# line from its centre to the centre of the nearest spare of that kind.
+# Returns the distance in database units and the kind that sets it.
+proc spare_distance {x y} {
+    set worst -1
+    set worst_kind ""
+    foreach kind [array names ::spare_points] {
+        set nearest inf
+        foreach {px py} $::spare_points($kind) {
+            set squared [expr {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y)}]
+            if {$squared < $nearest} {
+                set nearest $squared
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_kind $kind
+        }
+    }
+    return [list [expr {sqrt($worst)}] $worst_kind]
+}

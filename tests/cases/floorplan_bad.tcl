@@ -97,4 +97,111 @@ foreach inst [lrange $gates 1 30] {
     [$inst findITerm SCE] connect $shared
 }
 
+# Spare faults. dont_touch guards the spares and their tie nets against
+# rewiring, so each is lifted for the change and set again.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$old ne "NULL"} {
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+    }
+    if {$net ne "NULL"} {
+        set net_kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $net_kept
+    }
+    $inst setDoNotTouch $kept
+}
+
+# a spare gate with an open input
+rewire [[$block findInst spare_g03_nand2_0] findITerm B] NULL
+
+# a spare flop clocked from the clock net of the register nearest to it
+set spare_flop [$block findInst spare_g05_sdfrtp_0]
+lassign [$spare_flop getLocation] x y
+set nearest NULL
+set best inf
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm D] eq "NULL"
+        || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] rx ry
+    set distance [expr {hypot($rx - $x, $ry - $y)}]
+    if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+    }
+}
+rewire [$spare_flop findITerm CLK] [[$nearest findITerm CLK] getNet]
+
+# a spare left unfixed, and one without dont_touch
+[$block findInst spare_g07_xor2_0] setPlacementStatus PLACED
+[$block findInst spare_g09_mux2_0] setDoNotTouch 0
+
+# one inverter removed, a buffer resized and a tie cell removed
+foreach name {spare_g11_inv_1 spare_g17_tie} {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        rewire $iterm NULL
+    }
+    odb::dbInst_destroy $inst
+}
+set buffer [$block findInst spare_g13_buf_0]
+$buffer setDoNotTouch 0
+$buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+$buffer setDoNotTouch 1
+
+# a spare input on the tie net of another group, a spare output driving a
+# register's data net, and a spare flop's scan enable on scan_en
+rewire [[$block findInst spare_g21_inv_0] findITerm A] [$block findNet spare_g19_high]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"
+        && ![string match spare_* [$inst getName]]} {
+        rewire [[$block findInst spare_g23_nand2_0] findITerm Y] [[$inst findITerm D] getNet]
+        break
+    }
+}
+rewire [[$block findInst spare_g25_sdfrtp_1] findITerm SCE] [[$block findBTerm scan_en] getNet]
+
+# an APB register moved to the point of the core farthest from any spare
+set spare_points {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_points {*}[$inst getLocation]
+    }
+}
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set step [expr {20 * $dbu}]
+set far_point {}
+set far_distance 0
+for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+        set nearest_spare inf
+        foreach {px py} $spare_points {
+            set nearest_spare [expr {min($nearest_spare, hypot($px - $x, $py - $y))}]
+        }
+        if {$nearest_spare > $far_distance} {
+            set far_distance $nearest_spare
+            set far_point [list $x $y]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_apb_bridge.* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+        $inst setLocation {*}$far_point
+        puts "case: [$inst getName] moved [format %.0f [expr {$far_distance / $dbu}]] um from the nearest spare"
+        break
+    }
+}
+
 write_db $::env(CASE_OUTPUT)
