@@ -255,7 +255,8 @@ set missing {}
 set index 0
 foreach gcell $gcells {
     lassign $gcell direction capacity usage congestion x1 y1 x2 y2 nets
-    set region [region_of [dbu [expr {($x1 + $x2) / 2}]] [dbu [expr {($y1 + $y2) / 2}]]]
+    set unit [$block getDbUnitsPerMicron]
+    set region [region_of [expr {round(($x1 + $x2) / 2 * $unit)}] [expr {round(($y1 + $y2) / 2 * $unit)}]]
     lappend gcell $region
     lset gcells $index $gcell
     incr index
