@@ -37,6 +37,9 @@ SRAM_NAME = re.compile(r"u_sram_b(\d+)_c(\d+)$")
 FILL_MASTER = re.compile(r"__(fill|tapvpwrvgnd)_")
 ADDED_COLOUR = (20, 20, 20)
 ADDED_LEGEND = "cells added by the release 1.1 ECO"
+SPARE_NAME = re.compile(r"^spare_g\d+_")
+SPARE_COLOUR = (230, 0, 160)
+SPARE_LEGEND = "spare cells"
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -317,7 +320,9 @@ def main():
     legend_columns = 2
     legend_entries = [(label, colour) for label, colour, _ in UNITS]
     legend_entries += [(SRAM_LEGEND, SRAM_COLOUR), (NEUTRAL_LEGEND, NEUTRAL)]
-    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0)) / legend_columns)
+    spares = [(x, y) for name, _, x, y, _ in components if SPARE_NAME.match(name)]
+    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0) + (1 if spares else 0))
+                            / legend_columns)
     width = arguments.width
     height = margin + rows + 10 + legend_rows * legend_row + margin
     canvas = numpy.empty((height, width, 3))
@@ -357,6 +362,19 @@ def main():
             paint(canvas, text_alpha(line, size, left, baseline, width, height), (255, 255, 255))
             baseline += gap
 
+    def dots_at(points):
+        dots = numpy.zeros((height, width))
+        for x, y in points:
+            column = margin + int((x - die[0]) / pitch)
+            row = margin + rows - 1 - int((y - die[1]) / pitch)
+            dots[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = 1.0
+        return dots
+
+    # spare cells, each as a dot large enough to see
+    if spares:
+        paint(canvas, dots_at(spares), SPARE_COLOUR)
+        legend_entries.append((SPARE_LEGEND, SPARE_COLOUR))
+
     # cells that an ECO added, each as a dot large enough to see
     added = []
     if arguments.base_def:
@@ -366,12 +384,7 @@ def main():
                 added.append((x, y))
         if not added:
             fail(f"no cell of {arguments.def_file} is new against {arguments.base_def}")
-        dots = numpy.zeros((height, width))
-        for x, y in added:
-            column = margin + int((x - die[0]) / pitch)
-            row = margin + rows - 1 - int((y - die[1]) / pitch)
-            dots[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = 1.0
-        paint(canvas, dots, ADDED_COLOUR)
+        paint(canvas, dots_at(added), ADDED_COLOUR)
         legend_entries.append((ADDED_LEGEND, ADDED_COLOUR))
 
     # die outline
@@ -405,6 +418,8 @@ def main():
     })
     for index, (label, _, _) in enumerate(UNITS):
         print(f"unit_picture: {label}: {named[index]} cells by name, {traced[index]} traced")
+    if spares:
+        print(f"unit_picture: {len(spares)} spare cells marked")
     if arguments.base_def:
         print(f"unit_picture: {len(added)} cells new against {arguments.base_def} marked")
     print(f"unit_picture: {width} x {height} pixels, {pitch / units:.2f} um a pixel, written to {arguments.out}")
