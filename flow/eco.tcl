@@ -29,16 +29,19 @@ proc worst_slack {delay corner} {
 }
 
 # Worst setup at the slow corner and hold at the fast one in each mode, and
-# the limit violations. Returns 1 while limits are broken or hold misses its
-# margin.
+# the limit violations. Returns 1 while limits are broken or setup or hold
+# misses its margin.
 proc report_round {label} {
     set line [format "%-16s" $label]
     set hold inf
+    set setup inf
     foreach {delay corner} [list max $::slow_corner min $::fast_corner max shift_$::slow_corner min shift_$::fast_corner] {
         set slack [worst_slack $delay $corner]
         append line [format " %10.3f" $slack]
         if {$delay eq "min"} {
             set hold [expr {min($hold, $slack)}]
+        } else {
+            set setup [expr {min($setup, $slack)}]
         }
     }
     lift_test_ports
@@ -51,7 +54,7 @@ proc report_round {label} {
     set report [open [file join $::reports $::name.txt] a]
     puts $report $line
     close $report
-    return [expr {$violations > 0 || $hold < $::eco_hold_margin}]
+    return [expr {$violations > 0 || $hold < $::eco_hold_margin || $setup < $::eco_setup_margin}]
 }
 
 # One round: repairs, the new and resized cells legalized around the
@@ -70,6 +73,7 @@ proc repair_and_route {label} {
     lift_test_ports
     repair_design -slew_margin 10 -cap_margin 5
     hold_test_ports
+    repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
 
     # only new and resized cells move

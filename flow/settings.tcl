@@ -156,6 +156,11 @@ set top_signal_layer met4
 # Hold at ff is held to +0.060 ns at sign-off; the repairs aim above it
 # for the wires that they add.
 set eco_hold_margin 0.08
+# Routing took the worst setup at ss from +2.45 ns on the global routes to
+# +1.86 ns on the reset tree's recovery paths (release 1.3, first build),
+# below the +2.0 ns that the release aims at, so the routed repairs also
+# repair setup, with margin for the wires that they add.
+set eco_setup_margin 2.1
 
 # fill
 set fill_masters {
