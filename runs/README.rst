@@ -203,3 +203,26 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 46.0% floorplan, 58.1% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 18
+     - ``r18_signoff.rst``
+     - first 1.3 build (spares, gates sized, chains ended by their ports),
+       whole sign-off: SIGNOFF PASS, own checks pass, but setup at ss below
+       the release's aim of +2.0 ns; routed setup repair added
+     - +1.860 (ss, extracted)
+     - 0
+     - +0.138 (ff, func and shift)
+     - 4,314 after the tree, 4,558 after repairs
+     - 0
+     - 46.0% floorplan, 57.8% end
+     - 4,444,663 (2403.04 x 1849.60 um)
+   * - 19
+     - ``r19_signoff.rst``
+     - release 1.3 on ``ec678dd``, whole sign-off: SIGNOFF PASS, own checks
+       pass, hand-off built; overflow aim missed, not signed off
+     - +2.137 (ss, extracted)
+     - 0
+     - +0.138 (ff, func and shift)
+     - 4,314 after the tree, 4,558 after repairs
+     - 0
+     - 46.0% floorplan, 57.8% end
+     - 4,444,663 (2403.04 x 1849.60 um)
