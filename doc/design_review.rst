@@ -528,3 +528,112 @@ equivalence check and gate simulation found another (C8).
        tail rule, tried on the same tree, stops the stage.
      - sign-off ``equiv``, ``gatesim``
      - run 16, passes
+
+Review of release 1.3
+=====================
+
+Release 1.3 adds 60 groups of spare cells after the first legalization,
+sizes the clock gates to drive 2 before the tree, and restitches the core
+scan chains so that each runs from its ``scan_in`` to its ``scan_out`` by
+slices of clock leaves. The change as planned was reviewed by a reviewer
+who had no part in it, with the requirements, the plan and one build of
+the change (56 groups then), whose databases after placement, the tree and
+routing were copied and probed, and whose placement stage was run again at
+placer seeds 2 to 7. The reviewer reported three faults (D1 to D3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - D1
+     - The planned count of groups equalled the cover of one placement.
+       Placement run again at seeds 2 to 7 needed 56, 55, 56, 55, 57 and 57
+       groups, and at seeds 6 and 7 the stage stopped: "the registers need
+       57 spare groups to lie within 135.0 um, planned 56". A lone register
+       between the SRAM rows took a group of its own.
+     - high
+     - 60 groups are planned, three above the largest cover seen; the rest
+       go where one group serves the most registers, and the stage fails
+       only if the cover needs more than 60.
+     - placement, floorplan check
+     - run 19, passes
+   * - D2
+     - A fix of 30 gates and 4 flops does not find its cells within 150 um.
+       Of the 4,543 ``u_read_side`` registers, 4,538 had fewer than 30
+       spare gates within 150 um (median 18), and the 30th lay 250 um away
+       at the median and 413 um at worst. At ss three spare gates in a path
+       cost 1.21 ns at 150 um and 1.63 ns at 250 um, against 0.52 ns beside
+       the logic, and the read side's thinnest setup slack was 2.344 ns.
+     - medium
+     - None in the count, which stays near the 1.5% of the synthesized
+       cells that the release asks for: 30 gates within 150 um of every
+       register would take about 2.5 times as many spares. The spare report
+       gives each unit's reach of a fix of that size (the four nearest
+       groups), and the floorplan document its cost at ss.
+     - spare report
+     - run 19, measured
+   * - D3
+     - Reach is measured in a straight line, and a fix is wired in rows and
+       columns: 2,190 of 14,788 registers lay more than 150 um of such wire
+       from a spare of some kind (worst 198.4 um). The margin behind the
+       135 um radius did not add up either: half a group's diagonal (14.6
+       um) and legalization (up to 13.3 um) could take a spare 161 um from a
+       register. The rule held on seeds 1 to 5 with 4.4 to 5.2 um to spare.
+     - low
+     - The groups are laid out in 20 um rows before legalization, and the
+       floorplan check judges the distance of every register on the placed
+       and the routed design. The floorplan document states that the
+       distance is a straight line, and the wire up to 1.4 times longer.
+     - floorplan check, spare report
+     - run 19, passes
+   * - D4
+     - A spare flop with clock and reset tied low, in the four-state run on
+       the placed, tree and final netlists with a probe of every spare
+       output and tie net, and in Verilator from random starts: every flop
+       holds 0, every tie net its value. Equivalence of the placed netlist
+       with the spares against the RTL passed, and early sign-off found no
+       unconstrained endpoint.
+     - none
+     - No fault shown.
+     - own four-state run, sign-off ``equiv``, ``gatesim``
+     - run 19, passes
+   * - D5
+     - Spares beside the Gray synchronizers and lane flops: Gray spread at
+       most 0.079 ns and delay 0.858 ns at ss, hold at ff at least +0.086
+       ns on ``core_clk`` and +0.157 ns on the lanes (flow's timing).
+     - none
+     - No fault shown.
+     - Gray report, sign-off ``slack``
+     - run 19, passes
+   * - D6
+     - A group in a crowded strip: legalization moved spares at most 11.6
+       um (13.3 um at other seeds), the densest 60 um square round a group
+       was 81% full, 4% of it spares, and no tie cell abutted a logic cell.
+     - none
+     - No fault shown.
+     - sign-off ``placement``, ``drc``
+     - run 19, passes
+   * - D7
+     - Chains across gates and domains: each chain holds one clock, none
+       ends on ``meta_q``, the design has no falling-edge flop, and every
+       clock gate's test enable follows ``scan_en``. The largest ``scan_en``
+       net had 25 pins placed, 24 after the tree and 23 routed. The scan
+       shift run passes on the tree netlist and fails on a wrong length.
+     - none
+     - No fault shown.
+     - floorplan check, scan shift run
+     - run 19, passes
+   * - D8
+     - The spares' leakage against the power goal: 4.2 nW at tt and 4.8 uW
+       at ss, against 3.6 mW below the 173.4 mW goal, and no spare pin on
+       any clock net.
+     - none
+     - No fault shown.
+     - sign-off ``power``, ``goals``, spare report
+     - run 19, passes

@@ -42,6 +42,7 @@ strips south and north                  169.32, 175.02 um
 
 Release 1.2 synthesizes to 607,970 um2 of cells with scan flops, and in
 1.0's die that gives 46.0% at the floorplan and 58.1% at the end (run 16).
+Release 1.3, with the same RTL and its spare cells, ends at 57.8% (run 19).
 
 North and south halve the height. West and east share the width by the
 nets that run along them rather than by their cell area. The read side
@@ -225,8 +226,8 @@ stage fails if any supply pin is left off its net or the grid.
 Since nothing lies above met5, the hub can only feed a strap at its two
 ends, and the static IR analysis feeds it there. The drop then lies mostly
 along the met5 straps and is largest at the SRAMs in the middle of the die,
-each of which draws its current over 1.2 mm of strap from either end: 2.05%
-on VSS and 2.04% on VDD in run 16, with each SRAM counted at its Liberty power
+each of which draws its current over 1.2 mm of strap from either end: 2.04%
+on VSS and 2.03% on VDD in run 19, with each SRAM counted at its Liberty power
 plus the specification's 8 mW (*Terceira-MSTB integration*, *Power*), against 0.09% with every strap fed along
 its whole length (run 9). ``make power-sources`` writes the feed points
 into the sign-off configuration from the final layout, and ``make signoff``
@@ -260,16 +261,32 @@ A chain stitched by location joins neighbours that may hang on different
 leaves of the clock tree. In release 1.1 the thinnest hold at ff, +0.032 ns,
 was such a connection between leaves 0.26 ns apart. Since release 1.2 the
 clock tree stage restitches the chains (``flow/scan_order.tcl``) once the
-tree stands. It walks each clock's tree depth first from its port, through
-buffers, inverters and clock gates, and visits the subtrees and each leaf's
-flops in a short path. The ``core_clk`` walk is cut into four chains of equal
-length, and the membership of the other chains stays as before. A
-connection then joins two flops on one leaf, or on the next leaf of the
-walk. On the tree of release 1.2's first build, 13,352 of the 14,779
-connections share a leaf (5,260 with the chains by location), and the
-worst scan hold at ff, estimated before repair, went from +0.090 to +0.129
-ns. The price is about 8% more scan wire, and the core chains' ends run up
-to 3.2 mm to their ports, since the cuts fall inside the die.
+tree stands, leaf by leaf, so that a connection joins two flops on one
+leaf or on neighbouring leaves. A leaf is a clock net that drives flops,
+found by walking each clock's tree from its port through buffers,
+inverters and clock gates.
+
+All four core chains have both ports on the south edge: ``scan_in[0]`` at
+the south-west corner, ``scan_in[1]`` to ``scan_in[3]`` at the south-east
+corner and the four ``scan_out`` ports near x = 950 um. Release 1.2 walked
+the whole ``core_clk`` tree depth first and cut the walk into four, so
+that the cuts fell inside the die and the chain ends ran up to 3.1 mm to
+their ports. Since release 1.3 the leaves of a clock with several chains
+are cut into slices across the die, by the x of their middles and at even
+shares of flops. Each slice goes to the chain whose ports lie nearest to
+its flops, and each chain takes its leaves on a short path from its
+``scan_in`` to its ``scan_out``, and each leaf's flops on a short path
+towards the next leaf. A chain that would end on a synchronizer's first
+stage (``meta_q``) has its last other flop moved to the end. The stage
+fails if any input but a scan input has changed its net.
+
+=====================================  ============  ============
+figure                                 1.2 (run 16)  1.3 (run 19)
+=====================================  ============  ============
+longest core chain head, port to flop  3,103 um      857 um
+longest core chain tail, flop to port  2,927 um      1,326 um
+scan links over 500 um                 26            6
+=====================================  ============  ============
 
 Placement
 =========
@@ -293,6 +310,105 @@ lane elastic buffer entries against the lane pins, and the port registers
 by the port pins, above 100% of a 20 um square. The script holds the
 target to 0.65, which lowered the overflow after the tree on each of three
 seeds (run 4).
+
+Spare cells
+===========
+
+The base layers carry 60 groups of spare cells, so that a functional fix
+found after tape-out can be made in the metal layers alone. We sized them
+from the fix that the design must absorb: about 30 gates and 4 flops inside
+one unit, wired to logic near the registers that it changes.
+
+A group holds one cell of each kind that such a fix is built from, and two
+of the commonest:
+
+========================  =====  =======================================
+cell                      count  use in a fix
+========================  =====  =======================================
+``nand2_2``, ``nor2_2``   1, 1   any function, with the inverters
+``inv_2``                 2      polarity, and a second stage of delay
+``buf_2``                 1      a new load far from its driver
+``mux2_2``                1      a select, or a hold path into a flop
+``a21oi_2``, ``o21ai_2``  1, 1   an enable or a clear merged into a term
+``xor2_2``                1      a compare, or a parity or counter bit
+``sdfrtp_1``              2      a state bit, with or without reset
+``conb_1``                1      the group's own tie cell
+========================  =====  =======================================
+
+That is nine gates and two flops a group. The flop is the scan flop with
+reset that 3,542 of the design's registers use. It is the only kind that
+holds a known state with its clock held, since its reset is asserted, and
+a fix that needs a register without reset ties ``RESET_B`` high instead.
+
+Every register must have a cell of each kind within 150 um. We place the
+groups by query after the first legalization. The registers are sorted by
+region (the west and east strips, the south and north rows, the corridors
+and the row between the SRAM rows), and each region is swept along its
+long side. A window of registers grows while half the diagonal of its box
+stays within 135 um, and the middle of that box gets a group. The sweep
+thus puts groups where registers are, in proportion to their spread. It
+needed 55 to 57 groups on seven placements (seeds 1 to 7), so we plan 60
+and place the rest where one group serves the most registers, in the far
+half of its registers. The stage fails if the registers need more groups
+than are planned. The 15 um between the sweep's 135 um and the 150 um
+reach covers half a group (20 um wide, three rows) and what legalization
+moves it (at most 11.6 um in run 19). The distance is the straight line
+between centres; the wire that a fix runs in rows and columns can be up to
+1.4 times as long.
+
+Each group is laid out in rows of 20 um around its middle and legalized
+with the rest, then fixed. Gate inputs are tied to the tie cell's ``HI``
+and flop inputs, clock and reset among them, to its ``LO``, so no spare is
+a clock sink, each flop holds 0, and the tie nets carry 18 and 10 loads,
+within the fanout budget of 24. Outputs are left open. The gates, tie
+cells and tie nets are ``dont_touch``, so no repair resizes or buffers
+them. The flops are not, since the tree builder stops on a ``dont_touch``
+flop. Every spare is named ``spare_gNN_<kind>_<i>`` or ``spare_gNN_tie``.
+
+The drive strength follows from the wire. A spare within reach drives up
+to 150 um of met2 (20 fF) and a few pins. At ss, with 0.3 ns input slew and
+three loads, ``make spare-reach`` gives:
+
+============  =====  ======  ======
+cell          0 um   150 um  300 um
+============  =====  ======  ======
+``nand2_1``   0.246  0.486   0.730
+``nand2_2``   0.219  0.343   0.460
+``nor2_1``    0.343  0.767   1.194
+``nor2_2``    0.302  0.559   0.815
+``inv_1``     0.209  0.396   0.575
+``inv_2``     0.176  0.299   0.409
+``buf_1``     0.298  0.560   0.828
+``buf_2``     0.356  0.436   0.526
+``mux2_1``    0.840  1.026   1.181
+``mux2_2``    0.788  0.904   0.996
+``a21oi_1``   0.421  0.897   1.374
+``a21oi_2``   0.358  0.625   0.903
+``o21ai_1``   0.397  0.848   1.299
+``o21ai_2``   0.352  0.617   0.879
+``xor2_1``    0.435  0.892   1.350
+``xor2_2``    0.412  0.635   0.899
+``sdfrtp_1``  0.667  0.830   0.996
+============  =====  ======  ======
+
+Drive 2 saves 0.1 to 0.3 ns at 150 um and up to 0.5 ns at 300 um over
+drive 1, for at most a few sites of width a cell. A fix of 30 gates takes
+the four nearest groups and one of 4 flops the two nearest. In run 19 that
+reach has a median of 180 to 346 um across the units and is at most
+581 um (``u_stream_ram``), so a stage drawn from the farther groups costs
+up to about 0.3 ns more than one beside its logic (the table's 300 um
+column against its first), against setup slack of at least +2.137 ns at
+ss.
+
+The 720 spares take 8,183 um2, 1.1% of the standard-cell area, and leak
+4.5 nW at tt and 5.1 uW at ss in their tied states. The utilization at the
+end is 57.8% (1.2: 58.1%), and the global route's excess after the tree
+4,314 tracks with them and 3,997 without them on the same flow, within the
+spread between placements (*What carries the excess*). ``make spares`` writes the groups with their places, regions
+and cells, each unit's distance to the spares and the reach of a fix, and
+the counts by kind after placement, after the tree and at the end, which
+must be equal. The floorplan check judges the spares on the placed and
+routed design.
 
 Clock trees
 ===========
@@ -325,6 +441,18 @@ the 45 gates whose branch took over 0.9 ns, split into 225 copies over at
 most 300 um of registers each, made the builder's own latency 0.8 ns
 longer (3.78 to 3.97 ns against 2.91 to 3.17 ns), and the 16 write staging
 entries alone, split into 72 or 106 copies, 0.5 to 0.6 ns longer.
+
+The RTL's gate wrapper instantiates the smallest gate, ``sdlclkp_1``, which
+synthesis keeps, and which drives the first level of its branch slowly.
+Since release 1.3 the clock tree script sizes every gate to ``sdlclkp_2``
+as it moves it. On the 1.3 placement the latest register, estimated after
+the tree, went from 3.63 to 3.07 ns, and the routed insertion at ss from
+4.01 to 3.47 ns. On a second placer seed the sized gates gave 3.43 ns, and
+the trials of this release with 1.2's gates spread from 3.16 to 3.59 ns
+between placements, so the gain lies within that spread and the routed
+insertion is read on every new layout. Sizing the gates
+with 16 or more registers to ``sdlclkp_4`` instead made the tree 1.2 ns
+longer.
 
 The widest groups keep their registers spread, because their data runs to
 or from the SRAM columns and the ports. The write staging entries wrap
@@ -366,15 +494,15 @@ scan inputs get hold repair as the functional ones do.
 ====================  =========  ==============  ==============  ===========
 Clock (ss_100C_1v60)  Sinks      Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,150     3.42            0.36            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.37 to 2.04    0.06 to 0.09    3.0, 0.5
-``pclk``              82         0.69            0.03
+``core_clk``          12,150     3.47            0.51            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.36 to 1.84    0.04 to 0.09    3.0, 0.5
+``pclk``              82         0.67            0.02
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of run 16's routed design with its
+The figures are the late arrivals of run 19's routed design with its
 extracted parasitics and the constraints' 5% derate, the SRAMs' clock pins
-among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.29 ns deep with
-0.13 ns of skew. The Gray groups show at most 0.001 ns of local skew at
+among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.31 ns deep with
+0.19 ns of skew. The Gray groups show at most 0.001 ns of local skew at
 either corner.
 
 Routing
@@ -458,10 +586,9 @@ free real tracks (run 10, the layout of runs 7 and 9). met2 takes 854 of
 the 1,432, and the timing repairs on the global routes leave 1,347. On the
 netlist of run 11 the excess after the tree was 971 tracks on 901 edges,
 and 1,415 after the repairs, again all on edges with free real tracks. In
-release 1.2, whose scan chains are restitched after the tree and run up to
-3.2 mm to their ports, the excess after the repairs on the global routes
-was 5,395 tracks (run 16), and the detailed router still converged with no
-violation. Which edges carry it was not counted.
+release 1.2 the excess after the tree was 4,674 tracks and 5,395 after the
+repairs (run 16), and the detailed router still converged with no
+violation.
 
 The strips therefore route on part of the tracks that the adjustments
 hold back, and what is left of those is their routing margin. A gcell is
@@ -474,6 +601,55 @@ violations after its first pass to none after its sixth, and DRC was
 clean in runs 7, 9, 10 and 11. Thirteen changes to placement and the grid in
 runs 4 and 8 moved the excess between the strips and the corridors
 without removing it, so the floorplan was kept.
+
+What carries the excess
+-----------------------
+
+Since release 1.3 the global route stage keeps the router's report of its
+first route, and ``make congestion`` counts the excess by layer, region
+and net. On 1.2's layout (run 16) 3,131 of the 4,674 tracks lay in the
+south row, nearly all of them horizontal on met1, in the band under the
+south-west SRAMs from x = 200 to 800 um, and most of the rest on met2 in
+the west and east strips. The nets through the worst gcells were clock
+nets of the gated branches of the write side and the upper levels of the
+``core_clk`` tree, and two-pin nets of 500 to 1,000 um between repair
+buffers that carry the write side's logic along the row. Every core scan
+chain end ran along that row to its port, but the gcells that carry a
+scan link over 500 um held only 11% of the excess.
+
+The chains of 1.3 end by their ports, which left the excess where it was.
+We then tried the other changes that 1.2 made to the tree stage, each on
+two placer seeds, and 1.0's flow on the 1.3 code. Each trial ran from
+placement to the first global route on the 1.3 flow of that day (54 or
+56 spare groups), and the figures are the excess after the tree in tracks:
+
+======================================================  ======  ======
+trial                                                   seed 1  seed 2
+======================================================  ======  ======
+1.3 flow (chains by their ports)                        4,519   5,100
+chains left as placement stitched them                  4,107   4,475
+gates copied over 150 um (1.0's rule), builder copies   3,235   3,548
+gates copied over 150 um, no builder copies             3,321   3,284
+non-default rule on the clock root only                 4,858   4,374
+setup repaired to 0 ns of margin                        4,446   5,199
+fanout budget on the test ports alone                   3,749   5,760
+1.0's copies, chains, margin and fanout rules together  2,208   2,936
+1.0's flow on 1.0's netlist (reproduced)                971
+======================================================  ======  ======
+
+Only the gate copies moved the excess by more than the spread between
+seeds, by about 1,500 tracks, all of it in the south row. They cost clock
+power: the trial without builder copies measured 22.12 mW at the workload
+against the goal of 22.4 mW (1.2: 19.73), and it left 3,300 tracks. The
+fanout budget on the test ports alone let a ``scan_en`` net reach 30 pins.
+1.0's rules together came closest, but still at two to three times 1.0's
+figure, and what these trials did not undo (the 1.1 RTL change, the spares
+and the repairs of the test ports' trees after the tree) was not
+separated.
+1.3 keeps 1.2's clock structure, and its excess after the tree is 4,314
+tracks (4,558 after the repairs, run 19), against the aim of 971. The
+detailed route is clean. Run 19's congestion report puts 2,952 of it in
+the south row and names the nets through the worst gcells (``runs/``).
 
 Release 1.1 ECO
 ===============

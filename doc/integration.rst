@@ -14,16 +14,19 @@ Release 1.2 is a new layout of the block with release 1.1's function, the
 ``EB_PEAK`` register included (see *Terceira-MSTB interface*). Its ports,
 pins, pin order and outline are those of releases 1.0 and 1.1, which the
 sign-off configuration compares with a footprint written from 1.0's final
-layout, so it replaces 1.1 in the hub's floorplan unchanged. The figures
-below come from run 16, the sign-off run of the 1.2 layout.
+layout, so it replaces 1.1 in the hub's floorplan unchanged. Release 1.3
+keeps that function and footprint and adds spare cells (*Spare cells*). It
+is not signed off, since it misses its overflow aim, and 1.2 stays the
+release. The figures below come from run 19, the sign-off run of the 1.3
+layout, whose LEF abstract has the pins and outline of 1.2's.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the abstract of run 16 gives them (the same as
-releases 1.0 and 1.1).
+corner of the block, as the abstract of run 19 gives them (the same as
+releases 1.0 to 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +122,7 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 16, in ns.
+The trees as built are given below, on the routed layout of run 19, in ns.
 Insertion is the latest arrival at a register or SRAM clock pin after the
 clock pin, and skew is the latest less the earliest, both with the flow's
 extracted parasitics and the constraints' 5% derate. The mean is sign-off's
@@ -130,25 +133,25 @@ The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,150  3.417      0.364  3.313  1.287      0.125  1.278
-``rx_clk0``   643     1.524      0.081  1.406  0.567      0.029  0.536
-``rx_clk1``   643     1.584      0.092  1.476  0.590      0.042  0.547
-``rx_clk2``   643     1.370      0.059  1.297  0.521      0.036  0.490
-``rx_clk3``   643     2.042      0.085  2.005  0.721      0.024  0.731
-``pclk``      82      0.688      0.028  0.631  0.272      0.007  0.257
+``core_clk``  12,150  3.466      0.514  3.161  1.314      0.193  1.225
+``rx_clk0``   643     1.844      0.038  1.750  0.686      0.035  0.640
+``rx_clk1``   643     1.773      0.074  1.659  0.661      0.043  0.616
+``rx_clk2``   643     1.363      0.043  1.293  0.514      0.028  0.487
+``rx_clk3``   643     1.588      0.088  1.492  0.588      0.049  0.548
+``pclk``      82      0.666      0.017  0.620  0.270      0.007  0.254
 ============  ======  =========  =====  =====  =========  =====  =====
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.146 ns of the 3.313 ns
-mean, so at most 3.459 ns after the pin, which is 0.04 to 0.33 ns before a
+shorter. At ss our 844 port registers clock within 0.166 ns of the 3.161 ns
+mean, so at most 3.327 ns after the pin, which is 0.17 to 0.51 ns before a
 transmit block register at the full 3.5 ns. Fed from balanced points, that
 offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.313 ns at ss,
-1.278 ns at ff), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (3.161 ns at ss,
+1.225 ns at ff), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -249,15 +252,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 16):
+resets high during shift. There are nine chains (run 19):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,034      south
+0      ``core_clk``  3,029      south
 1      ``core_clk``  3,033      south
-2      ``core_clk``  3,034      south
-3      ``core_clk``  3,033      south
+2      ``core_clk``  3,037      south
+3      ``core_clk``  3,035      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -266,11 +269,56 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,788 registers. The chains follow each clock's tree, leaf by
-leaf, so the order of the registers along a chain changes with every new
-layout. Filling the longest chain takes 3,034 shifts, or 151.7 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+one of the 14,788 registers, the 120 spare flops apart. The chains follow
+each clock's tree, leaf by leaf, so the order of the registers along a chain
+changes with every new layout. Filling the longest chain takes 3,037 shifts,
+or 151.85 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
 cycle outside the block, counted from the mean arrival of the chain's clock.
 The functional budgets keep the values above.
+
+Spare cells
+===========
+
+The base layers hold 60 groups of spare cells so that a later functional
+fix can be made in the metal layers alone. The groups stand in every
+region where registers are, in proportion to them, so that every register
+has a cell of each kind within 150 um (run 19: at most 144.5 um, centre to
+centre). Each group holds twelve cells:
+
+==========  =============================  =========  ===================  =======================
+kind        cell                           per group  inputs tied to       output
+==========  =============================  =========  ===================  =======================
+``nand2``   ``sky130_fd_sc_hd__nand2_2``   1          high                 low
+``nor2``    ``sky130_fd_sc_hd__nor2_2``    1          high                 low
+``inv``     ``sky130_fd_sc_hd__inv_2``     2          high                 low
+``buf``     ``sky130_fd_sc_hd__buf_2``     1          high                 high
+``mux2``    ``sky130_fd_sc_hd__mux2_2``    1          high (``A1``)        high
+``a21oi``   ``sky130_fd_sc_hd__a21oi_2``   1          high                 low
+``o21ai``   ``sky130_fd_sc_hd__o21ai_2``   1          high                 low
+``xor2``    ``sky130_fd_sc_hd__xor2_2``    1          high                 low
+``sdfrtp``  ``sky130_fd_sc_hd__sdfrtp_1``  2          low, reset asserted  ``Q`` low
+``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
+==========  =============================  =========  ===================  =======================
+
+The cells of group NN are named ``spare_gNN_<kind>_<i>`` and
+``spare_gNN_tie``, and their input nets ``spare_gNN_high`` and
+``spare_gNN_low``, so a query on ``spare_g*`` finds them all. Outputs are
+left open. The flops have every input (``CLK``, ``D``, ``SCD``, ``SCE``,
+``RESET_B``) on the low net, so they are held in reset at 0, are no clock
+sink and belong to no scan chain. ``make spares`` writes the list of groups
+with their middles and regions, and each unit's distance to the spares, to
+``build/flow/reports/spares.txt``.
+
+A metal-only change connects a spare as follows. The change script lifts
+the cell's ``dont_touch``, disconnects the inputs that it needs from the
+group's tie net, and connects them and the output to the nets of the fix;
+inputs that the fix does not use stay tied. A spare flop takes its clock
+from the nearest leaf buffer of its domain's tree, and its reset from the
+domain's reset net, or the group's high net for a register without reset.
+It stays off the scan chains, since a chain can't be restitched without
+new cells. Each spare kind drives 150 um of wire at ss in the time that the
+floorplan document gives (*Spare cells*), and the fix must be signed off
+with ``[frozen]`` holding the base layers.
 
 Power
 =====
@@ -292,14 +340,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 16)  worst place                   left for the hub
+rail  our drop (run 19)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.04% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.96% (17.4 mV)
-VSS   2.04% (36.8 mV)    ``u_sram_b1_c2`` (1469, 522)  0.96% (17.2 mV)
+VDD   2.03% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.97% (17.4 mV)
+VSS   2.04% (36.7 mV)    ``u_sram_b1_c2`` (1469, 522)  0.96% (17.3 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-169.8 mW or about 94 mA on each rail (run 16; 173.5 mW in release 1.1). That total counts the SRAMs more heavily than the specification does.
+168.8 mW or about 94 mA on each rail (run 19; 169.8 mW in release 1.2). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -309,20 +357,21 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 16, tt):
+The two ways of counting give these totals at the workload (run 19, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   69.2 mW      64.0 mW           133.2 mW
-the IR analysis                69.2 mW      100.6 mW          169.8 mW
+the specification, 8 mW each   68.2 mW      64.0 mW           132.2 mW
+the IR analysis                68.2 mW      100.6 mW          168.8 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 133.2 mW. The 169.8 mW of the IR analysis
+The hub's power budget should take 132.2 mW. The 168.8 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
-In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, and the
-clock trees' share fell from 25.0 to 19.7 mW.
+In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, and in
+release 1.2 (run 16) 133.2 and 169.8 mW. The clock trees took 25.0 mW in
+1.1, 19.7 mW in 1.2 and 19.5 mW in 1.3.
 
 Limits of the function
 ======================
@@ -528,7 +577,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 16) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 19) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -550,9 +599,11 @@ across the east strip against about 590, and 425 across the south strip
 against about 330 horizontal tracks in the gcell column of a met4 strap pair.
 After the clock tree the global route of run 11 exceeded the adjusted
 capacity by 971 tracks (1,415 after the timing repairs), nearly all in these
-strips, and by none of the real tracks. Release 1.2, whose scan chains follow
-the clock tree, exceeds it by 4,674 tracks (5,395 after the repairs, run 16),
-which edges were not counted.
+strips, and by none of the real tracks. Release 1.2 exceeded it by 4,674
+tracks (5,395 after the repairs, run 16), and release 1.3 by 4,314 (4,558
+after the repairs, run 19), two thirds of it horizontal in the south row
+under the bank 0 SRAMs (*Terceira-MSTB floorplan*, *What carries the
+excess*).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed

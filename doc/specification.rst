@@ -47,6 +47,8 @@ After the timing work on both sides the design was 43,163 cells at
 ``EB_PEAK`` as an ECO on the routed 1.0 layout: 449 cells added and 89
 removed (runs 14 and 15). Release 1.2 holds it in the RTL, which synthesizes
 to 43,394 cells, 66,274 placed with taps, clock trees and repairs (run 16).
+Release 1.3 adds 720 spare cells to the same netlist, 66,712 placed in all
+(run 19).
 
 Symbols and framing
 ===================
