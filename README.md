@@ -8,59 +8,63 @@ into the MTPs of one of two downstream ports. It is one flat sky130hd block,
 `mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C. `STREAMS` is 2,
 the value whose synthesis came nearest the planned 36,000 cells.
 
-![routed layout, SRAMs by bank and column, cells coloured by unit](runs/layout.png)
+![routed layout, SRAMs by bank and column, cells coloured by unit, spare cells in magenta](runs/layout.png)
 
-The picture is the routed layout of release 1.2 (runs 16 and 17). Lane receivers
+The picture is the routed layout of release 1.3 (run 19). Lane receivers
 and deskew sit in the north-west by the lane pins, the demapper and write
 side run down the west strip and along the south to the bank 0 SRAMs, and
 the read side and repackers fill the east strip by the ports. Registers and
 the APB bridge sit north under the APB pins, and the two OSD stages at the
-ends of the corridor between the banks.
+ends of the corridor between the banks. The magenta dots are the 60 groups
+of spare cells.
 
 ## Status
 
-Release 1.2 rebuilds the block from RTL that holds release 1.1's `EB_PEAK`
-register, on the footprint of releases 1.0 and 1.1 (the same ports, pins,
-pin order and outline), so it drops into the hub in place of 1.1. Its clock
-gates stand at their registers, its scan chains follow the clock tree, and
-its routed repairs time on the sign-off's own parasitics. The release run
-17, on a clean clone of commit `da80fd0`, signed it off with the release
-bars, `SIGNOFF PASS mstb`, and every one of the project's own checks
-passed (see *Release 1.2*). It met each aim of the release: clock power
-19.73 mW against release 1.1's 24.99 mW, total power 169.8 mW against 173.5
-mW, hold at ff +0.138 ns in both modes and setup in `func` at ss +2.709 ns.
+Release 1.3 puts 60 groups of spare cells into the base layers, so that a
+later functional fix can be made in the metal layers alone, and ends the
+core scan chains by their ports, on the footprint of releases 1.0 to 1.2.
+Run 19, on a clean clone of commit `ec678dd`, gave `SIGNOFF PASS mstb`
+and every one of the project's own checks passed, the spare rules among
+them. It meets the release's aims but one: the global route overflow after
+the clock tree is 4,314 tracks against release 1.0's 971. The scan chain
+ends did not carry it, and of the other changes tried only clock gate
+copies moved it much, at a cost in clock power that the release's goal
+does not leave room for (see *Release 1.3*). The miss stands in
+`signoff/pending`, so **release 1.3 is not signed off**: the release bars
+need an empty pending list. Release 1.2 stays the release.
 
-Main builds release 1.2. Releases 1.1 and 1.0 stay buildable from their
+Main builds 1.3. Releases 1.2, 1.1 and 1.0 stay buildable from their
 release commits (see *Releases*).
 
 ## Targets and results
 
-Figures from run 17, the release run of 1.2: `signoff run
-signoff/mstb.toml --release` and the project's own checks, with release
-1.1's figures (run 15) beside them. Run 16 built the same layout and gave the
-same figures.
-Timing is at 5% OCV with extracted parasitics. Paths that touch the SRAMs
-rest on their typical-only timing view and are estimates.
+Figures from run 19, `make signoff` with `signoff run signoff/mstb.toml`
+and the project's own checks on a clean clone, with release 1.2's figures
+(run 17) beside them. Timing is at 5% OCV with extracted parasitics. Paths
+that touch the SRAMs rest on their typical-only timing view and are
+estimates.
 
-| target | requirement | measured (1.2) | 1.1 (run 15) | from |
+| target | requirement | measured (1.3, run 19) | 1.2 (run 17) | from |
 |---|---|---|---|---|
-| setup, func, all clocks | slack of 0 or more | +2.709 ns at ss, +4.144 at tt, +4.536 at ff | +1.446, +4.092, +4.504 | sign-off `slack` |
-| hold, func | slack of 0 or more | +0.518 ns at ss, +0.254 at tt, +0.138 at ff | +0.371, +0.137, +0.032 | sign-off `slack` |
-| setup and hold, shift at 20 MHz | slack of 0 or more | setup +3.120 ns, hold +0.138 ns at worst | +2.978, +0.032 | sign-off `slack` |
+| setup, func, all clocks | slack of 0 or more; release aim +2.0 ns at ss | +2.137 ns at ss, +4.062 at tt, +4.485 at ff | +2.709, +4.144, +4.536 | sign-off `slack` |
+| hold, func | slack of 0 or more; release aim +0.060 ns at ff | +0.510 ns at ss, +0.260 at tt, +0.138 at ff | +0.518, +0.254, +0.138 | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.791 ns, hold +0.138 ns at worst | +3.120, +0.138 | sign-off `slack` |
 | lane symbols per lane clock | 16 | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,394 after synthesis, 66,274 placed with taps | 43,394, 64,007 | sign-off `size`, `placement` |
-| utilization at the floorplan | 46% | 46.0% (58.1% at the end) | 45.9% (57.9%) | clock report |
-| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2, pins and outline as 1.0 and 1.1 | the same | sign-off `placement`, `frozen`, `goals` |
-| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.132 ns, data at most 0.909 ns at ss | 0.113, 0.878 | Gray report |
-| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.364 ns, 3.417 ns at ss | 0.426, 3.336 | clock report |
-| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.092 ns, 2.042 ns at ss | 0.156, 1.812 | clock report |
-| clock power at the workload | at most 22.4 mW (release 1.2's goal) | 19.73 mW: `core_clk` 17.62, lanes 1.99, `pclk` 0.12 | 24.99 | sign-off `power`, `goals`, `make clock-power` |
-| power at the workload | below 173.5 mW (release 1.2's goal) | 169.8 mW at tt | 173.5 | sign-off `power`, `goals` |
-| static IR drop | 3% per rail | 2.04% on VDD, 2.04% on VSS | 2.04%, 2.05% | sign-off `ir` |
+| cells | about 36,000 | 43,394 after synthesis, 66,712 placed with taps, 720 of them spares | 43,394, 66,274 | sign-off `size`, `placement` |
+| utilization at the floorplan | 46% | 46.0% (57.8% at the end) | 46.0% (58.1%) | clock report |
+| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2, pins and outline as 1.0 to 1.2 | the same | sign-off `placement`, `frozen`, `goals` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.056 ns, data at most 0.851 ns at ss | 0.132, 0.909 | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.514 ns, 3.466 ns at ss | 0.364, 3.417 | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.088 ns, 1.844 ns at ss | 0.092, 2.042 | clock report |
+| clock power at the workload | at most 22.4 mW (goal) | 19.48 mW: `core_clk` 17.36, lanes 2.01, `pclk` 0.11 | 19.73 | sign-off `power`, `goals`, `make clock-power` |
+| power at the workload | at most 173.4 mW (goal) | 168.8 mW at tt | 169.8 | sign-off `power`, `goals` |
+| static IR drop | 3% per rail | 2.03% on VDD, 2.04% on VSS | 2.04%, 2.04% | sign-off `ir` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | clean | sign-off `drc`, `lvs` |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 124 ps at tt | all met | sign-off `electrical`, `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 119 ps at tt | all met | sign-off `electrical`, `clocks` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 | the same | sign-off |
+| spare cells | every register within 150 um of each kind | 60 groups, farthest register 144.5 um | none | floorplan check, `make spares` |
+| global route overflow after the tree | release aim: at most 971 tracks (1.0) | **4,314 tracks, missed** (4,558 after the repairs) | 4,674 (5,395) | router, `make congestion` |
 | signals on met1 to met4, power on met4 and met5 | | as required | as required | sign-off `routing`, floorplan check |
 
 The Gray report and the clock report read the routed design with the flow's
@@ -69,10 +73,12 @@ arrivals with the constraints' 5% derate. The IR figure feeds each met5
 strap at its west and east ends, the only places where the hub's grid can
 meet it, so the drop along the straps counts as the block's.
 
-The global router's overflow after the clock tree is a floorplan figure,
-not a target: 4,674 (5,395 after the repairs on the global routes) tracks over its adjusted capacity, all on gcell
-edges with free real tracks, and the detailed route is clean
-(`doc/floorplan.rst`, *Routing margin*).
+The overflow counts tracks over the global router's adjusted capacity, all
+on gcell edges with free real tracks, and the detailed route is clean.
+2,952 of it lies in the south row, horizontal on met1 under the
+bank 0 SRAMs, where the gated clock branches of the write side and the
+upper levels of the `core_clk` tree share the row with the write side's
+long repair-buffered nets (*Terceira-MSTB floorplan*, *What carries the excess*).
 
 ### Gray report
 
@@ -99,7 +105,7 @@ pointers from `u_deskew.gen_lane[n].rd_gray_q` back to
 
 ### Skew run
 
-The bench's `skew` run (run 17, sign-off `bench`) drives the four lanes
+The bench's `skew` run (run 19, sign-off `bench`) drives the four lanes
 with their clocks at different phases, the full down-spread and eight
 symbols of lane skew, while both streams run, and prints these figures:
 
@@ -134,12 +140,15 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes `rtl/` with `constraints/mstb_func.sdc` |
-| `make place` | floorplan on the footprint, power grid, scan insertion, placement with scan stitching |
+| `make place` | floorplan on the footprint, power grid, scan insertion, placement with scan stitching, spare cells |
 | `make gds` | clock trees with the chains restitched, repair, routing, antenna repair, the routed repairs on the sign-off's parasitics, fill, final views and GDS |
 | `make views` | hand-off views: GDS, netlists and SPEF from the sign-off run, LEF, Liberty at three corners, shift Liberty at ss and ff, SDC per mode |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make power-sources` | writes the IR feed points of `signoff/power_sources.toml` from the final layout |
-| `make own-checks` | floorplan check, Gray report, clock report, scan shift and four-state runs |
+| `make own-checks` | floorplan check, spare report, Gray report, clock report, scan shift and four-state runs |
+| `make spares` | the spare cells after placement, the tree and at the end: counts, groups, reach by unit, area and leakage |
+| `make congestion` | the global route's overflow after the tree by layer, region and net |
+| `make spare-reach` | the delay at ss of each spare kind driving 150 and 300 um of wire |
 | `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make correlation` | the flow's timing of the final layout on the sign-off run's parasitics |
 | `make clock-power` | clock power per tree from the sign-off run's power of each instance |
@@ -168,17 +177,74 @@ leave out.
 | 1.0 | `f359d1b` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 13 |
 | 1.1 | `ec48323` | `signoff/mstb.toml` and `signoff/mstb_eb_peak.toml` | SIGNOFF PASS on both | 15 |
 | 1.2 | `da80fd0` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 17 |
+| 1.3, not signed off | `ec678dd` | `signoff/mstb.toml` | SIGNOFF PASS mstb without the release bars; overflow aim missed, pending | 19 |
 
-To build an earlier release, check out its commit into an empty folder and
-run its own release target, for example for 1.1:
+To build a release, check out its commit into an empty folder and run its
+own release target. Release 1.2, the signed-off release:
 
-    git clone REPOSITORY mstb-1.1 && cd mstb-1.1 && git checkout ec48323
+    git clone REPOSITORY mstb-1.2 && cd mstb-1.2 && git checkout da80fd0
     make release NUM_CORES=8
+
+and likewise `ec48323` for 1.1 and `f359d1b` for 1.0.
 
 Release 1.1's `make release` rebuilds 1.0 first and then applies its ECO
 (`eco/`), which main no longer holds. The sign-off command's `lock` check compares a
 checkout with the locked files in force, which now hold release 1.1's bench
 and model, so on release 1.0's commit it reports those files as changed.
+
+## Release 1.3
+
+Release 1.3 is commit `ec678dd` and **is not signed off**. Run 19, `make
+signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a clean clone of it with an
+empty build folder, took 25 minutes 53 seconds. It built the layout to GDS, ran the
+sign-off and the own checks (`runs/r19_signoff.rst`):
+
+    SIGNOFF PASS mstb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release run with the bars was not made: the overflow aim is missed and
+stands in `signoff/pending`, which the bars require empty. `make handoff`
+built the hand-off set from run 19 (16 files and the manifest,
+464 MB), for integration trials only.
+
+| figure | release 1.2 (run 17) | release 1.3 (run 19) |
+|---|---|---|
+| setup at ss, func / shift | +2.709 / +3.120 ns | +2.137 / +2.791 ns |
+| hold at ff, func / shift | +0.138 / +0.138 ns | +0.138 / +0.138 ns |
+| `core_clk` insertion / skew at ss | 3.417 / 0.364 ns | 3.466 / 0.514 ns |
+| clock power, all trees | 19.73 mW | 19.48 mW |
+| power at the workload | 169.8 mW | 168.8 mW |
+| spare cells, farthest register | none | 720 in 60 groups, 144.5 um |
+| overflow after the tree / after the repairs | 4,674 / 5,395 | 4,314 / 4,558 |
+| utilization at the end | 58.1% | 57.8% |
+
+The changes, with the trials behind them (`runs/r18_signoff.rst`,
+`runs/r19_signoff.rst`, *Terceira-MSTB floorplan*):
+
+- 60 groups of twelve spare cells (nine gates, two flops with reset and a
+  tie cell) stand where the registers are, so that every register has a
+  spare of each kind within 150 um. They are tied, fixed, on no chain and
+  no clock net, and the floorplan check judges them on the routed design
+  (*Terceira-MSTB integration*, *Spare cells*).
+- The core scan chains run from their `scan_in` to their `scan_out` over
+  slices of clock leaves, so that no chain end runs across the die.
+- The clock gates are sized to drive 2 before the tree, which brought the
+  routed `core_clk` insertion on the new placement from 4.01 ns back
+  within 3.5 ns.
+- The routed repairs also repair setup, since routing left the core
+  reset's recovery paths at +1.86 ns (run 18).
+- `make congestion` counts the global route's overflow after the tree by
+  layer, region and net, and `make spares` reports the spares.
+
+The overflow aim: the chain ends did not carry the overflow, and the
+changes that 1.2 made to the tree stage, tried one by one on two placer
+seeds, moved it by less than the spread between seeds, except clock gate
+copies, which took about 1,500 tracks off for about 2.4 mW more clock power
+(22.12 mW against the goal of 22.4 mW) and still left 3,300 tracks.
+
+What was not run or checked, beyond 1.2's list: the release run with the
+bars; a fix of 30 gates and 4 flops reaches its spares at 180 to 346 um
+(median by unit), not within 150 um (design review D2); the spares' reach
+is a straight line, and their wire up to 1.4 times longer (D3).
 
 ## Release 1.2
 
@@ -228,8 +294,8 @@ What was not run or checked, beyond 1.0's and 1.1's lists below: the clock
 power trials ran on estimated parasitics with run 15's workload activity;
 the write staging entries' registers were not clustered and no finer
 gating was tried; the global route's overflow after the tree rose to 4,674
-tracks with the restitched chains, and which gcell edges carry it was not
-counted (the detailed route is clean).
+tracks, which release 1.3 counted by layer, region and net (the detailed
+route is clean).
 
 ## Release 1.1
 
@@ -273,7 +339,7 @@ weakness in the design review's table (`doc/design_review.rst`):
 
 Test `short_lines` covers both. Release 1.1 added the `EB_PEAK` register
 (review rows P1 to P16), first as a patch and, from release 1.2, in `rtl/`
-(`754e1e8`). Release 1.2 changes no other RTL. A later RTL change needs a
+(`754e1e8`). Releases 1.2 and 1.3 change no other RTL. A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
 ## Contents
@@ -285,7 +351,7 @@ reason from a report, a review or a failing test, and is recorded with it.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, driven by the `Makefile` |
 | `tools/` | the tool commands, the synthesis script and the tool versions |
-| `signoff/` | the sign-off configuration, its layout settings, the footprint of releases 1.0 to 1.2, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, its layout settings, the footprint of releases 1.0 to 1.3, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks, reports and their bad-input cases |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
