@@ -170,7 +170,10 @@ Overflow after the tree
     clock           1980      3102   71.9%      2693   62.4%
     long_link          1         2    0.0%         1    0.0%
 
-The worst gcells lie at y = 172.5 um, just under the south-west SRAMs, and
+``runs/congestion.png`` is the router's report of the first route drawn
+over the layout (``make picture``): the marks fill the south row under the
+two bank 0 SRAMs of the lower row, the south end of the west strip, and
+the middle of the east strip. The worst gcells lie at y = 172.5 um, just under the south-west SRAMs, and
 carry 6 to 11 clock nets each: the first levels below the write side's
 clock gates (``_00751_`` to ``_00769_``) and the upper ``core_clk`` levels,
 beside the write side's long two-pin nets between repair buffers. Clock

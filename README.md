@@ -83,20 +83,20 @@ long repair-buffered nets (*Terceira-MSTB floorplan*, *What carries the excess*)
 ### Gray report
 
 Every Gray pointer bus from its launch registers to its first synchronizer
-stage, in ns (run 17, `make gray-report`). Spread is the largest
+stage, in ns (run 19, `make gray-report`). Spread is the largest
 difference in arrival between the bus's bits, against 1.0 ns, and delay is
 the longest launch-to-first-stage data delay, against 6.0 ns.
 
 | bus | spread, ss | delay, ss | spread, ff | delay, ff |
 |---|---|---|---|---|
-| lane 0 write pointer | 0.026 | 0.820 | 0.007 | 0.252 |
-| lane 1 write pointer | 0.132 | 0.909 | 0.039 | 0.278 |
-| lane 2 write pointer | 0.086 | 0.861 | 0.026 | 0.264 |
-| lane 3 write pointer | 0.047 | 0.824 | 0.013 | 0.253 |
-| lane 0 read pointer | 0.047 | 0.772 | 0.014 | 0.236 |
-| lane 1 read pointer | 0.012 | 0.753 | 0.003 | 0.228 |
-| lane 2 read pointer | 0.055 | 0.797 | 0.017 | 0.242 |
-| lane 3 read pointer | 0.010 | 0.753 | 0.003 | 0.230 |
+| lane 0 write pointer | 0.025 | 0.826 | 0.006 | 0.254 |
+| lane 1 write pointer | 0.027 | 0.804 | 0.009 | 0.249 |
+| lane 2 write pointer | 0.056 | 0.851 | 0.016 | 0.261 |
+| lane 3 write pointer | 0.040 | 0.823 | 0.011 | 0.253 |
+| lane 0 read pointer | 0.010 | 0.752 | 0.003 | 0.229 |
+| lane 1 read pointer | 0.026 | 0.762 | 0.007 | 0.232 |
+| lane 2 read pointer | 0.015 | 0.764 | 0.004 | 0.233 |
+| lane 3 read pointer | 0.019 | 0.750 | 0.006 | 0.229 |
 
 The write pointers run from `gen_lane[n].u_lane_rx.wr_gray_q` on the lane
 clock to `u_deskew.gen_lane[n].u_sync_wr_gray` on `core_clk`, and the read
