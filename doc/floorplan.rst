@@ -351,8 +351,10 @@ needed 55 to 57 groups on seven placements (seeds 1 to 7), so we plan 60
 and place the rest where one group serves the most registers, in the far
 half of its registers. The stage fails if the registers need more groups
 than are planned. The 15 um between the sweep's 135 um and the 150 um
-reach covers half a group (20 um wide, three rows) and what legalization
-moves it (at most 11.6 um in run 19). The distance is the straight line
+reach leave room for half a group (20 um wide, three rows) or for what
+legalization moves it (at most 11.6 um in run 19), though not always for
+both, so the floorplan check judges the distance itself. In run 19 the
+farthest register lies 144.5 um from a spare of some kind. The distance is the straight line
 between centres; the wire that a fix runs in rows and columns can be up to
 1.4 times as long.
 
@@ -367,7 +369,8 @@ flop. Every spare is named ``spare_gNN_<kind>_<i>`` or ``spare_gNN_tie``.
 
 The drive strength follows from the wire. A spare within reach drives up
 to 150 um of met2 (20 fF) and a few pins. At ss, with 0.3 ns input slew and
-three loads, ``make spare-reach`` gives:
+three loads, ``make spare-reach`` gives these delays from input to output
+in ns, the wire's own delay included:
 
 ============  =====  ======  ======
 cell          0 um   150 um  300 um
