@@ -646,9 +646,10 @@ power: the trial without builder copies measured 22.12 mW at the workload
 against the goal of 22.4 mW (1.2: 19.73), and it left 3,300 tracks. The
 fanout budget on the test ports alone let a ``scan_en`` net reach 30 pins.
 1.0's rules together came closest, but still at two to three times 1.0's
-figure, and what these trials did not undo (the 1.1 RTL change, the spares
-and the repairs of the test ports' trees after the tree) was not
-separated.
+figure, and without the spares as well they gave 3,409 and 2,813 tracks,
+so the spares do not explain the rest. What these trials did not undo
+(the 1.1 RTL change and the repairs of the test ports' trees after the
+tree) was not separated.
 1.3 keeps 1.2's clock structure, and its excess after the tree is 4,314
 tracks (4,558 after the repairs, run 19), against the aim of 971. The
 detailed route is clean. Run 19's congestion report puts 2,952 of it in
