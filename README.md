@@ -28,8 +28,9 @@ and every one of the project's own checks passed, the spare rules among
 them. It meets the release's aims but one: the global route overflow after
 the clock tree is 4,314 tracks against release 1.0's 971. The scan chain
 ends did not carry it, and of the other changes tried only clock gate
-copies moved it much, at a cost in clock power that the release's goal
-does not leave room for (see *Release 1.3*). The miss stands in
+copies moved it much, by about 1,500 tracks, for clock power that takes
+nearly all of the goal's margin (22.12 mW against 22.4 mW) while 3,300
+tracks remain (see *Release 1.3*). The miss stands in
 `signoff/pending`, so **release 1.3 is not signed off**: the release bars
 need an empty pending list. Release 1.2 stays the release.
 
