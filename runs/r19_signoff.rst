@@ -182,6 +182,14 @@ without them 1,621 tracks would remain. No scan link over 500 um passes an
 overflowing gcell but one, and the chain ends lie within 857 um (head) and
 1,326 um (tail) of their ports. The detailed route is clean.
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``5ca5d31`` (the documents and records of
+this release on top of ``ec678dd``) with an empty ``HOME`` passed 8 of 8
+steps in 2 minutes 25 seconds, the spare faults of the floorplan check's
+bad case among them.
+
 Not run or unchecked
 ====================
 
