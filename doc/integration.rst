@@ -300,6 +300,22 @@ kind        cell                           per group  inputs tied to       outpu
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
+In run 19 the groups stand as follows, with the registers of each region
+(a corridor is the space between two SRAM columns, the second one between
+the banks):
+
+=======================  ======  =========
+region                   groups  registers
+=======================  ======  =========
+west strip               11      3,664
+east strip               15      4,167
+south row                9       2,803
+north row                11      3,746
+corridor 1, x = 615 um   4       136
+corridor 2, x = 1144 um  6       136
+corridor 3, x = 1697 um  4       136
+=======================  ======  =========
+
 The cells of group NN are named ``spare_gNN_<kind>_<i>`` and
 ``spare_gNN_tie``, and their input nets ``spare_gNN_high`` and
 ``spare_gNN_low``, so a query on ``spare_g*`` finds them all. Outputs are
