@@ -111,8 +111,8 @@ $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 place: $(BUILD)/place.odb
 
 $(eval $(call content_stamp,cts,$(BUILD)/place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_FAST) flow/cts.tcl \
-    flow/scan_order.tcl $(FLOW_COMMON),$(SDC_FILE)))
-$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+    flow/gate_split.tcl flow/scan_order.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.inputs
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 cts: $(BUILD)/cts.odb
 

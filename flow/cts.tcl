@@ -64,6 +64,8 @@ proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+source [file join [file dirname [info script]] gate_split.tcl]
+
 set moved_gates 0
 foreach gate [$block getInsts] {
     if {![string match $gate_master_pattern [[$gate getMaster] getName]]} {
@@ -203,3 +205,4 @@ use_rc_rules max
 report_slack cts
 report_design_area
 save_stage cts
+write_def [file join $results cts.def]

@@ -126,6 +126,19 @@ set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
 # Drive 2 before the tree took the builder's latency on the 1.3 placement
 # from 3.13-3.31 to 2.88-3.05 ns (on another placer seed 3.26-3.48 ns).
 set gate_cell sky130_fd_sc_hd__sdlclkp_2
+# Clock gates split before the tree (flow/gate_split.tcl): none, column,
+# span or feed. The south row trials of release 1.3 (floorplan document,
+# The south row) split by column, by span and by span for the gates that
+# feed the SRAM columns; each rule that took tracks off the row made the
+# core_clk tree later than 3.5 ns at ss on one seed or both, so none is
+# used.
+set gate_split none
+# A register's SRAM column is found through at most this many further
+# registers: a write staging register feeds the bank's request register,
+# which feeds the SRAM wrapper's input register.
+set gate_column_stages 2
+set gate_span 300
+set gate_share_min 8
 
 set gray_bits 5
 set gray_leaf_cell sky130_fd_sc_hd__clkbuf_4
