@@ -169,6 +169,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $wrapper_count wrapper and [expr {[llength $preplaced] - $wrapper_count}] OSD registers placed by their pins"
 
+# Partial blockages: the south row under the SRAM columns named in
+# row_density is held to that share of cells, so that the clock tree and
+# the repairs find room where the write side's wires run along it.
+source [file join [file dirname [info script]] regions.tcl]
+find_regions $block
+set row_blockages {}
+foreach {first last density} $row_density {
+    set core [$block getCoreArea]
+    set x1 [lindex $::region_columns $first 0]
+    set x2 [lindex $::region_columns $last 1]
+    set y2 [lindex $::region_rows 0 0]
+    lappend row_blockages [create_blockage -region [list [microns $x1] [microns [$core yMin]] \
+        [microns $x2] [microns $y2]] -max_density [expr {round(100 * $density)}]]
+    puts "place: south row from SRAM column $first to $last held to [expr {round(100 * $density)}]% of cells"
+}
+
 # global placement, and pins placed once the logic has a place unless the
 # footprint fixes them
 global_placement -skip_io -density $place_density
@@ -179,6 +195,11 @@ if {$footprint eq ""} {
 # the layer adjustments, so the placer aims at the share left to the router.
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
     -routability_target_rc_metric $routability_target -routability_max_density $routability_max_density
+# The blockages guide the global placement alone: legalization would count
+# the taps under them as faults.
+foreach blockage $row_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # scan chains by location
 proc clock_root {net} {

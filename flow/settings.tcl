@@ -78,6 +78,13 @@ set routability_target 0.67
 # less on each of three seeds.
 set routability_max_density 0.65
 set place_seed 1
+# South row density for the global placement: first and last SRAM column
+# under which the row is held, and the highest share of cells there. Held
+# to 0.35 under columns 0 and 1, the row's excess went but the write side
+# moved up the west strip, which overflowed instead, and the core_clk tree
+# came to 3.75 to 4.03 ns (floorplan document, The south row); none is
+# held.
+set row_density {}
 set ocv_derate 0.05
 set max_fanout 24
 
