@@ -440,6 +440,27 @@ congestion-bad: $(SRAM_LEF)
 	$(call expect_failure,$(OWN_BUILD)/cases/congestion.log,'^FAIL run: .*congestion_cut.rpt has [0-9]+ lines. not whole records of four')
 .PHONY: congestion congestion-bad
 
+# What the south row carries after the tree: cells by kind, nets across
+# cuts of the row by kind against its tracks, and the router's excess there.
+ROW_COUNT_TEXT = $(REPORTS_DIR)/row_count.txt
+ROW_COUNT_RUN = python3 scripts/row_count.py --def $(BUILD)/cts.def --lef $(SC_LEF) --lef $(SRAM_LEF) \
+    --tech-lef $(TECH_LEF) --settings flow/settings.tcl --congestion $(1)
+$(eval $(call content_stamp,row_count,$(BUILD)/cts.def $(CONGESTION_GCELLS) $(SRAM_LEF) scripts/row_count.py \
+    flow/settings.tcl,))
+$(ROW_COUNT_TEXT): $(BUILD)/row_count.inputs
+	$(call ROW_COUNT_RUN,$(CONGESTION_GCELLS)) > $@.new && mv $@.new $@
+row-count: $(ROW_COUNT_TEXT)
+	@cat $<
+
+# The count must refuse a gcell report without records.
+row-count-bad: $(SRAM_LEF)
+	@mkdir -p $(OWN_BUILD)/cases
+	@grep -v 'bbox' $(CONGESTION_GCELLS) > $(OWN_BUILD)/cases/row_count_nobox.rpt
+	@status=0; $(call ROW_COUNT_RUN,$(OWN_BUILD)/cases/row_count_nobox.rpt) \
+	    > $(OWN_BUILD)/cases/row_count.log 2>&1 || status=1; \
+	$(call expect_failure,$(OWN_BUILD)/cases/row_count.log,'^row_count: no gcell record in .*row_count_nobox.rpt$$')
+.PHONY: row-count row-count-bad
+
 # The README's picture of the units, drawn from the final DEF that exists.
 # Like the own checks it builds no layout.
 UNIT_PICTURE ?= runs/layout.png
