@@ -66,6 +66,38 @@ proc center_of {box} {
 
 source [file join [file dirname [info script]] gate_split.tcl]
 
+# A gate's place among its registers. The mean of a group that wraps round
+# an SRAM corner lies inside the SRAM, and legalization then puts the gate
+# on the SRAM's edge, up to 400 um from its registers; the register nearest
+# the coordinate-wise median lies among them.
+proc gate_point {points} {
+    set count [llength $points]
+    if {$::gate_place eq "mean"} {
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        return [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+    if {$::gate_place ne "median"} {
+        fail "gate_place is $::gate_place, not mean or median"
+    }
+    set xm [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {$count / 2}]]
+    set ym [lindex [lsort -integer [lmap point $points {lindex $point 1}]] [expr {$count / 2}]]
+    set best {}
+    set best_distance inf
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $xm) + abs([lindex $point 1] - $ym)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $point
+        }
+    }
+    return $best
+}
+
 set moved_gates 0
 foreach gate [$block getInsts] {
     if {![string match $gate_master_pattern [[$gate getMaster] getName]]} {
@@ -76,26 +108,20 @@ foreach gate [$block getInsts] {
     if {$gated eq "NULL"} {
         continue
     }
-    set x 0
-    set y 0
-    set loads 0
+    set points {}
     foreach iterm [$gated getITerms] {
-        if {$iterm eq $output} {
-            continue
+        if {$iterm ne $output} {
+            lappend points [center_of [[$iterm getInst] getBBox]]
         }
-        lassign [center_of [[$iterm getInst] getBBox]] cx cy
-        set x [expr {$x + $cx}]
-        set y [expr {$y + $cy}]
-        incr loads
     }
-    if {$loads == 0} {
+    if {[llength $points] == 0} {
         continue
     }
-    $gate setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    $gate setLocation {*}[gate_point $points]
     $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     incr moved_gates
 }
-puts "cts: $moved_gates clock gates moved to the middle of their registers, as $gate_cell"
+puts "cts: $moved_gates clock gates moved to the $gate_place of their registers, as $gate_cell"
 
 # Latest register below a gate, and the gate's own clock arrival, at the
 # slow corner on estimated parasitics
