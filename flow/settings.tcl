@@ -77,7 +77,13 @@ set routability_target 0.67
 # a 20 um square. Held to 0.65, global route after the tree overflowed
 # less on each of three seeds.
 set routability_max_density 0.65
-set place_seed 1
+# The core_clk tree's insertion at ss moves by up to 1 ns between placer
+# seeds, around the 3.5 ns limit. On seeds 1 to 4 the tree builder's own
+# latency with the gates split by span was 3.34, 3.05, 4.33 and 3.91 ns;
+# seed 2 met the limit with 130 ps to spare (routed 3.370 ns), seed 1 did
+# not (3.806 ns). Release 1.3 is placed on seed 2 (floorplan document, The
+# south row).
+set place_seed 2
 # South row density for the global placement: first and last SRAM column
 # under which the row is held, and the highest share of cells there. Held
 # to 0.35 under columns 0 and 1, the row's excess went but the write side
@@ -134,12 +140,18 @@ set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
 # from 3.13-3.31 to 2.88-3.05 ns (on another placer seed 3.26-3.48 ns).
 set gate_cell sky130_fd_sc_hd__sdlclkp_2
 # Clock gates split before the tree (flow/gate_split.tcl): none, column,
-# span or feed. The south row trials of release 1.3 (floorplan document,
-# The south row) split by column, by span and by span for the gates that
-# feed the SRAM columns; each rule that took tracks off the row made the
-# core_clk tree later than 3.5 ns at ss on one seed or both, so none is
-# used.
-set gate_split none
+# span or feed. The sixteen write staging entries each clocked 128
+# registers along the south row from one gate, and their branches took 46
+# of the 479 nets across the row (Terceira-MSTB floorplan, The south row).
+# Split by span, each share within 300 um, they took 16, and the excess
+# after the tree fell on each of four placer seeds (by 706, 2,236, 320
+# and 1,167 tracks). Splitting by SRAM column doubled the branches where
+# two columns' shares lie side by side, and splitting only the gates that
+# feed SRAM columns left the read side's deep branches to the builder.
+set gate_split span
+# Each gate moves before the tree to the mean of its registers, or to the
+# register nearest their median (mean or median).
+set gate_place mean
 # A register's SRAM column is found through at most this many further
 # registers: a write staging register feeds the bank's request register,
 # which feeds the SRAM wrapper's input register.
