@@ -6,13 +6,15 @@ SYNTHESIZE = gatesyn --run-record $(REPORTS_DIR)/synth.run.json tools/synth.tcl
 # layout stages and the floorplan check: laypnr runs the OpenROAD scripts
 LAYOUT = laypnr -exit
 
-# laypnr's tree builder may copy a clock gate after the tree is built, where
-# a copy beside a cluster of its registers shortens a branch that the tree
-# measured as late. With every gate already at the middle of its registers
-# it made 294 copies (1.1's flow: 862 on top of 573 of our own), and on the
-# routed design the core_clk insertion at ss fell from 3.553 to 3.417 ns and
-# the skew from 0.618 to 0.364 ns, for 1.7 mW more clock power.
-export CTS_ARGS = -clone_clock_gates
+# laypnr's tree builder may copy a clock gate after the tree is built
+# (-clone_clock_gates), where a copy beside a cluster of its registers
+# shortens a branch that the tree measured as late. Release 1.2 used it on
+# gates that our flow did not split (294 copies; core_clk insertion at ss
+# 3.553 to 3.417 ns). Since release 1.3 our flow splits every gate whose
+# registers spread over 300 um before the tree, and the option is left
+# off: with it the excess of the global route after the tree was 4,992 and
+# 4,127 tracks on placer seeds 1 and 2, without it 3,608 and 3,062.
+export CTS_ARGS =
 
 # pictures: OpenROAD itself, since laypnr draws none and reads no other .odb
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
