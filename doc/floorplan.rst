@@ -42,7 +42,8 @@ strips south and north                  169.32, 175.02 um
 
 Release 1.2 synthesizes to 607,970 um2 of cells with scan flops, and in
 1.0's die that gives 46.0% at the floorplan and 58.1% at the end (run 16).
-Release 1.3, with the same RTL and its spare cells, ends at 57.8% (run 19).
+Release 1.3, with the same RTL and its spare cells, ends at 57.8% on its
+first build (run 19) and at 57.6% in its release run (run 20).
 
 North and south halve the height. West and east share the width by the
 nets that run along them rather than by their cell area. The read side
@@ -227,7 +228,7 @@ Since nothing lies above met5, the hub can only feed a strap at its two
 ends, and the static IR analysis feeds it there. The drop then lies mostly
 along the met5 straps and is largest at the SRAMs in the middle of the die,
 each of which draws its current over 1.2 mm of strap from either end: 2.04%
-on VSS and 2.03% on VDD in run 19, with each SRAM counted at its Liberty power
+on VSS and 2.01% on VDD in run 20, with each SRAM counted at its Liberty power
 plus the specification's 8 mW (*Terceira-MSTB integration*, *Power*), against 0.09% with every strap fed along
 its whole length (run 9). ``make power-sources`` writes the feed points
 into the sign-off configuration from the final layout, and ``make signoff``
@@ -280,13 +281,13 @@ towards the next leaf. A chain that would end on a synchronizer's first
 stage (``meta_q``) has its last other flop moved to the end. The stage
 fails if any input but a scan input has changed its net.
 
-=====================================  ============  ============
-figure                                 1.2 (run 16)  1.3 (run 19)
-=====================================  ============  ============
-longest core chain head, port to flop  3,103 um      857 um
-longest core chain tail, flop to port  2,927 um      1,326 um
-scan links over 500 um                 26            6
-=====================================  ============  ============
+=====================================  ============  ============  ============
+figure                                 1.2 (run 16)  1.3 (run 19)  1.3 (run 20)
+=====================================  ============  ============  ============
+longest core chain head, port to flop  3,103 um      857 um        837 um
+longest core chain tail, flop to port  2,927 um      1,326 um      1,275 um
+scan links over 500 um                 26            6             8
+=====================================  ============  ============  ============
 
 Placement
 =========
@@ -310,6 +311,11 @@ lane elastic buffer entries against the lane pins, and the port registers
 by the port pins, above 100% of a 20 um square. The script holds the
 target to 0.65, which lowered the overflow after the tree on each of three
 seeds (run 4).
+
+The placer's seed sets the placement, and with it the clock tree. Releases
+1.0 to 1.2 and the first build of 1.3 used seed 1. Release 1.3 uses seed
+2, the one of four measured on which its clock structure met the
+``core_clk`` insertion limit (*The south row*).
 
 Spare cells
 ===========
@@ -353,8 +359,9 @@ half of its registers. The stage fails if the registers need more groups
 than are planned. The 15 um between the sweep's 135 um and the 150 um
 reach leave room for half a group (20 um wide, three rows) or for what
 legalization moves it (at most 11.6 um in run 19), though not always for
-both, so the floorplan check judges the distance itself. In run 19 the
-farthest register lies 144.5 um from a spare of some kind. The distance is the straight line
+both, so the floorplan check judges the distance itself. In run 20 the
+farthest register lies 144.9 um from a spare of some kind (run 19: 144.5
+um). The distance is the straight line
 between centres; the wire that a fix runs in rows and columns can be up to
 1.4 times as long.
 
@@ -396,18 +403,19 @@ cell          0 um   150 um  300 um
 
 Drive 2 saves 0.1 to 0.3 ns at 150 um and up to 0.5 ns at 300 um over
 drive 1, for at most a few sites of width a cell. A fix of 30 gates takes
-the four nearest groups and one of 4 flops the two nearest. In run 19 that
-reach has a median of 180 to 346 um across the units and is at most
-581 um (``u_stream_ram``), so a stage drawn from the farther groups costs
-up to about 0.3 ns more than one beside its logic (the table's 300 um
-column against its first), against setup slack of at least +2.137 ns at
-ss.
+the four nearest groups and one of 4 flops the two nearest. In run 20 that
+reach has a median of 175 to 347 um across the units of more than two
+registers and is at most 580 um (``u_stream_ram``), as in run 19, so a
+stage drawn from the farther groups costs up to about 0.3 ns more than one
+beside its logic (the table's 300 um column against its first), against
+setup slack of at least +2.727 ns at ss.
 
 The 720 spares take 8,183 um2, 1.1% of the standard-cell area, and leak
 4.5 nW at tt and 5.1 uW at ss in their tied states. The utilization at the
-end is 57.8% (1.2: 58.1%), and the global route's excess after the tree
-4,314 tracks with them and 3,997 without them on the same flow, within the
-spread between placements (*What carries the excess*). ``make spares`` writes the groups with their places, regions
+end is 57.6% (1.2: 58.1%). On run 19's flow the global route's excess
+after the tree was 4,314 and 5,298 tracks with them and 3,997 and 5,187
+without them on placer seeds 1 and 2, within the spread between
+placements (*The south row*). ``make spares`` writes the groups with their places, regions
 and cells, each unit's distance to the spares and the reach of a fix, and
 the counts by kind after placement, after the tree and at the end, which
 must be equal. The floorplan check judges the spares on the placed and
@@ -466,9 +474,17 @@ at ss against the 3.5 ns limit, with 0.618 ns of skew. The tree builder
 can copy a gate after the tree where its own timing of the tree shows a
 late branch, and given that freedom it made 294 copies, against 862 on the
 uncentred gates of 1.1. The routed insertion then came to 3.42 ns and the
-skew to 0.36 ns, for 1.7 mW more clock power on ``core_clk``. The script
-writes each gate's branch, from its clock pin to its latest register, to
-``reports/cts_gates.txt``.
+skew to 0.36 ns, for 1.7 mW more clock power on ``core_clk`` (release 1.2).
+
+Release 1.3 splits the wide gates again, for the south row's sake (*The
+south row*): before the gates move, every gate whose registers spread over
+300 um is split by location (``flow/gate_split.tcl``), halving the longer
+side of each share at its median until the share spans 300 um or holds 8
+registers or fewer, and each copy takes the gate's clock, enable and test
+enable. The builder makes no copies of its own. Every gate and copy then
+moves to the mean of its registers and is sized as below. The script
+writes each split to ``reports/cts_gate_split.txt`` and each gate's branch,
+from its clock pin to its latest register, to ``reports/cts_gates.txt``.
 
 The tree builder may spend skew on timing, so the clock tree script bounds
 the whole skew at 0.3 ns, which keeps every register on a port path within
@@ -497,16 +513,18 @@ scan inputs get hold repair as the functional ones do.
 ====================  =========  ==============  ==============  ===========
 Clock (ss_100C_1v60)  Sinks      Insertion (ns)  Skew (ns)       Limits (ns)
 ====================  =========  ==============  ==============  ===========
-``core_clk``          12,150     3.47            0.51            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.36 to 1.84    0.04 to 0.09    3.0, 0.5
-``pclk``              82         0.67            0.02
+``core_clk``          12,150     3.37            0.51            3.5, 0.6
+``rx_clk0`` to 3      643 each   1.26 to 2.21    0.05 to 0.11    3.0, 0.5
+``pclk``              82         0.77            0.01
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of run 19's routed design with its
+The figures are the late arrivals of run 20's routed design with its
 extracted parasitics and the constraints' 5% derate, the SRAMs' clock pins
-among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.31 ns deep with
-0.19 ns of skew. The Gray groups show at most 0.001 ns of local skew at
-either corner.
+among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.25 ns deep with
+0.17 ns of skew. The Gray groups show at most 0.001 ns of local skew at
+either corner. The 3.5 ns insertion limit is met with 130 ps to spare on
+this placement; the tree's insertion moves by up to 1 ns between placer
+seeds (*The south row*).
 
 Routing
 =======
@@ -650,10 +668,197 @@ figure, and without the spares as well they gave 3,409 and 2,813 tracks,
 so the spares do not explain the rest. What these trials did not undo
 (the 1.1 RTL change and the repairs of the test ports' trees after the
 tree) was not separated.
-1.3 keeps 1.2's clock structure, and its excess after the tree is 4,314
-tracks (4,558 after the repairs, run 19), against the aim of 971. The
-detailed route is clean. Run 19's congestion report puts 2,952 of it in
-the south row and names the nets through the worst gcells (``runs/``).
+The first build of 1.3 kept 1.2's clock structure, and its excess after
+the tree was 4,314 tracks (4,558 after the repairs, run 19), against the
+aim of 971, with 2,952 in the south row. *The south row* below counts what
+the row carries and gives the change that release 1.3 made.
+
+The south row
+-------------
+
+The south row is the band between the core's lower edge and the lower
+SRAMs, 169 um high (up to the SRAMs' edge, their halo included). Under the
+bank 0 SRAMs, from x = 178 to 1,059 um, it holds the write side: the
+sixteen write staging entries of 128 registers each, the bank request
+registers and the logic between them. ``make row-count``
+(``scripts/row_count.py``) counts it on the tree's database: the cells in
+the row by kind, the nets that cross vertical cuts of it by the logic that
+they carry (traced through combinational cells to the registers at both
+ends, so that a net between repair buffers takes the kind of its logic),
+and the router's excess there. Across a vertical cut the row has 498
+horizontal tracks after the layer adjustments, 274 on met1 and 224 on met3
+(747 before them).
+
+The cells in the row on run 19's tree database:
+
+====================  =====  ========  =====  ======
+kind                  cells  um2       share  pins
+====================  =====  ========  =====  ======
+registers             1,270  33,726    52%    6,414
+clock gates           19     420       1%     76
+clock tree cells      212    3,827     6%     424
+repair buffers        1,542  9,102     14%    3,084
+spare cells           48     546       1%     120
+other logic           2,325  17,325    27%    10,699
+====================  =====  ========  =====  ======
+
+They fill 43.6% of the row's 149,117 um2, the design's average. The nets
+across the cut at x = 450 um, in the middle of the excess, at the first
+global route after the tree on four layouts: release 1.0's flow on 1.0's
+code (placer seeds 1 and 2), 1.0's flow on the 1.3 code (seed 1), and the
+1.3 flow of run 19 (seeds 1 and 2):
+
+====================================  =====  =====  =====  =====  =====
+nets across x = 450 um                1.0/1  1.0/2  code   1.3/1  1.3/2
+====================================  =====  =====  =====  =====  =====
+data into the write staging           142    141    203    232    242
+data out of the write staging         37     40     76     74     48
+write select, address and control     133    129    92     92     99
+clock, write staging branches         9      15     16     46     52
+clock, other gated branches           4      5      1      7      7
+clock, ``core_clk`` above the gates   5      11     8      5      2
+scan enable, test mode, scan links    8      10     9      12     4
+other                                 10     9      12     11     11
+all, against 498 tracks               348    360    417    479    465
+router's excess in the row            212    246    745    2,565  2,273
+whole excess after the tree           971    4,506  2,185  4,314  5,298
+====================================  =====  =====  =====  =====  =====
+
+About two thirds of the nets at the cut are driven by repair buffers; they
+belong to 395 distinct nets of the logic for 421 crossings, so the repairs
+do not multiply the crossings. The excess in the row is the sum of usage
+over capacity of its gcells in the router's report.
+
+Two changes since 1.0 fill the row. The 1.1 RTL change (the peak fill
+register) moved the placer to another arrangement of the staging (read
+on seed 1): with 1.0 the four 32-bit columns of each entry lay mixed along
+the row, and since
+1.1 the columns that feed the SRAMs of columns 1 and 3 lie in the row and
+those of columns 0 and 2 in the west strip, so the data into the staging
+crosses the row (142 to 203 and more nets). 1.2's clock structure then put
+each staging entry's gate at the mean of its 128 registers. That point
+lies inside the south-west SRAM, so legalization put all sixteen gates on
+the SRAM's lower edge, and each entry's branch ran from there along the
+row and up the west strip: 46 to 52 branch nets cross the cut, against 9
+to 16 with 1.0's gates copied over 150 um.
+
+The clock nets route on met3 and met4 only, so each one that runs along
+the row takes one of the 224 met3 tracks at every gcell on its way. The
+router routes in two dimensions first and assigns layers after, so where
+the nets that cross a gcell exceed its capacity the excess falls on met1,
+the layer with the least room: a gcell in the row keeps 14 to 17 of its 20
+horizontal tracks, the cells' own met1 shapes and pins taking the rest,
+while the halo band under the SRAMs keeps all 20. The clock does not crowd
+particular gcells: in run 19's report the row's overflowing gcells list
+at most two clock nets for 65% of the row's excess, and five or more for
+18%, nearly half of that in the halo band at y = 172.5 um where the gates
+stood. It takes its
+share of the row's tracks along the whole length, 58 of 479 nets at the
+cut.
+
+The trials that separate these changes ran from placement to the first
+global route after the tree, on placer seeds 1 and 2, and give the excess
+after the tree in tracks:
+
+============================================================  ======  ======
+trial                                                         seed 1  seed 2
+============================================================  ======  ======
+1.0's flow on 1.0's code (release commit ``f359d1b``)         971     4,506
+1.0's flow on the 1.3 code (the 1.1 RTL change)               2,185   862
+1.3 flow of run 19                                            4,314   5,298
+1.3, no repair of the test ports' trees after the tree        4,099   5,130
+1.3, no spare cells                                           3,997   5,187
+1.3 with 1.1's tree rule (copies over 150 um, builder's)      3,739   2,366
+============================================================  ======  ======
+
+The aim of 971 tracks was one placement of 1.0's flow: on seed 2 the same
+flow and code exceed by 4,506 tracks, 2,934 of them in the east strip. In
+the south row 1.0 held 212 and 246. The test ports' repair and the spares
+move the excess by less than the spread between seeds; without the test
+ports' repair after the tree the route stage's repair does the same work,
+and the excess after the repairs differs by -88 and +103 tracks.
+
+Fixes in the row
+~~~~~~~~~~~~~~~~
+
+Each fix was judged at the first global route after the tree on seeds 1
+and 2, and those given an insertion below were built to the end and timed
+with the clock report (routed, the flow's extraction, ss_100C_1v60).
+The excess after the tree and after the repairs, in tracks, and the
+``core_clk`` insertion at ss against its 3.5 ns limit:
+
+================================================  ============  ============  ============
+trial (seed 1 / seed 2)                           after tree    after repair  insertion ns
+================================================  ============  ============  ============
+1.3 flow of run 19 (builder's gate copies)        4,314/5,298   4,558/4,676   3.466/3.488
+gate per SRAM column, builder's copies            4,498/9,274   6,543/8,796
+gate per SRAM column, no builder copies           4,674/5,687   5,591/7,585
+gates split by span (300 um), builder's copies    4,992/4,127   4,503/4,095
+gates split by span, no builder copies            3,608/3,062   4,086/3,654   3.806/3.370
+span, column-feeding gates only, no builder's     1,901/3,000   2,147/4,000   4.249/3.728
+span, column-feeding gates only, builder's        2,730/3,830   5,246/3,471
+span 600 um, column-feeding gates, builder's      4,385/3,934   4,263/3,579   3.603/3.650
+south row held to 0.35 of cells                   2,022/8,751   5,653/8,700
+row held to 0.35, span, no builder copies         1,140/9,043   5,093/8,806
+gates at the register nearest their median        4,301/5,936   4,324/5,427   3.441/4.569
+median and span, no builder copies                2,676/2,665   2,997/3,412   3.784/4.284
+clock cells of size 4 and up                      4,477/5,100   4,868/5,274   3.897/3.677
+================================================  ============  ============  ============
+
+- *A gate for each SRAM column.* Each gate whose registers feed more than
+  one SRAM column, found by query (the SRAM inputs that a register's
+  output reaches through logic and at most two more registers), gets a
+  copy for each further column, placed at that column's registers
+  (``gate_split column``). On seed 2 the staging columns 1 and 3 lie side
+  by side along the row (x = 300 to 1,000 um), so their copies doubled the
+  branches over the same gcells: 95 clock nets crossed the cut against 61.
+  Rejected.
+- *Gates split by span.* Each gate whose registers spread over 300 um is
+  split by location, halving the longer side of each share until it fits
+  (``gate_split span``). The staging branches across the cut went from 46
+  to 16 (seed 1) and 13 (seed 2), and the row's excess from 2,565 and 2,273
+  to 1,801 and 867 tracks. With the tree builder's own copies as well the
+  excess rose again; without them it fell
+  on each of four seeds (seeds 3 and 4: 2,403 to 2,083 and 5,261 to 4,094).
+  The same split for the gates that feed SRAM columns alone (the write
+  side) took more off the row but left the read side's deep branches, and
+  the tree came to 3.73 to 4.25 ns.
+- *The row's density.* A partial blockage held the global placement to
+  35% of cells under the first two SRAM columns (``row_density``). The row
+  emptied, but the write side moved up the west strip, which overflowed
+  instead (over 4,000 tracks there on seed 2), the spare sweep needed
+  63 groups against the 60 planned (the trial allowed 66), and the tree
+  builder's own latency came to 3.40 to 4.08 ns. Rejected. The spare cells in
+  the row are 48 cells and 1% of its cell area, too few for moving them to
+  its edges to matter.
+- *The long nets.* The nets that cross the row are the logic's own: 395
+  of them for 421 crossings. The 128 bits of each bank's write data must
+  cross once per bit to the bank 1 columns whichever register carries
+  them, and a bank request register placed at its SRAM column turns one
+  crossing output into one or two crossing inputs (the bank's request
+  takes the head words of both streams). No trial was made.
+
+No change held the ``core_clk`` insertion limit on both seeds, and the
+insertion moved between seeds by more than any change moved it. The tree
+builder pads every branch to the deepest that it finds, and its
+own latency on the 1.3 flow was 3.05 to 4.11 ns over seeds 1 to 4, and
+3.05 to 4.33 ns with the span split, 0.27 to 0.55 ns below the routed
+insertion. The 1.3 flow of run 19 met the 3.5 ns limit on seeds 1 and 2 by
+34 and 12 ps, missed it on seed 3 (4.123 ns) and failed its routed repairs
+on seed 4; the span split met it on seed 2 by 130 ps and missed it on
+seeds 1, 3 and 4 (3.806, 4.831 and 4.247 ns). Neither structure holds the
+limit on every placement, and the flow's seed is part of the release.
+
+Release 1.3 splits the gates by span, without the builder's copies, and is
+placed on seed 2. In its release run (run 20) the excess after the tree is
+3,062 tracks and 3,654 after the repairs, the ``core_clk`` insertion at ss
+3.370 ns with 0.512 ns of skew, the clock power 19.44 mW, and every other
+aim that 1.3 holds is met. The overflow aim of 971 tracks is still missed
+and stays in ``signoff/pending``: of the 3,062 tracks, 867 lie in the south
+row under the bank 0 SRAMs and 1,798 vertical in the east strip (``make
+congestion``), where the read side's data fills the strip on this
+placement; the east strip held as much with run 19's flow on seed 2, and
+none of the fixes above was aimed at it.
 
 Release 1.1 ECO
 ===============
