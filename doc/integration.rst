@@ -16,16 +16,17 @@ pins, pin order and outline are those of releases 1.0 and 1.1, which the
 sign-off configuration compares with a footprint written from 1.0's final
 layout, so it replaces 1.1 in the hub's floorplan unchanged. Release 1.3
 keeps that function and footprint and adds spare cells (*Spare cells*). It
-is not signed off, since it misses its overflow aim, and 1.2 stays the
-release. The figures below come from run 19, the sign-off run of the 1.3
-layout, whose LEF abstract has the pins and outline of 1.2's.
+is released with one miss, its global route overflow aim, and 1.2 stays
+the last release signed off without a miss. The figures below come from
+run 20, the release run of 1.3, whose LEF abstract has the pins and outline
+of 1.2's.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the abstract of run 19 gives them (the same as
+corner of the block, as the abstract of run 20 gives them (the same as
 releases 1.0 to 1.2).
 
 .. list-table::
@@ -122,7 +123,7 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 19, in ns.
+The trees as built are given below, on the routed layout of run 20, in ns.
 Insertion is the latest arrival at a register or SRAM clock pin after the
 clock pin, and skew is the latest less the earliest, both with the flow's
 extracted parasitics and the constraints' 5% derate. The mean is sign-off's
@@ -133,12 +134,12 @@ The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,150  3.466      0.514  3.161  1.314      0.193  1.225
-``rx_clk0``   643     1.844      0.038  1.750  0.686      0.035  0.640
-``rx_clk1``   643     1.773      0.074  1.659  0.661      0.043  0.616
-``rx_clk2``   643     1.363      0.043  1.293  0.514      0.028  0.487
-``rx_clk3``   643     1.588      0.088  1.492  0.588      0.049  0.548
-``pclk``      82      0.666      0.017  0.620  0.270      0.007  0.254
+``core_clk``  12,150  3.370      0.512  3.109  1.248      0.169  1.190
+``rx_clk0``   643     1.695      0.097  1.564  0.636      0.036  0.589
+``rx_clk1``   643     1.276      0.053  1.175  0.478      0.031  0.438
+``rx_clk2``   643     2.213      0.105  2.189  0.805      0.034  0.811
+``rx_clk3``   643     1.255      0.058  1.175  0.480      0.038  0.440
+``pclk``      82      0.771      0.014  0.730  0.306      0.004  0.295
 ============  ======  =========  =====  =====  =========  =====  =====
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
@@ -252,15 +253,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 19):
+resets high during shift. There are nine chains (run 20):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,029      south
-1      ``core_clk``  3,033      south
-2      ``core_clk``  3,037      south
-3      ``core_clk``  3,035      south
+0      ``core_clk``  3,030      south
+1      ``core_clk``  3,032      south
+2      ``core_clk``  3,033      south
+3      ``core_clk``  3,039      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -271,8 +272,8 @@ chain  clock         registers  edge
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
 one of the 14,788 registers, the 120 spare flops apart. The chains follow
 each clock's tree, leaf by leaf, so the order of the registers along a chain
-changes with every new layout. Filling the longest chain takes 3,037 shifts,
-or 151.85 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
+changes with every new layout. Filling the longest chain takes 3,039 shifts,
+or 151.95 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
 cycle outside the block, counted from the mean arrival of the chain's clock.
 The functional budgets keep the values above.
 
@@ -282,7 +283,7 @@ Spare cells
 The base layers hold 60 groups of spare cells so that a later functional
 fix can be made in the metal layers alone. The groups stand in every
 region where registers are, in proportion to them, so that every register
-has a cell of each kind within 150 um (run 19: at most 144.5 um, centre to
+has a cell of each kind within 150 um (run 20: at most 144.9 um, centre to
 centre). Each group holds twelve cells:
 
 ==========  =============================  =========  ===================  =======================
@@ -300,18 +301,19 @@ kind        cell                           per group  inputs tied to       outpu
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
-In run 19 the groups stand as follows, with the registers of each region
+In run 20 the groups stand as follows, with the registers of each region
 (a corridor is the space between two SRAM columns, the second one between
 the banks):
 
 =======================  ======  =========
 region                   groups  registers
 =======================  ======  =========
-west strip               11      3,664
-east strip               15      4,167
-south row                9       2,803
-north row                11      3,746
-corridor 1, x = 615 um   4       136
+west strip               10      3,583
+east strip               14      4,256
+south row                9       2,866
+north row                12      3,672
+row between the SRAMs    1       1
+corridor 1, x = 615 um   4       138
 corridor 2, x = 1144 um  6       136
 corridor 3, x = 1697 um  4       136
 =======================  ======  =========
@@ -356,14 +358,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 19)  worst place                   left for the hub
+rail  our drop (run 20)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.03% (36.6 mV)    ``u_sram_b0_c1`` (851, 1322)  0.97% (17.4 mV)
+VDD   2.01% (36.3 mV)    ``u_sram_b0_c1`` (851, 1322)  0.99% (17.7 mV)
 VSS   2.04% (36.7 mV)    ``u_sram_b1_c2`` (1469, 522)  0.96% (17.3 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-168.8 mW or about 94 mA on each rail (run 19; 169.8 mW in release 1.2). That total counts the SRAMs more heavily than the specification does.
+169.1 mW or about 94 mA on each rail (run 20; 169.8 mW in release 1.2). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -373,21 +375,21 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 19, tt):
+The two ways of counting give these totals at the workload (run 20, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   68.2 mW      64.0 mW           132.2 mW
-the IR analysis                68.2 mW      100.6 mW          168.8 mW
+the specification, 8 mW each   68.5 mW      64.0 mW           132.5 mW
+the IR analysis                68.5 mW      100.6 mW          169.1 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 132.2 mW. The 168.8 mW of the IR analysis
+The hub's power budget should take 132.5 mW. The 169.1 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
 In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, and in
 release 1.2 (run 16) 133.2 and 169.8 mW. The clock trees took 25.0 mW in
-1.1, 19.7 mW in 1.2 and 19.5 mW in 1.3.
+1.1, 19.7 mW in 1.2 and 19.4 mW in 1.3.
 
 Limits of the function
 ======================
@@ -593,7 +595,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 19) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 20) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -616,10 +618,11 @@ against about 330 horizontal tracks in the gcell column of a met4 strap pair.
 After the clock tree the global route of run 11 exceeded the adjusted
 capacity by 971 tracks (1,415 after the timing repairs), nearly all in these
 strips, and by none of the real tracks. Release 1.2 exceeded it by 4,674
-tracks (5,395 after the repairs, run 16), and release 1.3 by 4,314 (4,558
-after the repairs, run 19), two thirds of it horizontal in the south row
-under the bank 0 SRAMs (*Terceira-MSTB floorplan*, *What carries the
-excess*).
+tracks (5,395 after the repairs, run 16). The first build of 1.3 exceeded
+it by 4,314 (4,558 after the repairs, run 19), two thirds of it horizontal
+in the south row under the bank 0 SRAMs, and release 1.3 by 3,062 (3,654
+after the repairs, run 20), 867 of it in the south row and 1,799 in the
+east strip (*Terceira-MSTB floorplan*, *The south row*).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed

@@ -48,7 +48,8 @@ After the timing work on both sides the design was 43,163 cells at
 removed (runs 14 and 15). Release 1.2 holds it in the RTL, which synthesizes
 to 43,394 cells, 66,274 placed with taps, clock trees and repairs (run 16).
 Release 1.3 adds 720 spare cells to the same netlist, 66,712 placed in all
-(run 19).
+on its first build (run 19) and 65,616 in its release run (run 20), whose
+clock gates are split before the tree and whose tree builder copies none.
 
 Symbols and framing
 ===================
