@@ -226,3 +226,15 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 46.0% floorplan, 57.8% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 20
+     - ``r20_release.rst``
+     - release 1.3 on ``fd0c7d5`` (gates split by span, placer seed 2),
+       whole sign-off with the record: SIGNOFF PASS, own checks pass,
+       hand-off built; released with the overflow aim missed
+     - +2.727 (ss, extracted)
+     - 0
+     - +0.105 (ff, shift); +0.129 (ff, func)
+     - 3,062 after the tree, 3,654 after repairs
+     - 0
+     - 46.0% floorplan, 57.6% end
+     - 4,444,663 (2403.04 x 1849.60 um)

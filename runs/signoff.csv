@@ -39,16 +39,16 @@ mstb,bench_skew_stream1_overflow,0
 mstb,bench_skew_stream1_underflow,0
 mstb,bench_workload_end_ns,65163
 mstb,bench_workload_start_ns,28797
-mstb,cell_area_um2,771048
+mstb,cell_area_um2,768951
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
-mstb,excepted_endpoints,1179
+mstb,excepted_endpoints,1181
 mstb,exceptions,24
-mstb,hold_slack_ns,0.137605
+mstb,hold_slack_ns,0.104844
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,168.784
-mstb,setup_slack_ns,2.13663
+mstb,power_mw,169.144
+mstb,setup_slack_ns,2.72677
 mstb,synth_cells,43394
-mstb,timed_endpoints,66503
-mstb,wire_length_um,5.00551e+06
+mstb,timed_endpoints,66432
+mstb,wire_length_um,5.01921e+06
