@@ -36,8 +36,9 @@ The aim of 971 tracks was release 1.0's flow on one placement: the same
 flow and code give 4,506 tracks on another placer seed. Counting the south
 row, where run 19's overflow lay, showed the write staging entries' clock
 branches running side by side along it; splitting every gate whose
-registers spread over 300 um took the row's excess from 2,565 to 867
-tracks. Most of what remains lies in the east strip, where the read side's
+registers spread over 300 um took the row's excess down on both seeds
+measured (seed 1: 2,565 to 1,801 tracks; seed 2: 2,273 to 867), and the
+whole excess after the tree down on four seeds of four. Most of what remains lies in the east strip, where the read side's
 data fills the strip on this placement. The `core_clk` tree's insertion at
 ss moves by up to 1 ns between placements around its 3.5 ns limit, and of
 four placer seeds only seed 2 met it with the split, with 130 ps to spare,
