@@ -360,7 +360,7 @@ than are planned. The 15 um between the sweep's 135 um and the 150 um
 reach leave room for half a group (20 um wide, three rows) or for what
 legalization moves it (at most 11.6 um in run 19), though not always for
 both, so the floorplan check judges the distance itself. In run 20 the
-farthest register lies 144.9 um from a spare of some kind (run 19: 144.5
+farthest register lies 144.1 um from a spare of some kind (run 19: 144.5
 um). The distance is the straight line
 between centres; the wire that a fix runs in rows and columns can be up to
 1.4 times as long.
@@ -523,8 +523,8 @@ extracted parasitics and the constraints' 5% derate, the SRAMs' clock pins
 among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.25 ns deep with
 0.17 ns of skew. The Gray groups show at most 0.001 ns of local skew at
 either corner. The 3.5 ns insertion limit is met with 130 ps to spare on
-this placement; the tree's insertion moves by up to 1 ns between placer
-seeds (*The south row*).
+this placement. Between placer seeds the tree's insertion moves by up to
+1.5 ns (*The south row*).
 
 Routing
 =======
@@ -670,7 +670,8 @@ so the spares do not explain the rest. What these trials did not undo
 tree) was not separated.
 The first build of 1.3 kept 1.2's clock structure, and its excess after
 the tree was 4,314 tracks (4,558 after the repairs, run 19), against the
-aim of 971, with 2,952 in the south row. *The south row* below counts what
+aim of 971, with 2,952 in the south row as the congestion report bounds
+it (2,565 under the bank 0 SRAMs). *The south row* below counts what
 the row carries and gives the change that release 1.3 made.
 
 The south row
@@ -702,7 +703,7 @@ spare cells           48     546       1%     120
 other logic           2,325  17,325    27%    10,699
 ====================  =====  ========  =====  ======
 
-They fill 43.6% of the row's 149,117 um2, the design's average. The nets
+They fill 43.6% of the row's 149,117 um2. The nets
 across the cut at x = 450 um, in the middle of the excess, at the first
 global route after the tree on four layouts: release 1.0's flow on 1.0's
 code (placer seeds 1 and 2), 1.0's flow on the 1.3 code (seed 1), and the
@@ -720,14 +721,17 @@ clock, ``core_clk`` above the gates   5      11     8      5      2
 scan enable, test mode, scan links    8      10     9      12     4
 other                                 10     9      12     11     11
 all, against 498 tracks               348    360    417    479    465
-router's excess in the row            212    246    745    2,565  2,273
+router's excess in the row (a)        212    246    745    2,565  2,273
 whole excess after the tree           971    4,506  2,185  4,314  5,298
 ====================================  =====  =====  =====  =====  =====
 
-About two thirds of the nets at the cut are driven by repair buffers; they
-belong to 395 distinct nets of the logic for 421 crossings, so the repairs
-do not multiply the crossings. The excess in the row is the sum of usage
-over capacity of its gcells in the router's report.
+(a) After the tree for the 1.3 flow. 1.0's flow kept only the report of
+its repaired route, so its three figures are after the repairs.
+
+The excess in the row is the sum of usage over capacity of its gcells in
+the router's report. Of the 421 signal nets at the cut in run 19, 323 are
+driven by repair buffers, but they belong to 395 nets of the logic, so the
+repairs add few crossings.
 
 Two changes since 1.0 fill the row. The 1.1 RTL change (the peak fill
 register) moved the placer to another arrangement of the staging (read
@@ -749,7 +753,7 @@ the nets that cross a gcell exceed its capacity the excess falls on met1,
 the layer with the least room: a gcell in the row keeps 14 to 17 of its 20
 horizontal tracks, the cells' own met1 shapes and pins taking the rest,
 while the halo band under the SRAMs keeps all 20. The clock does not crowd
-particular gcells: in run 19's report the row's overflowing gcells list
+particular gcells. In run 19's report the row's overflowing gcells list
 at most two clock nets for 65% of the row's excess, and five or more for
 18%, nearly half of that in the halo band at y = 172.5 um where the gates
 stood. It takes its
@@ -771,12 +775,14 @@ trial                                                         seed 1  seed 2
 1.3 with 1.1's tree rule (copies over 150 um, builder's)      3,739   2,366
 ============================================================  ======  ======
 
-The aim of 971 tracks was one placement of 1.0's flow: on seed 2 the same
-flow and code exceed by 4,506 tracks, 2,934 of them in the east strip. In
-the south row 1.0 held 212 and 246. The test ports' repair and the spares
-move the excess by less than the spread between seeds; without the test
-ports' repair after the tree the route stage's repair does the same work,
-and the excess after the repairs differs by -88 and +103 tracks.
+The aim of 971 tracks was one placement of 1.0's flow. On seed 2 the same
+flow and code exceed by 4,506 tracks after the tree and 4,017 after the
+repairs, and about 2,900 of the latter lie in the east strip. In the south
+row 1.0's reports after the repairs held 212 and 246. The test ports'
+repair and the spares move the excess by less than the spread between
+seeds. Without the test ports' repair after the tree the route stage's
+repair does the same work, and the excess after the repairs differs by
++103 and -88 tracks.
 
 Fixes in the row
 ~~~~~~~~~~~~~~~~
@@ -803,7 +809,11 @@ row held to 0.35, span, no builder copies         1,140/9,043   5,093/8,806
 gates at the register nearest their median        4,301/5,936   4,324/5,427   3.441/4.569
 median and span, no builder copies                2,676/2,665   2,997/3,412   3.784/4.284
 clock cells of size 4 and up                      4,477/5,100   4,868/5,274   3.897/3.677
+size 4 and up, span, no builder copies            4,639/3,213   3,847/3,298   (b)/3.807
 ================================================  ============  ============  ============
+
+(b) The routed repairs of seed 1 ended with limits still broken, so that
+layout was not finished.
 
 - *A gate for each SRAM column.* Each gate whose registers feed more than
   one SRAM column, found by query (the SRAM inputs that a register's
@@ -818,11 +828,11 @@ clock cells of size 4 and up                      4,477/5,100   4,868/5,274   3.
   (``gate_split span``). The staging branches across the cut went from 46
   to 16 (seed 1) and 13 (seed 2), and the row's excess from 2,565 and 2,273
   to 1,801 and 867 tracks. With the tree builder's own copies as well the
-  excess rose again; without them it fell
-  on each of four seeds (seeds 3 and 4: 2,403 to 2,083 and 5,261 to 4,094).
-  The same split for the gates that feed SRAM columns alone (the write
-  side) took more off the row but left the read side's deep branches, and
-  the tree came to 3.73 to 4.25 ns.
+  excess rose again. Without them it fell on each of four seeds, and on
+  seeds 3 and 4 from 2,403 to 2,083 and from 5,261 to 4,094 tracks. The
+  same split for the gates that feed SRAM columns alone (the write side)
+  left the read side's deep branches to the tree, which came to 3.73 to
+  4.25 ns.
 - *The row's density.* A partial blockage held the global placement to
   35% of cells under the first two SRAM columns (``row_density``). The row
   emptied, but the write side moved up the west strip, which overflowed
@@ -842,7 +852,7 @@ No change held the ``core_clk`` insertion limit on both seeds, and the
 insertion moved between seeds by more than any change moved it. The tree
 builder pads every branch to the deepest that it finds, and its
 own latency on the 1.3 flow was 3.05 to 4.11 ns over seeds 1 to 4, and
-3.05 to 4.33 ns with the span split, 0.27 to 0.55 ns below the routed
+3.05 to 4.33 ns with the span split, 0.32 to 0.50 ns below the routed
 insertion. The 1.3 flow of run 19 met the 3.5 ns limit on seeds 1 and 2 by
 34 and 12 ps, missed it on seed 3 (4.123 ns) and failed its routed repairs
 on seed 4; the span split met it on seed 2 by 130 ps and missed it on
@@ -854,11 +864,11 @@ placed on seed 2. In its release run (run 20) the excess after the tree is
 3,062 tracks and 3,654 after the repairs, the ``core_clk`` insertion at ss
 3.370 ns with 0.512 ns of skew, the clock power 19.44 mW, and every other
 aim that 1.3 holds is met. The overflow aim of 971 tracks is still missed
-and stays in ``signoff/pending``: of the 3,062 tracks, 867 lie in the south
+and stays in ``signoff/pending``. Of the 3,062 tracks, 867 lie in the south
 row under the bank 0 SRAMs and 1,798 vertical in the east strip (``make
 congestion``), where the read side's data fills the strip on this
-placement; the east strip held as much with run 19's flow on seed 2, and
-none of the fixes above was aimed at it.
+placement. The east strip held about as much with run 19's flow on seed 2,
+and none of the fixes above was aimed at it.
 
 Release 1.1 ECO
 ===============

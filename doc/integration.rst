@@ -145,14 +145,14 @@ clock         sinks   insertion  skew   mean   insertion  skew   mean
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.166 ns of the 3.161 ns
-mean, so at most 3.327 ns after the pin, which is 0.17 to 0.51 ns before a
+shorter. At ss our 844 port registers clock within 0.147 ns of the 3.109 ns
+mean, so at most 3.256 ns after the pin, which is 0.24 to 0.54 ns before a
 transmit block register at the full 3.5 ns. Fed from balanced points, that
 offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.161 ns at ss,
-1.225 ns at ff), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (3.109 ns at ss,
+1.190 ns at ff, run 20), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -283,7 +283,7 @@ Spare cells
 The base layers hold 60 groups of spare cells so that a later functional
 fix can be made in the metal layers alone. The groups stand in every
 region where registers are, in proportion to them, so that every register
-has a cell of each kind within 150 um (run 20: at most 144.9 um, centre to
+has a cell of each kind within 150 um (run 20: at most 144.1 um, centre to
 centre). Each group holds twelve cells:
 
 ==========  =============================  =========  ===================  =======================
@@ -621,8 +621,8 @@ strips, and by none of the real tracks. Release 1.2 exceeded it by 4,674
 tracks (5,395 after the repairs, run 16). The first build of 1.3 exceeded
 it by 4,314 (4,558 after the repairs, run 19), two thirds of it horizontal
 in the south row under the bank 0 SRAMs, and release 1.3 by 3,062 (3,654
-after the repairs, run 20), 867 of it in the south row and 1,799 in the
-east strip (*Terceira-MSTB floorplan*, *The south row*).
+after the repairs, run 20), 867 of it in the south row and 1,798 vertical
+in the east strip (*Terceira-MSTB floorplan*, *The south row*).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed

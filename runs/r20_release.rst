@@ -10,10 +10,10 @@ and ran::
         signoff run signoff/mstb.toml -D layout=build/flow --out build/flow/signoff --record
         make own-checks
 
-It ended with exit status 0 after 26 minutes 45 seconds: the flow about 6
-minutes (the tree 57 s, each sign-off extraction about 105 s), the sign-off
-about 19 minutes (DRC the longest check, 1,113 s), the own checks the
-rest. ``make clock-power``, ``make correlation``, ``make congestion``,
+It ended with exit status 0 after 26 minutes 45 seconds. The flow took
+about 7.7 minutes (the tree 57 s, each sign-off extraction about 105 s),
+the sign-off about 18.6 minutes (DRC the longest check, 1,113 s) and the
+own checks under a minute. ``make clock-power``, ``make correlation``, ``make congestion``,
 ``make row-count``, ``make row-count-bad``, ``make congestion-bad``, ``make
 spare-reach``, ``make readme-picture``, ``make picture`` and ``make
 handoff`` followed in the same folder. The record and the picture left the
@@ -111,7 +111,7 @@ IR drop, VDD / VSS                     2.04% / 2.05%           2.03% / 2.04%    
 cells after synthesis                  43,394                  43,394                  43,394
 spare cells, placed cells              none, 66,274            720, 66,712             720, 65,616
 clock gates on the trees               627                     607                     590
-spare reach, farthest register         none                    144.5 um                144.9 um
+spare reach, farthest register         none                    144.5 um                144.1 um
 utilization, floorplan / end           46.0% / 58.1%           46.0% / 57.8%           46.0% / 57.6%
 overflow after the tree / repairs      4,674 / 5,395           4,314 / 4,558           3,062 / 3,654
 south row excess (``make row-count``)  not counted             2,565                   867

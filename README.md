@@ -37,10 +37,10 @@ flow and code give 4,506 tracks on another placer seed. Counting the south
 row, where run 19's overflow lay, showed the write staging entries' clock
 branches running side by side along it; splitting every gate whose
 registers spread over 300 um took the row's excess down on both seeds
-measured (seed 1: 2,565 to 1,801 tracks; seed 2: 2,273 to 867), and the
-whole excess after the tree down on four seeds of four. Most of what remains lies in the east strip, where the read side's
+measured (from 2,565 to 1,801 tracks on seed 1 and from 2,273 to 867 on
+seed 2), and the whole excess after the tree down on all four seeds tried. Most of what remains lies in the east strip, where the read side's
 data fills the strip on this placement. The `core_clk` tree's insertion at
-ss moves by up to 1 ns between placements around its 3.5 ns limit, and of
+ss moves by up to 1.5 ns between placements around its 3.5 ns limit, and of
 four placer seeds only seed 2 met it with the split, with 130 ps to spare,
 so release 1.3 is placed on seed 2 (see *Release 1.3*).
 
@@ -70,11 +70,11 @@ estimates.
 | lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.105 ns, 2.213 ns at ss | 0.092, 2.042 | clock report |
 | clock power at the workload | at most 22.4 mW (goal) | 19.44 mW: `core_clk` 17.29, lanes 2.03, `pclk` 0.12 | 19.73 | sign-off `power`, `goals`, `make clock-power` |
 | power at the workload | at most 173.4 mW (goal) | 169.1 mW at tt | 169.8 | sign-off `power`, `goals` |
-| static IR drop | 3% per rail | 2.01% on VDD, 2.04% on VSS | 2.04%, 2.04% | sign-off `ir` |
+| static IR drop | 3% per rail | 2.01% on VDD, 2.04% on VSS | 2.04%, 2.05% | sign-off `ir` |
 | DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | clean | sign-off `drc`, `lvs` |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 112 ps at tt | all met | sign-off `electrical`, `clocks` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 | the same | sign-off |
-| spare cells | every register within 150 um of each kind | 60 groups, farthest register 144.9 um | none | floorplan check, `make spares` |
+| spare cells | every register within 150 um of each kind | 60 groups, farthest register 144.1 um | none | floorplan check, `make spares` |
 | global route overflow after the tree | release aim: at most 971 tracks (1.0) | **3,062 tracks, missed** (3,654 after the repairs; run 19: 4,314) | 4,674 (5,395) | router, `make congestion`, `make row-count` |
 | signals on met1 to met4, power on met4 and met5 | | as required | as required | sign-off `routing`, floorplan check |
 
@@ -233,7 +233,7 @@ release holds is met. Run 19 was the first build of 1.3 (commit
 | clock power, all trees | 19.73 mW | 19.48 mW | 19.44 mW |
 | power at the workload | 169.8 mW | 168.8 mW | 169.1 mW |
 | IR drop, VDD / VSS | 2.04% / 2.05% | 2.03% / 2.04% | 2.01% / 2.04% |
-| spare cells, farthest register | none | 720 in 60 groups, 144.5 um | 720 in 60 groups, 144.9 um |
+| spare cells, farthest register | none | 720 in 60 groups, 144.5 um | 720 in 60 groups, 144.1 um |
 | overflow after the tree / after the repairs | 4,674 / 5,395 | 4,314 / 4,558 | 3,062 / 3,654 |
 | of it in the south row (`make row-count`) | not counted | 2,565 | 867 |
 | utilization at the end | 58.1% | 57.8% | 57.6% |
@@ -263,24 +263,26 @@ bank 0 SRAMs. Counted across the row, 479 nets crossed a cut against 498
 adjusted tracks: the data into and out of the write staging, the write
 side's control, and 46 clock branches of the sixteen staging entries,
 whose gates stood on the edge of the south-west SRAM. Five trials separated
-what changed since 1.0, and twelve tried fixes, each on placer seeds 1 and
+what changed since 1.0, and thirteen tried fixes, each on placer seeds 1 and
 2: a gate for each SRAM column (worse), gates split by span (the row's
 excess down by 30 to 62% on both seeds), the split for the write side's
 gates alone, the row held to 35% of cells (the excess moved up the west
 strip), gates at their median register, and clock cells of size 4 and up.
-Every change to the tree moved the `core_clk` insertion by more than it
-gained: release 1.0's 971 tracks and the 3.5 ns insertion limit were both
-met on some placements and missed on others. The split met the limit on
-seed 2, one of four seeds tried, and 1.3's earlier structure on seeds 1
-and 2 by 34 and 12 ps.
+No change kept the `core_clk` insertion within its limit on both seeds, and
+the insertion moved more between seeds than any change moved it. Release
+1.0's 971 tracks, too, were one placement among several. The split met the
+limit on seed 2, one of four seeds tried, and 1.3's earlier structure met
+it on seeds 1 and 2 by 34 and 12 ps.
 
-What was not run or checked, beyond 1.2's list: the release bars; the east
-strip's share of the overflow; the insertion limit on other placements,
-which a later change may move; a fix of 30 gates and 4 flops reaches its
-spares at 175 to 347 um (median by unit), not within 150 um (design review
-D2); the spares' reach is a straight line, and their wire up to 1.4 times
-longer (D3); the flow's own extraction reads func setup 155 ps below the
-sign-off's on one read side path, and why was not looked into.
+What was not run or checked, beyond 1.2's list:
+
+- the release bars, and the east strip's share of the overflow;
+- the insertion limit on other placements, which a later change may move;
+- a fix of 30 gates and 4 flops reaches its spares at 175 to 347 um
+  (median by unit), not within 150 um (design review D2), and the spares'
+  reach is a straight line, their wire up to 1.4 times longer (D3);
+- the flow's own extraction reads func setup 155 ps below the sign-off's
+  on one read side path, and the cause was not looked into.
 
 ## Release 1.2
 
