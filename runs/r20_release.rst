@@ -175,6 +175,13 @@ path from a control FIFO's head register to a filler register; the routed
 repairs time on the sign-off's parasitics, so they were not misled by it.
 Why the two extractions differ on that path was not looked into.
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``e873f50`` (the documents and records of
+this release on top of ``fd0c7d5``) with an empty ``HOME`` passed 8 of 8
+steps in 2 minutes 24 seconds.
+
 Not run or unchecked
 ====================
 
