@@ -815,6 +815,13 @@ size 4 and up, span, no builder copies            4,639/3,213   3,847/3,298   (b
 (b) The routed repairs of seed 1 ended with limits still broken, so that
 layout was not finished.
 
+The ``core_clk`` skew at ss on the same layouts ran from 0.35 to 0.82 ns
+against its 0.6 ns limit (run 19's flow 0.514 and 0.433 ns, the span split
+0.644 and 0.512 ns). Every layout that missed the skew limit also missed
+the insertion limit. Clock power was read on the released layout alone,
+19.44 mW at the workload against 19.48 mW in run 19, since the trial
+layouts were not kept.
+
 - *A gate for each SRAM column.* Each gate whose registers feed more than
   one SRAM column, found by query (the SRAM inputs that a register's
   output reaches through logic and at most two more registers), gets a
