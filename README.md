@@ -272,7 +272,7 @@ No change kept the `core_clk` insertion within its limit on both seeds, and
 the insertion moved more between seeds than any change moved it. Release
 1.0's 971 tracks, too, were one placement among several. The split met the
 limit on seed 2, one of four seeds tried, and 1.3's earlier structure met
-it on seeds 1 and 2 by 34 and 12 ps.
+it on seeds 1 and 2 by 34 and 12 ps and missed it on seeds 3 and 4.
 
 What was not run or checked, beyond 1.2's list:
 
