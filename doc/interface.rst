@@ -68,8 +68,8 @@ APB
 
 The bridge is an APB3 slave on ``pclk``. Each transfer crosses into ``core_clk``
 and back, so the access phase holds ``apb_ready`` low for several ``pclk``
-cycles. ``apb_slverr`` is high for an address that no register uses and for any
-transfer while the core is in reset. Registers are 32 bits and byte addresses
+cycles. ``apb_slverr`` is high for an address that no register uses, for a
+write to a read-only address and for any transfer while the core is in reset. Registers are 32 bits and byte addresses
 are multiples of 4. ``apb_ready`` is low while ``presetn`` is low.
 
 Registers
@@ -127,15 +127,21 @@ address        type  table
 0x400 - 0x4FC  RW    upstream, pending copy: entry t at 0x400 + 4t
 0x500 - 0x5FC  RW    port 0, pending copy
 0x600 - 0x6FC  RW    port 1, pending copy
-0x800 - 0x8FC  RO    upstream, active copy
-0x900 - 0x9FC  RO    port 0, active copy
-0xA00 - 0xAFC  RO    port 1, active copy
+0x800 - 0x8FC  RO    upstream, active copy; a write answers with ``apb_slverr``
+                     (new in 1.3.1)
+0x900 - 0x9FC  RO    port 0, active copy; a write answers with ``apb_slverr``
+                     (new in 1.3.1)
+0xA00 - 0xAFC  RO    port 1, active copy; a write answers with ``apb_slverr``
+                     (new in 1.3.1)
 =============  ====  ===========================================================
 
 Each entry is [2:0] stream and [3] enable. Entry 0 of each table is read and
 written like the others and ignored by the hardware.
 
-Types: RO reads only, and writes to it are ignored without error. RW reads back
+Types: RO reads only. A write to an RO address changes nothing and answers
+with ``apb_slverr``, new in 1.3.1 (release 1.3 and earlier ignored it without
+error). The RO addresses are ``ID``, ``PARAMS``, ``STATUS``, each stream's
+``LEVEL`` and ``CHUNK``, and the three active tables, entry 0 included. RW reads back
 what was written. RW1S sets the bits written as 1. CNT is a counter that a write
 clears. PEAK holds the largest value seen, and a write of any data clears it.
 Unused bits read 0. Stream blocks at or above ``STREAMS`` and all other unused
@@ -157,7 +163,10 @@ case                                             outcome
 ===============================================  =================================================
 APB write to a pending table in the cycle that   the new active table holds the value from
 copies it to the active one                      before the write; the write stays pending
-APB write to an active table                     ignored, as for every RO address
+APB write to an active table                     changes nothing and answers with
+                                                 ``apb_slverr``, as for every RO address
+APB write to an active table in the cycle that   the copy is made; the write changes nothing
+copies the pending table to it                   and answers with ``apb_slverr``
 counter read while it counts                     the value at one core edge, no tear
 counter clear in a cycle with events             the counter takes that cycle's event count
 ``EB_PEAK`` write in a cycle with a new peak     each field takes that cycle's fill, so the
@@ -179,6 +188,13 @@ releases                                         synchronized reset has released
                                                  request arrives, else with ``apb_slverr``
 access in the first cycle after ``presetn``      taken normally
 releases
+write to an RO address in the first cycle after  answers with ``apb_slverr`` and changes
+``core_rst_n`` releases                          nothing, whether the core's synchronized reset
+                                                 has released by the time the request arrives
+                                                 or not
+write to an RO address in the first cycle after  waits in its access phase until the bridge's
+``presetn`` releases                             settle window ends, then answers with
+                                                 ``apb_slverr`` and changes nothing
 lane symbols in the first cycle after            written; the lane realigns on the next SR
 ``rx_rst<n>_n`` releases
 ``EB_PEAK`` read in the first cycle after        the peaks from before the reset, or larger
