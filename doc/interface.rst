@@ -192,9 +192,8 @@ write to an RO address in the first cycle after  answers with ``apb_slverr`` and
 ``core_rst_n`` releases                          nothing, whether the core's synchronized reset
                                                  has released by the time the request arrives
                                                  or not
-write to an RO address in the first cycle after  waits in its access phase until the bridge's
-``presetn`` releases                             settle window ends, then answers with
-                                                 ``apb_slverr`` and changes nothing
+write to an RO address in the first cycle after  taken normally, as any access then; it
+``presetn`` releases                             answers with ``apb_slverr`` and changes nothing
 lane symbols in the first cycle after            written; the lane realigns on the next SR
 ``rx_rst<n>_n`` releases
 ``EB_PEAK`` read in the first cycle after        the peaks from before the reset, or larger
