@@ -54,73 +54,87 @@ proc find_register {rtl_name} {
     return $::register($rtl_name)
 }
 
-# signals of the 1.3 netlist, each placed at its driver
+# Signals of the 1.3 netlist, each placed at its driver. The driver's slew
+# and load at ss on the sign-off parasitics bound the wire that the patch
+# can add to its net (about 15 ns a pF for the address registers 8 and 10,
+# which broke the 0.75 ns limit with 150 um more wire, 8 for 2 to 5).
 array set signal_net {}
 array set fixed_point {}
-foreach {signal source} $eco_sources {
-    lassign $source rtl_name pin
+proc register_net {rtl_name pin} {
     set iterm [[find_register $rtl_name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         fail "$rtl_name/$pin is on no net"
     }
-    set signal_net($signal) [$iterm getNet]
-    set fixed_point($signal) [list [center [net_driver $signal_net($signal)]]]
+    return [$iterm getNet]
 }
 
-# new signals, each placed at the registers that it drives
+# The one cell of the given function whose inputs are exactly these nets
+proc gate_of_nets {function nets} {
+    set pattern [dict get {inv {__(clk)?inv_\d+$} nor2 {__nor2_\d+$}} $function]
+    set found {}
+    foreach load [[lindex $nets 0] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![regexp $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getNet
+        }]
+        if {[lsort $inputs] eq [lsort $nets]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+foreach {signal source} $eco_sources {
+    lassign $source rtl_name pin function other
+    set signal_net($signal) [register_net $rtl_name $pin]
+    if {$function ne ""} {
+        set nets [list $signal_net($signal)]
+        if {$function eq "nor2"} {
+            lappend nets [register_net $other Q]
+        }
+        set cells [gate_of_nets $function $nets]
+        if {[llength $cells] != 1} {
+            fail "[llength $cells] cells are the $function of $rtl_name $other, where $signal needs exactly one"
+        }
+        set signal_net($signal) [[output_pin [lindex $cells 0]] getNet]
+    }
+    set driver [net_driver $signal_net($signal)]
+    set fixed_point($signal) [list [center $driver]]
+    set net [get_nets [$signal_net($signal) getName]]
+    set slew [get_property [get_pins -of_objects $net -filter "direction == output"] slew_max]
+    set load [get_property $net capacitance]
+    puts [format "eco: %s from %s, slew %.3f ns at %.1f fF, %.1f ns a pF" $signal [plain_name [$driver getName]] \
+        $slew [expr {$load * 1e3}] [expr {$slew / $load}]]
+}
+
+# new signals and the gates that drive them
 array set producer {}
-array set consumers {}
 foreach gate $eco_gates {
     lassign $gate name kind inputs output
     if {[info exists signal_net($output)] || [info exists producer($output)]} {
         fail "signal $output is driven twice"
     }
     set producer($output) $name
-    set fixed_point($output) {}
 }
 foreach gate $eco_gates {
     lassign $gate name kind inputs output
     foreach {pin signal} $inputs {
-        if {$signal eq "high"} {
-            continue
-        }
-        if {![info exists signal_net($signal)] && ![info exists producer($signal)]} {
+        if {$signal ne "high" && ![info exists signal_net($signal)] && ![info exists producer($signal)]} {
             fail "gate $name reads $signal, which nothing drives"
         }
-        lappend consumers($signal) $name
     }
 }
+set sink_points {}
 foreach sink $eco_sinks {
     lassign $sink rtl_name pin signal
     if {![info exists producer($signal)]} {
         fail "sink $rtl_name/$pin reads $signal, which no gate drives"
     }
-    lappend fixed_point($signal) [center [find_register $rtl_name]]
-}
-
-# Each gate's cells of the 1.3 netlist and its fellow gates: the drivers
-# of its inputs and the loads of its output.
-array set gate_kind {}
-array set gate_fixed {}
-array set gate_links {}
-foreach gate $eco_gates {
-    lassign $gate name kind inputs output
-    set gate_kind($name) $kind
-    set gate_fixed($name) $fixed_point($output)
-    set gate_links($name) {}
-    foreach {pin signal} $inputs {
-        if {$signal eq "high"} {
-            continue
-        }
-        if {[info exists producer($signal)]} {
-            lappend gate_links($name) $producer($signal)
-        } else {
-            lappend gate_fixed($name) {*}$fixed_point($signal)
-        }
-    }
-    if {[info exists consumers($output)]} {
-        lappend gate_links($name) {*}$consumers($output)
-    }
+    lappend sink_points [center [find_register $rtl_name]]
 }
 
 # free spares: output open, every input on the group's high net
@@ -143,114 +157,51 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Gate points: each at the mean of its fixed cells, weighted three times,
-# and of its fellow gates, so that a chain of gates between two far
-# registers does not spread evenly along the way.
-array set point {}
-foreach gate $eco_gates {
-    set name [lindex $gate 0]
-    set sum_x 0
-    set sum_y 0
-    foreach p $gate_fixed($name) {
-        incr sum_x [lindex $p 0]
-        incr sum_y [lindex $p 1]
-    }
-    set count [llength $gate_fixed($name)]
-    if {$count > 0} {
-        set point($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-}
-for {set round 0} {$round < 50} {incr round} {
-    foreach gate $eco_gates {
-        set name [lindex $gate 0]
-        set sum_x 0.0
-        set sum_y 0.0
-        set weight 0
-        foreach p $gate_fixed($name) {
-            set sum_x [expr {$sum_x + 3 * [lindex $p 0]}]
-            set sum_y [expr {$sum_y + 3 * [lindex $p 1]}]
-            incr weight 3
-        }
-        foreach other $gate_links($name) {
-            if {[info exists point($other)]} {
-                set sum_x [expr {$sum_x + [lindex $point($other) 0]}]
-                set sum_y [expr {$sum_y + [lindex $point($other) 1]}]
-                incr weight
-            }
-        }
-        if {$weight > 0} {
-            set point($name) [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
-        }
-    }
-}
-
-# Spares: first the nearest free one of its kind to each gate's point,
-# then each gate in turn takes the free spare of its kind with the least
-# distance to its fixed cells and chosen fellows, until none moves.
+# Each gate, in the list's order, takes the free spare of its kind nearest
+# to the middle of the cells that the list puts it near: drivers of the
+# signals named there, the chosen spares of the gates named, and the sink
+# registers for "sink".
 array set chosen {}
 array set taken {}
-proc gate_cost {name candidate} {
-    set here [center $candidate]
-    set cost 0
-    foreach p $::gate_fixed($name) {
-        incr cost [distance $here $p]
-    }
-    foreach other $::gate_links($name) {
-        if {[info exists ::chosen($other)]} {
-            incr cost [distance $here [center $::chosen($other)]]
+foreach gate $eco_gates {
+    lassign $gate name kind inputs output near
+    set points {}
+    foreach item $near {
+        if {$item eq "sink"} {
+            lappend points {*}$sink_points
+        } elseif {[info exists chosen($item)]} {
+            lappend points [center $chosen($item)]
+        } elseif {[info exists fixed_point($item)]} {
+            lappend points {*}$fixed_point($item)
+        } else {
+            fail "gate $name is to sit near $item, which is no signal of the 1.3 netlist, no earlier gate and no sink"
         }
     }
-    return $cost
-}
-foreach gate $eco_gates {
-    lassign $gate name kind
-    if {![info exists free($kind)]} {
-        fail "no free spare of kind $kind"
+    if {[llength $points] == 0} {
+        fail "gate $name names nothing to sit near"
     }
+    set target [list [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]]
     set best ""
-    foreach candidate $free($kind) {
+    foreach candidate [expr {[info exists free($kind)] ? $free($kind) : {}}] {
         if {[info exists taken([$candidate getName])]} {
             continue
         }
-        set d [distance [center $candidate] $point($name)]
+        set d [distance [center $candidate] $target]
         if {$best eq "" || $d < $best_distance} {
             set best $candidate
             set best_distance $d
         }
     }
     if {$best eq ""} {
-        fail "the spares of kind $kind ran out at gate $name"
+        fail "no free spare of kind $kind is left for gate $name"
     }
     set chosen($name) $best
     set taken([$best getName]) $name
 }
-for {set pass 1} {$pass <= 10} {incr pass} {
-    set moves 0
-    foreach gate $eco_gates {
-        lassign $gate name kind
-        set best $chosen($name)
-        set best_cost [gate_cost $name $best]
-        foreach candidate $free($kind) {
-            if {[info exists taken([$candidate getName])]} {
-                continue
-            }
-            set cost [gate_cost $name $candidate]
-            if {$cost < $best_cost} {
-                set best $candidate
-                set best_cost $cost
-            }
-        }
-        if {$best ne $chosen($name)} {
-            unset taken([$chosen($name) getName])
-            set chosen($name) $best
-            set taken([$best getName]) $name
-            incr moves
-        }
-    }
-    puts "eco: spare choice pass $pass, $moves gates moved"
-    if {$moves == 0} {
-        break
-    }
+
+foreach gate $eco_gates {
+    puts "eco: [lindex $gate 0] on [$chosen([lindex $gate 0]) getName]"
 }
 
 # The router keeps every wire that the edits leave alone.
@@ -316,9 +267,33 @@ if {$antenna_nets > 0} {
     fail "antenna violations after the patch"
 }
 
-# The used spares keep dont_touch, like the free ones.
+# Slews, loads and fanouts on the flow's own extraction, which read them
+# within about 1% of sign-off's on the 1.3 layout. No cell can be added,
+# so a broken limit is mended in the gate list.
+foreach {side corner} [list max $slow_corner min $fast_corner] {
+    extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $side])
+    set spef [file join $results eco_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
+}
+lift_test_ports
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports eco_limits.txt]
+hold_test_ports
+puts "eco: $limit_violations slew, capacitance and fanout violations"
+if {$limit_violations > 0} {
+    fail "limits broken after the patch, see [file join $reports eco_limits.txt]"
+}
+
+# The used spares and the tie nets that they left keep dont_touch, like the
+# free ones.
 foreach gate $eco_gates {
-    set_dont_touch [get_cells [$chosen([lindex $gate 0]) getName]]
+    set inst $chosen([lindex $gate 0])
+    set_dont_touch [get_cells [$inst getName]]
+    regexp {^(spare_g\d+)_} [$inst getName] -> group
+    set_dont_touch [get_nets ${group}_high]
 }
 
 # the spares used, with the distance to each cell that they join
