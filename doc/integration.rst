@@ -338,6 +338,13 @@ new cells. Each spare kind drives 150 um of wire at ss in the time that the
 floorplan document gives (*Spare cells*), and the fix must be signed off
 with ``[frozen]`` holding the base layers.
 
+The change script also writes the list of spares that it used, and the
+floorplan check and ``make spares`` judge the changed layout against that
+list and the fix's gate list (*Terceira-MSTB floorplan*, *Checks*). The
+spares used by release 1.3.1 are listed in ``build/eco/reports/spares.txt``
+with their groups and places, and the reach of the spares that remain free
+is given there by unit.
+
 Power
 =====
 
