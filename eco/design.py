@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the ECO's design description: the base one with its sources and
-bench files taken from the patched copy, and the runs that the patch adds."""
+bench files taken from the patched copy, and each bench run that the patch
+changes given as OLD=NEW."""
 
 import argparse
 import json
@@ -12,7 +13,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("runs", nargs="*")
+    parser.add_argument("runs", nargs="*", metavar="OLD=NEW")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -27,10 +28,12 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    for run in args.runs:
-        if run in design["bench"]["plusargs"]:
-            sys.exit(f"design: {run} is already a run of the base design")
-        design["bench"]["plusargs"].append(run)
+    runs = design["bench"]["plusargs"]
+    for change in args.runs:
+        old, separator, new = change.partition("=+")
+        if not separator or old not in runs:
+            sys.exit(f"design: {change} names no run of the base design")
+        runs[runs.index(old)] = "+" + new
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

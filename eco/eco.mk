@@ -9,8 +9,9 @@ ECO_PATCH = eco/ro_error.patch
 ECO_BASE_SOURCES = $(shell find rtl model tb -type f | sort)
 ECO_CONFIG = signoff/mstb_ro_error.toml
 ECO_NAME = mstb_ro_error
-# the bench runs that the patch adds to the design's list
-ECO_TESTS = +test=read_only
+# The patch adds its test to the run of the apb test, since the sign-off
+# command takes at most 12 runs and the design has 12.
+ECO_TESTS = +test=apb=+test=apb,read_only
 
 # the patched sources and their design description
 $(eval $(call content_stamp,eco_src,$(ECO_PATCH) $(ECO_BASE_SOURCES) design.json eco/design.py,$(ECO_TESTS),$(ECO_BUILD)))

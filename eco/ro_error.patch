@@ -49,3 +49,618 @@
      end
    end
  
+diff --git a/tb/mstb_tb.sv b/tb/mstb_tb.sv
+index 2dad51e..9137b58 100644
+--- a/tb/mstb_tb.sv
++++ b/tb/mstb_tb.sv
+@@ -240,7 +240,23 @@ module mstb_tb;
+     apb_reset_seen = apb_reset_seen || bus.presetn === 1'b0;
+   end
+ 
++  // A run may hold several tests, named in +test with commas between them,
++  // because the sign-off takes twelve runs at most. Each test gets a new
++  // bench object and starts from its own power-on.
++  function automatic void split_tests(string list, ref string names[$]);
++    int first;
++    first = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        names.push_back(list.substr(first, i - 1));
++        first = i + 1;
++      end
++    end
++  endfunction
++
+   initial begin
++    string test_list;
++    string tests[$];
+     string test_name;
+     real period;
+     real limit;
+@@ -250,9 +266,11 @@ module mstb_tb;
+     core_reset_edges = 0;
+     apb_reset_seen = 1'b0;
+     last_core_edge = 0.0;
+-    if (!$value$plusargs("test=%s", test_name)) begin
+-      test_name = "workload";
++    if (!$value$plusargs("test=%s", test_list)) begin
++      test_list = "workload";
+     end
++    split_tests(test_list, tests);
++    test_name = tests[0];
+     core_period = 12.121;
+     if ($value$plusargs("period_ns=%f", period)) begin
+       core_period = period;
+@@ -286,16 +304,39 @@ module mstb_tb;
+       bench.link.skew_lane(n, offsets[n]);
+     end
+ 
+-    limit = 400000.0;
++    limit = 400000.0 * tests.size();
+     fork
+       begin
+         #(limit);
+-        bench.fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit));
++        bench.fail($sformatf("watchdog: %s still running after %0.0f ns", bench.test_name, limit));
++        bench.report();
+         bench.finish_run();
+       end
+     join_none
+ 
+     bench.run();
++    for (int i = 1; i < tests.size(); i++) begin
++      int failures;
++
++      // The next run takes over with the core in reset and the ports quiet.
++      // The reset falls between core edges, because one that meets an edge
++      // leaves valid to the edge after.
++      @(posedge bus.core_clk);
++      #(core_period / 2.0);
++      bus.core_rst_n = 1'b0;
++      repeat (2) begin
++        @(posedge bus.core_clk);
++      end
++      #1.0;
++      failures = bench.failures;
++      bench = new(bus, tests[i], core_period);
++      bench.failures = failures;
++      for (int n = 0; n < 4; n++) begin
++        bench.link.skew_lane(n, offsets[n]);
++      end
++      bench.run();
++    end
++    bench.finish_run();
+   end
+ 
+ endmodule
+diff --git a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
+index 53f9053..2635eab 100644
+--- a/tb/mstb_tb_pkg.sv
++++ b/tb/mstb_tb_pkg.sv
+@@ -682,6 +682,15 @@ package mstb_tb_pkg;
+     logic [31:0] peaks_seen;
+     real lane_stretch[4];
+ 
++    // port 0's last ACT header: core_cycles at its edge, and the edge's time
++    int act_cycle;
++    realtime act_time;
++    int setup_cycle;
++
++    // register image by word address, before and after
++    logic [11:0] image_addresses[$];
++    logic [31:0] register_image[2][1024];
++
+     function new(virtual mstb_tb_if vif, string test_name, real core_period);
+       this.vif = vif;
+       this.test_name = test_name;
+@@ -829,12 +838,32 @@ package mstb_tb_pkg;
+       apb_busy = 1'b0;
+     endtask
+ 
++    // Addresses that no register uses, for the stream count read from PARAMS
++    function bit register_unused(logic [11:0] address);
++      logic [11:0] word;
++      word = {address[11:2], 2'b00};
++      if (word < 12'h100) begin
++        return !(word inside {ADDR_ID, ADDR_PARAMS, ADDR_CTRL, ADDR_CHANGE, ADDR_STATUS,
++                              ADDR_EB_PEAK, ADDR_ALIGN_LOSS, ADDR_MALFORMED, ADDR_ACT_SEEN});
++      end
++      if (word < 12'h400) begin
++        return int'((word - 12'h100) / 12'h40) >= cfg.streams || word[5:0] > STREAM_CHUNK[5:0];
++      end
++      return (word >= 12'h700 && word < 12'h800) || word >= 12'hB00;
++    endfunction
++
++    function bit write_refused(logic [11:0] address);
++      return register_read_only(address, cfg.streams) || register_unused(address);
++    endfunction
++
++    // The answer follows the register map: slverr for a read-only or unused
++    // address, and none for any other.
+     task reg_write(input logic [11:0] address, input logic [31:0] value);
+       logic [31:0] rdata;
+       bit slverr;
+       apb_access(1'b1, address, value, rdata, slverr, 1'b0);
+-      if (slverr) begin
+-        fail($sformatf("write of %08h to %03h answered slverr", value, address));
++      if (slverr !== write_refused(address)) begin
++        fail($sformatf("write of %08h to %03h answered slverr %0b", value, address, slverr));
+       end
+     endtask
+ 
+@@ -1309,7 +1338,7 @@ package mstb_tb_pkg;
+       end
+     endfunction
+ 
+-    task finish_run();
++    function void report();
+       $display("summary of %s at %0.0f ns, %0d core cycles", test_name, $realtime, core_cycles);
+       for (int s = 0; s < used_streams; s++) begin
+         $display("  %s", models[s].summary());
+@@ -1319,6 +1348,9 @@ package mstb_tb_pkg;
+                  p, monitors[p].words, monitors[p].mtps, monitors[p].acts, monitors[p].data_slots,
+                  monitors[p].control_slots, monitors[p].stuff_slots);
+       end
++    endfunction
++
++    task finish_run();
+       if (failures == 0) begin
+         $display("BENCH PASS");
+       end else begin
+@@ -2245,7 +2277,7 @@ package mstb_tb_pkg;
+       logic [11:0] unmapped[$];
+       power_on();
+ 
+-      // RO: ID and PARAMS ignore writes without error
++      // RO: writes to ID and PARAMS are refused
+       reg_write(ADDR_ID, 32'h0);
+       reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+       reg_write(ADDR_PARAMS, 32'hFFFF_FFFF);
+@@ -2280,7 +2312,7 @@ package mstb_tb_pkg;
+         reg_expect(stream_address(s, STREAM_LEVEL), 32'h0, "LEVEL after a write");
+       end
+ 
+-      // tables: pending RW with a 4-bit entry, active RO
++      // tables: pending RW with a 4-bit entry, active RO and refused
+       reg_write(TABLE_UPSTREAM, 32'hFFFF_FFFF);
+       reg_expect(TABLE_UPSTREAM, 32'hF, "upstream entry 0");
+       reg_write(TABLE_PORT0 + 12'h0FC, 32'h0000_000A);
+@@ -2452,6 +2484,426 @@ package mstb_tb_pkg;
+       end
+     endtask
+ 
++    // read-only addresses
++
++    // Sets PORT0_COMMIT and waits for the ACT header at port 0.
++    task commit_port0();
++      int acts;
++      int waited;
++      monitors[0].expect_commit();
++      acts = monitors[0].acts;
++      fork
++        begin
++          waited = 0;
++          while (monitors[0].acts == acts && waited < 400) begin
++            @(posedge vif.core_clk);
++            #0.1;
++            waited++;
++          end
++          act_cycle = core_cycles;
++          act_time = $realtime - 0.1;
++        end
++        reg_write(ADDR_CHANGE, 32'h2);
++      join
++      if (monitors[0].acts == acts) begin
++        fail("no ACT header at port 0 after PORT0_COMMIT");
++      end
++    endtask
++
++    // A write whose setup phase is sampled at the first pclk edge that lies
++    // at least target core cycles after the ACT header. The offset given
++    // back is the number of core edges from the ACT header to that pclk edge.
++    task write_after_act(input int target, input logic [11:0] address, input logic [31:0] data,
++                         output int offset, output bit slverr);
++      logic [31:0] rdata;
++      @(posedge vif.pclk);
++      while ($realtime + PCLK_PERIOD < act_time + target * core_period * core_stretch) begin
++        @(posedge vif.pclk);
++      end
++      #1.0;
++      fork
++        begin
++          @(posedge vif.pclk);
++          #0.1;
++          setup_cycle = core_cycles;
++        end
++      join_none
++      apb_access(1'b1, address, data, rdata, slverr, 1'b1);
++      offset = setup_cycle - act_cycle;
++    endtask
++
++    // A write to port 0's active table in the cycle that copies the pending
++    // table into it. The pins do not show that cycle, so it is found from
++    // pending writes first: one that lands before the copy is taken into
++    // the active table, and one in the copy cycle or later is not. An active
++    // write sent at the first offset that misses lands in the copy cycle,
++    // since every write takes the same path through the bridge.
++    task aim_copy_write();
++      localparam int TARGETS = 12;
++      localparam int ATTEMPTS = 12;
++      logic [31:0] value;
++      logic [3:0] old_entry;
++      logic [3:0] probe_entry;
++      logic [3:0] entry_63;
++      bit slverr;
++      int offset;
++      int last_early;
++      int first_late;
++      int copy_offset;
++      int hits;
++
++      // Pending writes from 1 to 12 core cycles after ACT, then again at the
++      // first offset not yet seen, since a pclk edge can step over one.
++      last_early = -1;
++      first_late = 1 << 30;
++      for (int attempt = 0; attempt < TARGETS + ATTEMPTS; attempt++) begin
++        int target;
++        if (attempt >= TARGETS && first_late == last_early + 1) begin
++          break;
++        end
++        target = (attempt < TARGETS) ? attempt + 1 : last_early + 1;
++        old_entry = 4'(attempt % 8);
++        probe_entry = 4'(8 + attempt % 8);
++        reg_write(TABLE_PORT0, {28'b0, old_entry});
++        cfg.port_pending[0][0] = old_entry;
++        commit_port0();
++        write_after_act(target, TABLE_PORT0, {28'b0, probe_entry}, offset, slverr);
++        cfg.port_pending[0][0] = probe_entry;
++        poll(ADDR_CHANGE, 32'h2, 32'h0, 20, "PORT0_COMMIT");
++        reg_read(ACTIVE_PORT0, value);
++        if (value === {28'b0, probe_entry}) begin
++          if (offset > last_early) begin
++            last_early = offset;
++          end
++        end else if (value === {28'b0, old_entry}) begin
++          if (offset < first_late) begin
++            first_late = offset;
++          end
++        end else begin
++          fail($sformatf("port 0 active entry 0 reads %08h after a copy, expected %0h or %0h", value,
++                         old_entry, probe_entry));
++        end
++      end
++      if (last_early < 0 || first_late != last_early + 1) begin
++        fail($sformatf("no copy cycle: pending writes taken up to %0d, missed from %0d core cycles after ACT",
++                       last_early, first_late));
++        return;
++      end
++      copy_offset = first_late;
++
++      // Active entry 63 written in the copy cycle, while the copy gives slot
++      // 63 to stream 0 or takes it back. The copy must be made and the write
++      // refused, so the port follows the new table.
++      hits = 0;
++      for (int attempt = 0; attempt < ATTEMPTS && hits < 2; attempt++) begin
++        old_entry = 4'(attempt % 8);
++        entry_63 = attempt[0] ? 4'h0 : 4'h8;
++        reg_write(TABLE_PORT0, {28'b0, old_entry});
++        reg_write(TABLE_PORT0 + 12'h0FC, {28'b0, entry_63});
++        cfg.port_pending[0][0] = old_entry;
++        cfg.port_pending[0][63] = entry_63;
++        commit_port0();
++        write_after_act(copy_offset, ACTIVE_PORT0 + 12'h0FC, 32'hF, offset, slverr);
++        if (slverr !== 1'b1) begin
++          fail($sformatf("write to port 0 active entry 63, %0d core cycles after ACT, answered without slverr",
++                         offset));
++        end
++        if (offset == copy_offset) begin
++          hits++;
++        end
++        poll(ADDR_CHANGE, 32'h2, 32'h0, 20, "PORT0_COMMIT");
++        reg_expect(ACTIVE_PORT0 + 12'h0FC, {28'b0, entry_63},
++                   "port 0 active entry 63 after a write in its copy");
++        reg_expect(ACTIVE_PORT0, {28'b0, old_entry}, "port 0 active entry 0 after the copy");
++        reg_expect(TABLE_PORT0 + 12'h0FC, {28'b0, entry_63}, "port 0 pending entry 63 after the copy");
++      end
++      $display("FIGURE read_only_copy_offset %0d", copy_offset);
++      $display("FIGURE read_only_copy_hits %0d", hits);
++      if (hits == 0) begin
++        fail($sformatf("no write to the active table landed %0d core cycles after ACT in %0d attempts",
++                       copy_offset, ATTEMPTS));
++      end
++    endtask
++
++    task take_image(input int which);
++      logic [31:0] value;
++      if (image_addresses.size() == 0) begin
++        image_addresses = '{ADDR_ID, ADDR_PARAMS, ADDR_CTRL, ADDR_CHANGE, ADDR_STATUS, ADDR_EB_PEAK,
++                            ADDR_ALIGN_LOSS, ADDR_MALFORMED, ADDR_ACT_SEEN};
++        for (int s = 0; s < cfg.streams; s++) begin
++          for (int offset = 0; offset <= int'(STREAM_CHUNK); offset += 4) begin
++            image_addresses.push_back(stream_address(s, 12'(offset)));
++          end
++        end
++        for (int table_index = 0; table_index < 3; table_index++) begin
++          for (int t = 0; t < 64; t++) begin
++            image_addresses.push_back(TABLE_UPSTREAM + 12'(table_index * 'h100 + 4 * t));
++            image_addresses.push_back(ACTIVE_UPSTREAM + 12'(table_index * 'h100 + 4 * t));
++          end
++        end
++      end
++      foreach (image_addresses[i]) begin
++        reg_read(image_addresses[i], value);
++        register_image[which][image_addresses[i][11:2]] = value;
++      end
++    endtask
++
++    // EB_PEAK is left out, because steady lanes may still raise it.
++    function void compare_images(string when);
++      foreach (image_addresses[i]) begin
++        logic [11:0] address;
++        address = image_addresses[i];
++        if (address != ADDR_EB_PEAK
++            && register_image[1][address[11:2]] !== register_image[0][address[11:2]]) begin
++          fail($sformatf("%03h reads %08h %s, %08h before", address, register_image[1][address[11:2]],
++                         when, register_image[0][address[11:2]]));
++        end
++      end
++    endfunction
++
++    // Writes to every read-only address are refused and change nothing: with
++    // the tables live and data held in the buffers, in the cycle that copies
++    // a port table, and at the edges of both resets. Writes to every other
++    // kind of register still answer without error.
++    task run_read_only();
++      logic [31:0] value;
++      logic [31:0] original;
++      logic [31:0] neighbour_value;
++      logic [11:0] address;
++      logic [11:0] neighbour;
++      logic [11:0] read_only[$];
++      logic [11:0] writable[$];
++      logic [11:0] counters[$];
++      logic [11:0] unused[$];
++      bit slverr;
++      int waited;
++      real release_delay[3];
++      realtime released;
++      realtime first_access;
++      power_on();
++      for (int s = 0; s < used_streams; s++) begin
++        shape(s, 100, 160, 12, 95);
++        set_dsc(s, 200 + 40 * s, 128);
++      end
++      standard_plan(24);
++      configure_plan(4, 20);
++      start_traffic(8);
++      wait_cycles(200);
++
++      aim_copy_write();
++
++      // Both ports held and the sources stopped, so each buffer keeps a
++      // level that no longer moves.
++      ready_hold_low[0] = 1'b1;
++      ready_hold_low[1] = 1'b1;
++      for (int s = 0; s < used_streams; s++) begin
++        sources[s].stop();
++      end
++      for (int s = 0; s < used_streams; s++) begin
++        waited = 0;
++        while (!sources[s].idle() && waited < 3000) begin
++          @(posedge vif.core_clk);
++          waited++;
++        end
++        if (!sources[s].idle()) begin
++          fail($sformatf("stream %0d still sending %0d cycles after its stop", s, waited));
++        end
++      end
++      wait_cycles(100);
++      for (int s = 0; s < used_streams; s++) begin
++        reg_read(stream_address(s, STREAM_LEVEL), value);
++        if (value[9:0] == 10'd0) begin
++          fail($sformatf("stream %0d LEVEL %08h with its port held, so a write to it shows nothing", s,
++                         value));
++        end
++      end
++      read_peaks("EB_PEAK before the refused writes", EB_ALIGN_BOUND, value);
++      take_image(0);
++
++      // every read-only address, written with the complement of what it reads
++      read_only = '{ADDR_ID, ADDR_PARAMS, ADDR_STATUS};
++      for (int s = 0; s < cfg.streams; s++) begin
++        read_only.push_back(stream_address(s, STREAM_LEVEL));
++        read_only.push_back(stream_address(s, STREAM_CHUNK));
++      end
++      for (int table_index = 0; table_index < 3; table_index++) begin
++        read_only.push_back(ACTIVE_UPSTREAM + 12'(table_index * 'h100));
++        read_only.push_back(ACTIVE_UPSTREAM + 12'(table_index * 'h100 + 4));
++        read_only.push_back(ACTIVE_UPSTREAM + 12'(table_index * 'h100 + 'hFC));
++      end
++      foreach (read_only[i]) begin
++        address = read_only[i];
++        original = register_image[0][address[11:2]];
++        if (!register_read_only(address, cfg.streams)) begin
++          fail($sformatf("%03h is not read-only in the model", address));
++        end
++        reg_write(address, ~original);
++        reg_expect(address, original, "read-only address after a refused write");
++      end
++
++      // Unused addresses, stream blocks from STREAMS on among them, keep their error.
++      unused = '{12'h018, 12'h02C, 12'h0FC, 12'h3D0, 12'h700, 12'h7FC, 12'hB00, 12'hFFC};
++      unused.push_back(stream_address(0, 12'h02C));
++      unused.push_back(stream_address(cfg.streams, STREAM_CTRL));
++      unused.push_back(stream_address(cfg.streams, STREAM_LEVEL));
++      unused.push_back(stream_address(cfg.streams, STREAM_CHUNK));
++      foreach (unused[i]) begin
++        if (!register_unused(unused[i])) begin
++          fail($sformatf("%03h is in use", unused[i]));
++        end
++        reg_write(unused[i], 32'hFFFF_FFFF);
++      end
++
++      take_image(1);
++      compare_images("after the refused writes");
++      read_peaks("EB_PEAK after the refused writes", EB_ALIGN_BOUND, value);
++
++      // RW addresses written with what they hold, global, per stream and pending entries
++      writable = '{ADDR_CTRL};
++      for (int s = 0; s < cfg.streams; s++) begin
++        writable.push_back(stream_address(s, STREAM_CTRL));
++        writable.push_back(stream_address(s, STREAM_RATE));
++        writable.push_back(stream_address(s, STREAM_PACE));
++        writable.push_back(stream_address(s, STREAM_DSC));
++      end
++      for (int table_index = 0; table_index < 3; table_index++) begin
++        writable.push_back(TABLE_UPSTREAM + 12'(table_index * 'h100));
++        writable.push_back(TABLE_UPSTREAM + 12'(table_index * 'h100 + 4));
++        writable.push_back(TABLE_UPSTREAM + 12'(table_index * 'h100 + 'hFC));
++      end
++      foreach (writable[i]) begin
++        address = writable[i];
++        if (write_refused(address)) begin
++          fail($sformatf("%03h is refused in the register map", address));
++        end
++        reg_write(address, register_image[1][address[11:2]]);
++        reg_expect(address, register_image[1][address[11:2]], "RW address written with its value");
++      end
++
++      // RW1S with nothing to set, then every counter and EB_PEAK cleared
++      reg_write(ADDR_CHANGE, 32'h0);
++      reg_expect(ADDR_CHANGE, 32'h0, "CHANGE after a write of 0");
++      counters = '{ADDR_ALIGN_LOSS, ADDR_MALFORMED, ADDR_ACT_SEEN};
++      for (int s = 0; s < cfg.streams; s++) begin
++        for (int offset = int'(STREAM_OVERFLOW); offset <= int'(STREAM_CTRL_OVERFLOW); offset += 4) begin
++          counters.push_back(stream_address(s, 12'(offset)));
++        end
++      end
++      foreach (counters[i]) begin
++        reg_write(counters[i], 32'hFFFF_FFFF);
++        reg_expect(counters[i], 32'h0, "counter after a clearing write");
++      end
++      clear_peaks(32'hFFFF_FFFF);
++      read_peaks("EB_PEAK after a clearing write", EB_STEADY_BOUND, value);
++
++      // Held data leave whole once the ports run again.
++      ready_hold_low[0] = 1'b0;
++      ready_hold_low[1] = 1'b0;
++      stop_and_drain(3000);
++      check_clean_counters(1'b0);
++
++      // A refused write in the first cycle after presetn waits out the settle
++      // window, and its neighbour in the map keeps its value too.
++      for (int round = 0; round < 2; round++) begin
++        address = (round == 0) ? ACTIVE_PORT0 + 12'h004 : stream_address(0, STREAM_CHUNK);
++        neighbour = (round == 0) ? TABLE_PORT0 + 12'h004 : stream_address(0, STREAM_PACE);
++        reg_read(address, original);
++        reg_read(neighbour, neighbour_value);
++        @(posedge vif.pclk);
++        #3.0;
++        vif.presetn = 1'b0;
++        repeat (4) begin
++          @(posedge vif.pclk);
++        end
++        #1.0;
++        vif.presetn = 1'b1;
++        released = $realtime;
++        apb_count = 0;
++        apb_access(1'b1, address, ~original, value, slverr, 1'b1);
++        first_access = $realtime - released;
++        if (apb_dropped || slverr !== 1'b1) begin
++          fail($sformatf("write to read-only %03h in the first cycle after presetn: slverr %0b, dropped %0b",
++                         address, slverr, apb_dropped));
++        end
++        released = $realtime;
++        apb_access(1'b0, address, '0, value, slverr, 1'b1);
++        if (slverr || value !== original) begin
++          fail($sformatf("%03h reads %08h (slverr %0b) after a refused write, %08h before", address,
++                         value, slverr, original));
++        end
++        if (first_access < $realtime - released + 7.0 * PCLK_PERIOD) begin
++          fail($sformatf("refused write after presetn took %0.1f ns and the next access %0.1f ns",
++                         first_access, $realtime - released));
++        end
++        reg_expect(neighbour, neighbour_value, "neighbour of a refused write after presetn");
++      end
++
++      // Refused writes during core_rst_n and in the first cycle after it. The
++      // release comes just after a pclk edge, 2 ns before the edge that takes
++      // the setup phase, and halfway between them.
++      release_delay = '{0.0, 17.0, 9.0};
++      for (int round = 0; round < 3; round++) begin
++        case (round)
++          0: begin
++            address = ADDR_ID;
++            neighbour = ADDR_CTRL;
++          end
++          1: begin
++            address = ACTIVE_PORT1 + 12'h0FC;
++            neighbour = TABLE_PORT1 + 12'h0FC;
++          end
++          default: begin
++            address = stream_address(cfg.streams - 1, STREAM_LEVEL);
++            neighbour = stream_address(cfg.streams - 1, STREAM_CTRL);
++          end
++        endcase
++        @(posedge vif.core_clk);
++        #(core_period / 2.0);
++        vif.core_rst_n = 1'b0;
++        fork
++          begin
++            @(posedge vif.core_clk);
++            #1.0;
++            forget_configuration();
++          end
++        join_none
++        repeat (3) begin
++          @(posedge vif.pclk);
++        end
++        apb_access(1'b1, ADDR_PARAMS, 32'hFFFF_FFFF, value, slverr, 1'b0);
++        if (!slverr) begin
++          fail("write to PARAMS during core reset answered without slverr");
++        end
++        apb_access(1'b1, stream_address(0, STREAM_RATE), 32'h0000_1234, value, slverr, 1'b0);
++        if (!slverr) begin
++          fail("write to RATE during core reset answered without slverr");
++        end
++        @(posedge vif.pclk);
++        #1.0;
++        fork
++          begin
++            #(release_delay[round]);
++            vif.core_rst_n = 1'b1;
++          end
++        join_none
++        apb_access(1'b1, address, 32'hFFFF_FFFF, value, slverr, 1'b1);
++        if (slverr !== 1'b1) begin
++          fail($sformatf("write to read-only %03h in the first cycle after core reset answered without slverr",
++                         address));
++        end
++        read_identity();
++        case (round)
++          0: reg_expect(address, ID_VALUE, "ID after a refused write");
++          default: reg_expect(address, 32'h0, "read-only address after a refused write and core reset");
++        endcase
++        reg_expect(neighbour, 32'h0, "neighbour of a refused write after core reset");
++        reg_expect(ADDR_PARAMS, {6'b0, 10'(cfg.region_words), 12'b0, 4'(cfg.streams)},
++                   "PARAMS after a write during core reset");
++        reg_expect(stream_address(0, STREAM_RATE), 32'h0, "RATE after a write during core reset");
++        wait_cycles(20);
++      end
++    endtask
++
+     // An underflowing stream drained to empty and refilled, a region
+     // overflow, a control FIFO overflow and a malformed slot, on streams 0
+     // and 1 in turn.
+@@ -3029,9 +3481,10 @@ package mstb_tb_pkg;
+         "control": run_control();
+         "short_lines": run_short_lines();
+         "test_mode": run_test_mode();
++        "read_only": run_read_only();
+         default: fail($sformatf("no run named %s", test_name));
+       endcase
+-      finish_run();
++      report();
+     endtask
+   endclass
+ 
