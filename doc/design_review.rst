@@ -637,3 +637,158 @@ placer seeds 2 to 7. The reviewer reported three faults (D1 to D3).
      - No fault shown.
      - sign-off ``power``, ``goals``, spare report
      - run 19, passes
+
+Review of release 1.3.1
+=======================
+
+Release 1.3.1 makes a write to a read-only address answer with
+``apb_slverr``, as a metal-only ECO on the routed 1.3 layout built from its
+spare cells. The change was reviewed twice by reviewers who had no part in
+it, each with the requirements, the change as specified (interface and
+specification, the RTL and model patch, the gate list), the spare groups'
+table of run 20 and the floorplan document. The first review took the first
+gate list. Sign-off then found that list breaking the slew limit (E6), and
+the second review took the gate list that replaced it. Each reviewer worked
+every word address through the gates by script, placed the gates by the
+list's rule on the groups' table and estimated slews and the new paths'
+timing. Neither read the register table, the ECO script or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - E1
+     - Every word address, read and write, with the read error at 0 and 1,
+       through both gate lists and the patched RTL. Neither list misses a
+       read-only address, and reads are unchanged. The revised decode also
+       matches 393 word addresses outside the read-only set, 21 of them in
+       used blocks (global words 12 to 63 outside the registers, stream
+       offsets 0x2C to 0x3C). Each of them already answers with an error
+       that the held address alone decides, so ``error_q`` takes 1 either
+       way.
+     - none
+     - No fault shown. The gate list's header gives the reduced decode and
+       why those addresses may match.
+     - sign-off ``equiv`` and ``rtl`` on the ECO netlist
+     - run 22, passes
+   * - E2
+     - A write of 0 to ``ID``: the patched RTL answers with ``apb_slverr``,
+       but the model's new read-only function was called by nothing and no
+       test looked at the error.
+     - high
+     - The bench's register write now expects ``apb_slverr`` exactly where
+       the model's ``register_read_only`` or its unused-address rule says,
+       and a ``read_only`` test writes every read-only address (entries 0,
+       1 and 63 of each active table), every writable one, and a read-only
+       one in a core reset, in the first cycle after ``core_rst_n`` and
+       after ``presetn``, and in the cycle that copies port 0's table. It
+       runs in the ``apb`` run, since the sign-off command takes at most 12
+       runs. On release 1.3's registers it fails with 29 errors.
+     - bench ``+test=apb,read_only``
+     - run 23
+   * - E3
+     - The gate list names no spare cell, so its reach cannot be judged from
+       it.
+     - low
+     - None in the list: the ECO script takes the spares by query when it
+       runs and writes the ones that it took, and the floorplan check and
+       spare report hold those to the gate list.
+     - floorplan check, spare report
+     - run 23
+   * - E4
+     - The interface's row for a read-only write in the first cycle after
+       ``presetn`` spoke of a settle window, where the row above it says
+       that such an access is taken normally.
+     - low
+     - Row rewritten: taken normally, as any access then, answering with
+       ``apb_slverr`` and changing nothing.
+     - bench ``read_only``, the ``presetn`` rounds
+     - run 23
+   * - E5
+     - Scan: only ``error_q``'s ``D`` moves, so the chains and the shift run
+       are unchanged, but a capture pattern made on 1.3 (address 0x800,
+       ``write_q`` 1, read error 0) expects 0 where 1.3.1 captures 1.
+     - low
+     - *Terceira-MSTB integration*, *Spare cells*, says that test patterns
+       for 1.3.1 must come from its own netlist.
+     - scan shift run
+     - run 23
+   * - E6
+     - Long nets on weak drivers. The first gate list (three ``mux2`` over
+       groups 31 to 34) broke the 0.75 ns slew limit at ss on 14 pins in
+       sign-off: ``address_q[8]``'s net with 355 um more wire (1.32 ns),
+       ``a21oi`` and ``o21ai`` outputs over 240 to 290 um (1.02 to 1.17 ns),
+       a ``mux2`` over 529 um (0.86 ns). A split over groups 32 to 34 broke
+       it on address bits 2 to 5 with 230 um more wire (0.78 to 0.95 ns, the
+       flow's extraction).
+     - high
+     - Gate list revised: every gate that reads address bits 2 to 10 sits in
+       group 33, the only group within 100 um of those registers, bits 5
+       and 8 come from the ``inv_2`` and ``nor2_4`` that their registers
+       already drive, and every net over 150 um is driven by a ``mux2``,
+       ``inv`` or ``buf``. The ECO stage now fails on any broken slew, load
+       or fanout limit before it saves the layout.
+     - sign-off ``electrical``, ECO stage
+     - run 21 failed, run 22 passes
+   * - E7
+     - The revised list's header said that every gate reading an address
+       bit sits in group 33, but the last stage reads bit 11 in group 32,
+       376 um from its register.
+     - low
+     - Header corrected: bit 11's register drives 4, and its net holds the
+       limit with that wire.
+     - sign-off ``electrical``
+     - run 22, passes
+   * - E8
+     - Slews at the limit on the revised list: ``address_q[10]`` (drive 1)
+       with up to 130 um more wire, bits 2 to 4 with 33 to 77 um, estimated
+       at up to 0.71 ns.
+     - none
+     - Measured: sign-off's ``electrical`` passes on the ECO layout.
+     - sign-off ``electrical``
+     - run 22, passes
+   * - E9
+     - The new paths' timing. Estimated worst setup at ss +6.0 ns
+       (``address_q[4]`` through eight gates and 460 um to ``error_q``),
+       hold at ff +0.2 ns (``write_q`` through one inverter), and +0.62 ns
+       more delay on the old read error path.
+     - none
+     - No fault shown; measured by ``make eco-report`` on the sign-off
+       parasitics of the ECO layout.
+     - ``make eco-report``, sign-off ``slack``
+     - run 23
+   * - E10
+     - The three signals taken from cells of the 1.3 netlist: on a netlist
+       where a register drives no such cell, or two, the patch would wire
+       the wrong one or a far spare.
+     - low
+     - The ECO stage fails unless exactly one cell of the named function
+       reads exactly the named nets, and ``make`` rebuilds 1.3's routed
+       database to the same SHA-256 before the ECO runs.
+     - ECO stage
+     - run 23
+   * - E11
+     - Reset edges: a read-only write during a core reset, in the first
+       cycle after ``core_rst_n`` and after ``presetn``; ``error_q`` with a
+       held address 0x800 and ``write_q`` 1 in reset.
+     - none
+     - No fault shown: ``error_q`` has an asynchronous reset, and the
+       bridge answers a transfer in a core reset with the error as before.
+       The pins do not show whether a write in the first cycle after
+       ``core_rst_n`` found the core still in reset; the bench saw both.
+     - bench ``read_only``, sign-off ``equiv``
+     - run 23
+   * - E12
+     - A write to an active table in the cycle that copies it.
+     - none
+     - No fault shown: the error depends only on the held address and write
+       flag. The bench aims at the copy cycle of port 0's table (2 exact
+       hits); the upstream and port 1 tables are not aimed at.
+     - bench ``read_only``
+     - run 23

@@ -3,16 +3,18 @@
 # The patched RTL loads u_registers.error_q with
 #     read_error | (write_q & read_only)
 # where read_only decodes ID, PARAMS, STATUS, each stream's LEVEL and CHUNK
-# and the active tables. At STREAMS = 2 every address that is not decoded
-# already answers with an error, so those addresses may match either way,
-# and the decode reduces to
-#     read_only = A11 | (!A10 & (A8 ? stream : global))
-#     global    = !(A3 | A5 | (A4 & A2))   ID, PARAMS, STATUS: words 0, 1, 4
-#     stream    = A3 ? A5 : (A4 & !A2)     LEVEL at 0x10, CHUNK at 0x28
-# with An the bit n of address_q. Every gate is a spare kind. An input that
-# the gate list leaves out stays on its group's high net, and "high" names
-# that net where a gate needs it (an o21ai with B1 high is a nor2, a nand2
-# with B high an inverter).
+# and the active tables. At STREAMS = 2 every address that it leaves out
+# already answers with an error that the held address alone decides, so
+# those addresses may match either way, and with An the bit n of address_q
+# the decode reduces to
+#     read_only = A11 | (!A10 & word)
+#     word      = A3 ? (A8 & A5) : ((A4 & !A2) | (!A8 & !(A4 | A5)))
+# which matches ID, PARAMS and STATUS (words 0, 1 and 4 of the global
+# block, A8 = 0) and LEVEL and CHUNK (offsets 0x10 and 0x28 of a stream
+# block, A8 = 1). Every gate is a spare kind. An input that the gate list
+# leaves out stays on its group's high net, and "high" names that net where
+# a gate needs it (an o21ai with B1 high is a nor2, a nand2 with B high an
+# inverter).
 
 # Signals of the 1.3 netlist, each by the register pin that it comes from:
 # Q for a register's output or D for the net on that input today. Where a
@@ -38,12 +40,11 @@ set eco_sources {
 # Only group 33 lies within 100 um of the address registers, and their
 # nets take little more wire: 150 um more broke the 0.75 ns slew limit at
 # ss on address bits 8 and 10 (drive 1), and 230 um more on bits 2 to 5
-# (drive 2). So every gate that reads an address bit sits in that group,
+# (drive 2). So every gate that reads one of those bits sits in that group,
 # bits 5 and 8 come from the inv_2 and nor2_4 that their registers already
 # drive, and the decode leaves the group on a mux2 and an inv, which drive
-# 220 um within the limit. With the stream and global decodes merged on A3
-# (b below), it reads
-#     word = b ? (A8 & A5) : ((A4 & !A2) | (!A8 & !(A4 | A5)))
+# 220 um within the limit. Bit 11's register drives 4 and reaches the last
+# stage in group 32 itself.
 set eco_gates {
     {not_addr4       nand2 {A addr4 B high}                          addr4_n         {addr4}}
     {c_not_a         nor2  {A addr4_n B addr2}                       c_not_a         {addr2 not_addr4}}
