@@ -108,11 +108,13 @@ eco-own-checks: eco-ro-error
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 .PHONY: eco-own-checks
 
-# the sign-off command on the ECO's configuration, then the own checks
+# the sign-off command on the ECO's configuration, then the own checks, the
+# used-spare rules on their bad inputs, and the ECO's own reports
 eco-signoff: eco-ro-error eco-power-sources-current
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-eco-bad || status=1; \
 	$(MAKE) --no-print-directory eco-report eco-layers || status=1; \
 	exit $$status
 .PHONY: eco-signoff
