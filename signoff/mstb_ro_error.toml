@@ -38,6 +38,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch touches 25 nets (12 new, 13 that gain or lose pins), and the
+# router moved 12 neighbours: 37 nets with other routing in its first trial
+# that held the limits (run 22). A run that needs far more has disturbed
+# more than the patch's neighbourhood.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 # release 1.2's goals, which the ECO must keep
 [[goal]]
 figure = "clock_power_mw"
