@@ -125,3 +125,9 @@ handoff: eco-ro-error
 	$(MAKE) --no-print-directory handoff-set VIEW_LAYOUT=$(ECO_BUILD) HANDOFF_CONFIG=$(ECO_NAME) \
 	    SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_BUILD=$(ECO_BUILD)/own
 .PHONY: handoff
+
+# The README's picture, drawn from the ECO layout with the used spares marked
+eco-readme-picture: $(ECO_SRAM_LEF) flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py --def $(ECO_BUILD)/final.def --lef $(SC_LEF) --lef $(ECO_SRAM_LEF) \
+	    --used-spares $(ECO_BUILD)/reports/eco_spares.txt --width 800 --out $(UNIT_PICTURE)
+.PHONY: eco-readme-picture
