@@ -50,6 +50,42 @@ foreach gate $eco_gates {
 puts $report [format "worst through the patch: func setup at ss %.3f ns, func hold at ff %.3f ns" $worst_setup $worst_hold]
 close $report
 
+# Slews at ss on every net of the used spares' pins, against the
+# constraints' limit
+set sdc [open $::env(SDC_FILE)]
+if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $sdc] -> max_transition]} {
+    fail "no set_max_transition on the design in $::env(SDC_FILE)"
+}
+close $sdc
+set nets {}
+foreach gate $eco_gates {
+    foreach iterm [[$block findNet eco_[lindex $gate 3]] getITerms] {
+        if {![string match spare_g* [[$iterm getInst] getName]]} {
+            continue
+        }
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+                lappend nets [[$pin getNet] getName]
+            }
+        }
+    }
+}
+set report [open [file join $reports eco_slews.txt] w]
+puts $report "Nets of the used spares' pins at $slow_corner, func: worst slew and load"
+puts $report [format "%-36s %6s %10s %10s %10s" net pins "slew (ns)" "limit (ns)" "load (fF)"]
+set worst_slack inf
+foreach name [lsort -unique $nets] {
+    set net [get_nets $name]
+    set pins [get_pins -of_objects $net]
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set load [expr {[get_property $net capacitance] * 1e3}]
+    puts $report [format "%-36s %6d %10.3f %10.3f %10.1f" $name [llength $pins] $slew $max_transition $load]
+}
+close $report
+
 # the worst path each way, whole
 set sink [lindex $eco_sinks 0]
 set paths [file join $reports eco_paths_detail.txt]
