@@ -238,3 +238,27 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 46.0% floorplan, 57.6% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 21
+     - ``r21_eco_trial.rst``
+     - release 1.3.1 ECO on run 20's layout, first gate list (``1f59bfe``),
+       partial sign-off of the ECO configuration: ``electrical`` failed (14
+       pins over the 0.75 ns slew limit at ss), stopped in DRC
+     - +2.7 (ss, extracted)
+     - 0
+     - not read
+     - not routed globally (incremental route of 24 nets)
+     - 0 (router)
+     - 57.6% end (cells unchanged)
+     - 4,444,663 (2403.04 x 1849.60 um)
+   * - 22
+     - ``r22_eco_trial.rst``
+     - release 1.3.1 ECO, revised gate list (``36718eb``), partial sign-off
+       without the bench: 23 checks pass, ``goals`` lacks the bench's
+       figures; ``frozen`` 0 cells changed, 37 nets rerouted
+     - +2.726 (ss, extracted)
+     - 0
+     - +0.105 (ff, shift)
+     - not routed globally (incremental route of 25 nets)
+     - 0
+     - 57.6% end (cells unchanged)
+     - 4,444,663 (2403.04 x 1849.60 um)
