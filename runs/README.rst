@@ -243,7 +243,7 @@ record or the sign-off figures that it recorded give them.
      - release 1.3.1 ECO on run 20's layout, first gate list (``1f59bfe``),
        partial sign-off of the ECO configuration: ``electrical`` failed (14
        pins over the 0.75 ns slew limit at ss), stopped in DRC
-     - +2.7 (ss, extracted)
+     - sign-off ``slack`` passed, figure not kept
      - 0
      - not read
      - not routed globally (incremental route of 24 nets)
