@@ -49,11 +49,9 @@
      end
    end
  
-diff --git a/tb/mstb_tb.sv b/tb/mstb_tb.sv
-index 2dad51e..9137b58 100644
 --- a/tb/mstb_tb.sv
 +++ b/tb/mstb_tb.sv
-@@ -240,7 +240,23 @@ module mstb_tb;
+@@ -240,7 +240,23 @@
      apb_reset_seen = apb_reset_seen || bus.presetn === 1'b0;
    end
  
@@ -77,7 +75,7 @@ index 2dad51e..9137b58 100644
      string test_name;
      real period;
      real limit;
-@@ -250,9 +266,11 @@ module mstb_tb;
+@@ -250,9 +266,11 @@
      core_reset_edges = 0;
      apb_reset_seen = 1'b0;
      last_core_edge = 0.0;
@@ -91,7 +89,7 @@ index 2dad51e..9137b58 100644
      core_period = 12.121;
      if ($value$plusargs("period_ns=%f", period)) begin
        core_period = period;
-@@ -286,16 +304,39 @@ module mstb_tb;
+@@ -286,16 +304,39 @@
        bench.link.skew_lane(n, offsets[n]);
      end
  
@@ -133,11 +131,23 @@ index 2dad51e..9137b58 100644
    end
  
  endmodule
-diff --git a/tb/mstb_tb_pkg.sv b/tb/mstb_tb_pkg.sv
-index 53f9053..2635eab 100644
 --- a/tb/mstb_tb_pkg.sv
 +++ b/tb/mstb_tb_pkg.sv
-@@ -682,6 +682,15 @@ package mstb_tb_pkg;
+@@ -168,8 +168,13 @@
+           if (slot_in_line > 0 && !take_data_slot()) begin
+             return control_slot(CODE_STUFF);
+           end
++          // Of two or more malformed slots, all but the last are four K
++          // symbols with LS and LE codes mixed, and the last mixes K and data.
+           if (slot_in_line > 0 && malformed_slots > 0) begin
+             malformed_slots--;
++            if (malformed_slots > 0) begin
++              return {1'b1, CODE_LE, 1'b1, CODE_LS, 1'b1, CODE_LE, 1'b1, CODE_LS};
++            end
+             return {9'h05A, 9'h0A5, 9'h033, 1'b1, CODE_LS};
+           end
+           data = (slot_in_line == 0) ? line_header(stream, line) : random_data();
+@@ -682,6 +687,15 @@
      logic [31:0] peaks_seen;
      real lane_stretch[4];
  
@@ -153,7 +163,7 @@ index 53f9053..2635eab 100644
      function new(virtual mstb_tb_if vif, string test_name, real core_period);
        this.vif = vif;
        this.test_name = test_name;
-@@ -829,12 +838,32 @@ package mstb_tb_pkg;
+@@ -829,12 +843,32 @@
        apb_busy = 1'b0;
      endtask
  
@@ -188,7 +198,7 @@ index 53f9053..2635eab 100644
        end
      endtask
  
-@@ -1309,7 +1338,7 @@ package mstb_tb_pkg;
+@@ -1309,7 +1343,7 @@
        end
      endfunction
  
@@ -197,7 +207,7 @@ index 53f9053..2635eab 100644
        $display("summary of %s at %0.0f ns, %0d core cycles", test_name, $realtime, core_cycles);
        for (int s = 0; s < used_streams; s++) begin
          $display("  %s", models[s].summary());
-@@ -1319,6 +1348,9 @@ package mstb_tb_pkg;
+@@ -1319,6 +1353,9 @@
                   p, monitors[p].words, monitors[p].mtps, monitors[p].acts, monitors[p].data_slots,
                   monitors[p].control_slots, monitors[p].stuff_slots);
        end
@@ -207,7 +217,7 @@ index 53f9053..2635eab 100644
        if (failures == 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -2245,7 +2277,7 @@ package mstb_tb_pkg;
+@@ -2245,7 +2282,7 @@
        logic [11:0] unmapped[$];
        power_on();
  
@@ -216,7 +226,7 @@ index 53f9053..2635eab 100644
        reg_write(ADDR_ID, 32'h0);
        reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
        reg_write(ADDR_PARAMS, 32'hFFFF_FFFF);
-@@ -2280,7 +2312,7 @@ package mstb_tb_pkg;
+@@ -2280,7 +2317,7 @@
          reg_expect(stream_address(s, STREAM_LEVEL), 32'h0, "LEVEL after a write");
        end
  
@@ -225,7 +235,27 @@ index 53f9053..2635eab 100644
        reg_write(TABLE_UPSTREAM, 32'hFFFF_FFFF);
        reg_expect(TABLE_UPSTREAM, 32'hF, "upstream entry 0");
        reg_write(TABLE_PORT0 + 12'h0FC, 32'h0000_000A);
-@@ -2452,6 +2484,426 @@ package mstb_tb_pkg;
+@@ -2406,15 +2443,16 @@
+       expect_counter(1, STREAM_RESTART, "RESTART", 0, 0);
+       reg_write(stream_address(0, STREAM_RESTART), 32'h0);
+ 
+-      // two malformed slots in one line: MALFORMED counts both, BROKEN only the first
++      // Five malformed slots in one line: MALFORMED counts all, BROKEN only
++      // the first. The four all-K slots among them take every slot of a group.
+       models[0].allow_break = 1'b1;
+       wait_cycles(300);
+-      sources[0].malformed_slots = 2;
++      sources[0].malformed_slots = 5;
+       while (sources[0].malformed_slots > 0) begin
+         @(posedge vif.core_clk);
+       end
+       wait_cycles(600);
+-      expect_counter(-1, ADDR_MALFORMED, "MALFORMED", 2, 2);
++      expect_counter(-1, ADDR_MALFORMED, "MALFORMED", 5, 5);
+       expect_counter(0, STREAM_BROKEN, "BROKEN", 1, 1);
+       expect_counter(0, STREAM_RESTART, "RESTART", 1, 1);
+       reg_write(ADDR_MALFORMED, 32'h0);
+@@ -2452,6 +2490,426 @@
        end
      endtask
  
@@ -652,7 +682,72 @@ index 53f9053..2635eab 100644
      // An underflowing stream drained to empty and refilled, a region
      // overflow, a control FIFO overflow and a malformed slot, on streams 0
      // and 1 in turn.
-@@ -3029,9 +3481,10 @@ package mstb_tb_pkg;
+@@ -2556,34 +3014,41 @@
+       expect_counter(1, STREAM_RESTART, "RESTART", 2, 65535);
+       expect_counter(1, STREAM_OVERFLOW, "OVERFLOW", 0, 0);
+ 
+-      // Port 0 held while stream 0 sends exactly as many control slots as its
+-      // FIFO holds: the FIFO is full, nothing overflows, and all of it leaves.
+-      // Lines of four to seven slots put the first pops at other offsets.
+-      for (int length = 4; length < 8; length++) begin
+-        ready_hold_low[0] = 1'b1;
+-        shape(0, length, length, 2, 100);
+-        sources[0].stop_line = sources[0].line + side_depth(cfg.streams) / 2;
+-        sources[0].start();
+-        waited = 0;
+-        while (!sources[0].idle() && waited < 2000) begin
+-          @(posedge vif.core_clk);
+-          waited++;
+-        end
+-        wait_cycles(50);
+-        reg_read(stream_address(0, STREAM_LEVEL), value);
+-        if (int'(value[21:16]) != side_depth(cfg.streams)) begin
+-          fail($sformatf("stream 0 LEVEL %08h with its control FIFO just full", value));
+-        end
+-        ready_hold_low[0] = 1'b0;
+-        waited = 0;
+-        while (models[0].pending() > 0 && waited < 2000) begin
+-          @(posedge vif.core_clk);
+-          waited++;
++      // Each port held while its stream sends exactly as many control slots
++      // as its FIFO holds: the FIFO is full, nothing overflows, and all of it
++      // leaves. Lines of four to seven slots put the first pops at other
++      // offsets, and their LEs at every slot of a word.
++      reg_write(stream_address(1, STREAM_CTRL_OVERFLOW), 32'h0);
++      reg_write(stream_address(1, STREAM_BROKEN), 32'h0);
++      for (int s = 0; s < 2; s++) begin
++        for (int length = 4; length < 8; length++) begin
++          ready_hold_low[s] = 1'b1;
++          shape(s, length, length, 2, 100);
++          sources[s].stop_line = sources[s].line + side_depth(cfg.streams) / 2;
++          sources[s].start();
++          waited = 0;
++          while (!sources[s].idle() && waited < 2000) begin
++            @(posedge vif.core_clk);
++            waited++;
++          end
++          wait_cycles(50);
++          reg_read(stream_address(s, STREAM_LEVEL), value);
++          if (int'(value[21:16]) != side_depth(cfg.streams)) begin
++            fail($sformatf("stream %0d LEVEL %08h with its control FIFO just full", s, value));
++          end
++          ready_hold_low[s] = 1'b0;
++          waited = 0;
++          while (models[s].pending() > 0 && waited < 2000) begin
++            @(posedge vif.core_clk);
++            waited++;
++          end
+         end
+       end
+       stop_and_drain(3000);
+       expect_counter(0, STREAM_CTRL_OVERFLOW, "CTRL_OVERFLOW", 0, 0);
+       expect_counter(0, STREAM_BROKEN, "BROKEN", 1, 1);
++      expect_counter(1, STREAM_CTRL_OVERFLOW, "CTRL_OVERFLOW", 0, 0);
++      expect_counter(1, STREAM_BROKEN, "BROKEN", 0, 0);
+ 
+       // Lines of one data slot with no blanking bring three control slots of
+       // stream 0 into one group, which counts as a control FIFO overflow.
+@@ -3029,9 +3494,10 @@
          "control": run_control();
          "short_lines": run_short_lines();
          "test_mode": run_test_mode();
