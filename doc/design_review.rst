@@ -792,3 +792,24 @@ timing. Neither read the register table, the ECO script or the layout.
        hits); the upstream and port 1 tables are not aimed at.
      - bench ``read_only``
      - run 23
+   * - E13
+     - Mutants of other draws (a probe beside the sign-off's default draw,
+       on the 1.3.1 bench). Draw 2 left one mutant, draw 3 six (24 of 30,
+       below the bar), draw 4 two of 30 and two of 20, draw 5 ten (20 of
+       30, below the bar). Three of draw 3's got tests: stream 1 with its
+       control FIFO just full, an LE right after an LS sent alone, and
+       all-K malformed slots on every slot of a group. Three are judged
+       equivalent: the pacer's ``ge_q`` on a restart (draw 2; the filler
+       clears its held word in the same cycle), the packer's parity in a
+       broken cycle and the deskew's ``rd_gray_q`` reset (draw 3). Two of
+       draw 3 are open: a fourth head in the control FIFO for one cycle,
+       and an extra restart count when a broken stream is disabled with an
+       LS in flight.
+     - medium
+     - Draw 3 now gives 26 of 30 and 20 of 20, the default draw still 30 of
+       30 and 20 of 20. Draws 4 and 5 are worked next; their survivors sit
+       in the pacer, the overflow synchronizer, the repacker's table take,
+       the write side, the lane receivers, reset synchronizers in test mode
+       and registers that are never reset.
+     - sign-off ``mutants`` (default draw), probe draws 2 to 5
+     - run 23; draws 4 and 5 open

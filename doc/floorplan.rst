@@ -421,6 +421,23 @@ the counts by kind after placement, after the tree and at the end, which
 must be equal. The floorplan check judges the spares on the placed and
 routed design.
 
+Release 1.3.1 was the first fix made from them, twelve gates in the
+register block, and it measured what the reach above leaves out. A spare
+drives its own 150 um well, but a fix also hangs new wire on nets that the
+base layers already load. The address registers of the register block,
+sitting 60 to 110 um from group 33, the only group that near, broke the
+0.75 ns slew limit at ss with 150 um more wire on drive 1 (about 15 ns a pF
+of load) and 230 um more on drive 2 (about 8 ns a pF), and ``a21oi_2``,
+``o21ai_2`` and ``nor2_2`` spares broke it over 240 to 290 um of their own
+wire, where ``inv_2``, ``buf_2`` and ``mux2_2`` held it to about 280 um
+(runs 21 and 22). So a fix puts every gate that reads a register of the
+base layers in the group nearest to it, leaves that group only on a
+``buf``, ``inv`` or ``mux2``, and takes a signal from a cell that the
+register already drives where that cell is stronger. With one ``mux2`` and
+one ``a21oi`` a group, a fix of more than a few gates runs out of the
+nearest group quickly: after 1.3.1, group 33 keeps only its ``buf`` and
+``xor2``.
+
 A metal-only ECO takes some spares out of the free pool, so after one the
 two checks need to know which. The ECO script writes a list of the spares
 that it used, one line a gate (gate, kind, instance, centre), and the gate

@@ -345,6 +345,36 @@ spares used by release 1.3.1 are listed in ``build/eco/reports/spares.txt``
 with their groups and places, and the reach of the spares that remain free
 is given there by unit.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the first such change: a write to a read-only address
+answers with ``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). It
+re-drives the ``D`` input of ``u_registers.error_q`` from twelve spares,
+seven in group 33 beside the address registers, three in group 32 and two
+in group 31 beside ``error_q``, and takes three signals from cells that the
+1.3 netlist already has (``eco/ro_error_gates.tcl`` gives the gates and why
+they sit where they do). Every cell keeps its place and size. The change
+redraws the routing of 37 nets, the patch's 25 and 12 neighbours that the
+router moved, on met1 to met4: the masks from ``mcon`` to ``met4`` change,
+and ``li1`` only by the landing pads of the new contacts on cell pins.
+``met5`` and ``via4`` keep every shape.
+
+Three points matter to the hub:
+
+- The block's ports, pins, outline, timing views and power grid are those of
+  1.3 in every respect that the hub uses, and its hand-off set is built
+  from the ECO layout under the ECO configuration's verdict.
+- Test patterns for 1.3.1 must come from its own netlist. A capture pattern
+  made on 1.3 that loads a write to a read-only address into the register
+  block expects ``error_q`` to capture 0, where 1.3.1 captures 1. The chains
+  themselves are unchanged.
+- The spares in reach of the register block are now few: group 33 has only
+  its ``buf`` and ``xor2`` free, and the farthest register from a free
+  ``mux2`` is 230 um. A later fix there will need the groups along the north
+  row and longer nets, which the spare kinds can drive only if each net
+  over about 150 um has a ``buf``, ``inv`` or ``mux2`` at its head.
+
 Power
 =====
 
