@@ -795,21 +795,32 @@ timing. Neither read the register table, the ECO script or the layout.
    * - E13
      - Mutants of other draws (a probe beside the sign-off's default draw,
        on the 1.3.1 bench). Draw 2 left one mutant, draw 3 six (24 of 30,
-       below the bar), draw 4 two of 30 and two of 20, draw 5 ten (20 of
-       30, below the bar). Three of draw 3's got tests: stream 1 with its
-       control FIFO just full, an LE right after an LS sent alone, and
-       all-K malformed slots on every slot of a group. Three are judged
-       equivalent: the pacer's ``ge_q`` on a restart (draw 2; the filler
-       clears its held word in the same cycle), the packer's parity in a
-       broken cycle and the deskew's ``rd_gray_q`` reset (draw 3). Two of
-       draw 3 are open: a fourth head in the control FIFO for one cycle,
-       and an extra restart count when a broken stream is disabled with an
-       LS in flight.
+       below the bar), draw 4 two of 30 and two of 20, draw 5 ten of 30 and
+       three of 20 (20 of 30, below the bar). Among them: table entries and
+       lane flops that miss a reset, a lane's Gray pointer bit, the pacer's
+       payload and trim, the repacker's table take, the writer's tie rule,
+       the packer's last-index compare and the demapper's all-K test.
      - medium
-     - Draw 3 now gives 26 of 30 and 20 of 20, the default draw still 30 of
-       30 and 20 of 20. Draws 4 and 5 are worked next; their survivors sit
-       in the pacer, the overflow synchronizer, the repacker's table take,
-       the write side, the lane receivers, reset synchronizers in test mode
-       and registers that are never reset.
+     - Sixteen got tests in the bench: a core reset that refuses an
+       all-ones write and then reads every table and stream parameter, lane
+       resets and core resets read between the edges of a slowed lane
+       clock, a valid gap before an SR, exact payloads under trims, dense
+       lines with region wraps and malformed slots, port 1 commits with
+       ``ready`` held in the ACT MTP, stream 1 with its control FIFO full,
+       an LE after a lone LS. Six are judged equivalent: the pacer's ``ge_q``
+       on a restart (the filler drops its held word in the same cycle, so
+       nothing is sent on it), the packer's parity in a broken cycle (the
+       next cycle is broken or restarted, which clears it, and a broken
+       stream writes nothing), the deskew's ``rd_gray_q`` and ``rd_ptr_q``
+       resets (``live`` stays low for cycles after any core reset and loads
+       0 on the first edge), the register block's ``request_q`` reset (one
+       more read, without side effects, of a transfer that the bridge has
+       already answered), and an inverted middle stage of the overflow
+       synchronizer (its edges keep their cycle, and the one extra edge
+       after a reset falls in the cycles that ``live_q`` masks). Three are open: a fourth head in the control FIFO for one
+       cycle, an extra restart count when a broken stream is disabled with
+       an LS in flight, and ``ACT_SEEN`` counting an ACT in the cycle that
+       alignment falls. Draws now give 30 of 30 and 20 of 20 (default and
+       4), 29 and 20 (2), 26 and 20 (3), 27 and 19 (5).
      - sign-off ``mutants`` (default draw), probe draws 2 to 5
-     - run 23; draws 4 and 5 open
+     - run 23; three open

@@ -51,7 +51,7 @@
  
 --- a/tb/mstb_tb.sv
 +++ b/tb/mstb_tb.sv
-@@ -240,7 +240,23 @@
+@@ -240,7 +240,38 @@
      apb_reset_seen = apb_reset_seen || bus.presetn === 1'b0;
    end
  
@@ -69,13 +69,28 @@
 +    end
 +  endfunction
 +
++  // Tests that ride in another test's run
++  function automatic void add_companions(ref string names[$]);
++    string expanded[$];
++    foreach (names[i]) begin
++      expanded.push_back(names[i]);
++      case (names[i])
++        "read_path": expanded.push_back("pacing");
++        "flow": expanded.push_back("dense_lines");
++        "test_mode": expanded.push_back("lane_timing");
++        default: ;
++      endcase
++    end
++    names = expanded;
++  endfunction
++
    initial begin
 +    string test_list;
 +    string tests[$];
      string test_name;
      real period;
      real limit;
-@@ -250,9 +266,11 @@
+@@ -250,9 +281,12 @@
      core_reset_edges = 0;
      apb_reset_seen = 1'b0;
      last_core_edge = 0.0;
@@ -85,11 +100,12 @@
 +      test_list = "workload";
      end
 +    split_tests(test_list, tests);
++    add_companions(tests);
 +    test_name = tests[0];
      core_period = 12.121;
      if ($value$plusargs("period_ns=%f", period)) begin
        core_period = period;
-@@ -286,16 +304,39 @@
+@@ -286,16 +320,40 @@
        bench.link.skew_lane(n, offsets[n]);
      end
  
@@ -115,6 +131,7 @@
 +      @(posedge bus.core_clk);
 +      #(core_period / 2.0);
 +      bus.core_rst_n = 1'b0;
++      bus.test_mode = 1'b0;
 +      repeat (2) begin
 +        @(posedge bus.core_clk);
 +      end
@@ -133,10 +150,21 @@
  endmodule
 --- a/tb/mstb_tb_pkg.sv
 +++ b/tb/mstb_tb_pkg.sv
-@@ -168,8 +168,13 @@
+@@ -75,6 +75,7 @@
+     int burst_gap;
+     int truncate_percent;
+     int malformed_slots;
++    slot_symbols_t malformed_queue[$];
+     int stop_line;
+     int lines_per_start;
+ 
+@@ -168,8 +169,16 @@
            if (slot_in_line > 0 && !take_data_slot()) begin
              return control_slot(CODE_STUFF);
            end
++          if (slot_in_line > 0 && malformed_queue.size() > 0) begin
++            return malformed_queue.pop_front();
++          end
 +          // Of two or more malformed slots, all but the last are four K
 +          // symbols with LS and LE codes mixed, and the last mixes K and data.
            if (slot_in_line > 0 && malformed_slots > 0) begin
@@ -147,7 +175,34 @@
              return {9'h05A, 9'h0A5, 9'h033, 1'b1, CODE_LS};
            end
            data = (slot_in_line == 0) ? line_header(stream, line) : random_data();
-@@ -682,6 +687,15 @@
+@@ -399,6 +408,26 @@
+       return latest - earliest;
+     endfunction
+ 
++    // symbols before the lane's next SR, or -1 if none within limit
++    function int symbols_to_sr(int lane, int limit);
++      while (lane_queue[lane].size() < limit) begin
++        build_mtp();
++      end
++      for (int i = 0; i < limit; i++) begin
++        if (lane_queue[lane][i] == {1'b1, CODE_SR}) begin
++          return i;
++        end
++      end
++      return -1;
++    endfunction
++
++    // words skipped, as if the lane clock had kept pace
++    function void drop_words(int lane, int words);
++      repeat (words) begin
++        void'(lane_word(lane));
++      end
++    endfunction
++
+     // One lane clock's four symbols: data in [31:0], K flags in [35:32]
+     function logic [35:0] lane_word(int lane);
+       logic [35:0] word;
+@@ -682,6 +711,15 @@
      logic [31:0] peaks_seen;
      real lane_stretch[4];
  
@@ -163,7 +218,7 @@
      function new(virtual mstb_tb_if vif, string test_name, real core_period);
        this.vif = vif;
        this.test_name = test_name;
-@@ -829,12 +843,32 @@
+@@ -829,12 +867,32 @@
        apb_busy = 1'b0;
      endtask
  
@@ -198,7 +253,7 @@
        end
      endtask
  
-@@ -1309,7 +1343,7 @@
+@@ -1309,7 +1367,7 @@
        end
      endfunction
  
@@ -207,7 +262,7 @@
        $display("summary of %s at %0.0f ns, %0d core cycles", test_name, $realtime, core_cycles);
        for (int s = 0; s < used_streams; s++) begin
          $display("  %s", models[s].summary());
-@@ -1319,6 +1353,9 @@
+@@ -1319,6 +1377,9 @@
                   p, monitors[p].words, monitors[p].mtps, monitors[p].acts, monitors[p].data_slots,
                   monitors[p].control_slots, monitors[p].stuff_slots);
        end
@@ -217,7 +272,117 @@
        if (failures == 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -2245,7 +2282,7 @@
+@@ -1731,6 +1792,39 @@
+         end
+       end
+ 
++      // A core reset that refuses a write of ones. The registers behind
++      // clock gates are clocked all through a core reset, so one that missed
++      // the reset would take the refused data.
++      @(posedge vif.core_clk);
++      #(core_period / 2.0);
++      vif.core_rst_n = 1'b0;
++      fork
++        begin
++          @(posedge vif.core_clk);
++          #1.0;
++          forget_configuration();
++        end
++      join_none
++      repeat (3) begin
++        @(posedge vif.pclk);
++      end
++      apb_access(1'b1, TABLE_UPSTREAM + 12'h004, 32'hFFFF_FFFF, value, slverr, 1'b0);
++      if (!slverr) begin
++        fail("write during core reset answered without slverr");
++      end
++      @(posedge vif.pclk);
++      #1.0;
++      vif.core_rst_n = 1'b1;
++      read_identity();
++      expect_tables_clear("after a core reset that refused a write of ones");
++      for (int s = 0; s < cfg.streams; s++) begin
++        reg_expect(stream_address(s, STREAM_CTRL), 32'h0, "STREAM_CTRL after core reset");
++        reg_expect(stream_address(s, STREAM_RATE), 32'h0, "RATE after core reset");
++        reg_expect(stream_address(s, STREAM_PACE), 32'h0, "PACE after core reset");
++        reg_expect(stream_address(s, STREAM_DSC), 32'h0, "DSC after core reset");
++        reg_expect(stream_address(s, STREAM_CHUNK), 32'd16, "CHUNK after core reset");
++      end
++
+       // core_rst_n with every lane idle, after which EB_PEAK reads 0 from the
+       // first access on
+       read_peaks("EB_PEAK before the idle core reset", EB_ALIGN_BOUND, value);
+@@ -2235,6 +2329,69 @@
+         fail($sformatf("ACT headers at the ports: %0d and %0d, expected 2 each", monitors[0].acts,
+                        monitors[1].acts));
+       end
++
++      // Port 1 committed under back-pressure. Its ready falls for three
++      // cycles while the ACT MTP leaves, a group later each time, so that the
++      // look-up of the last group stalls in some round. Slots 60 to 63 pass
++      // to port 1's stream and back, and the old owners hold to the end of
++      // the ACT MTP.
++      begin
++        int stream;
++        stream = 0;
++        for (int s = 0; s < used_streams; s++) begin
++          if (cfg.stream_port[s] == 1'b1) begin
++            stream = s;
++          end
++        end
++        for (int s = 0; s < used_streams; s++) begin
++          sources[s].start();
++        end
++        wait_cycles(300);
++        for (int round = 0; round < 8; round++) begin
++          for (int t = 60; t < 64; t++) begin
++            plan[2][t] = round[0] ? 4'b0000 : {1'b1, 3'(stream)};
++          end
++          apply_plan();
++          fork
++            commit_ports(2'b10);
++            stall_during_act(1, 9 + round / 2);
++          join
++        end
++        stop_and_drain(3000);
++        check_clean_counters(1'b0);
++      end
++    endtask
++
++    // ready low for three cycles once the next ACT MTP has left up to a group
++    task stall_during_act(input int port, input int group);
++      int acts;
++      int waited;
++      acts = monitors[port].acts;
++      waited = 0;
++      while ((monitors[port].acts == acts || monitors[port].group != group) && waited < 2000) begin
++        @(posedge vif.core_clk);
++        #0.1;
++        waited++;
++      end
++      if (waited >= 2000) begin
++        fail($sformatf("port %0d: no ACT MTP reached group %0d", port, group));
++      end
++      ready_hold_low[port] = 1'b1;
++      wait_cycles(3);
++      ready_hold_low[port] = 1'b0;
++    endtask
++
++    task expect_tables_clear(input string when);
++      for (int table_index = 0; table_index < 3; table_index++) begin
++        for (int t = 0; t < 64; t++) begin
++          reg_expect(TABLE_UPSTREAM + 12'(table_index * 'h100 + 4 * t), 32'h0,
++                     $sformatf("pending entry %0d of table %0d %s", t, table_index, when));
++          if (t % 8 == 1) begin
++            reg_expect(ACTIVE_UPSTREAM + 12'(table_index * 'h100 + 4 * t), 32'h0,
++                       $sformatf("active entry %0d of table %0d %s", t, table_index, when));
++          end
++        end
++      end
+     endtask
+ 
+     // Every register class, tables and unmapped addresses.
+@@ -2245,7 +2402,7 @@
        logic [11:0] unmapped[$];
        power_on();
  
@@ -226,7 +391,7 @@
        reg_write(ADDR_ID, 32'h0);
        reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
        reg_write(ADDR_PARAMS, 32'hFFFF_FFFF);
-@@ -2280,7 +2317,7 @@
+@@ -2280,7 +2437,7 @@
          reg_expect(stream_address(s, STREAM_LEVEL), 32'h0, "LEVEL after a write");
        end
  
@@ -235,7 +400,7 @@
        reg_write(TABLE_UPSTREAM, 32'hFFFF_FFFF);
        reg_expect(TABLE_UPSTREAM, 32'hF, "upstream entry 0");
        reg_write(TABLE_PORT0 + 12'h0FC, 32'h0000_000A);
-@@ -2406,15 +2443,16 @@
+@@ -2406,15 +2563,16 @@
        expect_counter(1, STREAM_RESTART, "RESTART", 0, 0);
        reg_write(stream_address(0, STREAM_RESTART), 32'h0);
  
@@ -255,7 +420,7 @@
        expect_counter(0, STREAM_BROKEN, "BROKEN", 1, 1);
        expect_counter(0, STREAM_RESTART, "RESTART", 1, 1);
        reg_write(ADDR_MALFORMED, 32'h0);
-@@ -2452,6 +2490,426 @@
+@@ -2452,6 +2610,426 @@
        end
      endtask
  
@@ -682,7 +847,7 @@
      // An underflowing stream drained to empty and refilled, a region
      // overflow, a control FIFO overflow and a malformed slot, on streams 0
      // and 1 in turn.
-@@ -2556,34 +3014,41 @@
+@@ -2556,34 +3134,41 @@
        expect_counter(1, STREAM_RESTART, "RESTART", 2, 65535);
        expect_counter(1, STREAM_OVERFLOW, "OVERFLOW", 0, 0);
  
@@ -747,11 +912,352 @@
  
        // Lines of one data slot with no blanking bring three control slots of
        // stream 0 into one group, which counts as a control FIFO overflow.
-@@ -3029,9 +3494,10 @@
+@@ -3013,6 +3598,337 @@
+       if (value !== {10'b0, stream_mask(), 16'h00F1}) begin
+         fail($sformatf("STATUS %08h after core reset in test mode", value));
+       end
++      slow_lane_resets();
++    endtask
++
++    task expect_lane_in_reset(input int lane, input bit expected, input string when);
++      logic [31:0] value;
++      reg_read(ADDR_STATUS, value);
++      if (value[8 + lane] !== expected) begin
++        fail($sformatf("STATUS %08h %s: lane %0d reads %0b in reset, expected %0b", value, when,
++                       lane, value[8 + lane], expected));
++      end
++    endtask
++
++    // Each lane clock in turn slows to a period of about 1.8 us, so that
++    // STATUS can be read between its edges. A lane reset and then a core
++    // reset each clear the lane's write side at once. The write side leaves
++    // reset at the second lane edge after the release, or at the first in
++    // test mode, where the raw resets drive it. The words that the slow
++    // clock held back are skipped afterwards, and the lanes realign.
++    task slow_lane_resets();
++      localparam real SLOW = 120.0;
++      real settle;
++      bit direct;
++      direct = vif.test_mode;
++      settle = 0.3 * SLOW * LANE_PERIOD;
++      for (int lane = 0; lane < 4; lane++) begin
++        int neighbour;
++        int lag;
++        neighbour = (lane + 1) % 4;
++        lag = link.words_taken[neighbour] - link.words_taken[lane];
++        lane_stretch[lane] = SLOW;
++        wait_lane_edge(lane);
++        #1.0;
++
++        // lane reset
++        vif.rx_rst_n[lane] = 1'b0;
++        expect_lane_in_reset(lane, 1'b1, "with the lane reset low");
++        vif.rx_rst_n[lane] = 1'b1;
++        wait_lane_edge(lane);
++        #(settle);
++        expect_lane_in_reset(lane, !direct, "one lane edge after the lane reset");
++        repeat (2) begin
++          wait_lane_edge(lane);
++        end
++        #(settle);
++        expect_lane_in_reset(lane, 1'b0, "three lane edges after the lane reset");
++
++        // core reset
++        wait_lane_edge(lane);
++        #1.0;
++        vif.core_rst_n = 1'b0;
++        fork
++          begin
++            @(posedge vif.core_clk);
++            #1.0;
++            forget_configuration();
++          end
++        join_none
++        wait_cycles(4);
++        #1.0;
++        vif.core_rst_n = 1'b1;
++        read_identity();
++        expect_lane_in_reset(lane, 1'b1, "after a core reset");
++        wait_lane_edge(lane);
++        #(settle);
++        expect_lane_in_reset(lane, !direct, "one lane edge after a core reset");
++        repeat (2) begin
++          wait_lane_edge(lane);
++        end
++        #(settle);
++        expect_lane_in_reset(lane, 1'b0, "three lane edges after a core reset");
++
++        lane_stretch[lane] = 1.0;
++        wait_lane_edge(lane);
++        link.drop_words(lane, link.words_taken[neighbour] - link.words_taken[lane] - lag);
++      end
++      wait_aligned();
++    endtask
++
++    // lane valid low for the words just before its next SR word
++    task gap_before_sr(input int lane, input int words);
++      int position;
++      do begin
++        wait_lane_edge(lane);
++        #3.0;
++        position = link.symbols_to_sr(lane, 4 * (words + 1));
++      end while (position < 4 * words);
++      vif.lane_valid_next[lane] = 1'b0;
++      repeat (words) begin
++        wait_lane_edge(lane);
++        #3.0;
++      end
++      vif.lane_valid_next[lane] = 1'b1;
++    endtask
++
++    // A gap of five words in each lane's valid, right before an SR, at two
++    // SRs in a row. The gap is long enough for the core to read every word
++    // written before it, and the lane writes an odd count of words from one
++    // gap to the next, so the two gaps find its write pointer at both
++    // parities. Each gap costs alignment, which returns on that same SR,
++    // because the words that follow a gap are written as they come. Then
++    // the lane resets with slow lane clocks, as in test mode.
++    task run_lane_timing();
++      logic [31:0] value;
++      int losses;
++      power_on();
++      wait_aligned();
++      line_up_lanes();
++      wait_aligned();
++      losses = 0;
++      for (int lane = 0; lane < 4; lane++) begin
++        for (int round = 0; round < 2; round++) begin
++          wait_aligned();
++          gap_before_sr(lane, 5);
++          losses++;
++          wait_cycles(25);
++          reg_read(ADDR_STATUS, value);
++          if (value[0] !== 1'b1) begin
++            fail($sformatf("STATUS %08h after the SR that followed five words of lane %0d without valid",
++                           value, lane));
++          end
++        end
++      end
++      expect_counter(-1, ADDR_ALIGN_LOSS, "ALIGN_LOSS", losses, losses);
++      slow_lane_resets();
++    endtask
++
++    // PACE that trims by +1, -1 or 0
++    function logic [31:0] pace_for_trim(int trim);
++      case (trim)
++        1: return 32'h0000_0000;
++        -1: return 32'h03FF_03FF;
++        default: return 32'h03FF_0000;
++      endcase
++    endfunction
++
++    // check_payload with a fixed pacing trim
++    function void check_trimmed_payload(int port, int stream, logic [15:0] rate_bits, int trim,
++                                        int first, int last);
++      for (int k = first; k <= last; k++) begin
++        int expected;
++        int got;
++        if (k > monitors[port].data_per_mtp[stream].size()) begin
++          fail($sformatf("stream %0d: payload of MTP %0d of port %0d never seen", stream, k, port));
++          break;
++        end
++        expected = ((k * int'(rate_bits)) >> 10) - (((k - 1) * int'(rate_bits)) >> 10);
++        if (trim > 0 || expected > 0) begin
++          expected += trim;
++        end
++        if (expected > monitors[port].room_per_mtp[stream][k - 1]) begin
++          expected = monitors[port].room_per_mtp[stream][k - 1];
++        end
++        got = monitors[port].data_per_mtp[stream][k - 1];
++        if (got != expected) begin
++          fail($sformatf("stream %0d: %0d data slots in MTP %0d of port %0d with trim %0d, expected %0d",
++                         stream, got, k, port, trim, expected));
++        end
++      end
++    endfunction
++
++    // Two streams on port 0 with buffers filled ahead, PACE set so that the
++    // trim adds a slot, takes one or leaves the payload as RATE gives it,
++    // and each MTP's payload checked exactly. Stream 1 owns 33 slots, and
++    // its rate gives payloads of 32 slots and more.
++    task run_pacing();
++      localparam int PHASE_MTPS = 12;
++      localparam real RATE[2] = '{20.3, 32.4};
++      int trims[3][2];
++      logic [31:0] value;
++      int first;
++      int last;
++      power_on();
++      used_streams = 2;
++      trims = '{'{1, 0}, '{-1, -1}, '{0, 1}};
++      plan_clear();
++      plan_slots(0, 1, 27, 0);
++      plan_slots(0, 28, 63, 1);
++      plan_slots(1, 1, 33, 1);
++      plan_slots(1, 34, 63, 0);
++      for (int s = 0; s < 2; s++) begin
++        logic [31:0] pace;
++        pace = pace_for_trim(trims[0][s]);
++        shape(s, 200, 200, 16, 100);
++        write_stream(s, 0, RATE[s], int'(pace[9:0]), int'(pace[25:16]), 256, 128);
++      end
++      apply_plan();
++      start_traffic(40);
++      first = monitors[0].act_mtp + 1;
++      for (int phase = 0; phase < 3; phase++) begin
++        if (phase > 0) begin
++          for (int s = 0; s < 2; s++) begin
++            reg_write(stream_address(s, STREAM_PACE), pace_for_trim(trims[phase][s]));
++          end
++          first = monitors[0].data_per_mtp[0].size() + 3;
++        end
++        last = first + PHASE_MTPS - 1;
++        while (monitors[0].data_per_mtp[0].size() < last) begin
++          @(posedge vif.core_clk);
++        end
++        for (int s = 0; s < 2; s++) begin
++          check_trimmed_payload(0, s, 16'(int'(RATE[s] * 1024.0)), trims[phase][s], first, last);
++        end
++      end
++      for (int s = 0; s < 2; s++) begin
++        reg_read(stream_address(s, STREAM_LEVEL), value);
++        if (value[9:0] < 10'd16) begin
++          fail($sformatf("stream %0d drained while its payload was checked, LEVEL %08h", s, value));
++        end
++      end
++      stop_and_drain(3000);
++      check_clean_counters(1'b0);
++    endtask
++
++    // Both streams on lines of five data slots at 90% data, each on a port
++    // of its own that reads faster than the lines come. Groups often
++    // complete two words, control entries leave the ports in most cycles and
++    // the buffers run nearly empty. Each stream wraps its region four times,
++    // then takes malformed slots of four shapes, each a short break that
++    // restarts at the next LS.
++    task run_dense_lines();
++      localparam int WRAPS = 4;
++      localparam int BREAKS = 8;
++      slot_symbols_t coded[3];
++      int first_line[2];
++      int waited;
++      power_on();
++      used_streams = 2;
++      plan_clear();
++      plan_slots(0, 1, 31, 0);
++      plan_slots(0, 32, 63, 1);
++      plan_slots(1, 1, 63, 0);
++      plan_slots(2, 1, 63, 1);
++      for (int s = 0; s < 2; s++) begin
++        shape(s, 5, 5, 0, 90);
++        write_stream(s, s, 21.0, 0, 1023, 100 + 20 * s, 128);
++      end
++      apply_plan();
++
++      // The ports run before the lines start, so that no control entries
++      // pile up in front of them.
++      wait_aligned();
++      arm_upstream();
++      enable_ports(2'b11);
++      commit_ports(2'b11);
++      for (int s = 0; s < 2; s++) begin
++        sources[s].start();
++        first_line[s] = sources[s].line;
++      end
++
++      // two words a line
++      waited = 0;
++      while ((sources[0].line - first_line[0] < WRAPS * cfg.region_words / 2 + 4
++              || sources[1].line - first_line[1] < WRAPS * cfg.region_words / 2 + 4)
++             && waited < 20000) begin
++        @(posedge vif.core_clk);
++        waited++;
++      end
++      if (waited >= 20000) begin
++        fail("streams did not wrap their regions");
++      end
++      for (int s = 0; s < 2; s++) begin
++        expect_counter(s, STREAM_OVERFLOW, "OVERFLOW", 0, 0);
++        expect_counter(s, STREAM_BROKEN, "BROKEN", 0, 0);
++        expect_counter(s, STREAM_CTRL_OVERFLOW, "CTRL_OVERFLOW", 0, 0);
++      end
++
++      // Malformed: K and data mixed, then every byte STUFF, LS or LE with
++      // some of the K flags clear
++      coded[0] = {1'b1, CODE_STUFF, 1'b1, CODE_STUFF, 1'b0, CODE_STUFF, 1'b1, CODE_STUFF};
++      coded[1] = {1'b1, CODE_LS, 1'b0, CODE_LS, 1'b1, CODE_LS, 1'b1, CODE_LS};
++      coded[2] = {1'b0, CODE_LE, 1'b1, CODE_LE, 1'b1, CODE_LE, 1'b1, CODE_LE};
++      for (int s = 0; s < 2; s++) begin
++        models[s].allow_break = 1'b1;
++      end
++      for (int i = 0; i < BREAKS; i++) begin
++        for (int s = 0; s < 2; s++) begin
++          if (i % 4 == 0) begin
++            sources[s].malformed_slots = 1;
++          end else begin
++            sources[s].malformed_queue.push_back(coded[i % 4 - 1]);
++          end
++        end
++        waited = 0;
++        while ((sources[0].malformed_slots > 0 || sources[0].malformed_queue.size() > 0
++                || sources[1].malformed_slots > 0 || sources[1].malformed_queue.size() > 0)
++               && waited < 2000) begin
++          @(posedge vif.core_clk);
++          waited++;
++        end
++        wait_cycles(120);
++      end
++      stop_and_drain(3000);
++      expect_counter(-1, ADDR_MALFORMED, "MALFORMED", 2 * BREAKS, 2 * BREAKS);
++      for (int s = 0; s < 2; s++) begin
++        expect_counter(s, STREAM_BROKEN, "BROKEN", BREAKS, BREAKS);
++        expect_counter(s, STREAM_RESTART, "RESTART", BREAKS + 1, BREAKS + 1);
++        expect_counter(s, STREAM_OVERFLOW, "OVERFLOW", 0, 0);
++        expect_counter(s, STREAM_CTRL_OVERFLOW, "CTRL_OVERFLOW", 0, 0);
++      end
++
++      // Stream 1 on 55 upstream slots of all data, so that its staging
++      // keeps a few words and a bank write nearly every cycle, and stream 0
++      // on one slot in every other group. When stream 1 has more words
++      // staged than stream 0 and both want one bank, stream 1 goes first,
++      // or it would wait for stream 0 to catch up and overflow.
++      for (int s = 0; s < 2; s++) begin
++        reg_write(stream_address(s, STREAM_BROKEN), 32'h0);
++        models[s].allow_break = 1'b0;
++      end
++      plan_clear();
++      plan_slots(0, 1, 63, 1);
++      for (int t = 6; t < 64; t += 8) begin
++        plan_slots(0, t, t, 0);
++      end
++      plan_slots(1, 1, 63, 0);
++      plan_slots(2, 1, 63, 1);
++      apply_plan();
++      arm_upstream();
++      reg_write(stream_address(0, STREAM_RATE), 32'(int'(8.0 * 1024.0)));
++      reg_write(stream_address(1, STREAM_RATE), 32'(int'(38.0 * 1024.0)));
++      for (int s = 0; s < 2; s++) begin
++        shape(s, 5, 5, 0, 100);
++        sources[s].start();
++      end
++      wait_cycles(3000);
++      stop_and_drain(3000);
++      for (int s = 0; s < 2; s++) begin
++        expect_counter(s, STREAM_OVERFLOW, "OVERFLOW", 0, 0);
++        expect_counter(s, STREAM_BROKEN, "BROKEN", 0, 0);
++        expect_counter(s, STREAM_CTRL_OVERFLOW, "CTRL_OVERFLOW", 0, 0);
++      end
+     endtask
+ 
+     task run();
+@@ -3029,9 +3945,13 @@
          "control": run_control();
          "short_lines": run_short_lines();
          "test_mode": run_test_mode();
 +        "read_only": run_read_only();
++        "lane_timing": run_lane_timing();
++        "pacing": run_pacing();
++        "dense_lines": run_dense_lines();
          default: fail($sformatf("no run named %s", test_name));
        endcase
 -      finish_run();
