@@ -262,3 +262,17 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 57.6% end (cells unchanged)
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 23
+     - ``r23_release.rst``
+     - release 1.3.1 on ``f386a0c``: 1.3 rebuilt to run 20's final DEF, the
+       ECO applied, whole sign-off of both configurations with the record:
+       SIGNOFF PASS on both, own checks pass on the ECO layout, hand-off
+       built; ``frozen`` 0 cells changed, 37 nets rerouted
+     - +2.726 (ss, extracted)
+     - 0
+     - +0.105 (ff, shift); +0.129 (ff, func)
+     - 3,062 after the tree (1.3's layout, kept); incremental route of 25
+       nets
+     - 0
+     - 46.0% floorplan, 57.6% end (cells unchanged)
+     - 4,444,663 (2403.04 x 1849.60 um)

@@ -52,3 +52,58 @@ mstb,setup_slack_ns,2.72677
 mstb,synth_cells,43394
 mstb,timed_endpoints,66432
 mstb,wire_length_um,5.01921e+06
+mstb_ro_error,bench_chain_broken,3
+mstb_ro_error,bench_chain_other_broken,0
+mstb_ro_error,bench_chain_other_overflow,0
+mstb_ro_error,bench_chain_overflow,3
+mstb_ro_error,bench_chain_restart,3
+mstb_ro_error,bench_cycles,5883
+mstb_ro_error,bench_lane_symbols_per_clock,16
+mstb_ro_error,bench_other_broken,0
+mstb_ro_error,bench_other_bytes,11808
+mstb_ro_error,bench_other_ctrl_overflow,0
+mstb_ro_error,bench_other_overflow,0
+mstb_ro_error,bench_other_underflow,0
+mstb_ro_error,bench_port_symbols_per_cycle,16
+mstb_ro_error,bench_read_only_copy_hits,2
+mstb_ro_error,bench_read_only_copy_offset,5
+mstb_ro_error,bench_short_broken,3
+mstb_ro_error,bench_short_bursts,3
+mstb_ro_error,bench_short_clean_bytes,15624
+mstb_ro_error,bench_short_line_bytes,4
+mstb_ro_error,bench_short_overflow,3
+mstb_ro_error,bench_short_restart,3
+mstb_ro_error,bench_short_resumes,3
+mstb_ro_error,bench_short_status_broken_reads,9
+mstb_ro_error,bench_skew_align_loss,0
+mstb_ro_error,bench_skew_down_spread_pct,0.5
+mstb_ro_error,bench_skew_eb_peak_lane0,4
+mstb_ro_error,bench_skew_eb_peak_lane1,4
+mstb_ro_error,bench_skew_eb_peak_lane2,2
+mstb_ro_error,bench_skew_eb_peak_lane3,3
+mstb_ro_error,bench_skew_lane0_phase_ns,0
+mstb_ro_error,bench_skew_lane1_phase_ns,4.45
+mstb_ro_error,bench_skew_lane2_phase_ns,8.16
+mstb_ro_error,bench_skew_lane3_phase_ns,6.67
+mstb_ro_error,bench_skew_lane_skew_symbols,8
+mstb_ro_error,bench_skew_level_reads,85
+mstb_ro_error,bench_skew_min_level_words,62
+mstb_ro_error,bench_skew_stream0_overflow,0
+mstb_ro_error,bench_skew_stream0_underflow,0
+mstb_ro_error,bench_skew_stream1_overflow,0
+mstb_ro_error,bench_skew_stream1_underflow,0
+mstb_ro_error,bench_workload_end_ns,65163
+mstb_ro_error,bench_workload_start_ns,28797
+mstb_ro_error,cell_area_um2,768951
+mstb_ro_error,core_area_um2,4.35538e+06
+mstb_ro_error,die_area_um2,4.44466e+06
+mstb_ro_error,excepted_endpoints,1181
+mstb_ro_error,exceptions,24
+mstb_ro_error,hold_slack_ns,0.104844
+mstb_ro_error,max_delays_ns,6
+mstb_ro_error,period_ns,12.121
+mstb_ro_error,power_mw,169.145
+mstb_ro_error,setup_slack_ns,2.7256
+mstb_ro_error,synth_cells,43150
+mstb_ro_error,timed_endpoints,66432
+mstb_ro_error,wire_length_um,5.02086e+06

@@ -8,74 +8,80 @@ into the MTPs of one of two downstream ports. It is one flat sky130hd block,
 `mstb`, with the core clock at 82.5 MHz at ss, 1.60 V, 100 C. `STREAMS` is 2,
 the value whose synthesis came nearest the planned 36,000 cells.
 
-![routed layout, SRAMs by bank and column, cells coloured by unit, spare cells in magenta](runs/layout.png)
+![routed layout, SRAMs by bank and column, cells coloured by unit, spare cells in magenta, the spares used by release 1.3.1 in black](runs/layout.png)
 
-The picture is the routed layout of release 1.3 (run 20). Lane receivers
+The picture is the routed layout of release 1.3.1 (run 23). Lane receivers
 and deskew sit in the north-west by the lane pins, the demapper and write
 side run down the west strip and along the south to the bank 0 SRAMs, and
 the read side and repackers fill the east strip by the ports. Registers and
 the APB bridge sit north under the APB pins, and the two OSD stages at the
 ends of the corridor between the banks. The magenta dots are the 60 groups
-of spare cells.
+of spare cells, and the black ones, north of the banks, the twelve spares
+that release 1.3.1 wired into the register block.
 
 ## Status
 
-Release 1.3 puts 60 groups of spare cells into the base layers, so that a
-later functional fix can be made in the metal layers alone, ends the core
-scan chains by their ports, and splits the wide clock gates before the
-tree, on the footprint of releases 1.0 to 1.2. Run 20, on a clean clone of
-commit `fd0c7d5`, gave `SIGNOFF PASS mstb`, and every one of the project's
-own checks passed. **Release 1.3 is released with one miss**: the global
-route overflow after the clock tree is 3,062 tracks against the aim of 971
-(run 19, the first build of 1.3: 4,314). The miss stands in
-`signoff/pending`, so the run was made without the release bars, which
-need an empty pending list. Release 1.2 stays the last release signed off
-with the bars.
+Release 1.3.1 makes a write to a read-only register address answer with
+`apb_slverr`, where 1.3 ignored it without error. It is the block's first
+metal-only change: a script on release 1.3's routed database wires twelve
+of its spare cells into the register block and routes only the changed
+nets, so every cell stays in place with its size and only wires and vias
+change, met5 and via4 not at all. Run 23, on a clean clone of commit
+`f386a0c`, rebuilt 1.3's layout to the same SHA-256, applied the ECO
+and gave `SIGNOFF PASS mstb` and `SIGNOFF PASS mstb_ro_error`, and every
+one of the project's own checks passed on the ECO layout. **Release 1.3.1
+is released with release 1.3's one miss**: the global route overflow after
+the clock tree, 3,062 tracks against the aim of 971, is a figure of the
+base layout, which the ECO keeps. It stands in `signoff/pending`, so the
+run was made with `--record` and without the release bars, which need an
+empty pending list. Release 1.2 stays the last release signed off with the
+bars.
 
-The aim of 971 tracks was release 1.0's flow on one placement: the same
-flow and code give 4,506 tracks on another placer seed. Counting the south
-row, where run 19's overflow lay, showed the write staging entries' clock
-branches running side by side along it; splitting every gate whose
-registers spread over 300 um took the row's excess down on both seeds
-measured (from 2,565 to 1,801 tracks on seed 1 and from 2,273 to 867 on
-seed 2), and the whole excess after the tree down on all four seeds tried. Most of what remains lies in the east strip, where the read side's
-data fills the strip on this placement. The `core_clk` tree's insertion at
-ss moves by up to 1.5 ns between placements around its 3.5 ns limit, and of
-four placer seeds only seed 2 met it with the split, with 130 ps to spare,
-so release 1.3 is placed on seed 2 (see *Release 1.3*).
+Release 1.3 put 60 groups of spare cells into the base layers, ended the
+core scan chains by their ports and split the wide clock gates before the
+tree, on the footprint of releases 1.0 to 1.2 (see *Release 1.3*). Its
+overflow aim of 971 tracks was release 1.0's flow on one placement: the
+same flow and code give 4,506 tracks on another placer seed. Most of what
+remains lies in the east strip, where the read side's data fills the strip
+on this placement. The `core_clk` tree's insertion at ss moves by up to
+1.5 ns between placements around its 3.5 ns limit, and of four placer seeds
+only seed 2 met it, with 130 ps to spare, so release 1.3 is placed on seed
+2.
 
-Main builds 1.3. Releases 1.2, 1.1 and 1.0 stay buildable from their
-release commits (see *Releases*).
+Main builds 1.3.1, and with it 1.3, whose sources it keeps. Releases 1.2,
+1.1 and 1.0 stay buildable from their release commits (see *Releases*).
 
 ## Targets and results
 
-Figures from run 20, `make signoff` with `signoff run signoff/mstb.toml`
-and the project's own checks on a clean clone, with release 1.2's figures
-(run 17) beside them. Timing is at 5% OCV with extracted parasitics. Paths
-that touch the SRAMs rest on their typical-only timing view and are
-estimates.
+Figures from run 23, `make signoff` with `signoff run` on both
+configurations and the project's own checks on the ECO layout, on a clean
+clone, with release 1.3's figures (run 20) beside them. Timing is at 5% OCV
+with extracted parasitics. Paths that touch the SRAMs rest on their
+typical-only timing view and are estimates.
 
-| target | requirement | measured (1.3, run 20) | 1.2 (run 17) | from |
+| target | requirement | measured (1.3.1, run 23) | 1.3 (run 20) | from |
 |---|---|---|---|---|
-| setup, func, all clocks | slack of 0 or more; release aim +2.0 ns at ss | +2.727 ns at ss, +4.158 at tt, +4.551 at ff | +2.709, +4.144, +4.536 | sign-off `slack` |
-| hold, func | slack of 0 or more; release aim +0.060 ns at ff | +0.427 ns at ss, +0.214 at tt, +0.129 at ff | +0.518, +0.254, +0.138 | sign-off `slack` |
-| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.806 ns, hold +0.105 ns at worst | +3.120, +0.138 | sign-off `slack` |
+| setup, func, all clocks | slack of 0 or more; release aim +2.0 ns at ss | +2.726 ns at ss, +4.158 at tt, +4.551 at ff | +2.727, +4.158, +4.551 | sign-off `slack` |
+| hold, func | slack of 0 or more; release aim +0.060 ns at ff | +0.427 ns at ss, +0.214 at tt, +0.129 at ff | +0.427, +0.214, +0.129 | sign-off `slack` |
+| setup and hold, shift at 20 MHz | slack of 0 or more | setup +2.806 ns, hold +0.105 ns at worst | +2.806, +0.105 | sign-off `slack` |
+| the ECO's new paths | slack of 0 or more | setup +6.308 ns at ss, hold +0.364 ns at ff | none | `make eco-report` |
 | lane symbols per lane clock | 16 | 16 | 16 | bench `workload` |
 | port symbols per core cycle | 16 | 16 | 16 | bench `workload` |
-| cells | about 36,000 | 43,394 after synthesis, 65,616 placed with taps, 720 of them spares | 43,394, 66,274 | sign-off `size`, `placement` |
-| utilization at the floorplan | 46% | 46.0% (57.6% at the end) | 46.0% (58.1%) | clock report |
-| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2, pins and outline as 1.0 to 1.2 | the same | sign-off `placement`, `frozen`, `goals` |
-| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.075 ns, data at most 0.875 ns at ss | 0.132, 0.909 | Gray report |
-| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.512 ns, 3.370 ns at ss | 0.364, 3.417 | clock report |
-| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.105 ns, 2.213 ns at ss | 0.092, 2.042 | clock report |
-| clock power at the workload | at most 22.4 mW (goal) | 19.44 mW: `core_clk` 17.29, lanes 2.03, `pclk` 0.12 | 19.73 | sign-off `power`, `goals`, `make clock-power` |
-| power at the workload | at most 173.4 mW (goal) | 169.1 mW at tt | 169.8 | sign-off `power`, `goals` |
-| static IR drop | 3% per rail | 2.01% on VDD, 2.04% on VSS | 2.04%, 2.05% | sign-off `ir` |
-| DRC, LVS | clean | clean (LVS with the SRAMs as black boxes) | clean | sign-off `drc`, `lvs` |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met, clock slew at most 112 ps at tt | all met | sign-off `electrical`, `clocks` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 30 of 30, 20 of 20 | the same | sign-off |
-| spare cells | every register within 150 um of each kind | 60 groups, farthest register 144.1 um | none | floorplan check, `make spares` |
-| global route overflow after the tree | release aim: at most 971 tracks (1.0) | **3,062 tracks, missed** (3,654 after the repairs; run 19: 4,314) | 4,674 (5,395) | router, `make congestion`, `make row-count` |
+| cells | about 36,000 | 43,150 in the patched RTL's synthesis; 65,616 placed, none added, removed, moved or resized | 43,394, 65,616 | sign-off `size`, `placement`, `frozen` |
+| a metal-only change | no cell changed; met5 and via4 kept | 0 cells changed, 37 nets rerouted (goal at most 50), met5 and via4 unchanged | none | sign-off `frozen`, `goals` |
+| utilization at the floorplan | 46% | 46.0% (57.6% at the end) | 46.0% (57.6%) | clock report |
+| outline | 1.3:1, die area at most 4,460,000 um2 | 2403.04 x 1849.60 um, 4,444,663 um2, pins and outline as 1.0 to 1.3 | the same | sign-off `placement`, `frozen`, `goals` |
+| Gray pointers | spread 1.0 ns, 6.0 ns to the first stage | spread at most 0.075 ns, data at most 0.875 ns at ss | 0.075, 0.875 | Gray report |
+| core clock tree | skew 0.6 ns, insertion 3.5 ns | 0.512 ns, 3.371 ns at ss | 0.512, 3.370 | clock report |
+| lane clock trees | skew 0.5 ns, insertion 3.0 ns | at most 0.105 ns, 2.213 ns at ss | 0.105, 2.213 | clock report |
+| clock power at the workload | at most 22.4 mW (goal) | 19.44 mW | 19.44 | sign-off `power`, `goals` |
+| power at the workload | at most 173.4 mW (goal) | 169.1 mW at tt | 169.1 | sign-off `power`, `goals` |
+| static IR drop | 3% per rail | 2.01% on VDD, 2.04% on VSS | 2.01%, 2.04% | sign-off `ir` |
+| DRC, LVS, antennas | clean | clean (LVS with the SRAMs as black boxes) | clean | sign-off `drc`, `lvs`, `antenna` |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met; worst slew on a net of the used spares 0.666 ns against 0.75 | all met | sign-off `electrical`, `make eco-report` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.9%, branches 99.8% of the patched RTL; 30 of 30, 20 of 20 | 99.8%, 99.6%; 30 of 30, 20 of 20 | sign-off |
+| spare cells | every register within 150 um of each kind | 12 used, 708 free; the rule holds on all 720 (144.1 um), the free ones reach every register within 278.5 um | 60 groups, 144.1 um | floorplan check, `make spares` |
+| global route overflow after the tree | release aim: at most 971 tracks (1.0) | **3,062 tracks, missed** (1.3's layout, which the ECO keeps) | 3,062 | router, `make congestion` |
 | signals on met1 to met4, power on met4 and met5 | | as required | as required | sign-off `routing`, floorplan check |
 
 The Gray report and the clock report read the routed design with the flow's
@@ -93,7 +99,7 @@ floorplan*, *The south row*).
 ### Gray report
 
 Every Gray pointer bus from its launch registers to its first synchronizer
-stage, in ns (run 20, `make gray-report`). Spread is the largest
+stage, in ns (run 23 on the ECO layout, `make gray-report`; run 20 gave the same on 1.3). Spread is the largest
 difference in arrival between the bus's bits, against 1.0 ns, and delay is
 the longest launch-to-first-stage data delay, against 6.0 ns.
 
@@ -115,7 +121,7 @@ pointers from `u_deskew.gen_lane[n].rd_gray_q` back to
 
 ### Skew run
 
-The bench's `skew` run (run 20, sign-off `bench`) drives the four lanes
+The bench's `skew` run (run 23, the ECO configuration's `bench`) drives the four lanes
 with their clocks at different phases, the full down-spread and eight
 symbols of lane skew, while both streams run, and prints these figures:
 
@@ -160,16 +166,19 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make congestion` | the global route's overflow after the tree by layer, region and net |
 | `make row-count` | what the south row carries after the tree: cells by kind, nets across cuts by kind against its tracks, the router's excess there |
 | `make spare-reach` | the delay at ss of each spare kind driving 150 and 300 um of wire |
-| `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the 1.3 layout to GDS and `signoff run signoff/mstb.toml`, then the ECO, `signoff run signoff/mstb_ro_error.toml`, the own checks on the ECO layout and the ECO's reports (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-ro-error` | the release 1.3.1 ECO on the 1.3 routed database: patched sources, their synthesis, the metal patch, final views and GDS in `build/eco` |
+| `make eco-report`, `make eco-layers` | the ECO's new nets with their length and timing on the sign-off parasitics, and the routing that it changed per layer |
+| `make check-floorplan-eco-bad` | the used-spare rules of the floorplan check and spare report on damaged copies of the ECO layout and its lists |
 | `make correlation` | the flow's timing of the final layout on the sign-off run's parasitics |
 | `make clock-power` | clock power per tree from the sign-off run's power of each instance |
-| `make handoff` | the hand-off folder, from the views and reports |
+| `make handoff` | the hand-off folder of the ECO layout, from its views and reports (`make handoff-base` for 1.3's) |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make readme-picture` | draws `runs/layout.png` from the final layout |
+| `make readme-picture` | draws `runs/layout.png` from the final layout (`make eco-readme-picture` from the ECO layout, used spares marked) |
 
 ## Hand-off set
 
-`make handoff` writes `build/flow/handoff/`: the GDS, the LEF abstract, the
+`make handoff` writes `build/eco/handoff/` from the ECO layout: the GDS, the LEF abstract, the
 routed netlist without and with supply pins, the Liberty timing model and
 the SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the `shift` mode's
 timing model at ss and ff, the SDC of the `func` and `shift` modes with all
@@ -189,6 +198,7 @@ leave out.
 | 1.1 | `ec48323` | `signoff/mstb.toml` and `signoff/mstb_eb_peak.toml` | SIGNOFF PASS on both | 15 |
 | 1.2 | `da80fd0` | `signoff/mstb.toml` | SIGNOFF PASS mstb | 17 |
 | 1.3, released with one miss | `fd0c7d5` | `signoff/mstb.toml` | SIGNOFF PASS mstb without the release bars; overflow aim missed, pending | 20 |
+| 1.3.1, released with 1.3's miss | `f386a0c` | `signoff/mstb.toml` and `signoff/mstb_ro_error.toml` | SIGNOFF PASS on both, without the release bars; 1.3's overflow aim missed, pending | 23 |
 
 To build a release, check out its commit into an empty folder and run its
 own release target. Release 1.2, the last release signed off with the
@@ -197,16 +207,89 @@ bars:
     git clone REPOSITORY mstb-1.2 && cd mstb-1.2 && git checkout da80fd0
     make release NUM_CORES=8
 
-and likewise `ec48323` for 1.1 and `f359d1b` for 1.0. Release 1.3, whose
-pending row keeps the bars from passing, is built as run 20 built it:
+and likewise `ec48323` for 1.1 and `f359d1b` for 1.0. Releases 1.3 and 1.3.1, whose
+pending row keeps the bars from passing, are built as runs 20 and 23 built
+them:
 
-    git clone REPOSITORY mstb-1.3 && cd mstb-1.3 && git checkout fd0c7d5
+    git clone REPOSITORY mstb-1.3.1 && cd mstb-1.3.1 && git checkout f386a0c
     make signoff SIGNOFF_ARGS=--record NUM_CORES=8 && make handoff NUM_CORES=8
+
+and likewise `fd0c7d5` for 1.3, whose `make handoff` is 1.3's own.
 
 Release 1.1's `make release` rebuilds 1.0 first and then applies its ECO
 (`eco/`), which main no longer holds. The sign-off command's `lock` check compares a
 checkout with the locked files in force, which now hold release 1.1's bench
 and model, so on release 1.0's commit it reports those files as changed.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit `f386a0c` and **is released with release
+1.3's one miss**, the global route overflow aim, which belongs to the base
+layout that the ECO keeps. Run 23, on a clean clone of it with an empty
+build folder and `NUM_CORES=8`, ran `make signoff SIGNOFF_ARGS=--record`
+(108 minutes 19 seconds, 84 of them in the two sign-off runs, each
+ended by its DRC, on a machine slower than run 20's) and `make handoff` (2 minutes 37 seconds), and gave
+(`runs/r23_release.rst`):
+
+    SIGNOFF PASS mstb: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mstb_ro_error: 30 passed; not applicable: rebuilt, levels, faults, record
+    handoff: 16 files and mstb_manifest.txt in build/eco/handoff, SIGNOFF PASS of mstb_ro_error
+
+It rebuilt 1.3's routed database exactly (final DEF SHA-256
+`77877572...71dcf174`, as run 20), and every own check passed on the ECO
+layout. The change, from the interface to the layout:
+
+- *Terceira-MSTB interface* and *Terceira-MSTB specification* say that a
+  write to `ID`, `PARAMS`, `STATUS`, a stream's `LEVEL` or `CHUNK`, or an
+  active slot table changes nothing and answers with `apb_slverr`, and
+  give the outcome where such a write meets a table copy or a reset.
+- `eco/ro_error.patch` changes the registers' error decode, the model and
+  the bench. `make` applies it to a copy of the locked sources under
+  `build/eco/src`, and synthesizes the copy as the reference for
+  equivalence. The bench's `read_only` test runs in the `apb` run.
+- `eco/ro_error_gates.tcl` is the same change in twelve spare gates, by
+  hand, and `eco/ro_error.tcl` makes it on 1.3's routed database, timed on
+  the sign-off command's parasitics of that layout: it finds the signals by
+  the registers that they come from, takes the free spare of each kind
+  nearest to what the list places it by, rewires it, routes the 25 changed
+  nets again and fails on any router, antenna, slew, load or fanout fault.
+- `signoff/mstb_ro_error.toml` signs the ECO layout off under the same
+  limits, with a frozen table that keeps ports, pins, pin order, outline,
+  base layers, clock trees, met5 and via4, and goals of no cell added,
+  removed, moved or resized and at most 50 nets rerouted.
+
+| figure | release 1.3 (run 20) | release 1.3.1 (run 23) |
+|---|---|---|
+| setup at ss, func / shift | +2.727 / +2.806 ns | +2.726 / +2.806 ns |
+| hold at ff, func / shift | +0.129 / +0.105 ns | +0.129 / +0.105 ns |
+| new paths, setup at ss / hold at ff | none | +6.308 / +0.364 ns |
+| `core_clk` insertion / skew at ss | 3.370 / 0.512 ns | 3.371 / 0.512 ns |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| nets routed again | | 37 |
+| layers with other shapes | | mcon to met4 (li1 by contact pads), met5 and via4 none |
+| spares used / free | 0 / 720 | 12 / 708 |
+| power at the workload, of it clocks | 169.1 / 19.44 mW | 169.1 / 19.44 mW |
+| IR drop, VDD / VSS | 2.01% / 2.04% | 2.01% / 2.04% |
+
+The first gate list broke the 0.75 ns slew limit on 14 pins (run 21): the
+address registers drive their logic already, and only one spare group lies
+within 100 um of them. The list that replaced it keeps every gate that
+reads them in that group and drives every long net from a `mux2`, `inv` or
+`buf` (run 22). The change was reviewed twice (*Design review*, rows E1
+to E13).
+
+What was not run or checked, beyond 1.3's list:
+
+- the release bars, for 1.3's overflow;
+- met4 and via3 change on 6 nets, since a net that gains a load is routed
+  again whole; holding those masks would need the new branches routed
+  alone;
+- mutants of other draws than the sign-off's: draw 3 leaves 2 of 30 open,
+  draw 5 fails the bar (*Design review*, E13);
+- the bench aims a write at the copy of port 0's table, not of the upstream
+  or port 1 tables;
+- the spares left in reach of the register block are few: group 33 keeps
+  its `buf` and `xor2` only.
 
 ## Release 1.3
 
@@ -389,7 +472,8 @@ reason from a report, a review or a failing test, and is recorded with it.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, driven by the `Makefile` |
 | `tools/` | the tool commands, the synthesis script and the tool versions |
-| `signoff/` | the sign-off configuration, its layout settings, the footprint of releases 1.0 to 1.3, the locked limits and the pending list |
+| `eco/` | release 1.3.1's patch of the RTL, model and bench, its gate list and the ECO's scripts and make rules |
+| `signoff/` | the sign-off configurations of 1.3 and of the 1.3.1 ECO, their layout settings, the footprint of releases 1.0 to 1.3, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks, reports and their bad-input cases |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
