@@ -255,8 +255,11 @@ layout keeps 1.3's cells.
 CI
 ==
 
-``.ci/run`` on a clean clone of the commit that records this run: see
-below, added once it had run.
+``.ci/run`` on a clean clone of ``ad9721b`` (this record and the README of
+the release on top of ``f386a0c``) with an empty ``HOME`` passed 10 of 10
+steps in 7 minutes 1 second, the ECO's patched sources and the ECO
+configuration's ``design`` and ``bench`` checks among them (``lock`` is not
+applicable outside the project's locked tree).
 
 Not run or unchecked
 ====================
