@@ -108,7 +108,7 @@
       "+test=resets",
       "+test=lane_resets",
       "+test=alloc",
-      "+test=apb",
+      "+test=apb,read_only",
       "+test=flow",
       "+test=banks",
       "+test=read_path",
