@@ -10,6 +10,8 @@ SDC_FILE ?= constraints/mstb_func.sdc
 SHIFT_SDC_FILE ?= constraints/mstb_shift.sdc
 # Runs repeat exactly only at a fixed thread count.
 NUM_CORES ?= 8
+# placer seed trials; empty takes the seed of the settings
+PLACE_SEED ?=
 # a Python that has the klayout module
 PYTHON_EXE ?= python3
 
@@ -40,7 +42,7 @@ SDC_READ_DIR ?= /opt/signoff
 
 export DESIGN_NAME RTL_FILELIST SDC_FILE SDC_READ_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF
 export LIB_SLOW SRAM_LEF SRAM_LIB RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES
-export LIB_FAST RC_RULES_MAX RC_RULES_MIN SHIFT_SDC_FILE
+export LIB_FAST RC_RULES_MAX RC_RULES_MIN SHIFT_SDC_FILE PLACE_SEED
 
 include tools/flow.mk
 
@@ -105,7 +107,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(call run_stage,scan,$(LAYOUT) flow/scan_insert.tcl)
 scan: $(BUILD)/scan.odb
 
-$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON),$(SDC_FILE)))
+$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON),$(SDC_FILE) $(PLACE_SEED)))
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 place: $(BUILD)/place.odb

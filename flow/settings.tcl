@@ -84,6 +84,9 @@ set routability_max_density 0.65
 # not (3.806 ns). Release 1.3 is placed on seed 2 (floorplan document, The
 # south row).
 set place_seed 2
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    set place_seed $::env(PLACE_SEED)
+}
 # South row density for the global placement: first and last SRAM column
 # under which the row is held, and the highest share of cells there. Held
 # to 0.35 under columns 0 and 1, the row's excess went but the write side
