@@ -811,7 +811,7 @@ release:
 # floorplan document
 spare-reach:
 	@mkdir -p $(REPORTS_DIR)
-	openroad -no_init -no_splash -exit scripts/spare_reach.tcl | grep -A40 '^kind' | tee $(REPORTS_DIR)/spare_reach.txt
+	openroad -no_init -no_splash -exit scripts/spare_reach.tcl | sed -n '/^kind/,$$p' | tee $(REPORTS_DIR)/spare_reach.txt
 .PHONY: spare-reach
 
 # release 1.3.1, the metal-only ECO

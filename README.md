@@ -165,7 +165,7 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make spares` | the spare cells after placement, the tree and at the end: counts, groups, reach by unit, area and leakage |
 | `make congestion` | the global route's overflow after the tree by layer, region and net |
 | `make row-count` | what the south row carries after the tree: cells by kind, nets across cuts by kind against its tracks, the router's excess there |
-| `make spare-reach` | the delay at ss of each spare kind driving 150 and 300 um of wire |
+| `make spare-reach` | the delay at ss of each spare kind driving 150 and 300 um of wire, and the wire that a drive-1 register output takes on before it breaks the slew limit |
 | `make signoff` | the 1.3 layout to GDS and `signoff run signoff/mstb.toml`, then the ECO, `signoff run signoff/mstb_ro_error.toml`, the own checks on the ECO layout and the ECO's reports (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-ro-error` | the release 1.3.1 ECO on the 1.3 routed database: patched sources, their synthesis, the metal patch, final views and GDS in `build/eco` |
 | `make eco-report`, `make eco-layers` | the ECO's new nets with their length and timing on the sign-off parasitics, and the routing that it changed per layer |
