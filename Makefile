@@ -107,7 +107,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(call run_stage,scan,$(LAYOUT) flow/scan_insert.tcl)
 scan: $(BUILD)/scan.odb
 
-$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON),$(SDC_FILE) $(PLACE_SEED)))
+$(eval $(call content_stamp,place,$(BUILD)/scan.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/regions.tcl flow/wire_demand.tcl $(FLOW_COMMON),$(SDC_FILE) $(PLACE_SEED)))
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 place: $(BUILD)/place.odb

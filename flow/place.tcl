@@ -435,6 +435,9 @@ foreach inst $spares {
     $inst setPlacementStatus FIRM
 }
 check_legal
+lassign [spare_group_reach $block] second_group second_register hot_groups
+puts [format "place: second-nearest spare group at most %.1f um from a register (%s), %d groups on hot gcells" \
+    $second_group $second_register $hot_groups]
 
 # timing at ss with 5% OCV, clocks ideal
 estimate_parasitics -placement
@@ -450,6 +453,18 @@ puts $report [format "%-14s %10.3f" "TNS" [total_negative_slack -max]]
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     > [file join $reports place_paths.txt]
+
+# output slew of the drive-1 registers, from which the spare reach starts
+set slews {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [regexp {_1$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend slews [get_property [sta::find_pin [$inst getName]/Q] slew_max]
+    }
+}
+set slews [lsort -real $slews]
+puts [format "place: %d drive-1 register outputs at ss, slew median %.3f ns, 95%% below %.3f ns, worst %.3f ns" \
+    [llength $slews] [lindex $slews [expr {[llength $slews] / 2}]] \
+    [lindex $slews [expr {int(0.95 * [llength $slews])}]] [lindex $slews end]]
 report_design_area
 
 save_stage place

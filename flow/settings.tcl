@@ -98,27 +98,38 @@ set ocv_derate 0.05
 set max_fanout 24
 
 # spare cells
-# Every register lies within spare_reach of a cell of each kind. The
-# groups' middles are placed within spare_radius of every register, which
-# leaves room for the group's own width and for legalization. The sweep
-# needed 55 to 57 groups on seven placements; 60 groups of 12 cells are
-# 1.7% of the synthesized cells.
-set spare_groups 60
-set spare_reach 150.0
-set spare_radius 135.0
-set spare_group_width 20.0
+# A fix that reads a register hangs new wire on the register's output. A
+# drive-1 register at 0.40 ns of slew (the heaviest 5% lie above) takes
+# 140 um more routed wire before it breaks 0.75 ns at ss, and a wire in
+# rows and columns runs up to 1.4 times the straight line, so every
+# register must have two groups within 100 um (Terceira-MSTB floorplan,
+# Spare cells). Group middles are chosen within spare_radius, which leaves
+# 14 um for the group's own width and for legalization. Placer seeds 1 to
+# 4 needed 296 to 318 groups.
+set spare_reach 100.0
+set spare_radius 86.0
+set spare_groups 340
+set spare_group_width 14.0
+# Horizontal and vertical wire demand from the nets' boxes marks the south
+# row under bank 0 and the east strip's middle at placement. Groups keep a
+# gcell away from the 5% of gcells with the most demand in either
+# direction, unless a register finds no two groups elsewhere.
+set spare_gcell 6.9
+set spare_hot_share 0.05
 set spare_fix_gates 30
 set spare_fix_flops 4
+# The flop comes first, so that the group packs into three rows of 14 um
+# with the tie cell beside it.
 set spare_cells {
+    sky130_fd_sc_hd__sdfrtp_1 1
     sky130_fd_sc_hd__nand2_2 1
     sky130_fd_sc_hd__nor2_2 1
-    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__inv_2 1
     sky130_fd_sc_hd__buf_2 1
     sky130_fd_sc_hd__mux2_2 1
     sky130_fd_sc_hd__a21oi_2 1
     sky130_fd_sc_hd__o21ai_2 1
     sky130_fd_sc_hd__xor2_2 1
-    sky130_fd_sc_hd__sdfrtp_1 2
 }
 
 # clock trees

@@ -1,124 +1,253 @@
 # Spare cell groups for metal-only changes
 
-# registers by region
-# The standard-cell area falls into regions around the SRAM columns and
-# rows: the west and east strips, the south and north rows, the rows
-# between the SRAM rows and the corridors between the columns.
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] wire_demand.tcl]
 find_regions $block
 
 proc is_register {inst} {
     return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }
 
-array unset region_registers
+# registers
 set registers {}
 foreach inst [$block getInsts] {
     if {![is_register $inst]} {
         continue
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend registers [list $x $y]
-    lappend region_registers([region_of $x $y]) [list $x $y]
+    lappend registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set register_count [expr {[llength $registers] / 2}]
 
-# groups that reach every register
-# Each region is swept along its long side. A window of registers grows
-# while half the diagonal of its box stays within the radius, and the box's
-# middle becomes a group.
-set radius [dbu $spare_radius]
-set centers {}
-foreach region [lsort [array names region_registers]] {
-    set points $region_registers($region)
-    set box {}
-    foreach point $points {
-        set box [expr {$box eq {} ? [list {*}$point {*}$point] : [list \
-            [expr {min([lindex $box 0], [lindex $point 0])}] [expr {min([lindex $box 1], [lindex $point 1])}] \
-            [expr {max([lindex $box 2], [lindex $point 0])}] [expr {max([lindex $box 3], [lindex $point 1])}]]}]
-    }
-    set along [expr {[lindex $box 3] - [lindex $box 1] > [lindex $box 2] - [lindex $box 0]}]
-    set points [lsort -integer -index $along $points]
-    set window {}
-    set count 0
-    foreach point [concat $points [list {}]] {
-        if {$point ne {} && $window ne {}} {
-            lassign $window x1 y1 x2 y2
-            set grown [list [expr {min($x1, [lindex $point 0])}] [expr {min($y1, [lindex $point 1])}] \
-                [expr {max($x2, [lindex $point 0])}] [expr {max($y2, [lindex $point 1])}]]
-            lassign $grown x1 y1 x2 y2
-            if {hypot($x2 - $x1, $y2 - $y1) / 2 <= $radius} {
-                set window $grown
-                continue
-            }
-        }
-        if {$window ne {}} {
-            lassign $window x1 y1 x2 y2
-            lappend centers [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $region]
-            incr count
-        }
-        if {$point ne {}} {
-            set window [list {*}$point {*}$point]
-        }
-    }
-    puts "place: [llength $points] registers in region $region reached from $count spare groups"
-}
-set covering [llength $centers]
-if {$covering > $spare_groups} {
-    fail "the registers need $covering spare groups to lie within $spare_radius um, planned $spare_groups"
-}
-
-# further groups where the most registers share one
-proc nearest_center {x y} {
-    set best 0
-    set best_distance inf
-    set i 0
-    foreach center $::centers {
-        set distance [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
-        if {$distance < $best_distance} {
-            set best $i
-            set best_distance $distance
-        }
-        incr i
-    }
-    return [list $best $best_distance]
-}
-
-while {[llength $centers] < $spare_groups} {
-    array unset shared
-    foreach point $registers {
-        lassign [nearest_center {*}$point] i distance
-        lappend shared($i) [list {*}$point $distance]
-    }
-    set busiest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-        [concat {*}[lmap i [array names shared] {list $i [llength $shared($i)]}]]] 0]
-    set members [lsort -real -index 2 $shared($busiest)]
-    set far [lrange $members [expr {[llength $members] / 2}] end]
-    set x 0
-    set y 0
-    foreach member $far {
-        set x [expr {$x + [lindex $member 0]}]
-        set y [expr {$y + [lindex $member 1]}]
-    }
-    set x [expr {$x / [llength $far]}]
-    set y [expr {$y / [llength $far]}]
-    lappend centers [list $x $y [region_of $x $y]]
-}
-puts "place: [llength $centers] spare groups, $covering of them to reach every register within $spare_radius um"
-
-# cells of each group, laid out in rows around its middle and legalized
-# with the rest. Gates get their inputs from the tie cell's high output,
-# flops theirs from its low output: clock held, reset asserted, so each
-# flop holds 0 and is no clock sink.
+# layout of a group
+# The cells stand in rows of spare_group_width around the group's middle.
 set library_db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set group_width [dbu $spare_group_width]
+set group_masters [list $tie_master]
+foreach {master count} $spare_cells {
+    lappend group_masters {*}[lrepeat $count $master]
+}
+set x 0
+set y 0
+set group_offsets {}
+foreach master $group_masters {
+    set width [[$library_db findMaster $master] getWidth]
+    if {$x > 0 && $x + $width > $group_width} {
+        set x 0
+        incr y $row_height
+    }
+    lappend group_offsets [list $x $y]
+    incr x $width
+}
+set group_height [expr {$y + $row_height}]
+
+# hot gcells
+set gcell [dbu $spare_gcell]
+lassign [find_hot_gcells $block $gcell $spare_hot_share] hot_h hot_v
+puts [format "place: %d hot gcells, horizontal demand over %.1f or vertical over %.1f tracks" \
+    [array size hot_gcell] $hot_h $hot_v]
+
+# registers by square of the radius
+set radius [dbu $spare_radius]
+array unset bucket
+set r 0
+foreach {x y} $registers {
+    lappend bucket([expr {$x / $radius}],[expr {$y / $radius}]) $r
+    incr r
+}
+
+# A candidate middle reaches the registers within the radius. It is barred
+# while others serve if a group there would come within a gcell of a hot
+# gcell, since legalization moves it a little.
+set candidates {}
+array unset barred
+array unset reaches
+array unset reached_by
+proc add_candidate {cx cy} {
+    global candidates barred reaches reached_by bucket registers radius block gcell group_width group_height
+    set c [expr {[llength $candidates] / 2}]
+    lappend candidates $cx $cy
+    if {[touches_hot $block $gcell [expr {$cx - $group_width / 2 - $gcell}] [expr {$cy - $group_height / 2 - $gcell}] \
+            [expr {$cx + $group_width / 2 + $gcell}] [expr {$cy + $group_height / 2 + $gcell}]]} {
+        set barred($c) 1
+    }
+    set reached {}
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$cx / $radius + $dx}],[expr {$cy / $radius + $dy}]
+            if {![info exists bucket($key)]} {
+                continue
+            }
+            foreach r $bucket($key) {
+                set px [lindex $registers [expr {2 * $r}]]
+                set py [lindex $registers [expr {2 * $r + 1}]]
+                if {hypot($px - $cx, $py - $cy) <= $radius} {
+                    lappend reached $r
+                    lappend reached_by($r) $c
+                }
+            }
+        }
+    }
+    set reaches($c) $reached
+}
+
+# Each 10 um square that holds registers offers their mean. A register
+# that is left with fewer than two candidates, far from the others, gets
+# two more beside it.
+set pitch [dbu 10]
+array unset square
+foreach {x y} $registers {
+    lappend square([expr {$x / $pitch}],[expr {$y / $pitch}]) $x $y
+}
+foreach key [array names square] {
+    set xs [lmap {x y} $square($key) {set x}]
+    set ys [lmap {x y} $square($key) {set y}]
+    add_candidate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set lone 0
+for {set r 0} {$r < $register_count} {incr r} {
+    if {![info exists reached_by($r)] || [llength $reached_by($r)] < 2} {
+        set x [lindex $registers [expr {2 * $r}]]
+        set y [lindex $registers [expr {2 * $r + 1}]]
+        add_candidate [expr {$x - $group_width / 2}] $y
+        add_candidate [expr {$x + $group_width / 2}] $y
+        incr lone
+    }
+}
+set candidate_count [expr {[llength $candidates] / 2}]
+puts "place: $candidate_count candidate middles, [array size barred] of them on hot gcells,\
+    [expr {2 * $lone}] beside lone registers"
+
+# Greedy cover: the candidate that serves the most missing group places
+# is taken, until every register has `wanted` groups within the radius,
+# no candidate serves one, or `limit` groups are taken. Returns the number
+# of registers still short.
+proc cover {wanted limit} {
+    global reaches reached_by candidate_count register_count chosen groups_of barred
+    set need [lrepeat $register_count 0]
+    for {set r 0} {$r < $register_count} {incr r} {
+        lset need $r [expr {max(0, $wanted - $groups_of($r))}]
+    }
+    set gain [lrepeat $candidate_count 0]
+    for {set c 0} {$c < $candidate_count} {incr c} {
+        if {[info exists chosen($c)] || [info exists barred($c)]} {
+            continue
+        }
+        set sum 0
+        foreach r $reaches($c) {
+            incr sum [lindex $need $r]
+        }
+        lset gain $c $sum
+    }
+    while {[array size chosen] < $limit} {
+        set best -1
+        set best_gain 0
+        set c 0
+        foreach value $gain {
+            if {$value > $best_gain} {
+                set best $c
+                set best_gain $value
+            }
+            incr c
+        }
+        if {$best < 0} {
+            break
+        }
+        set chosen($best) 1
+        lset gain $best 0
+        foreach r $reaches($best) {
+            incr groups_of($r)
+            if {[lindex $need $r] > 0} {
+                lset need $r [expr {[lindex $need $r] - 1}]
+                foreach other $reached_by($r) {
+                    if {![info exists chosen($other)] && ![info exists barred($other)]} {
+                        lset gain $other [expr {[lindex $gain $other] - 1}]
+                    }
+                }
+            }
+        }
+    }
+    return [llength [lsearch -all -not $need 0]]
+}
+
+# two groups for every register, then those whose registers all keep two
+# without them are dropped
+array unset chosen
+array unset groups_of
+for {set r 0} {$r < $register_count} {incr r} {
+    set groups_of($r) 0
+}
+set short [cover 2 $candidate_count]
+if {$short > 0} {
+    puts "place: $short registers lack two groups off the hot gcells, which are opened to them"
+    array set hot_candidate [array get barred]
+    array unset barred
+    set short [cover 2 $candidate_count]
+    puts "place: [llength [lmap c [array names chosen] {
+        if {![info exists hot_candidate($c)]} continue
+        set c
+    }]] groups on hot gcells for them"
+    array set barred [array get hot_candidate]
+}
+if {$short > 0} {
+    fail "$short registers have fewer than two candidate middles within $spare_radius um"
+}
+set needed [array size chosen]
+foreach c [lsort -command {apply {{a b} {
+    expr {[llength $::reaches($a)] - [llength $::reaches($b)]}
+}}} [array names chosen]] {
+    set dropped 1
+    foreach r $reaches($c) {
+        if {$groups_of($r) < 3} {
+            set dropped 0
+            break
+        }
+    }
+    if {$dropped} {
+        unset chosen($c)
+        foreach r $reaches($c) {
+            incr groups_of($r) -1
+        }
+    }
+}
+set covering [array size chosen]
+puts "place: $covering spare groups give every register two within $spare_radius um ($needed before dropping)"
+if {$covering > $spare_groups} {
+    fail "the registers need $covering spare groups to have two within $spare_radius um, planned $spare_groups"
+}
+
+# The groups left over give a third group to as many registers as they
+# can, then a fourth.
+for {set wanted 3} {[array size chosen] < $spare_groups} {incr wanted} {
+    set before [array size chosen]
+    cover $wanted $spare_groups
+    if {[array size chosen] == $before && $wanted > 20} {
+        fail "only $before places for spare groups off the hot gcells, planned $spare_groups"
+    }
+}
+
+set centers {}
+array unset region_groups
+foreach c [lsort -integer [array names chosen]] {
+    set cx [lindex $candidates [expr {2 * $c}]]
+    set cy [lindex $candidates [expr {2 * $c + 1}]]
+    set region [region_of $cx $cy]
+    lappend centers [list $cx $cy $region]
+    incr region_groups($region)
+}
+puts "place: [llength $centers] spare groups by region: [join [lmap region [lsort [array names region_groups]] {
+    format "%s %d" $region $region_groups($region)}] {, }]"
+
+# cells of each group, legalized with the rest. Gates get their inputs
+# from the tie cell's high output, flops theirs from its low output: clock
+# held, reset asserted, so each flop holds 0 and is no clock sink.
 set group 0
 set spares {}
+array unset group_cells
 foreach center $centers {
     lassign $center cx cy region
-    set prefix [format "spare_g%02d" $group]
+    set prefix [format "spare_g%03d" $group]
     set tie [odb::dbInst_create $block [$library_db findMaster $tie_master] ${prefix}_tie]
     set high [odb::dbNet_create $block ${prefix}_high]
     set low [odb::dbNet_create $block ${prefix}_low]
@@ -139,22 +268,11 @@ foreach center $centers {
         }
     }
 
-    set x 0
-    set y 0
-    set offsets {}
-    foreach inst $cells {
-        set width [[$inst getMaster] getWidth]
-        if {$x > 0 && $x + $width > $group_width} {
-            set x 0
-            incr y $row_height
-        }
-        lappend offsets [list $inst $x $y]
-        incr x $width
-    }
-    set y0 [expr {$cy - ($y + $row_height) / 2}]
-    foreach offset $offsets {
-        lassign $offset inst x y
-        $inst setLocation [expr {$cx - $group_width / 2 + $x}] [expr {$y0 + $y}]
+    set x0 [expr {$cx - $group_width / 2}]
+    set y0 [expr {$cy - $group_height / 2}]
+    foreach inst $cells offset $group_offsets {
+        lassign $offset x y
+        $inst setLocation [expr {$x0 + $x}] [expr {$y0 + $y}]
         $inst setPlacementStatus PLACED
         lappend spares $inst
     }
@@ -164,7 +282,75 @@ foreach center $centers {
         }
     }
     set_dont_touch [get_nets [list ${prefix}_high ${prefix}_low]]
+    set group_cells($group) $cells
     incr group
 }
 global_connect
 puts "place: [llength $spares] spare cells in $group groups"
+
+# Distance from each register to its second-nearest group, a group's
+# distance being that of its farthest cell. Returns the largest, in um,
+# with its register, and the number of groups that touch a hot gcell.
+proc spare_group_reach {block} {
+    global group_cells
+    set bin [dbu 100]
+    array unset near
+    array unset places
+    foreach group [array names group_cells] {
+        foreach inst $group_cells($group) {
+            set b [$inst getBBox]
+            lappend places($group) [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]
+        }
+        set xs [lmap {x y} $places($group) {set x}]
+        set ys [lmap {x y} $places($group) {set y}]
+        set mx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set my [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        lappend near([expr {$mx / $bin}],[expr {$my / $bin}]) $group
+    }
+    set worst 0
+    set worst_register ""
+    foreach inst [$block getInsts] {
+        if {![is_register $inst] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set b [$inst getBBox]
+        set x [expr {([$b xMin] + [$b xMax]) / 2}]
+        set y [expr {([$b yMin] + [$b yMax]) / 2}]
+        set groups {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]
+                if {[info exists near($key)]} {
+                    lappend groups {*}$near($key)
+                }
+            }
+        }
+        if {[llength $groups] < 2} {
+            set groups [array names group_cells]
+        }
+        set distances {}
+        foreach group $groups {
+            set far 0
+            foreach {px py} $places($group) {
+                set far [expr {max($far, hypot($px - $x, $py - $y))}]
+            }
+            lappend distances $far
+        }
+        set second [lindex [lsort -real $distances] 1]
+        if {$second > $worst} {
+            set worst $second
+            set worst_register [$inst getName]
+        }
+    }
+    set hot 0
+    foreach group [array names group_cells] {
+        foreach inst $group_cells($group) {
+            set b [$inst getBBox]
+            if {[touches_hot $block $::gcell [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+                incr hot
+                break
+            }
+        }
+    }
+    return [list [microns $worst] $worst_register $hot]
+}
