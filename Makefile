@@ -504,15 +504,17 @@ check-floorplan-bad: $(BUILD)/place.odb
 	    fi; \
 	    for fault in 'orientation:' 'halo:' 'corridor:' 'pins:' 'scan: chain [0-9]+: ' \
 	        'scan: chain [0-9]+ ends on .*meta_q' 'scan_en: largest test enable net of the clock gates' \
-	        'spares: [0-9]+ of [0-9]+ spare inputs off the tie net .*spare_g03_nand2_0/B on nothing' \
-	        'spares: [0-9]+ of [0-9]+ registers beyond .*farthest [0-9.]+ um \(u_apb_bridge\.' \
-	        'spares: [0-9]+ spare pins on a clock net.*spare_g05_sdfrtp_0/CLK' \
-	        'spares: [0-9]+ of [0-9]+ spares not FIRM or LOCKED.*spare_g07_xor2_0 PLACED' \
-	        'spares: [0-9]+ of [0-9]+ spare gates .*without dont_touch.*spare_g09_mux2_0' \
-	        'spares: [0-9]+ inv \(.*planned' 'spares: [0-9]+ spares off the planned names and masters.*spare_g13_buf_0' \
-	        'spares: [0-9]+ of [0-9]+ groups with one tie cell' 'spares: [0-9]+ tie nets, [0-9]+ reaching beyond.*spare_g21_inv_0/A' \
-	        'spares: [0-9]+ of [0-9]+ spare outputs connected.*spare_g23_nand2_0/Y' \
-	        'spares: [0-9]+ spare pins on a scan chain or the scan_en tree.*spare_g25_sdfrtp_1/SCE'; do \
+	        'spares: [0-9]+ of [0-9]+ spare inputs off the tie net .*spare_g003_nand2_0/B on nothing' \
+	        'spares: [0-9]+ of [0-9]+ registers with fewer than two groups within [0-9.]+ um, worst second group [0-9.]+ um \(u_apb_bridge\.' \
+	        'spares: register block [^ ]+: [0-9]+ of [0-9]+ registers with fewer than two groups .*address_q' \
+	        'spares: [0-9]+ of [0-9]+ groups without exactly the planned cells: g011 .*g013 .*g017 ' \
+	        'spares: [0-9]+ spare pins on a clock net.*spare_g005_sdfrtp_0/CLK' \
+	        'spares: [0-9]+ of [0-9]+ spares not FIRM or LOCKED.*spare_g007_xor2_0 PLACED' \
+	        'spares: [0-9]+ of [0-9]+ spare gates .*without dont_touch.*spare_g009_mux2_0' \
+	        'spares: [0-9]+ inv \(.*planned' 'spares: [0-9]+ spares off the planned names and masters.*spare_g013_buf_0' \
+	        'spares: [0-9]+ of [0-9]+ groups with one tie cell' 'spares: [0-9]+ tie nets, [0-9]+ reaching beyond.*spare_g021_inv_0/A' \
+	        'spares: [0-9]+ of [0-9]+ spare outputs connected.*spare_g023_nand2_0/Y' \
+	        'spares: [0-9]+ spare pins on a scan chain or the scan_en tree.*spare_g025_sdfrtp_0/SCE'; do \
 	        grep -m1 -E "^FAIL $$fault" $(BUILD)/cases/floorplan_bad_$$stage.log \
 	            || { echo "check-floorplan-bad: no $$stage fault found for '$$fault'"; exit 1; }; \
 	    done; \

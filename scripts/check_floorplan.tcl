@@ -515,30 +515,89 @@ set single [llength [lmap group $groups {
 verdict [expr {[llength $groups] == $spare_groups && $single == $spare_groups}] spares \
     "$single of [llength $groups] groups with one tie cell, planned $spare_groups groups"
 
-# every register near a spare of each kind
-collect_spare_points $spares
+# Every group holds the planned cells, and every register has two of them
+# within the reach, a group's distance being that of its farthest cell.
+set incomplete [find_complete_groups $spares]
+verdict [expr {[llength $groups] > 0 && [llength $incomplete] == 0}] spares \
+    "[llength $incomplete] of [llength $groups] groups without exactly the planned cells[listed $incomplete]"
 set dbu [$tech getDbUnitsPerMicron]
 set registers 0
-set beyond {}
-set farthest 0
-set farthest_at ""
+set short {}
+set worst 0
+set worst_at ""
+array set second_of {}
 foreach inst [$block getInsts] {
     if {![is_register $inst] || [is_spare $inst]} {
         continue
     }
     incr registers
-    lassign [spare_distance {*}[centre_of $inst]] distance kind
-    if {$distance > $farthest} {
-        set farthest $distance
-        set farthest_at "[$inst getName] from $kind"
+    set second [second_group {*}[centre_of $inst]]
+    set second_of($inst) $second
+    if {$second > $worst} {
+        set worst $second
+        set worst_at [$inst getName]
     }
-    if {$distance > $spare_reach * $dbu} {
-        lappend beyond [$inst getName]
+    if {$second > $spare_reach * $dbu} {
+        lappend short [$inst getName]
     }
 }
-verdict [expr {$registers > 0 && [llength $beyond] == 0}] spares [format \
-    "%d of %d registers beyond %.1f um of a spare of each kind, farthest %.1f um (%s)" \
-    [llength $beyond] $registers $spare_reach [expr {$farthest / $dbu}] $farthest_at]
+set worst_text [expr {$worst eq "inf" ? "none" : [format "%.1f um" [expr {$worst / $dbu}]]}]
+verdict [expr {$registers > 0 && [llength $short] == 0}] spares [format \
+    "%d of %d registers with fewer than two groups within %.1f um, worst second group %s (%s)%s" \
+    [llength $short] $registers $spare_reach $worst_text $worst_at [listed $short]]
+
+# the APB register block, found from the APB address ports
+lassign [find_register_block $block] block_unit block_address
+set block_registers 0
+set block_short {}
+set block_worst 0
+set block_worst_at ""
+foreach inst [array names second_of] {
+    if {[unit_of [$inst getName]] ne $block_unit} {
+        continue
+    }
+    incr block_registers
+    if {$second_of($inst) > $block_worst} {
+        set block_worst $second_of($inst)
+        set block_worst_at [$inst getName]
+    }
+    if {$second_of($inst) > $spare_reach * $dbu} {
+        lappend block_short [$inst getName]
+    }
+}
+set address_worst 0
+set address_short {}
+foreach inst $block_address {
+    set address_worst [expr {max($address_worst, $second_of($inst))}]
+    if {$second_of($inst) > $spare_reach * $dbu} {
+        lappend address_short [$inst getName]
+    }
+}
+set block_short [concat $address_short [lmap name $block_short {
+    if {$name in $address_short} continue
+    set name
+}]]
+set block_text [expr {$block_worst eq "inf" ? "none" : [format "%.1f um" [expr {$block_worst / $dbu}]]}]
+set address_text [expr {$address_worst eq "inf" ? "none" : [format "%.1f um" [expr {$address_worst / $dbu}]]}]
+verdict [expr {[llength $block_address] > 0 && $block_registers > 0 && [llength $block_short] == 0}] spares [format \
+    "register block %s: %d of %d registers with fewer than two groups within %.1f um, worst second group %s (%s), %s for its %d address registers%s" \
+    $block_unit [llength $block_short] $block_registers $spare_reach $block_text $block_worst_at \
+    $address_text [llength $block_address] [listed $block_short]]
+
+# groups on the gcells with the most wire demand, for information
+source [file join [file dirname [info script]] .. flow wire_demand.tcl]
+set gcell [expr {round($spare_gcell * $dbu)}]
+find_hot_gcells $block $gcell $spare_hot_share
+array set hot_group {}
+foreach inst $spares {
+    set box [$inst getBBox]
+    if {[touches_hot $block $gcell [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set hot_group($spare_group($inst)) 1
+    }
+}
+set hot_groups [array size hot_group]
+puts [format "INFO spares: %d of %d groups touch the %.0f%% of gcells with the most wire demand, not judged" \
+    $hot_groups [llength $groups] [expr {100 * $spare_hot_share}]]
 
 # The spares of a metal-only ECO are judged against its lists, and the
 # free-spare rules below judge the rest. The placement rule above stays on

@@ -406,6 +406,173 @@ proc spare_distance {x y {points spare_points}} {
     return [list $worst $worst_kind]
 }
 
+# Groups that hold exactly the planned cells, each of its planned master,
+# and their cells' centres in complete_places(group). Returns the groups
+# that do not, with what they hold.
+proc find_complete_groups {spares} {
+    array unset ::complete_places
+    array unset held
+    array unset places
+    foreach inst $spares {
+        set group $::spare_group($inst)
+        if {$group eq ""} {
+            continue
+        }
+        lappend held($group) "$::spare_kind($inst) [[$inst getMaster] getName]"
+        lappend places($group) {*}[centre_of $inst]
+    }
+    set planned {}
+    foreach {kind master count} [spare_plan] {
+        lappend planned {*}[lrepeat $count "$kind $master"]
+    }
+    set planned [lsort $planned]
+    set incomplete {}
+    foreach group [lsort [array names held]] {
+        if {[lsort $held($group)] eq $planned} {
+            set ::complete_places($group) $places($group)
+        } else {
+            lappend incomplete "g$group ([llength $held($group)] cells)"
+        }
+    }
+    return $incomplete
+}
+
+# Distances in database units from a point to the complete groups, nearest
+# first, a group's distance being that of its farthest cell. Groups are
+# looked for within a ring of bins around the point, and everywhere when
+# that ring holds fewer than two.
+proc group_distances {x y} {
+    if {![info exists ::group_bin]} {
+        set ::group_bin [expr {100 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        array unset ::groups_near
+        foreach group [array names ::complete_places] {
+            set xs [lmap {px py} $::complete_places($group) {set px}]
+            set ys [lmap {px py} $::complete_places($group) {set py}]
+            set mx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set my [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            lappend ::groups_near([expr {$mx / $::group_bin}],[expr {$my / $::group_bin}]) $group
+        }
+    }
+    set groups {}
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$x / $::group_bin + $dx}],[expr {$y / $::group_bin + $dy}]
+            if {[info exists ::groups_near($key)]} {
+                lappend groups {*}$::groups_near($key)
+            }
+        }
+    }
+    if {[llength $groups] < 2} {
+        set groups [array names ::complete_places]
+    }
+    set distances {}
+    foreach group $groups {
+        set far 0
+        foreach {px py} $::complete_places($group) {
+            set far [expr {max($far, hypot($px - $x, $py - $y))}]
+        }
+        lappend distances $far
+    }
+    return [lsort -real $distances]
+}
+
+# A register's second-nearest complete group, in database units, or inf
+proc second_group {x y} {
+    set distances [group_distances $x $y]
+    return [expr {[llength $distances] > 1 ? [lindex $distances 1] : "inf"}]
+}
+
+# A unit is the first level of a register's instance name, or the first
+# two where the first is a generate block (gen_lane[0].u_lane_rx).
+proc unit_of {name} {
+    set levels [split [string map {\\ {}} $name] .]
+    if {[llength $levels] == 1} {
+        return (top)
+    } elseif {[string match gen_* [lindex $levels 0]] && [llength $levels] > 2} {
+        return [join [lrange $levels 0 1] .]
+    }
+    return [lindex $levels 0]
+}
+
+# registers whose data inputs the nets reach through logic, not through
+# scan or clock pins
+proc registers_reached {nets} {
+    array set seen {}
+    set found {}
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [info exists seen($net)]} {
+                continue
+            }
+            set seen($net) 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_register $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && ![is_spare $inst]} {
+                        lappend found $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [lsort -unique $found]
+}
+
+# The APB register block is the unit whose registers the APB address
+# ports reach after three registers: the bridge's address register on
+# pclk, its copy on core_clk and the block's own address register.
+# Returns the unit and its address registers.
+proc find_register_block {block} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[string match apb_addr* [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    # A register that holds its value reaches itself, so each stage keeps
+    # only the registers that no earlier stage found.
+    array set earlier {}
+    set registers {}
+    for {set stage 0} {$stage < 3} {incr stage} {
+        set registers [lmap inst [registers_reached $nets] {
+            if {[info exists earlier($inst)]} continue
+            set inst
+        }]
+        foreach inst $registers {
+            set earlier($inst) 1
+        }
+        set nets [lmap inst $registers {[$inst findITerm Q] getNet}]
+    }
+    array set count {}
+    foreach inst $registers {
+        incr count([unit_of [$inst getName]])
+    }
+    set unit ""
+    foreach name [array names count] {
+        if {$unit eq "" || $count($name) > $count($unit)} {
+            set unit $name
+        }
+    }
+    set address {}
+    foreach inst $registers {
+        if {[unit_of [$inst getName]] eq $unit} {
+            lappend address $inst
+        }
+    }
+    return [list $unit $address]
+}
+
 # first four items of a list of faults, for a verdict line
 proc listed {items} {
     return [expr {[llength $items] ? ": [join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}]" : ""}]

@@ -290,9 +290,10 @@ if {$eco} {
 }
 
 # reach by unit
-# A unit is the first level of a register's instance name, or the first
-# two where the first is a generate block (gen_lane[0].u_lane_rx).
 collect_spare_points $spares
+set incomplete [find_complete_groups $spares]
+verdict [expr {[array size complete_places] > 0 && [llength $incomplete] == 0}] spares \
+    "[llength $incomplete] groups without exactly the planned cells[listed $incomplete]"
 collect_spare_points $free free_points
 array set unit_registers {}
 array set unit_worst {}
@@ -333,21 +334,14 @@ foreach inst [$block getInsts] {
     if {![is_register $inst] || [is_spare $inst]} {
         continue
     }
-    set levels [split [string map {\\ {}} [$inst getName]] .]
-    if {[llength $levels] == 1} {
-        set unit (top)
-    } elseif {[string match gen_* [lindex $levels 0]] && [llength $levels] > 2} {
-        set unit [join [lrange $levels 0 1] .]
-    } else {
-        set unit [lindex $levels 0]
-    }
+    set unit [unit_of [$inst getName]]
     incr unit_registers($unit)
     lassign [centre_of $inst] x y
     set distances [lsort -real [lmap middle $group_middles {expr {hypot([lindex $middle 0] - $x, [lindex $middle 1] - $y)}}]]
     lappend unit_fix($unit) [list [lindex $distances [expr {$groups_for_gates - 1}]] [lindex $distances [expr {$groups_for_flops - 1}]]]
-    lassign [spare_distance $x $y] distance kind
+    set distance [second_group $x $y]
     if {![info exists unit_worst($unit)] || $distance > [lindex $unit_worst($unit) 0]} {
-        set unit_worst($unit) [list $distance $kind [string map {\\ {}} [$inst getName]]]
+        set unit_worst($unit) [list $distance [string map {\\ {}} [$inst getName]]]
     }
     if {!$eco} {
         continue
@@ -367,23 +361,24 @@ foreach inst [$block getInsts] {
         set unit_free_worst($unit) [list $free_distance $free_kind $name]
     }
 }
-lappend lines "Largest register-to-spare distance by unit, the largest over the kinds of the distance\
-    from a register's centre to the nearest spare of that kind (limit $spare_reach um)"
+lappend lines "Second-nearest spare group by unit: the largest over the unit's registers of the distance from\
+    a register's centre to its second-nearest group, a group's distance being that of its farthest cell\
+    (limit $spare_reach um)"
 lappend lines "A unit is the first level of a register's instance name, or the first two where the first is\
     a generate block (gen_lane\[0\].u_lane_rx)."
-lappend lines [format "%-36s %9s %10s %-7s %s" unit registers "distance" kind register]
-set design_worst {0 "" ""}
+lappend lines [format "%-36s %9s %10s %s" unit registers "distance" register]
+set design_worst {0 ""}
 set all_registers 0
 foreach unit [lsort -dictionary [array names unit_registers]] {
-    lassign $unit_worst($unit) distance kind register
-    lappend lines [format "%-36s %9d %7.1f um %-7s %s" $unit $unit_registers($unit) [expr {$distance / $dbu}] $kind $register]
+    lassign $unit_worst($unit) distance register
+    lappend lines [format "%-36s %9d %7.1f um %s" $unit $unit_registers($unit) [expr {$distance / $dbu}] $register]
     incr all_registers $unit_registers($unit)
     if {$distance > [lindex $design_worst 0]} {
         set design_worst $unit_worst($unit)
     }
 }
-lassign $design_worst distance kind register
-lappend lines [format "%-36s %9d %7.1f um %-7s %s" "whole design" $all_registers [expr {$distance / $dbu}] $kind $register] ""
+lassign $design_worst distance register
+lappend lines [format "%-36s %9d %7.1f um %s" "whole design" $all_registers [expr {$distance / $dbu}] $register] ""
 
 # The free spares' reach is what the next fix finds. It is reported, not
 # judged, since the ECO leaves the placement, and the rule, as they were.
@@ -429,7 +424,8 @@ foreach unit [lsort -dictionary [array names unit_registers]] {
 }
 lappend lines ""
 verdict [expr {$all_registers > 0}] spares "$all_registers registers measured"
-puts [format "INFO spares: the farthest register is %.1f um from a spare of its kind" [expr {$distance / $dbu}]]
+puts [format "INFO spares: the farthest register is %.1f um from its second-nearest group (%s)" \
+    [expr {$distance / $dbu}] $register]
 
 # groups
 lappend lines "Groups, with the middle of their cells' bounding box"

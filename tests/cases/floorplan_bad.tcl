@@ -1,6 +1,8 @@
 # A placed design with one fault of each kind that check_floorplan must catch
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
+set report_name floorplan_bad
+source [file join [file dirname [info script]] .. .. scripts layout_common.tcl]
 
 read_views
 read_db $::env(CASE_INPUT)
@@ -120,10 +122,10 @@ proc rewire {iterm net} {
 }
 
 # a spare gate with an open input
-rewire [[$block findInst spare_g03_nand2_0] findITerm B] NULL
+rewire [[$block findInst spare_g003_nand2_0] findITerm B] NULL
 
 # a spare flop clocked from the clock net of the register nearest to it
-set spare_flop [$block findInst spare_g05_sdfrtp_0]
+set spare_flop [$block findInst spare_g005_sdfrtp_0]
 lassign [$spare_flop getLocation] x y
 set nearest NULL
 set best inf
@@ -143,11 +145,11 @@ foreach inst [$block getInsts] {
 rewire [$spare_flop findITerm CLK] [[$nearest findITerm CLK] getNet]
 
 # a spare left unfixed, and one without dont_touch
-[$block findInst spare_g07_xor2_0] setPlacementStatus PLACED
-[$block findInst spare_g09_mux2_0] setDoNotTouch 0
+[$block findInst spare_g007_xor2_0] setPlacementStatus PLACED
+[$block findInst spare_g009_mux2_0] setDoNotTouch 0
 
 # one inverter removed, a buffer resized and a tie cell removed
-foreach name {spare_g11_inv_1 spare_g17_tie} {
+foreach name {spare_g011_inv_0 spare_g017_tie} {
     set inst [$block findInst $name]
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -155,22 +157,22 @@ foreach name {spare_g11_inv_1 spare_g17_tie} {
     }
     odb::dbInst_destroy $inst
 }
-set buffer [$block findInst spare_g13_buf_0]
+set buffer [$block findInst spare_g013_buf_0]
 $buffer setDoNotTouch 0
 $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 $buffer setDoNotTouch 1
 
 # a spare input on the tie net of another group, a spare output driving a
 # register's data net, and a spare flop's scan enable on scan_en
-rewire [[$block findInst spare_g21_inv_0] findITerm A] [$block findNet spare_g19_high]
+rewire [[$block findInst spare_g021_inv_0] findITerm A] [$block findNet spare_g019_high]
 foreach inst [$block getInsts] {
     if {[$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"
         && ![string match spare_* [$inst getName]]} {
-        rewire [[$block findInst spare_g23_nand2_0] findITerm Y] [[$inst findITerm D] getNet]
+        rewire [[$block findInst spare_g023_nand2_0] findITerm Y] [[$inst findITerm D] getNet]
         break
     }
 }
-rewire [[$block findInst spare_g25_sdfrtp_1] findITerm SCE] [[$block findBTerm scan_en] getNet]
+rewire [[$block findInst spare_g025_sdfrtp_0] findITerm SCE] [[$block findBTerm scan_en] getNet]
 
 # an APB register moved to the point of the core farthest from any spare
 set spare_points {}
@@ -203,5 +205,39 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# An address register of the register block moved to a point that has one
+# complete group within the reach and no second, judged as the check
+# judges it, nearest to where the register stood.
+find_spares $block
+find_complete_groups [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set inst
+}]
+lassign [find_register_block $block] unit address
+set moved [lindex $address 0]
+lassign [centre_of $moved] x0 y0
+set reach [expr {$spare_reach * $dbu}]
+set margin [expr {5 * $dbu}]
+set one_group {}
+for {set ring 1} {$ring <= 100 && $one_group eq {}} {incr ring} {
+    set steps [expr {8 * $ring}]
+    for {set i 0} {$i < $steps && $one_group eq {}} {incr i} {
+        set angle [expr {6.283185307 * $i / $steps}]
+        set x [expr {round($x0 + $ring * 10 * $dbu * cos($angle))}]
+        set y [expr {round($y0 + $ring * 10 * $dbu * sin($angle))}]
+        set distances [group_distances $x $y]
+        if {[lindex $distances 0] < $reach - $margin && [lindex $distances 1] > $reach + $margin} {
+            set one_group [list $x $y]
+        }
+    }
+}
+if {$one_group eq {}} {
+    puts stderr "case: no point with one group within reach near [$moved getName]"
+    exit 1
+}
+set box [$moved getBBox]
+$moved setLocation [expr {[lindex $one_group 0] - [$box getDX] / 2}] [expr {[lindex $one_group 1] - [$box getDY] / 2}]
+puts "case: [$moved getName] of $unit moved to one group within [format %.0f $spare_reach] um"
 
 write_db $::env(CASE_OUTPUT)
