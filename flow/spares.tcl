@@ -10,14 +10,20 @@ proc is_register {inst} {
 
 # registers
 set registers {}
+array unset region_registers
 foreach inst [$block getInsts] {
     if {![is_register $inst]} {
         continue
     }
     set box [$inst getBBox]
-    lappend registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend registers $x $y
+    incr region_registers([region_of $x $y])
 }
 set register_count [expr {[llength $registers] / 2}]
+puts "place: $register_count registers by region: [join [lmap region [lsort [array names region_registers]] {
+    format "%s %d" $region $region_registers($region)}] {, }]"
 
 # layout of a group
 # The cells stand in rows of spare_group_width around the group's middle.

@@ -297,6 +297,8 @@ verdict [expr {[array size complete_places] > 0 && [llength $incomplete] == 0}] 
 collect_spare_points $free free_points
 array set unit_registers {}
 array set unit_worst {}
+array set unit_within {}
+set all_within {}
 array set unit_free_worst {}
 set kind_free_worst [dict create]
 
@@ -339,7 +341,11 @@ foreach inst [$block getInsts] {
     lassign [centre_of $inst] x y
     set distances [lsort -real [lmap middle $group_middles {expr {hypot([lindex $middle 0] - $x, [lindex $middle 1] - $y)}}]]
     lappend unit_fix($unit) [list [lindex $distances [expr {$groups_for_gates - 1}]] [lindex $distances [expr {$groups_for_flops - 1}]]]
-    set distance [second_group $x $y]
+    set distances [group_distances $x $y]
+    set distance [expr {[llength $distances] > 1 ? [lindex $distances 1] : "inf"}]
+    set within [expr {[lsearch -real -sorted -bisect $distances [expr {$spare_reach * $dbu}]] + 1}]
+    lappend unit_within($unit) $within
+    lappend all_within $within
     if {![info exists unit_worst($unit)] || $distance > [lindex $unit_worst($unit) 0]} {
         set unit_worst($unit) [list $distance [string map {\\ {}} [$inst getName]]]
     }
@@ -366,19 +372,24 @@ lappend lines "Second-nearest spare group by unit: the largest over the unit's r
     (limit $spare_reach um)"
 lappend lines "A unit is the first level of a register's instance name, or the first two where the first is\
     a generate block (gen_lane\[0\].u_lane_rx)."
-lappend lines [format "%-36s %9s %10s %s" unit registers "distance" register]
+lappend lines "The groups within reach are counted for every register, median and fewest over the unit."
+lappend lines [format "%-36s %9s %10s %7s %7s %s" unit registers "distance" median fewest register]
 set design_worst {0 ""}
 set all_registers 0
 foreach unit [lsort -dictionary [array names unit_registers]] {
     lassign $unit_worst($unit) distance register
-    lappend lines [format "%-36s %9d %7.1f um %s" $unit $unit_registers($unit) [expr {$distance / $dbu}] $register]
+    set counts [lsort -integer $unit_within($unit)]
+    lappend lines [format "%-36s %9d %7.1f um %7d %7d %s" $unit $unit_registers($unit) [expr {$distance / $dbu}] \
+        [lindex $counts [expr {[llength $counts] / 2}]] [lindex $counts 0] $register]
     incr all_registers $unit_registers($unit)
     if {$distance > [lindex $design_worst 0]} {
         set design_worst $unit_worst($unit)
     }
 }
 lassign $design_worst distance register
-lappend lines [format "%-36s %9d %7.1f um %s" "whole design" $all_registers [expr {$distance / $dbu}] $register] ""
+set counts [lsort -integer $all_within]
+lappend lines [format "%-36s %9d %7.1f um %7d %7d %s" "whole design" $all_registers [expr {$distance / $dbu}] \
+    [lindex $counts [expr {[llength $counts] / 2}]] [lindex $counts 0] $register] ""
 
 # The free spares' reach is what the next fix finds. It is reported, not
 # judged, since the ECO leaves the placement, and the rule, as they were.
