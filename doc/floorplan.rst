@@ -320,64 +320,174 @@ The placer's seed sets the placement, and with it the clock tree. Releases
 Spare cells
 ===========
 
-The base layers carry 60 groups of spare cells, so that a functional fix
-found after tape-out can be made in the metal layers alone. We sized them
+The base layers carry 340 groups of spare cells, so that a functional fix
+found after tape-out can be made in the metal layers alone. We size them
 from the fix that the design must absorb: about 30 gates and 4 flops inside
-one unit, wired to logic near the registers that it changes.
+one unit, wired to logic near the registers that it changes. Every register
+has at least two groups within 100 um, and each group holds one cell of
+each kind that such a fix is built from. The figures below are from the
+trials of release 1.4, placed on placer seeds 1 to 4.
 
-A group holds one cell of each kind that such a fix is built from, and two
-of the commonest:
+Reach
+-----
+
+A fix that reads a register of the base layers hangs new wire on a net
+that the register already drives, so the reach is set by the register and
+not by the spare. Release 1.3 placed every register within 150 um of a cell
+of each kind, and its first fix (release 1.3.1, twelve gates in the
+register block) found that too far. The address registers of the register
+block sat 60 to 110 um from group 33, the only group that near, and broke
+the 0.75 ns slew limit at ss with 150 um more wire on drive 1 (about 15 ns
+a pF of load) and 230 um more on drive 2 (about 8 ns a pF), while
+``inv_2``, ``buf_2`` and ``mux2_2`` spares drove about 280 um of their own
+wire within the limit (runs 21 and 22).
+
+``make spare-reach`` loads each drive-1 scan flop at ss until its output
+has a given slew, adds one gate input and a length of wire, and finds the
+wire at which the output reaches 0.75 ns:
+
+==============  =========  ==========  ======  ======  ======  =========
+flop            base slew  base load   +100    +150    +355    limit
+==============  =========  ==========  ======  ======  ======  =========
+``sdfxtp_1``    0.40 ns    26.1 fF     0.658   0.770   1.230   141 um
+``sdfrtp_1``    0.40 ns    29.1 fF     0.626   0.726   1.134   162 um
+``sdfstp_1``    0.40 ns    27.2 fF     0.648   0.756   1.200   147 um
+``sdfxtp_1``    0.50 ns    33.1 fF     0.758   0.870   1.330   96 um
+==============  =========  ==========  ======  ======  ======  =========
+
+The columns +100 to +355 give the slew in ns with that many um of routed
+wire added. The wire is the flow's met2 estimate (0.136 fF a um) weighed
+15% higher, because the estimate alone puts ``address_q[8]`` of run 21
+(0.50 ns at placement, 355 um added) at 1.23 ns, where sign-off measured
+1.316 ns on the extracted layout.
+
+The base is 0.40 ns. At placement the drive-1 register outputs have a
+median slew of 0.18 ns, and 95% of them lie below 0.398 to 0.411 ns on
+seeds 1 to 4 (the placement log prints these figures). From 0.40 ns the
+weakest flop, ``sdfxtp_1``, holds 141 um, so the reach is 140 um of routed
+wire. A fix's wire runs in rows and columns, up to 1.41 times the straight
+line for a diagonal, and the router adds little to that: the four long
+nets of release 1.3.1 ran 1.08 to 1.14 times the distance between the
+centres that they join, mostly along one axis. We therefore judge the
+straight line between centres against 140 / 1.4 = 100 um. The 5% of
+registers above 0.40 ns hold less (``address_q[8]`` at 0.50 ns holds
+96 um), and a fix takes such a signal from a cell that the register
+already drives, as release 1.3.1 did for address bits 5 and 8.
+
+Groups
+------
+
+Every register must have two groups within 100 um, the register block's
+address and control registers among them. A group's distance is that of
+its farthest cell, so every cell of both groups lies within reach. Two
+groups give a fix that reads a register two cells of each kind beside it,
+and a register keeps one group when a fix has used the other.
+
+The placement script places the groups by query after the first
+legalization. Each 10 um square that holds registers offers the mean of
+its registers as a group's middle, and a register with fewer than two such
+middles nearby gets two beside it. A greedy cover takes the middle that
+gives the most registers a missing group within 86 um, until every
+register has two, and then drops every group whose registers all keep two
+without it. The groups left over up to 340 give a third group to as many
+registers as they can. The 14 um between 86 and 100 um hold the group's
+own size (its farthest cell lies 8 um from its middle at the median) and
+what legalization moves it. The stage fails if the registers need more
+groups than are planned, and it prints the worst register's second-nearest
+group after legalization.
+
+The count follows from the reach and from where the registers are. Middles
+on a square grid of pitch r give every point two within r, so a strip of
+width w and length l needs about (w / r + 1) x (l / r + 1) groups, the
+edges included. With r = 86 um and the registers of seed 2:
+
+===========================  ================  =========  ====  ======
+region                       size (um)         registers  grid  placed
+===========================  ================  =========  ====  ======
+west strip                   168 x 1,828       3,530      66    63
+east strip                   253 x 1,828       4,164      88    84
+south row                    169 x 1,962       2,914      71    67
+north row                    175 x 1,962       3,772      72    71
+corridors 1 and 3            47 x 1,484 each   136 each   36    33
+corridor 2, between banks    201 x 1,484       136        36    22
+===========================  ================  =========  ====  ======
+
+A corridor's registers are the wrapper and read data registers that
+placement puts beside their SRAM pins, so a corridor needs one column of
+groups (l / r + 1 of them) for the faces on either side, and the bank
+corridor, 201 um wide, one for each face. The grid comes to 369 groups.
+The cover needs fewer, since it puts middles only where registers are and
+lets neighbouring regions share groups:
+
+====  ======  ===============  =======================================  =========  ========
+seed  needed  before dropping  worst second-nearest group (um)          hot        slew 95%
+====  ======  ===============  =======================================  =========  ========
+1     296     308              95.4 (``u_mtp_framer``)                  14 / 13    0.398 ns
+2     297     313              97.1 (``u_write_side.u_demapper``)       10 / 8     0.404 ns
+3     318     334              95.8 (``u_registers``)                   7 / 4      0.411 ns
+4     301     313              95.2 (``u_deskew``)                      11 / 11    0.404 ns
+====  ======  ===============  =======================================  =========  ========
+
+The worst distance is measured after legalization with all 340 groups.
+*Hot* gives the groups placed on hot gcells for registers that had no two
+groups elsewhere, and the groups that touch a hot gcell after legalization
+(*Hot gcells* below). The register block's ten address registers had
+their second group within 68.1 to 74.9 um, and the worst of its 2,122
+registers within 93.4 to 95.8 um. A register has a median of four groups
+within reach and at least two. We plan 340 groups, 7% above the most that
+a seed needed, as release 1.3 planned 60 for 55 to 57.
+
+Content
+-------
+
+Since every register sees at least two groups, and a median of four, a
+group needs no second cell of the commonest kinds. Release 1.3.1 built its
+fix from twelve gates (a ``nand2``, a ``nor2``, two ``a21oi``, four
+``inv``, two ``o21ai``, a ``mux2`` and a ``buf``). Six of them read
+registers of the base layers directly: a ``nand2``, a ``nor2``, a ``mux2``
+and an inverter by the address registers, an inverter by ``write_q``
+450 um away, and an ``a21oi`` on the drive-2 ``address_q[11]``. One group
+in reach holds the four by the address registers, and two hold them
+twice. The other gates of a fix drive only wire of their own, so they can
+come from farther groups. A group therefore holds one cell of each kind
+and one flop, ten cells against the twelve of release 1.3:
 
 ========================  =====  =======================================
 cell                      count  use in a fix
 ========================  =====  =======================================
-``nand2_2``, ``nor2_2``   1, 1   any function, with the inverters
-``inv_2``                 2      polarity, and a second stage of delay
+``nand2_2``, ``nor2_2``   1, 1   any function, with the inverter
+``inv_2``                 1      polarity, and a second stage of delay
 ``buf_2``                 1      a new load far from its driver
 ``mux2_2``                1      a select, or a hold path into a flop
 ``a21oi_2``, ``o21ai_2``  1, 1   an enable or a clear merged into a term
 ``xor2_2``                1      a compare, or a parity or counter bit
-``sdfrtp_1``              2      a state bit, with or without reset
+``sdfrtp_1``              1      a state bit, with or without reset
 ``conb_1``                1      the group's own tie cell
 ========================  =====  =======================================
 
-That is nine gates and two flops a group. The flop is the scan flop with
-reset that 3,542 of the design's registers use. It is the only kind that
-holds a known state with its clock held, since its reset is asserted, and
-a fix that needs a register without reset ties ``RESET_B`` high instead.
+The flop is the scan flop with reset that 3,443 of the design's registers
+use at placement. It is the only kind that holds a known state with its
+clock held, since its reset is asserted, and a fix that needs a register
+without reset ties ``RESET_B`` high instead. A fix of 30 gates takes the four nearest
+groups, and one of 4 flops the four nearest. On seed 2 that reach has a
+median of 73 to 97 um across the units of more than two registers and is
+at most 212 um (``u_stream_ram``), against 175 to 347 um and 580 um with
+release 1.3's groups (run 20).
 
-Every register must have a cell of each kind within 150 um. We place the
-groups by query after the first legalization. The registers are sorted by
-region (the west and east strips, the south and north rows, the corridors
-and the row between the SRAM rows), and each region is swept along its
-long side. A window of registers grows while half the diagonal of its box
-stays within 135 um, and the middle of that box gets a group. The sweep
-thus puts groups where registers are, in proportion to their spread. It
-needed 55 to 57 groups on seven placements (seeds 1 to 7), so we plan 60
-and place the rest where one group serves the most registers, in the far
-half of its registers. The stage fails if the registers need more groups
-than are planned. The 15 um between the sweep's 135 um and the 150 um
-reach leave room for half a group (20 um wide, three rows) or for what
-legalization moves it (at most 11.6 um in run 19), though not always for
-both, so the floorplan check judges the distance itself. In run 20 the
-farthest register lies 144.1 um from a spare of some kind (run 19: 144.5
-um). The distance is the straight line
-between centres; the wire that a fix runs in rows and columns can be up to
-1.4 times as long.
+Each group is laid out in three rows of 14 um around its middle, the flop
+first so that the tie cell fits beside it, and legalized with the rest,
+then fixed. Gate inputs are tied to the tie cell's ``HI`` and flop inputs,
+clock and reset among them, to its ``LO``, so no spare is a clock sink,
+the flop holds 0, and the tie nets carry 17 and 5 loads, within the fanout
+budget of 24. Outputs are left open. The gates, tie cells and tie nets are
+``dont_touch``, so no repair resizes or buffers them. The flops are not,
+since the tree builder stops on a ``dont_touch`` flop. Every spare is named
+``spare_gNNN_<kind>_<i>`` or ``spare_gNNN_tie``.
 
-Each group is laid out in rows of 20 um around its middle and legalized
-with the rest, then fixed. Gate inputs are tied to the tie cell's ``HI``
-and flop inputs, clock and reset among them, to its ``LO``, so no spare is
-a clock sink, each flop holds 0, and the tie nets carry 18 and 10 loads,
-within the fanout budget of 24. Outputs are left open. The gates, tie
-cells and tie nets are ``dont_touch``, so no repair resizes or buffers
-them. The flops are not, since the tree builder stops on a ``dont_touch``
-flop. Every spare is named ``spare_gNN_<kind>_<i>`` or ``spare_gNN_tie``.
-
-The drive strength follows from the wire. A spare within reach drives up
-to 150 um of met2 (20 fF) and a few pins. At ss, with 0.3 ns input slew and
-three loads, ``make spare-reach`` gives these delays from input to output
-in ns, the wire's own delay included:
+The drive strength follows from the wire. A spare drives up to 150 um of
+met2 (20 fF) and a few pins. At ss, with 0.3 ns input slew and three
+loads, ``make spare-reach`` gives these delays from input to output in ns,
+the wire's own delay included:
 
 ============  =====  ======  ======
 cell          0 um   150 um  300 um
@@ -402,41 +512,96 @@ cell          0 um   150 um  300 um
 ============  =====  ======  ======
 
 Drive 2 saves 0.1 to 0.3 ns at 150 um and up to 0.5 ns at 300 um over
-drive 1, for at most a few sites of width a cell. A fix of 30 gates takes
-the four nearest groups and one of 4 flops the two nearest. In run 20 that
-reach has a median of 175 to 347 um across the units of more than two
-registers and is at most 580 um (``u_stream_ram``), as in run 19, so a
-stage drawn from the farther groups costs up to about 0.3 ns more than one
-beside its logic (the table's 300 um column against its first), against
-setup slack of at least +2.727 ns at ss.
+drive 1, for at most a few sites of width a cell.
 
-The 720 spares take 8,183 um2, 1.1% of the standard-cell area, and leak
-4.5 nW at tt and 5.1 uW at ss in their tied states. The utilization at the
-end is 57.6% (1.2: 58.1%). On run 19's flow the global route's excess
-after the tree was 4,314 and 5,298 tracks with them and 3,997 and 5,187
-without them on placer seeds 1 and 2, within the spread between
-placements (*The south row*). ``make spares`` writes the groups with their places, regions
-and cells, each unit's distance to the spares and the reach of a fix, and
-the counts by kind after placement, after the tree and at the end, which
-must be equal. The floorplan check judges the spares on the placed and
-routed design.
+The 3,400 spares are 2,680 cells more than release 1.3's 720. They take
+34,458 um2 (1.3: 8,183 um2), 2.5% of the placeable area, and leak 16.7 nW
+at tt and 19.7 uW at ss in their tied states. At placement the design holds
+65,732 to 66,118 cells besides the taps on seeds 1 to 4, against 63,320
+with the 60 groups of release 1.3 on seed 2. The size that sign-off judges
+is that of the synthesized netlist, which holds no spares: 43,158 cells
+against the specification's 72,000.
 
-Release 1.3.1 was the first fix made from them, twelve gates in the
-register block, and it measured what the reach above leaves out. A spare
-drives its own 150 um well, but a fix also hangs new wire on nets that the
-base layers already load. The address registers of the register block,
-sitting 60 to 110 um from group 33, the only group that near, broke the
-0.75 ns slew limit at ss with 150 um more wire on drive 1 (about 15 ns a pF
-of load) and 230 um more on drive 2 (about 8 ns a pF), and ``a21oi_2``,
-``o21ai_2`` and ``nor2_2`` spares broke it over 240 to 290 um of their own
-wire, where ``inv_2``, ``buf_2`` and ``mux2_2`` held it to about 280 um
-(runs 21 and 22). So a fix puts every gate that reads a register of the
-base layers in the group nearest to it, leaves that group only on a
-``buf``, ``inv`` or ``mux2``, and takes a signal from a cell that the
-register already drives where that cell is stronger. With one ``mux2`` and
-one ``a21oi`` a group, a fix of more than a few gates runs out of the
-nearest group quickly: after 1.3.1, group 33 keeps only its ``buf`` and
-``xor2``.
+Hot gcells
+----------
+
+The global route after the tree overflows in a few places that the
+floorplan keeps: in release 1.3 (run 20) 867 tracks of excess lay
+horizontally in the south row under the bank 0 SRAMs and 1,798 vertically
+in the east strip. A group adds ten cells and two tie nets, which take
+tracks in the gcells around it, so the groups keep off the gcells that the
+router will find full. At placement the router cannot tell them yet, since
+the clock nets are still unbuilt and the repairs are still to come. The
+placement script therefore estimates the wire demand of each gcell
+(6.9 um) from the nets' boxes by direction: a net spreads one horizontal
+wire evenly over the height of its box and one vertical wire over its
+width. We compared this with pin count and cell area per gcell on the
+placement of seed 2 with the 60 groups of release 1.3, against the excess
+of its global route after the tree:
+
+========================  ==========================  ==========================
+gcells ranked by          horizontal excess in top    vertical excess in top
+                          5% / 10% of gcells          5% / 10% of gcells
+========================  ==========================  ==========================
+pins                      3% / 7%                     5% / 9%
+cell area                 4% / 8%                     2% / 7%
+horizontal demand         22% / 27%                   1% / 3%
+vertical demand           1% / 3%                     11% / 22%
+========================  ==========================  ==========================
+
+Pin count and cell area find the excess no better than chance, while the
+demand in the direction of the excess finds two to seven times as much.
+Nearly 90% of the 5% of gcells with the most horizontal demand lie in the
+south and north rows, half of the south row's between x = 400 and 800 um
+under bank 0, and 80% of those with the most vertical demand lie in the
+east strip between y = 400 and 1,400 um. These are the places where the
+router found its excess in release 1.3.
+
+A middle whose group would come within one gcell of the 5% of gcells with
+the most demand in either direction is barred while the registers can find
+two groups elsewhere. On seeds 1 to 4, 45 to 63 registers could not, most
+of them wrapper registers in a column along an SRAM face, and the table
+above gives the groups placed for them.
+
+On seed 2 we took the placement through the tree to the first global
+route, once with the 60 groups of release 1.3 and once with these:
+
+======================  =================  =================
+excess in tracks        60 groups (1.3)    340 groups
+======================  =================  =================
+west strip              1,226              737
+east strip              126                110
+south row               513                293
+north row               103                72
+corridor 1              22                 107
+SRAMs                   16                 9
+after the tree          2,006              1,328
+after the repairs       1,995              1,289
+======================  =================  =================
+
+The excess did not grow. It fell in the strips and rose in corridor 1,
+where 17 groups stand among the wrapper registers of bank 0. One seed
+cannot separate what the spares did from the spread between placements,
+which moved the excess by more in earlier trials (*The south row*). Seeds
+1, 3 and 4 were judged at placement only.
+
+Spare checks
+------------
+
+The floorplan check judges the spares on the placed and routed design.
+Every group must hold exactly the planned cells, and every register must
+have two complete groups within 100 um. The check finds the APB register
+block from the APB address ports (the unit of the registers that the
+address reaches after the bridge's two address registers) and judges its
+registers on a line of their own, with the worst of its address
+registers. It also counts the groups that touch a hot gcell of the placed
+design, without judging them. ``make check-floorplan-bad`` moves an
+address register of the block to a point with one group in reach and
+fails unless the check reports it, beside the other spare faults.
+``make spares`` writes the groups with their places, regions and cells,
+each unit's worst second-nearest group and how many groups its registers
+have in reach, and the reach of a fix, and the counts by kind after
+placement, after the tree and at the end, which must be equal.
 
 A metal-only ECO takes some spares out of the free pool, so after one the
 two checks need to know which. The ECO script writes a list of the spares
@@ -454,12 +619,12 @@ as they are: counts, names and masters, one tie cell a group, tie nets
 that reach only their group, no clock, scan or ``scan_en`` pin, fixed
 placement and ``dont_touch``.
 
-The 150 um reach is still judged on every spare, since an ECO leaves the
+The two-group rule is still judged on every group, since an ECO leaves the
 placement alone. Both checks also give the reach of the spares left free,
 by kind in the floorplan check and by unit and kind in the spare report,
 as a guide for the next fix. That figure is not judged. A used spare is
-usually the only one of its kind in its group (there is one ``mux2`` a
-group, for example), so the free reach grows quickly around a fix.
+the only one of its kind in its group, so the free reach grows quickly
+around a fix.
 
 Clock trees
 ===========
