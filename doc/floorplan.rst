@@ -429,6 +429,10 @@ seed  needed  before dropping  worst second-nearest group (um)          hot     
 ====  ======  ===============  =======================================  =========  ========
 
 The worst distance is measured after legalization with all 340 groups.
+Later stages move the registers a little: after the tree and the first
+global route of seed 2 the worst register lay 98.2 um from its second
+group, so the routed stage of the floorplan check has less than 2 um in
+hand there.
 *Hot* gives the groups placed on hot gcells for registers that had no two
 groups elsewhere, and the groups that touch a hot gcell after legalization
 (*Hot gcells* below). The register block's ten address registers had
