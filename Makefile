@@ -333,13 +333,12 @@ handoff-set:
 	@$(HANDOFF_MANIFEST) --report $(SIGNOFF_OUT)/report.json --out $(HANDOFF) $(HANDOFF_SIGNOFF_FILES) $(HANDOFF_FILES)
 .PHONY: handoff-set
 
-# The base layout's hand-off set, under the verdict of its sign-off run.
-# The release's own, make handoff, is the ECO layout's (eco/eco.mk).
-handoff-base:
+# the layout's hand-off set, under the verdict of its sign-off run
+handoff:
 	$(MAKE) --no-print-directory views VIEW_LAYOUT=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory handoff-set VIEW_LAYOUT=$(BUILD) HANDOFF_CONFIG=$(DESIGN_NAME) \
 	    SIGNOFF_OUT=$(SIGNOFF_OUT)
-.PHONY: handoff-base
+.PHONY: handoff
 
 # The manifest must refuse a missing or empty file, a sign-off report
 # that is missing, cut short, without a verdict or of another
@@ -786,18 +785,16 @@ power-sources-current: $(BUILD)/power_sources.toml
 	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) does not match the layout: run make power-sources"; exit 1; }
 .PHONY: power-sources power-sources-current
 
-# Whole sign-off: the 1.3 layout to GDS and the sign-off command on it,
-# then the ECO on that layout, the command on the ECO's configuration and
-# the project's own checks on the ECO layout (eco/eco.mk). A clean
-# checkout rebuilds everything first. Every step runs, and any failure
-# fails the target. SIGNOFF_ARGS takes --record after a change that moves
-# the figures, and --release for the release bars.
+# Whole sign-off: the layout to GDS, the sign-off command on it and the
+# project's own checks. A clean checkout rebuilds everything first. Every
+# step runs, and any failure fails the target. SIGNOFF_ARGS takes --record
+# after a change that moves the figures, and --release for the release bars.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 signoff: gds power-sources-current
 	@status=0; \
 	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 .PHONY: signoff
 
@@ -814,5 +811,5 @@ spare-reach:
 	openroad -no_init -no_splash -exit scripts/spare_reach.tcl | grep -A40 '^kind' | tee $(REPORTS_DIR)/spare_reach.txt
 .PHONY: spare-reach
 
-# release 1.3.1, the metal-only ECO
+# metal-only changes
 include eco/eco.mk
