@@ -75,7 +75,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan place cts groute antenna route eco fill final gds picture \
 	equivalence check-floorplan \
-	check-floorplan-bad check-floorplan-eco-bad spares clean FORCE
+	check-floorplan-bad spares clean FORCE
 
 all: gds picture
 
@@ -476,20 +476,12 @@ equivalence: equivalence-run
 
 # floorplan and scan targets: utilization before placement, the rest after it
 CHECK = $(LAYOUT) scripts/check_floorplan.tcl
-# The routed stage judges the final layout where one exists. For a
-# metal-only ECO it is the ECO's final database, and SPARE_ECO_GATES and
-# SPARE_ECO_USED name the ECO's gate list and its list of the spares that
-# it took. They reach the routed stage alone, since the ECO leaves the
-# placed design as it was.
+# The routed stage judges the final layout where one exists.
 FLOORPLAN_ROUTED_DB ?= $(wildcard $(BUILD)/final.odb)
-SPARE_ECO_GATES ?=
-SPARE_ECO_USED ?=
-ECO_SPARES = SPARE_ECO_GATES=$(SPARE_ECO_GATES) SPARE_ECO_USED=$(SPARE_ECO_USED)
-NO_ECO_SPARES = SPARE_ECO_GATES= SPARE_ECO_USED=
 check-floorplan: $(BUILD)/place.odb $(BUILD)/scan.odb $(FLOORPLAN_ROUTED_DB)
-	$(NO_ECO_SPARES) CHECK_DB=$(BUILD)/scan.odb CHECK_STAGE=start $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
-	$(NO_ECO_SPARES) CHECK_DB=$(BUILD)/place.odb CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
-	$(if $(FLOORPLAN_ROUTED_DB),$(ECO_SPARES) CHECK_DB=$(FLOORPLAN_ROUTED_DB) CHECK_STAGE=routed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)')
+	CHECK_DB=$(BUILD)/scan.odb CHECK_STAGE=start $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
+	CHECK_DB=$(BUILD)/place.odb CHECK_STAGE=placed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)'
+	$(if $(FLOORPLAN_ROUTED_DB),CHECK_DB=$(FLOORPLAN_ROUTED_DB) CHECK_STAGE=routed $(CHECK) | grep -E '^(PASS|FAIL|INFO|check_)')
 
 # the same check must fail on a damaged copy of the placed design
 check-floorplan-bad: $(BUILD)/place.odb
@@ -518,95 +510,22 @@ check-floorplan-bad: $(BUILD)/place.odb
 	done
 	@echo "check-floorplan-bad: every fault was caught at both stages"
 
-# The spare rules of a metal-only ECO must fail on damaged copies of an
-# ECO's final database and spare lists, and on lists that are missing or
-# can't be read. Each run must fail and report its faults.
-ECO_CASE_DB ?= build/eco/final.odb
-ECO_CASE_GATES ?= eco/ro_error_gates.tcl
-ECO_CASE_USED ?= build/eco/reports/eco_spares.txt
-ECO_CASES = $(BUILD)/cases/eco
-ECO_CASE_CHECK = CHECK_DB=$(ECO_CASES)/floorplan_eco_bad.odb CHECK_STAGE=routed $(CHECK)
-ECO_CASE_LISTS = CHECK_DB=$(ECO_CASE_DB) CHECK_STAGE=routed SPARE_ECO_GATES=$(ECO_CASE_GATES) $(CHECK)
-ECO_CASE_REPORT = SPARE_STAGE=final SPARE_COUNTS=$(ECO_CASES)/counts SPARE_REPORT=$(ECO_CASES)/spares.txt \
-    LIB_TYPICAL=$(VIEW_LIB_tt_025C_1v80) $(LAYOUT) scripts/spare_report.tcl
-define eco_case
-status=0; $(2) > $(ECO_CASES)/$(1).log 2>&1 || status=$$?; \
-$(call expect_failure,$(ECO_CASES)/$(1).log,$(ECO_FAULTS_$(1)))
-endef
-
-# faults that each run must report
-ECO_FAULTS_database = \
-    '^FAIL spares: [0-9]+ of [0-9]+ spare inputs off the tie net of their group, [0-9]+ spares of the ECO apart: .*spare_g[0-9]+_nand2_[0-9]+/A on ' \
-    '^FAIL spares: [0-9]+ of [0-9]+ spare outputs connected, .*spare_g[0-9]+_xor2_[0-9]+/X drives eco_case_stray' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: [A-Z0-9]+ on nothing, not on the tie net spare_g[0-9]+_high' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: [A-Z0-9]+ on eco_[a-z_0-9]+, not on the output of ' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: [A-Z] on eco_[a-z_0-9]+ drives no load' \
-    '^INFO spares: reach of the [0-9]+ free spares, information only and not judged'
-ECO_FAULTS_lists = \
-    '^FAIL eco_spares: eco_spares_bad.txt line [0-9]+ unparsed' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: [A-Z0-9]+ on spare_g[0-9]+_high, no signal net' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: is a sky130_fd_sc_hd__[a-z0-9]+_[0-9]+, where the gate list has ' \
-    '^FAIL eco_spares: [a-z_0-9]+: the listed spare spare_g99_[a-z0-9]+_0 is not in the database' \
-    '^FAIL eco_spares: [a-z_0-9]+ on spare_g[0-9]+_[a-z0-9]+_[0-9]+: listed at \([0-9.]+, [0-9.]+\) um, placed at' \
-    '^FAIL eco_spares: [0-9]+ of [0-9]+ gates of the gate list .*gives [a-z_0-9]+ as [a-z0-9]+, the gate list as ' \
-    '^FAIL eco_spares: [0-9]+ of [0-9]+ gates of the gate list .*names no gate of the gate list \(unknown_gate\)' \
-    '^FAIL eco_spares: spares used by kind '
-ECO_FAULTS_report_database = \
-    '^FAIL eco_spares: [0-9]+ of [0-9]+ inputs of the spares outside the used-spare list off their tie net: .*nand2' \
-    '^FAIL eco_spares: [0-9]+ of [0-9]+ outputs of the spares outside the used-spare list connected: .*xor2' \
-    '^FAIL eco_spares: .* drives no load'
-ECO_FAULTS_report_lists = \
-    '^FAIL eco_spares: eco_spares_bad.txt line [0-9]+ unparsed' \
-    '^FAIL eco_spares: [a-z_0-9]+: the listed spare spare_g99_[a-z0-9]+_0 is not in the database'
-ECO_FAULTS_no_used_list = '^FAIL run: cannot read the used-spare list'
-ECO_FAULTS_gates_unreadable = '^FAIL run: gate list .*gates_unreadable.tcl sets no list eco_gates'
-ECO_FAULTS_gates_short = '^FAIL eco_spares: gate [0-9]+ of gates_short.tcl unparsed, not \{name kind inputs output near\}'
-ECO_FAULTS_one_list = '^FAIL run: SPARE_ECO_GATES and SPARE_ECO_USED must be set together'
-
-check-floorplan-eco-bad: $(ECO_CASE_DB)
-	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
-	@CASE_INPUT=$(ECO_CASE_DB) CASE_OUTPUT=$(ECO_CASES)/floorplan_eco_bad.odb SPARE_ECO_GATES=$(ECO_CASE_GATES) \
-	    SPARE_ECO_USED=$(ECO_CASE_USED) $(LAYOUT) tests/cases/floorplan_eco_bad.tcl > $(ECO_CASES)/damage.log 2>&1 \
-	    || { tail -5 $(ECO_CASES)/damage.log; exit 1; }
-	@$(call eco_case,database,SPARE_ECO_GATES=$(ECO_CASE_GATES) SPARE_ECO_USED=$(ECO_CASE_USED) $(ECO_CASE_CHECK))
-	@$(call eco_case,lists,SPARE_ECO_USED=$(ECO_CASES)/eco_spares_bad.txt $(ECO_CASE_LISTS))
-	@$(call eco_case,report_database,SPARE_DB=$(ECO_CASES)/floorplan_eco_bad.odb SPARE_ECO_GATES=$(ECO_CASE_GATES) \
-	    SPARE_ECO_USED=$(ECO_CASE_USED) $(ECO_CASE_REPORT))
-	@$(call eco_case,report_lists,SPARE_DB=$(ECO_CASE_DB) SPARE_ECO_GATES=$(ECO_CASE_GATES) \
-	    SPARE_ECO_USED=$(ECO_CASES)/eco_spares_bad.txt $(ECO_CASE_REPORT))
-	@$(call eco_case,no_used_list,SPARE_ECO_USED=$(ECO_CASES)/absent.txt $(ECO_CASE_LISTS))
-	@$(call eco_case,report_no_used_list,SPARE_DB=$(ECO_CASE_DB) SPARE_ECO_GATES=$(ECO_CASE_GATES) \
-	    SPARE_ECO_USED=$(ECO_CASES)/absent.txt $(ECO_CASE_REPORT))
-	@$(call eco_case,gates_unreadable,SPARE_ECO_USED=$(ECO_CASE_USED) \
-	    SPARE_ECO_GATES=$(ECO_CASES)/gates_unreadable.tcl CHECK_DB=$(ECO_CASE_DB) CHECK_STAGE=routed $(CHECK))
-	@$(call eco_case,gates_short,SPARE_ECO_USED=$(ECO_CASE_USED) \
-	    SPARE_ECO_GATES=$(ECO_CASES)/gates_short.tcl CHECK_DB=$(ECO_CASE_DB) CHECK_STAGE=routed $(CHECK))
-	@$(call eco_case,one_list,SPARE_ECO_USED= $(ECO_CASE_LISTS))
-	@echo "check-floorplan-eco-bad: every fault was caught"
-
 # Spare cells counted after placement, after the tree and at the end, with
 # the full report from the last. None of the databases is built here, and
-# a missing one fails the report. For a metal-only ECO, SPARE_FINAL_DB is
-# the ECO's final database, with SPARE_ECO_GATES and SPARE_ECO_USED as for
-# check-floorplan; the report and logs then go beside that database. It
-# follows FLOORPLAN_ROUTED_DB where that is given, so that one call judges
-# one final layout.
-SPARE_FINAL_DB ?= $(or $(FLOORPLAN_ROUTED_DB),$(BUILD)/final.odb)
-SPARE_DIR = $(patsubst %/,%,$(dir $(SPARE_FINAL_DB)))
-SPARE_REPORT = $(SPARE_DIR)/reports/spares.txt
-SPARE_COUNTS = $(SPARE_DIR)/reports/spare_counts
-SPARE_LOGS = $(SPARE_DIR)/logs
+# a missing one fails the report.
+SPARE_REPORT = $(REPORTS_DIR)/spares.txt
+SPARE_COUNTS = $(REPORTS_DIR)/spare_counts
 define spare_run
-SPARE_DB=$(2) SPARE_STAGE=$(1) SPARE_COUNTS=$(SPARE_COUNTS) $(3) \
-    $(LAYOUT) scripts/spare_report.tcl > $(SPARE_LOGS)/spares_$(1).log 2>&1 || status=1; \
-grep -E '^(PASS|FAIL|INFO) ' $(SPARE_LOGS)/spares_$(1).log || { tail -5 $(SPARE_LOGS)/spares_$(1).log; status=1; }
+SPARE_DB=$(BUILD)/$(1).odb SPARE_STAGE=$(1) SPARE_COUNTS=$(SPARE_COUNTS) $(2) \
+    $(LAYOUT) scripts/spare_report.tcl > $(LOGS)/spares_$(1).log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL|INFO) ' $(LOGS)/spares_$(1).log || { tail -5 $(LOGS)/spares_$(1).log; status=1; }
 endef
 
 spares:
-	@rm -rf $(SPARE_REPORT) $(SPARE_COUNTS); mkdir -p $(SPARE_COUNTS) $(SPARE_LOGS); status=0; \
-	$(call spare_run,place,$(BUILD)/place.odb,$(NO_ECO_SPARES)); \
-	$(call spare_run,cts,$(BUILD)/cts.odb,$(NO_ECO_SPARES)); \
-	$(call spare_run,final,$(SPARE_FINAL_DB),$(ECO_SPARES) SPARE_EARLIER='place cts' SPARE_REPORT=$(SPARE_REPORT) \
+	@rm -rf $(SPARE_REPORT) $(SPARE_COUNTS); mkdir -p $(SPARE_COUNTS) $(LOGS); status=0; \
+	$(call spare_run,place); \
+	$(call spare_run,cts); \
+	$(call spare_run,final,SPARE_EARLIER='place cts' SPARE_REPORT=$(SPARE_REPORT) \
 	    LIB_TYPICAL=$(VIEW_LIB_tt_025C_1v80)); \
 	exit $$status
 

@@ -40,8 +40,6 @@ ADDED_LEGEND = "cells added by the release 1.1 ECO"
 SPARE_NAME = re.compile(r"^spare_g\d+_")
 SPARE_COLOUR = (230, 0, 160)
 SPARE_LEGEND = "spare cells"
-USED_COLOUR = (0, 0, 0)
-USED_LEGEND = "spare cells used by the release 1.3.1 ECO"
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -264,8 +262,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--changed-from", dest="base_def",
                         help="DEF of the layout that an ECO started from: cells new since then are marked")
-    parser.add_argument("--used-spares", dest="used_spares",
-                        help="an ECO's report of the spares that it used, whose third column names each")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file] + arguments.lef:
@@ -325,22 +321,8 @@ def main():
     legend_entries = [(label, colour) for label, colour, _ in UNITS]
     legend_entries += [(SRAM_LEGEND, SRAM_COLOUR), (NEUTRAL_LEGEND, NEUTRAL)]
     spares = [(x, y) for name, _, x, y, _ in components if SPARE_NAME.match(name)]
-    used = []
-    if arguments.used_spares:
-        places = {name: (x, y) for name, _, x, y, _ in components}
-        try:
-            lines = open(arguments.used_spares).read().splitlines()[1:]
-        except OSError as error:
-            fail(f"cannot read {arguments.used_spares}: {error}")
-        for line in lines:
-            words = line.split()
-            if len(words) < 3 or words[2] not in places or not SPARE_NAME.match(words[2]):
-                fail(f"{arguments.used_spares}: no spare cell of the layout in '{line}'")
-            used.append(places[words[2]])
-        if not used:
-            fail(f"{arguments.used_spares} lists no spare")
-    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0) + (1 if spares else 0)
-                             + (1 if used else 0)) / legend_columns)
+    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0) + (1 if spares else 0))
+                            / legend_columns)
     width = arguments.width
     height = margin + rows + 10 + legend_rows * legend_row + margin
     canvas = numpy.empty((height, width, 3))
@@ -380,23 +362,18 @@ def main():
             paint(canvas, text_alpha(line, size, left, baseline, width, height), (255, 255, 255))
             baseline += gap
 
-    def dots_at(points, size=2):
+    def dots_at(points):
         dots = numpy.zeros((height, width))
         for x, y in points:
             column = margin + int((x - die[0]) / pitch)
             row = margin + rows - 1 - int((y - die[1]) / pitch)
-            dots[max(row - size, 0):row + size + 1, max(column - size, 0):column + size + 1] = 1.0
+            dots[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = 1.0
         return dots
 
     # spare cells, each as a dot large enough to see
     if spares:
         paint(canvas, dots_at(spares), SPARE_COLOUR)
         legend_entries.append((SPARE_LEGEND, SPARE_COLOUR))
-
-    # the spares that an ECO used, larger and on top
-    if used:
-        paint(canvas, dots_at(used, 4), USED_COLOUR)
-        legend_entries.append((USED_LEGEND, USED_COLOUR))
 
     # cells that an ECO added, each as a dot large enough to see
     added = []
@@ -443,8 +420,6 @@ def main():
         print(f"unit_picture: {label}: {named[index]} cells by name, {traced[index]} traced")
     if spares:
         print(f"unit_picture: {len(spares)} spare cells marked")
-    if used:
-        print(f"unit_picture: {len(used)} used spares marked")
     if arguments.base_def:
         print(f"unit_picture: {len(added)} cells new against {arguments.base_def} marked")
     print(f"unit_picture: {width} x {height} pixels, {pitch / units:.2f} um a pixel, written to {arguments.out}")

@@ -479,6 +479,9 @@ verdict [expr {[llength $deaf] == 0}] scan_en \
     "test enable of [expr {$gates - [llength $deaf]}] of $gates clock gates follows scan_en[expr {[llength $deaf] ? ", not: [lrange $deaf 0 2]" : ""}]"
 
 # spare cells: counts by kind, one tie cell a group
+proc listed {items} {
+    return [expr {[llength $items] ? ": [join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}]" : ""}]
+}
 array set spare_count {}
 array set group_ties {}
 set planned_master [dict create]
@@ -540,61 +543,32 @@ verdict [expr {$registers > 0 && [llength $beyond] == 0}] spares [format \
     "%d of %d registers beyond %.1f um of a spare of each kind, farthest %.1f um (%s)" \
     [llength $beyond] $registers $spare_reach [expr {$farthest / $dbu}] $farthest_at]
 
-# The spares of a metal-only ECO are judged against its lists, and the
-# free-spare rules below judge the rest. The placement rule above stays on
-# every spare, since the ECO leaves the base layers as they were.
-set free $spares
-set used_note ""
-if {[eco_spares_given]} {
-    read_eco_gates $::env(SPARE_ECO_GATES)
-    read_eco_used $::env(SPARE_ECO_USED)
-    judge_eco_spares $block
-    set free {}
-    foreach inst $spares {
-        if {![info exists spare_used($inst)]} {
-            lappend free $inst
-        }
+# Gate inputs hang on the high output of their own group's tie cell and
+# flop inputs on the low one, which holds each flop in reset.
+set loose {}
+set inputs 0
+foreach inst $spares {
+    if {$spare_kind($inst) in {"" tie}} {
+        continue
     }
-    set used_note ", [array size spare_used] spares of the ECO apart"
-
-    # reach of the free spares, for the next fix
-    collect_spare_points $free free_points
-    set free_farthest 0
-    set free_farthest_at ""
-    set free_beyond 0
-    set kind_farthest [dict create]
-    foreach inst [$block getInsts] {
-        if {![is_register $inst] || [is_spare $inst]} {
+    set tie [$block findInst spare_g$spare_group($inst)_tie]
+    set wanted NULL
+    if {$tie ne "NULL"} {
+        set wanted [[$tie findITerm [expr {[is_register $inst] ? "LO" : "HI"}]] getNet]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set distance 0
-        dict for {kind to_kind} [spare_distances {*}[centre_of $inst] free_points] {
-            if {![dict exists $kind_farthest $kind] || $to_kind > [dict get $kind_farthest $kind]} {
-                dict set kind_farthest $kind $to_kind
-            }
-            if {$to_kind > $distance} {
-                set distance $to_kind
-                set nearest_kind $kind
-            }
+        incr inputs
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net ne $wanted} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
         }
-        if {$distance > $free_farthest} {
-            set free_farthest $distance
-            set free_farthest_at "[$inst getName] from $nearest_kind"
-        }
-        incr free_beyond [expr {$distance > $spare_reach * $dbu}]
     }
-    puts [format "INFO spares: reach of the %d free spares, information only and not judged:\
-        farthest register %.1f um (%s), %d registers beyond %.1f um" \
-        [llength $free] [expr {$free_farthest / $dbu}] $free_farthest_at $free_beyond $spare_reach]
-    set by_kind [lmap kind [lsort [dict keys $kind_farthest]] {
-        format "%s %.1f" $kind [expr {[dict get $kind_farthest $kind] / $dbu}]
-    }]
-    puts "INFO spares: farthest register from a free spare of each kind, in um, not judged: [join $by_kind {, }]"
 }
-
-lassign [spare_inputs_off_tie $block $free] inputs loose
 verdict [expr {$inputs > 0 && [llength $loose] == 0}] spares \
-    "[llength $loose] of $inputs spare inputs off the tie net of their group$used_note[listed $loose]"
+    "[llength $loose] of $inputs spare inputs off the tie net of their group[listed $loose]"
 
 set stray {}
 set tie_nets 0
@@ -628,9 +602,25 @@ verdict [expr {$tie_nets > 0 && [llength $stray] == 0}] spares \
     "$tie_nets tie nets, [llength $stray] reaching beyond the spares of their group[listed $stray]"
 
 # spare outputs open
-lassign [spare_outputs_driving $free] outputs driving
+set outputs 0
+set driving {}
+foreach inst $spares {
+    if {$spare_kind($inst) in {"" tie}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend driving "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
+}
 verdict [expr {$outputs > 0 && [llength $driving] == 0}] spares \
-    "[llength $driving] of $outputs spare outputs connected$used_note[listed $driving]"
+    "[llength $driving] of $outputs spare outputs connected[listed $driving]"
 
 # Clock nets are those of the clock ports and of the buffers, inverters
 # and clock gates below them, and every net at a clock pin of a register.

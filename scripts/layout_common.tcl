@@ -353,399 +353,42 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Centres of the spares of each planned kind, tie cells apart, into the
-# global array points (spare_points unless named). A spare whose master
-# is not the planned one counts for no kind.
-proc collect_spare_points {spares {points spare_points}} {
-    upvar #0 $points found
-    array unset found
+# Centres of the spares of each planned kind, tie cells apart. A spare
+# whose master is not the planned one counts for no kind.
+proc collect_spare_points {spares} {
+    array unset ::spare_points
     foreach {kind master count} [spare_plan] {
         if {$kind ne "tie"} {
-            set found($kind) {}
+            set ::spare_points($kind) {}
         }
     }
     foreach inst $spares {
         set kind $::spare_kind($inst)
-        if {[info exists found($kind)]
+        if {[info exists ::spare_points($kind)]
             && [spare_kind_of_master [[$inst getMaster] getName]] eq $kind} {
-            lappend found($kind) {*}[centre_of $inst]
+            lappend ::spare_points($kind) {*}[centre_of $inst]
         }
     }
-}
-
-# distance from a point to the nearest spare of each kind, in database
-# units, inf for a kind without spares
-proc spare_distances {x y {points spare_points}} {
-    upvar #0 $points found
-    set distances [dict create]
-    foreach kind [array names found] {
-        set nearest inf
-        foreach {px py} $found($kind) {
-            set squared [expr {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y)}]
-            if {$squared < $nearest} {
-                set nearest $squared
-            }
-        }
-        dict set distances $kind [expr {sqrt($nearest)}]
-    }
-    return $distances
 }
 
 # A register's distance is the largest, over the kinds, of the straight
 # line from its centre to the centre of the nearest spare of that kind.
 # Returns the distance in database units and the kind that sets it.
-proc spare_distance {x y {points spare_points}} {
+proc spare_distance {x y} {
     set worst -1
     set worst_kind ""
-    dict for {kind distance} [spare_distances $x $y $points] {
-        if {$distance > $worst} {
-            set worst $distance
+    foreach kind [array names ::spare_points] {
+        set nearest inf
+        foreach {px py} $::spare_points($kind) {
+            set squared [expr {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y)}]
+            if {$squared < $nearest} {
+                set nearest $squared
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
             set worst_kind $kind
         }
     }
-    return [list $worst $worst_kind]
-}
-
-# first four items of a list of faults, for a verdict line
-proc listed {items} {
-    return [expr {[llength $items] ? ": [join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}]" : ""}]
-}
-
-# Gate inputs hang on the high output of their own group's tie cell and
-# flop inputs on the low one, which holds each flop in reset.
-proc spare_tie_net {block inst} {
-    set tie [$block findInst spare_g$::spare_group($inst)_tie]
-    if {$tie eq "NULL"} {
-        return NULL
-    }
-    return [[$tie findITerm [expr {[is_register $inst] ? "LO" : "HI"}]] getNet]
-}
-
-# Free spares: every input on the tie net of the group, every output open.
-# Each returns the number of pins looked at and the faults.
-proc spare_inputs_off_tie {block spares} {
-    set loose {}
-    set inputs 0
-    foreach inst $spares {
-        if {$::spare_kind($inst) in {"" tie}} {
-            continue
-        }
-        set wanted [spare_tie_net $block $inst]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            incr inputs
-            set net [$iterm getNet]
-            if {$net eq "NULL" || $net ne $wanted} {
-                lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
-            }
-        }
-    }
-    return [list $inputs $loose]
-}
-
-proc spare_outputs_driving {spares} {
-    set outputs 0
-    set driving {}
-    foreach inst $spares {
-        if {$::spare_kind($inst) in {"" tie}} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            incr outputs
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend driving "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
-            }
-        }
-    }
-    return [list $outputs $driving]
-}
-
-# Spares used by a metal-only ECO. SPARE_ECO_GATES names its gate list, a
-# Tcl file that sets eco_gates to {name kind {pin signal ...} output near}
-# for each gate, where the signal "high" leaves a pin on the group's high
-# net and near lists what the gate was placed by.
-# SPARE_ECO_USED names the list of the spares that it took: a header line,
-# then "gate kind spare x_um y_um joins..." for each gate. Without them
-# every spare is free.
-proc eco_spares_given {} {
-    set given 0
-    foreach name {SPARE_ECO_GATES SPARE_ECO_USED} {
-        incr given [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-    }
-    if {$given == 1} {
-        fail_run "SPARE_ECO_GATES and SPARE_ECO_USED must be set together"
-    }
-    return [expr {$given == 2}]
-}
-
-proc read_text {path what} {
-    if {[catch {
-        set file [open $path]
-        set text [read $file]
-        close $file
-    } message]} {
-        fail_run "cannot read the $what: $message"
-    }
-    return $text
-}
-
-# Fills eco_gate(name) with {kind inputs output}, and eco_gate_order with
-# the names in the order of the list. The file runs in a safe interpreter,
-# so it can set variables but reach nothing else.
-proc read_eco_gates {path} {
-    set text [read_text $path "gate list"]
-    set reader [interp create -safe]
-    if {[catch {$reader eval $text; $reader eval {set eco_gates}} gates] || [catch {llength $gates}]} {
-        fail_run "gate list $path sets no list eco_gates: $gates"
-    }
-    interp delete $reader
-
-    set kinds {}
-    foreach {kind master count} [spare_plan] {
-        if {$kind ne "tie"} {
-            lappend kinds $kind
-        }
-    }
-    array unset ::eco_gate
-    set ::eco_gate_order {}
-    set number 0
-    foreach gate $gates {
-        incr number
-        set fault ""
-        if {[catch {llength $gate} size] || $size != 5} {
-            set fault "not {name kind inputs output near}"
-        } else {
-            lassign $gate name kind inputs output
-            if {![regexp {^\w+$} $name] || ![regexp {^\w+$} $output]} {
-                set fault "name or output is no plain word"
-            } elseif {$kind ni $kinds} {
-                set fault "$kind is no spare kind"
-            } elseif {[catch {llength $inputs} size] || $size == 0 || $size % 2} {
-                set fault "inputs are not pin and signal pairs"
-            } elseif {[info exists ::eco_gate($name)]} {
-                set fault "gate $name is listed twice"
-            }
-        }
-        if {$fault ne ""} {
-            verdict 0 eco_spares "gate $number of [file tail $path] unparsed, $fault: $gate"
-            continue
-        }
-        set ::eco_gate($name) [list $kind $inputs $output]
-        lappend ::eco_gate_order $name
-    }
-    if {[llength $::eco_gate_order] == 0} {
-        fail_run "no gate in the gate list $path"
-    }
-}
-
-# Fills eco_used with {gate kind spare x y line} for each line of the list.
-proc read_eco_used {path} {
-    set text [read_text $path "used-spare list"]
-    set ::eco_used {}
-    set number 0
-    set header 0
-    set number_pattern {-?[0-9]+(?:\.[0-9]+)?}
-    foreach line [split $text \n] {
-        incr number
-        if {[string trim $line] eq ""} {
-            continue
-        }
-        if {!$header} {
-            set header 1
-            if {![regexp {^gate\s+kind\s+spare\s} $line]} {
-                verdict 0 eco_spares "[file tail $path] line $number is no header (gate kind spare ...): $line"
-            }
-            continue
-        }
-        if {![regexp "^(\\w+)\\s+(\[a-z0-9\]+)\\s+(spare_g\\d+_\[a-z0-9\]+_\\d+)\\s+($number_pattern)\\s+($number_pattern)(\\s|\$)" \
-            $line -> gate kind spare x y]} {
-            verdict 0 eco_spares "[file tail $path] line $number unparsed: [string trim $line]"
-            continue
-        }
-        lappend ::eco_used [list $gate $kind $spare $x $y $number]
-    }
-    if {!$header} {
-        verdict 0 eco_spares "[file tail $path] is empty"
-    }
-}
-
-# a net that a fix can read: a signal with a driver other than a tie cell
-proc is_fix_net {net} {
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        return 0
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return 1
-        }
-    }
-    set driver [driver_of $net]
-    return [expr {$driver ne "NULL" && [[$driver getMTerm] getName] ni {HI LO}}]
-}
-
-proc net_name {net} {
-    return [expr {$net eq "NULL" ? "nothing" : [string map {\\ {}} [$net getName]]}]
-}
-
-proc kind_counts {counts} {
-    return [join [lmap {kind count} [lsort -stride 2 -index 0 $counts] {list $kind $count}] {, }]
-}
-
-# Judges the spares of the used-spare list against the gate list and the
-# database, and fills spare_used(inst) with the gate of each spare found.
-# The caller judges every other spare as free.
-proc judge_eco_spares {block} {
-    array unset ::spare_used
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-    # the list against the gate list
-    set faults {}
-    array set line_of {}
-    array set taken {}
-    foreach entry $::eco_used {
-        lassign $entry gate kind spare x y number
-        if {![info exists ::eco_gate($gate)]} {
-            lappend faults "line $number names no gate of the gate list ($gate)"
-        } elseif {[info exists line_of($gate)]} {
-            lappend faults "line $number lists $gate again"
-        } elseif {[info exists taken($spare)]} {
-            lappend faults "line $number lists $spare again"
-        } else {
-            if {$kind ne [lindex $::eco_gate($gate) 0]} {
-                lappend faults "line $number gives $gate as $kind, the gate list as [lindex $::eco_gate($gate) 0]"
-            }
-            set line_of($gate) $entry
-            set taken($spare) $gate
-        }
-    }
-    foreach gate $::eco_gate_order {
-        if {![info exists line_of($gate)]} {
-            lappend faults "$gate has no spare"
-        }
-    }
-    verdict [expr {[llength $faults] == 0}] eco_spares \
-        "[array size line_of] of [llength $::eco_gate_order] gates of the gate list on a spare of the used-spare list[listed $faults]"
-
-    # listed spares in the database, and the nets that their outputs drive
-    array set spare_of {}
-    array set output_net {}
-    array set producer {}
-    foreach gate $::eco_gate_order {
-        if {![info exists line_of($gate)]} {
-            continue
-        }
-        set name [lindex $line_of($gate) 2]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            verdict 0 eco_spares "$gate: the listed spare $name is not in the database"
-            continue
-        }
-        set spare_of($gate) $inst
-        set ::spare_used($inst) $gate
-        set output [lindex $::eco_gate($gate) 2]
-        set producer($output) $gate
-        set output_net($output) NULL
-        set output_pin($gate) output
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output_net($output) [$iterm getNet]
-                set output_pin($gate) [[$iterm getMTerm] getName]
-            }
-        }
-    }
-
-    # each used spare: its kind, place and pins
-    array set signal_net {}
-    set used_kinds [dict create]
-    foreach gate $::eco_gate_order {
-        if {![info exists spare_of($gate)]} {
-            continue
-        }
-        set inst $spare_of($gate)
-        lassign $::eco_gate($gate) kind inputs output
-        lassign $line_of($gate) gate listed_kind name x y
-        set master [[$inst getMaster] getName]
-        dict incr used_kinds [spare_kind_of_master $master]
-        set faults {}
-        set pins {}
-        lassign [centre_of $inst] centre_x centre_y
-        if {abs($centre_x / double($dbu) - $x) > 0.01 || abs($centre_y / double($dbu) - $y) > 0.01} {
-            lappend faults [format "listed at (%s, %s) um, placed at (%.2f, %.2f)" $x $y \
-                [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-        }
-        if {[spare_kind_of_master $master] ne $kind || $::spare_kind($inst) ne $kind} {
-            lappend faults "is a $master, where the gate list has $kind"
-            verdict 0 eco_spares "$gate on $name[listed $faults]"
-            continue
-        }
-
-        # listed inputs on the fix's nets, the rest on the tie net
-        set tie_net [spare_tie_net $block $inst]
-        set wired [dict create]
-        foreach {pin signal} $inputs {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-                lappend faults "no input $pin"
-            } elseif {$signal ne "high"} {
-                dict set wired $pin $signal
-            }
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            lappend pins "$pin [net_name $net]"
-            if {![dict exists $wired $pin]} {
-                if {$net eq "NULL" || $net ne $tie_net} {
-                    lappend faults "$pin on [net_name $net], not on the tie net [net_name $tie_net]"
-                }
-                continue
-            }
-            set signal [dict get $wired $pin]
-            if {$net eq $tie_net || ![is_fix_net $net]} {
-                lappend faults "$pin on [net_name $net], no signal net"
-            } elseif {[info exists producer($signal)]} {
-                if {$net ne $output_net($signal)} {
-                    lappend faults "$pin on [net_name $net], not on the output of $producer($signal)"
-                }
-            } elseif {[info exists signal_net($signal)] && $signal_net($signal) ne $net} {
-                lappend faults "$pin on [net_name $net], $signal on [net_name $signal_net($signal)] elsewhere"
-            } else {
-                set signal_net($signal) $net
-            }
-        }
-
-        # output to at least one load
-        set net $output_net($output)
-        set loads 0
-        if {$net ne "NULL"} {
-            set loads [expr {[llength [$net getITerms]] - 1}]
-            foreach bterm [$net getBTerms] {
-                incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
-            }
-        }
-        if {$net eq "NULL"} {
-            lappend faults "$output_pin($gate) open"
-        } elseif {$loads < 1} {
-            lappend faults "$output_pin($gate) on [net_name $net] drives no load"
-        }
-        lappend pins "$output_pin($gate) [net_name $net] ($loads [expr {$loads == 1 ? "load" : "loads"}])"
-        verdict [expr {[llength $faults] == 0}] eco_spares \
-            "$gate on $name[expr {[llength $faults] ? [listed $faults] : ", [join $pins {, }]"}]"
-    }
-
-    set wanted [dict create]
-    foreach gate $::eco_gate_order {
-        dict incr wanted [lindex $::eco_gate($gate) 0]
-    }
-    verdict [expr {[lsort -stride 2 -index 0 $used_kinds] eq [lsort -stride 2 -index 0 $wanted]}] eco_spares \
-        "spares used by kind [kind_counts $used_kinds], the gate list has [kind_counts $wanted]"
+    return [list [expr {sqrt($worst)}] $worst_kind]
 }
