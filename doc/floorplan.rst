@@ -435,31 +435,14 @@ base layers in the group nearest to it, leaves that group only on a
 ``buf``, ``inv`` or ``mux2``, and takes a signal from a cell that the
 register already drives where that cell is stronger. With one ``mux2`` and
 one ``a21oi`` a group, a fix of more than a few gates runs out of the
-nearest group quickly: after 1.3.1, group 33 keeps only its ``buf`` and
-``xor2``.
+nearest group quickly. On 1.3.1's layout, group 33 kept only its ``buf``
+and ``xor2``.
 
-A metal-only ECO takes some spares out of the free pool, so after one the
-two checks need to know which. The ECO script writes a list of the spares
-that it used, one line a gate (gate, kind, instance, centre), and the gate
-list says what each gate reads and drives. Given both lists, the checks
-hold every listed spare to its gate: the instance exists and is of the
-gate's kind, its place matches the list's within 0.01 um, each input that
-the gate list wires is off the tie net and on a driven signal net (an
-input that reads another gate of the fix is on that gate's output net),
-every other input is still on the group's tie net, and its output has at
-least one load. The number used of each kind must match the gate list.
-The spares outside the list are held to the free-spare rules (inputs on
-the tie net, outputs open), and the rules that hold for every spare stay
-as they are: counts, names and masters, one tie cell a group, tie nets
-that reach only their group, no clock, scan or ``scan_en`` pin, fixed
-placement and ``dont_touch``.
-
-The 150 um reach is still judged on every spare, since an ECO leaves the
-placement alone. Both checks also give the reach of the spares left free,
-by kind in the floorplan check and by unit and kind in the spare report,
-as a guide for the next fix. That figure is not judged. A used spare is
-usually the only one of its kind in its group (there is one ``mux2`` a
-group, for example), so the free reach grows quickly around a fix.
+The floorplan check and the spare report judge every spare as free. On
+1.3.1's layout they also held each spare that the fix used to the fix's
+gate list. That mode stays in the release's commit, beside the fix's
+scripts, for the next metal-only change to start from (*Terceira-MSTB
+release history*, *Release 1.3.1*).
 
 Clock trees
 ===========
@@ -948,32 +931,3 @@ the routed stage. The routed stage holds the final layout to the same
 rules, the ``scan_en`` tree's fan-out budget of 24 loads and that of the
 clock gates' test enable nets among them.
 
-On an ECO's layout, the routed stage and the spare report take the ECO's
-final database and its two spare lists. For release 1.3.1 these are::
-
-   make check-floorplan FLOORPLAN_ROUTED_DB=build/eco/final.odb \
-       SPARE_ECO_GATES=eco/ro_error_gates.tcl \
-       SPARE_ECO_USED=build/eco/reports/eco_spares.txt
-   make spares SPARE_FINAL_DB=build/eco/final.odb \
-       SPARE_ECO_GATES=eco/ro_error_gates.tcl \
-       SPARE_ECO_USED=build/eco/reports/eco_spares.txt
-
-The start and placed stages, and the spare counts after placement and
-after the tree, still read the base layout in ``build/flow``, which the ECO
-does not change. ``make spares`` takes its final database from
-``FLOORPLAN_ROUTED_DB`` too when ``SPARE_FINAL_DB`` is not given, and writes
-the report beside that database (``build/eco/reports/spares.txt``). Without the two list variables
-both checks judge every spare as free, as before.
-
-``make check-floorplan-eco-bad`` needs an ECO's final database and lists
-(``ECO_CASE_DB``, ``ECO_CASE_GATES`` and ``ECO_CASE_USED``, by default
-those of 1.3.1). It damages a copy of the database (a free ``nand2`` and
-``xor2`` wired into the fix without a line in the list, a tied input of a
-used spare opened, two inputs of a used spare swapped, the last gate's
-loads removed) and a copy of the used-spare list (a tied spare named for a
-gate, a spare of another kind, a line that can't be parsed, a spare that
-is not in the database, another kind in the kind column, a place 5 um off,
-a gate that the gate list doesn't have). It also runs the checks with the
-used-spare list missing, with a gate list that is not valid Tcl, with one
-that holds a gate of two fields, and with only one of the two variables
-set. Every run must fail and report its faults, or the target fails.

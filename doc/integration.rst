@@ -17,9 +17,11 @@ sign-off configuration compares with a footprint written from 1.0's final
 layout, so it replaces 1.1 in the hub's floorplan unchanged. Release 1.3
 keeps that function and footprint and adds spare cells (*Spare cells*). It
 is released with one miss, its global route overflow aim, and 1.2 stays
-the last release signed off without a miss. The figures below come from
-run 20, the release run of 1.3, whose LEF abstract has the pins and outline
-of 1.2's.
+the last release signed off without a miss. Release 1.4 is a new layout on
+the same footprint, with one change of function: a write to a read-only
+register address answers with ``apb_slverr`` (*Terceira-MSTB interface*,
+*Registers*). The figures below come from run 20, the release run of 1.3,
+whose LEF abstract has the pins and outline of 1.2's.
 
 Neighbours and pins
 ===================
@@ -338,42 +340,9 @@ new cells. Each spare kind drives 150 um of wire at ss in the time that the
 floorplan document gives (*Spare cells*), and the fix must be signed off
 with ``[frozen]`` holding the base layers.
 
-The change script also writes the list of spares that it used, and the
-floorplan check and ``make spares`` judge the changed layout against that
-list and the fix's gate list (*Terceira-MSTB floorplan*, *Checks*). The
-spares used by release 1.3.1 are listed in ``build/eco/reports/spares.txt``
-with their groups and places, and the reach of the spares that remain free
-is given there by unit.
-
-Release 1.3.1
--------------
-
-Release 1.3.1 is the first such change: a write to a read-only address
-answers with ``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). It
-re-drives the ``D`` input of ``u_registers.error_q`` from twelve spares,
-seven in group 33 beside the address registers, three in group 32 and two
-in group 31 beside ``error_q``, and takes three signals from cells that the
-1.3 netlist already has (``eco/ro_error_gates.tcl`` gives the gates and why
-they sit where they do). Every cell keeps its place and size. The change
-redraws the routing of 37 nets, the patch's 25 and 12 neighbours that the
-router moved, on met1 to met4: the masks from ``mcon`` to ``met4`` change,
-and ``li1`` only by the landing pads of the new contacts on cell pins.
-``met5`` and ``via4`` keep every shape.
-
-Three points matter to the hub:
-
-- The block's ports, pins, outline, timing views and power grid are those of
-  1.3 in every respect that the hub uses, and its hand-off set is built
-  from the ECO layout under the ECO configuration's verdict.
-- Test patterns for 1.3.1 must come from its own netlist. A capture pattern
-  made on 1.3 that loads a write to a read-only address into the register
-  block expects ``error_q`` to capture 0, where 1.3.1 captures 1. The chains
-  themselves are unchanged.
-- The spares in reach of the register block are now few: group 33 has only
-  its ``buf`` and ``xor2`` free, and the farthest register from a free
-  ``mux2`` is 230 um. A later fix there will need the groups along the north
-  row and longer nets, which the spare kinds can drive only if each net
-  over about 150 um has a ``buf``, ``inv`` or ``mux2`` at its head.
+Release 1.3.1 made the first such change on release 1.3's layout (see
+*Terceira-MSTB release history*, *Release 1.3.1*). Release 1.4 holds that
+change in its RTL and is a new layout, so every spare of it is free.
 
 Power
 =====
@@ -669,9 +638,8 @@ A metal-only change in the side strips should therefore expect its new wires
 to take real tracks beyond the adjusted capacity, and the global router will
 report more overflow there. Keep such a change to a few nets, because the west
 strip has about 110 real vertical tracks left across its middle, and fewer once
-pin access is counted. The
-layout has no spare cells, so a metal-only change can only rewire cells that
-are already placed. Route the changed nets again with the detailed router and
+pin access is counted. Such a change rewires spare cells (see *Spare cells*)
+or cells that are already placed. Route the changed nets again with the detailed router and
 check the result as a new layout, with the router's violations, DRC, LVS,
 antennas and timing on newly extracted parasitics.
 

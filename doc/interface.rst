@@ -127,23 +127,22 @@ address        type  table
 0x400 - 0x4FC  RW    upstream, pending copy: entry t at 0x400 + 4t
 0x500 - 0x5FC  RW    port 0, pending copy
 0x600 - 0x6FC  RW    port 1, pending copy
-0x800 - 0x8FC  RO    upstream, active copy; a write answers with ``apb_slverr``
-                     (new in 1.3.1)
-0x900 - 0x9FC  RO    port 0, active copy; a write answers with ``apb_slverr``
-                     (new in 1.3.1)
-0xA00 - 0xAFC  RO    port 1, active copy; a write answers with ``apb_slverr``
-                     (new in 1.3.1)
+0x800 - 0x8FC  RO    upstream, active copy
+0x900 - 0x9FC  RO    port 0, active copy
+0xA00 - 0xAFC  RO    port 1, active copy
 =============  ====  ===========================================================
 
 Each entry is [2:0] stream and [3] enable. Entry 0 of each table is read and
 written like the others and ignored by the hardware.
 
 Types: RO reads only. A write to an RO address changes nothing and answers
-with ``apb_slverr``, new in 1.3.1 (release 1.3 and earlier ignored it without
-error). The RO addresses are ``ID``, ``PARAMS``, ``STATUS``, each stream's
-``LEVEL`` and ``CHUNK``, and the three active tables, entry 0 included. RW reads back
-what was written. RW1S sets the bits written as 1. CNT is a counter that a write
-clears. PEAK holds the largest value seen, and a write of any data clears it.
+with ``apb_slverr``. The RO addresses are ``ID``, ``PARAMS``, ``STATUS``, each
+stream's ``LEVEL`` and ``CHUNK``, and the three active tables, entry 0
+included. Release 1.3 and earlier ignored such a write without error.
+Release 1.3.1 added the error in the metal layers, and from release 1.4 it is
+part of the RTL. RW reads back what was written. RW1S sets the bits written
+as 1. CNT is a counter that a write clears. PEAK holds the largest value seen,
+and a write of any data clears it.
 Unused bits read 0. Stream blocks at or above ``STREAMS`` and all other unused
 addresses read 0 and answer with ``apb_slverr``.
 

@@ -615,14 +615,13 @@ meet are these:
   previous change stays set and waits for the next change.
 - Hardware reads only the active tables. The copy from pending to active takes
   all 64 entries in one cycle.
-- A write to an RO address changes nothing and ends with ``apb_slverr`` = 1
-  (new in 1.3.1). The RO addresses are ``ID``, ``PARAMS``, ``STATUS``, the
+- A write to an RO address changes nothing and ends with ``apb_slverr`` = 1.
+  The RO addresses are ``ID``, ``PARAMS``, ``STATUS``, the
   ``LEVEL`` and ``CHUNK`` of each stream below ``STREAMS``, and the active
   tables at 0x800 to 0xAFC, entry 0 included. The registers decide it in their
   answer cycle from the held address and write flag, as they decide the error
   of an unused address, so a write to an active table in the cycle of a copy
-  leaves the copy as it is. Reads of these addresses, and writes to RW, RW1S,
-  CNT and PEAK addresses, are unchanged.
+  leaves the copy as it is. Reads of these addresses answer without error.
 - A write to a stream's parameters takes effect at once. Software changes
   ``RATE``, ``PACE``, ``DSC`` and ``STREAM_CTRL.port`` only while the stream is
   disabled.
