@@ -73,11 +73,11 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute antenna route eco fill final gds picture \
+.PHONY: all synth floorplan pdn scan place cts groute antenna route eco fill final final-timing gds picture \
 	equivalence check-floorplan \
 	check-floorplan-bad check-floorplan-eco-bad spares clean FORCE
 
-all: gds picture
+all: gds final-timing picture
 
 # run-time copies of the SRAM views
 $(eval $(call content_stamp,sram,flow/sram_views.tcl $(KIT_SRAM_LEF) $(KIT_SRAM_LIB),))
@@ -178,6 +178,14 @@ $(eval $(call content_stamp,final,$(BUILD)/fill.odb flow/final.tcl $(FLOW_COMMON
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.inputs
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
 final: $(BUILD)/final.def
+
+# Final timing, on the sign-off command's own extraction of the final DEF
+$(eval $(call signoff_extraction,final))
+$(eval $(call content_stamp,final_timing,$(BUILD)/final.odb $(BUILD)/extract_final/signoff/parasitics/$(SLOW_CORNER).spef \
+    flow/final_timing.tcl $(SHIFT_SDC_FILE) $(LIB_FAST) $(FLOW_COMMON),$(SDC_FILE)))
+$(REPORTS_DIR)/final_timing.txt: $(BUILD)/final_timing.inputs
+	$(call run_stage,final_timing,SIGNOFF_SPEF_DIR=$(BUILD)/extract_final/signoff/parasitics $(LAYOUT) flow/final_timing.tcl)
+final-timing: $(REPORTS_DIR)/final_timing.txt
 
 # GDS: the routed DEF with the kit's cell layouts and the SRAM's
 $(eval $(call content_stamp,gds,$(BUILD)/final.def flow/gds.py $(KIT_CELL_GDS) $(KIT_SRAM_GDS) $(SRAM_LEF),))
@@ -794,7 +802,7 @@ power-sources-current: $(BUILD)/power_sources.toml
 # the figures, and --release for the release bars.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
-signoff: gds power-sources-current
+signoff: gds final-timing power-sources-current
 	@status=0; \
 	signoff run signoff/mstb.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

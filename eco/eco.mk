@@ -47,9 +47,7 @@ eco-synth: $(ECO_SYNTH)
 .PHONY: eco-synth
 
 # The patch starts from the routed 1.3 database, timed on the sign-off
-# command's own parasitics of that layout.
-$(eval $(call signoff_extraction,final))
-
+# command's own parasitics of that layout (extract_final).
 ECO_ENV = RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports SRAM_LEF=$(ECO_SRAM_LEF) SRAM_LIB=$(ECO_SRAM_LIB)
 $(eval $(call content_stamp,eco_patch,$(BUILD)/final.odb $(BUILD)/extract_final/signoff/parasitics/$(SLOW_CORNER).spef \
     eco/ro_error.tcl eco/ro_error_gates.tcl $(SHIFT_SDC_FILE) $(LIB_FAST) $(ECO_SRAM_LEF) $(FLOW_COMMON),$(SDC_FILE),$(ECO_BUILD)))
