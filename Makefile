@@ -648,12 +648,16 @@ NETLIST_NOW = $(firstword $(wildcard $(ROUTED_NETLIST)) $(BUILD)/place.v)
 TREE_OR_PLACED = $(firstword $(wildcard $(TREE_DB)) $(PLACED_DB))
 TREE_OR_PLACED_STAGE = $(if $(wildcard $(TREE_DB)),tree,placed)
 
+# A routed layout is timed on the sign-off command's extraction of it, as
+# the final timing is.
+ROUTED_SPEF_DIR ?= $(BUILD)/extract_final/signoff/parasitics
+
 # Shell steps that set status to 1 on a failure.
 # script, output folder, layout, stage: one run a corner, then its tables and verdicts
 define corner_runs
 rm -rf $(2); mkdir -p $(2); \
 $(foreach corner,$(OWN_CORNERS),LAYOUT_DB=$(3) LAYOUT_STAGE=$(4) OUT_DIR=$(2) CORNER=$(corner) \
-    CORNER_LIB=$(CORNER_LIB_$(corner)) RC_RULES=$(RC_RULES_$(corner)) SPEF=$(basename $(3))_$(corner).spef \
+    CORNER_LIB=$(CORNER_LIB_$(corner)) RC_RULES=$(RC_RULES_$(corner)) SPEF=$(ROUTED_SPEF_DIR)/$(corner).spef \
     $(LAYOUT) $(1) > $(2)/$(corner).log 2>&1 || status=1;) \
 rm -f $(2).txt; \
 for corner in $(OWN_CORNERS); do \

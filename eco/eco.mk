@@ -100,6 +100,7 @@ eco-report: $(ECO_BUILD)/final.odb
 # the project's own checks, on the ECO layout and the patched RTL; the
 # scan chains are 1.3's, since the patch touches none
 ECO_CHECK_VARS = ROUTED_DEF=$(ECO_BUILD)/final.def ROUTED_NETLIST=$(ECO_BUILD)/final.v \
+    ROUTED_SPEF_DIR=$(ECO_SPEF_DIR) \
     XCHECK_RTL="$(ECO_RTL_SOURCES)" FLOORPLAN_ROUTED_DB=$(ECO_BUILD)/final.odb OWN_BUILD=$(ECO_BUILD)/own \
     SPARE_ECO_GATES=eco/ro_error_gates.tcl SPARE_ECO_USED=$(ECO_BUILD)/reports/eco_spares.txt
 eco-own-checks: eco-ro-error

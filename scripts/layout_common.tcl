@@ -41,8 +41,9 @@ proc require_file {path} {
 # LAYOUT_DB is a database or a DEF, and LAYOUT_STAGE says what it holds:
 # placed (no clock tree), tree (clock tree built, not routed) or routed.
 # With CORNER set, the timer is loaded at that corner too: CORNER_LIB is its
-# cell library, and a routed design takes the flow's SPEF of that corner, or
-# is extracted here with RC_RULES where the flow has written none.
+# cell library, and a routed design takes the SPEF of that corner from the
+# sign-off command's extraction, or is extracted here with RC_RULES where
+# there is none.
 proc open_layout {} {
     require_env {LAYOUT_DB LAYOUT_STAGE OUT_DIR TECH_LEF SC_LEF SRAM_LEF}
     set database $::env(LAYOUT_DB)
@@ -105,7 +106,7 @@ proc open_layout {} {
             set_propagated_clock [all_clocks]
             if {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
                 set spef $::env(SPEF)
-                set origin "the flow's extraction"
+                set origin "the sign-off command's extraction"
             } else {
                 require_env RC_RULES
                 require_file $::env(RC_RULES)
