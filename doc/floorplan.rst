@@ -558,13 +558,18 @@ Clock (ss_100C_1v60)  Sinks      Insertion (ns)  Skew (ns)       Limits (ns)
 ``pclk``              82         0.77            0.01
 ====================  =========  ==============  ==============  ===========
 
-The figures are the late arrivals of run 20's routed design with its
-extracted parasitics and the constraints' 5% derate, the SRAMs' clock pins
-among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.25 ns deep with
-0.17 ns of skew. The Gray groups show at most 0.001 ns of local skew at
-either corner. The 3.5 ns insertion limit is met with 130 ps to spare on
-this placement. Between placer seeds the tree's insertion moves by up to
-1.5 ns (*The south row*).
+The figures are the late arrivals of run 20's routed design with the
+router's own extraction and the constraints' 5% derate, the SRAMs' clock
+pins among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.25 ns deep
+with 0.17 ns of skew. The Gray groups show at most 0.001 ns of local skew at
+either corner. That extraction puts too little load on the tree's long
+met3 and met4 wires (*Correlation with sign-off*). On the sign-off's
+parasitics of the same layout the ``core_clk`` insertion at ss is 3.494 ns
+with 0.527 ns of skew, 1.320 ns at ff, and ``rx_clk2`` takes 2.372 ns (a
+trial of release 1.4 on run 23's copy of this layout). The 3.5 ns insertion
+limit is therefore met with 6 ps to spare on this placement, not 130 ps.
+Between placer seeds the tree's insertion moves by up to 1.5 ns (*The south
+row*).
 
 Routing
 =======
@@ -612,12 +617,61 @@ narrower than 0.27 um (rule npc.2) beside some neighbours, such as
 ``o21ai_0`` left of ``and2_0``. Every such pair among the library's cells,
 mirrored or not, holds one of the two.
 
-The final stage writes the database, the DEF and the netlist before it
-extracts parasitics, since extraction drops the router's patches. The GDS
-is the final DEF streamed by KLayout with the platform's layer map, the
-kit's cell layouts and the SRAM's layout. The pin shapes of the top cell
-are copied from the pin datatype (16) to the drawing one (20), so that a
-wire that ends on a pin ends on metal.
+The final stage writes the database, the DEF and the netlist. The sign-off
+command then extracts the final DEF (``signoff run --only parasitics``),
+and the final timing report (``make final-timing``), the clock report and
+the Gray report are read on that extraction. The GDS is the final DEF
+streamed by KLayout with the platform's layer map, the kit's cell layouts
+and the SRAM's layout. The pin shapes of the top cell are copied from the
+pin datatype (16) to the drawing one (20), so that a wire that ends on a
+pin ends on metal.
+
+Correlation with sign-off
+-------------------------
+
+Up to release 1.3 the final stage timed the layout on the router's own
+extraction, with the same max and min rule files that sign-off uses, and
+read func setup at ss 155 ps below sign-off (run 20). Timed by the same
+script on each set of parasitics, the layout gives the whole gap, so it
+lies in the parasitics alone and not in the corners, derates or
+constraints of the timing.
+
+The path that the router's extraction put worst runs from stream 0's
+control FIFO head register (``head_q[23]``) through 27 cells to the
+filler's ``dist0_q[0]``. Its 23 signal nets, 540 um of wire with 157 vias,
+carry 110.5 fF on the router's extraction against 95.1 fF on the
+sign-off's, 16% more. Every cell on the path is 4 to 25 ps slower, 276 ps
+in all, and the path reads +2.572 ns against +2.844 ns. The excess is a
+fixed load at each via and pin contact. On the 8,347 two-pin nets that
+run on met1 alone, the router's extraction adds 0.23 fF per net at the same
+load per micron (0.144 against 0.141 fF/um), and on the two-pin nets that
+run on met2 with four vias it adds 0.37 fF. The median signal net
+therefore reads 18% heavier, and all signal nets together 3.8% heavier.
+
+Long met3 and met4 wires go the other way, with 12% less coupling. The
+upper levels of the clock trees, on those layers with their wider spacing,
+read 11% light (``clknet_2_2_0_core_clk`` 174 fF against 234 fF), so both
+clock arrivals on the path come 140 to 160 ps early. Launch and capture
+share the trunk, and the clocks move the path's slack by 1 ps, but the
+insertion that the clock report measured came 124 ps early (*Clock
+trees*).
+
+The final timing now reads the sign-off's extraction. On run 23's layout
+(run 20's, to the byte) the final stage and the final timing, rerun in a
+trial with run 23's sign-off extraction, agree with sign-off within 2 ps:
+
+===============  ============================  ============  ========
+figure (ns)      router's extraction (run 20)  final timing  sign-off
+===============  ============================  ============  ========
+func setup, ss   +2.572                        +2.729        +2.727
+func hold, ff    +0.129                        +0.129        +0.129
+shift setup, ss  +2.790                        +2.806        +2.806
+shift hold, ff   +0.097                        +0.105        +0.105
+===============  ============================  ============  ========
+
+The limit checks between the routed repair rounds still use the router's
+own extraction, whose extra load on short nets errs towards more slew and
+load, not less.
 
 Routing margin
 ==============

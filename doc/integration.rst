@@ -142,6 +142,13 @@ clock         sinks   insertion  skew   mean   insertion  skew   mean
 ``pclk``      82      0.771      0.014  0.730  0.306      0.004  0.295
 ============  ======  =========  =====  =====  =========  =====  =====
 
+The flow's own extraction reads the upper levels of the trees light. On the
+sign-off's extraction of the same layout, which the clock report reads from
+release 1.4 on, ``core_clk`` takes 3.494 ns with 0.527 ns of skew at ss and
+1.320 ns with 0.177 ns at ff, and the latest lane tree (``rx_clk2``) 2.372
+ns at ss (a trial on run 23's copy of the layout). The mean arrivals above
+are sign-off's already.
+
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
@@ -702,8 +709,8 @@ file                           contents
 ``mstb_func.sdc``              constraints for operation, all six clocks
 ``mstb_shift.sdc``             constraints for scan shift, all six clocks
 ``mstb_gray_report.txt``       every Gray bus's bit spread and launch-to-first-
-                               stage delay at ss and ff, from the flow's
-                               extracted parasitics
+                               stage delay at ss and ff, from the sign-off
+                               run's extracted parasitics
 ``mstb_clock_report.txt``      insertion and skew of every clock at ss and ff
 ``mstb_manifest.txt``          each file with its size, SHA-256 and origin, the
                                commit, and the sign-off configuration and

@@ -86,9 +86,13 @@ typical-only timing view and are estimates.
 
 The Gray report and the clock report read the routed design with the flow's
 extracted parasitics at ss_100C_1v60 and ff_n40C_1v95, and count the clock
-arrivals with the constraints' 5% derate. The IR figure feeds each met5
-strap at its west and east ends, the only places where the hub's grid can
-meet it, so the drop along the straps counts as the block's.
+arrivals with the constraints' 5% derate. From release 1.4 on they read the
+sign-off command's extraction instead. On it the same layout's `core_clk`
+insertion is 3.494 ns and its skew 0.527 ns at ss, 6 ps within the limit
+(a trial on run 23's layout, *Terceira-MSTB floorplan*, *Clock trees*).
+The IR figure feeds each met5 strap at its west and east ends, the only
+places where the hub's grid can meet it, so the drop along the straps
+counts as the block's.
 
 The overflow counts tracks over the global router's adjusted capacity, and
 the detailed route is clean. 1,798 tracks of it lie vertical in the east
@@ -159,6 +163,7 @@ OpenROAD's flow scripts under `$FLOW_HOME`. Everything generated goes to
 | `make place` | floorplan on the footprint, power grid, scan insertion, placement with scan stitching, spare cells |
 | `make gds` | clock trees with the chains restitched, repair, routing, antenna repair, the routed repairs on the sign-off's parasitics, fill, final views and GDS |
 | `make views` | hand-off views: GDS, netlists and SPEF from the sign-off run, LEF, Liberty at three corners, shift Liberty at ss and ff, SDC per mode |
+| `make final-timing` | the final layout's worst slack per mode, corner and clock group, its worst paths and clock latencies, on the sign-off command's extraction of the final DEF |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make power-sources` | writes the IR feed points of `signoff/power_sources.toml` from the final layout |
 | `make own-checks` | floorplan check, spare report, Gray report, clock report, scan shift and four-state runs |
