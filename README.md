@@ -35,8 +35,9 @@ Release 1.2 stays the last release signed off with the bars.
 
 Timing is at 5% OCV with extracted parasitics. Paths that touch the SRAMs
 rest on their typical-only timing view and are estimates. The Gray and
-clock reports read the routed design with the flow's extracted parasitics at
-ss_100C_1v60 and ff_n40C_1v95.
+clock reports read the routed design with the sign-off command's extraction
+at ss_100C_1v60 and ff_n40C_1v95 (from release 1.4; run 23 read the flow's
+own).
 
 | target | requirement | measured (1.3.1, run 23) | from |
 |---|---|---|---|
