@@ -113,7 +113,7 @@ $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.inputs
 place: $(BUILD)/place.odb
 
 $(eval $(call content_stamp,cts,$(BUILD)/place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_FAST) flow/cts.tcl \
-    flow/gate_split.tcl flow/scan_order.tcl $(FLOW_COMMON),$(SDC_FILE)))
+    flow/gate_split.tcl flow/clock_trunk.tcl flow/scan_order.tcl $(FLOW_COMMON),$(SDC_FILE)))
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.inputs
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 cts: $(BUILD)/cts.odb
@@ -744,3 +744,22 @@ spare-reach:
 
 # metal-only changes
 include eco/eco.mk
+
+# Clock structure on placer seeds: each seed through the first global route
+# after the tree, in a folder of its own, and a table of the tree, route and
+# timing figures (Terceira-MSTB floorplan, Clock trees).
+LIB_TYPICAL = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SEEDS ?= 1 2 3 4
+SEED_THREADS ?= 4
+SEED_BUILD ?= build/seeds
+
+tree-power: $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(OWN_BUILD)/tree_power
+	LAYOUT_DB=$(TREE_DB) LAYOUT_STAGE=tree OUT_DIR=$(OWN_BUILD)/tree_power CORNER=tt_025C_1v80 \
+	    CORNER_LIB=$(LIB_TYPICAL) $(LAYOUT) scripts/tree_power.tcl > $(OWN_BUILD)/tree_power/tt.log 2>&1 \
+	    || { tail -5 $(OWN_BUILD)/tree_power/tt.log; exit 1; }
+	@grep '^INFO tree_power' $(OWN_BUILD)/tree_power/tt.log
+
+seed-trials:
+	SEEDS="$(SEEDS)" SEED_THREADS=$(SEED_THREADS) SEED_BUILD=$(SEED_BUILD) bash scripts/seed_trials.sh
+.PHONY: tree-power seed-trials

@@ -64,6 +64,7 @@ proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] gate_split.tcl]
 
 # A gate's place among its registers. The mean of a group that wraps round
@@ -168,15 +169,45 @@ proc write_branches {path} {
     close $report
 }
 
+build_trunk
+hang_sinks
 pad_npc_cells
 detailed_placement
+fix_trunk
 
 # trees, with any options of the tree builder's own from CTS_ARGS
+# The builder builds only on the nets that it is given, and leaves the
+# trunk above them as it stands: the lane and pclk clock nets, the taps,
+# and every gated net, since a net behind a gate gets no tree unlisted.
+# The gated nets are built first, so that each tap's tree then sees the
+# time behind its gates and balances against it; in one call the gated
+# branches ended up to 1.3 ns after the registers beside them.
+set gated_nets {}
+foreach gate [$block getInsts] {
+    if {[string match $gate_master_pattern [[$gate getMaster] getName]]} {
+        lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+set root_nets [lmap net [trunk_tap_nets] {$net getName}]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_name $source]]
+        if {[get_name $clock] ne $trunk_clock && $port ne "NULL"} {
+            lappend root_nets [[$port getNet] getName]
+        }
+    }
+}
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells {*}$tree_options
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells \
+    -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr $clock_ndr -buf_list $clock_cells \
+    -clk_nets $root_nets {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
 set_propagated_clock [all_clocks]
 detailed_placement
+use_rc_rules max
+balance_taps [file join $reports cts_trunk.txt]
+report_taps [file join $reports cts_taps.txt]
 
 source [file join [file dirname [info script]] scan_order.tcl]
 

@@ -155,6 +155,19 @@ proc span_shares {loads} {
     return [concat [span_shares $low] [span_shares $high]]
 }
 
+# shares by the trunk tap nearest each register, largest first
+proc tap_shares {loads} {
+    array set by_tap {}
+    foreach iterm $loads {
+        lappend by_tap([nearest_tap {*}[register_center $iterm]]) $iterm
+    }
+    set groups {}
+    foreach tap [array names by_tap] {
+        lappend groups $by_tap($tap)
+    }
+    return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
 if {$gate_split ni {none column span feed}} {
     fail "gate_split is $gate_split, not none, column, span or feed"
 }
@@ -181,15 +194,24 @@ foreach gate [expr {$gate_split eq "none" ? {} : [$block getInsts]}] {
     if {[llength $loads] == 0} {
         continue
     }
-    switch $gate_split {
-        column {
-            set shares [column_shares $loads]
-        }
-        span {
-            set shares [span_shares $loads]
-        }
-        feed {
-            set shares [expr {[llength [column_shares $loads]] > 1 ? [span_shares $loads] : [list $loads]}]
+    # A core_clk gate whose registers lie in more than one tap's region is
+    # first split at the border, so that each copy hangs on one tap.
+    set groups [list $loads]
+    if {[[[$gate findITerm CLK] getNet] getName] eq $trunk_clock} {
+        set groups [tap_shares $loads]
+    }
+    set shares {}
+    foreach group $groups {
+        switch $gate_split {
+            column {
+                lappend shares {*}[column_shares $group]
+            }
+            span {
+                lappend shares {*}[span_shares $group]
+            }
+            feed {
+                lappend shares {*}[expr {[llength [column_shares $group]] > 1 ? [span_shares $group] : [list $group]}]
+            }
         }
     }
     if {[llength $shares] < 2} {

@@ -124,7 +124,7 @@ set spare_cells {
 # clock trees
 # Sign-off holds registers on port paths within 300 ps of the mean clock
 # arrival, so the whole tree stays within that.
-set tree_skew 0.3
+set tree_skew 0.15
 set clock_ndr half
 # Left to itself the tree builder built some trees of buffers alone, 17
 # levels and 5 ns deep at the slow corner. Inverters and clock buffers
@@ -136,6 +136,75 @@ set clock_cells {
     sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16
+}
+# core_clk trunk: name, x and y in um, and the node that drives it. The
+# nodes that drive no other node are the taps, and every core_clk sink
+# hangs on the tap nearest to it (Terceira-MSTB floorplan, Clock trees).
+set trunk_clock core_clk
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_spacing *2
+set trunk_nodes {
+    {pin 1300 1800 port}
+    {arm_west 1140 930 pin}
+    {arm_east 1180 930 pin}
+    {arm_north 1160 950 pin}
+    {arm_south 1160 910 pin}
+    {to_west_low 330 900 arm_west}
+    {to_west_mid 330 920 arm_west}
+    {to_west_high 330 940 arm_west}
+    {to_channel_west 350 922 arm_west}
+    {to_east_1 2050 890 arm_east}
+    {to_east_2 2050 910 arm_east}
+    {to_east_3 2050 930 arm_east}
+    {to_east_4 2050 950 arm_east}
+    {to_channel_east 2030 922 arm_east}
+    {to_north_1 1120 1500 arm_north}
+    {to_north_2 1140 1500 arm_north}
+    {to_north_3 1180 1500 arm_north}
+    {to_north_4 1200 1500 arm_north}
+    {to_corridor_north 1160 1480 arm_north}
+    {to_south_1 1120 350 arm_south}
+    {to_south_2 1140 350 arm_south}
+    {to_south_3 1180 350 arm_south}
+    {to_south_4 1200 350 arm_south}
+    {to_corridor_south 1160 370 arm_south}
+    {west_low 90 300 to_west_low}
+    {west_mid 90 800 to_west_mid}
+    {west_high 90 1400 to_west_high}
+    {channel_west 618 922 to_channel_west}
+    {east_1 2270 230 to_east_1}
+    {east_2 2270 690 to_east_2}
+    {east_3 2270 1150 to_east_3}
+    {east_4 2270 1610 to_east_4}
+    {channel_east 1700 922 to_channel_east}
+    {north_1 350 1755 to_north_1}
+    {north_2 900 1755 to_north_2}
+    {north_3 1450 1755 to_north_3}
+    {north_4 2050 1755 to_north_4}
+    {corridor_north 1160 1250 to_corridor_north}
+    {south_1 350 90 to_south_1}
+    {south_2 900 90 to_south_2}
+    {south_3 1450 90 to_south_3}
+    {south_4 2050 90 to_south_4}
+    {corridor_south 1160 600 to_corridor_south}
+}
+# Delay cells that even out the taps, with the delay that each adds ahead
+# of a tap inverter at ss (ns): its own and the slower edge that it gives
+# the inverter, from the slow Liberty at 0.25 ns in and 45 fF out
+set trunk_delay_cells {
+    0.28 sky130_fd_sc_hd__clkbuf_16
+    0.33 sky130_fd_sc_hd__clkbuf_8
+    0.44 sky130_fd_sc_hd__clkbuf_4
+    0.55 sky130_fd_sc_hd__clkbuf_2
+    0.66 sky130_fd_sc_hd__clkdlybuf4s18_2
+    0.84 sky130_fd_sc_hd__clkdlybuf4s25_2
+    1.26 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set trunk_balance_step 0.05
+set trunk_balance_rounds 6
+set trunk_balance_share 0.8
+set trunk_tap_cells {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 }
 set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
 # The gate wrapper instantiates the smallest gate, which synthesis keeps.
