@@ -17,9 +17,11 @@ sign-off configuration compares with a footprint written from 1.0's final
 layout, so it replaces 1.1 in the hub's floorplan unchanged. Release 1.3
 keeps that function and footprint and adds spare cells (*Spare cells*). It
 is released with one miss, its global route overflow aim, and 1.2 stays
-the last release signed off without a miss. The figures below come from
-run 20, the release run of 1.3, whose LEF abstract has the pins and outline
-of 1.2's.
+the last release signed off without a miss. Release 1.4 is a new layout on
+the same footprint, with one change of function: a write to a read-only
+register address answers with ``apb_slverr`` (*Terceira-MSTB interface*,
+*Registers*). The figures below come from run 20, the release run of 1.3,
+whose LEF abstract has the pins and outline of 1.2's.
 
 Neighbours and pins
 ===================
@@ -141,6 +143,13 @@ clock         sinks   insertion  skew   mean   insertion  skew   mean
 ``rx_clk3``   643     1.255      0.058  1.175  0.480      0.038  0.440
 ``pclk``      82      0.771      0.014  0.730  0.306      0.004  0.295
 ============  ======  =========  =====  =====  =========  =====  =====
+
+The flow's own extraction reads the upper levels of the trees light. On the
+sign-off's extraction of the same layout, which the clock report reads from
+release 1.4 on, ``core_clk`` takes 3.494 ns with 0.527 ns of skew at ss and
+1.320 ns with 0.177 ns at ff, and the latest lane tree (``rx_clk2``) 2.372
+ns at ss (a trial on run 23's copy of the layout). The mean arrivals above
+are sign-off's already.
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
@@ -270,61 +279,67 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,788 registers, the 120 spare flops apart. The chains follow
-each clock's tree, leaf by leaf, so the order of the registers along a chain
-changes with every new layout. Filling the longest chain takes 3,039 shifts,
-or 151.95 us at 20 MHz. ``scan_in`` and ``scan_out`` each get 20 ns of the 50 ns
-cycle outside the block, counted from the mean arrival of the chain's clock.
-The functional budgets keep the values above.
+one of the 14,788 registers, the spare flops apart (120 in run 20, 340 from
+release 1.4). The chains follow each clock's tree, leaf by leaf, so the
+order of the registers along a chain changes with every new layout. Filling
+the longest chain takes 3,039 shifts, or 151.95 us at 20 MHz. ``scan_in``
+and ``scan_out`` each get 20 ns of the 50 ns cycle outside the block,
+counted from the mean arrival of the chain's clock. The functional budgets
+keep the values above.
 
 Spare cells
 ===========
 
-The base layers hold 60 groups of spare cells so that a later functional
-fix can be made in the metal layers alone. The groups stand in every
-region where registers are, in proportion to them, so that every register
-has a cell of each kind within 150 um (run 20: at most 144.1 um, centre to
-centre). Each group holds twelve cells:
+The base layers hold 340 groups of spare cells from release 1.4 (release
+1.3: 60 groups of twelve) so that a later functional fix can be made in the
+metal layers alone. The groups stand where the registers are, so that every
+register has two groups within 100 um in a straight line from its centre,
+a group's distance being that of its farthest cell. That is 140 um of
+routed wire, the most that a drive-1 register output takes on at ss before
+its slew passes 0.75 ns (*Terceira-MSTB floorplan*, *Spare cells*). On the
+placement of release 1.4 on placer seed 2 the second-nearest group lies at
+most 97.1 um from a register, and a register has a median of four groups
+within reach. Each group holds ten cells, one of each kind:
 
 ==========  =============================  =========  ===================  =======================
 kind        cell                           per group  inputs tied to       output
 ==========  =============================  =========  ===================  =======================
 ``nand2``   ``sky130_fd_sc_hd__nand2_2``   1          high                 low
 ``nor2``    ``sky130_fd_sc_hd__nor2_2``    1          high                 low
-``inv``     ``sky130_fd_sc_hd__inv_2``     2          high                 low
+``inv``     ``sky130_fd_sc_hd__inv_2``     1          high                 low
 ``buf``     ``sky130_fd_sc_hd__buf_2``     1          high                 high
 ``mux2``    ``sky130_fd_sc_hd__mux2_2``    1          high (``A1``)        high
 ``a21oi``   ``sky130_fd_sc_hd__a21oi_2``   1          high                 low
 ``o21ai``   ``sky130_fd_sc_hd__o21ai_2``   1          high                 low
 ``xor2``    ``sky130_fd_sc_hd__xor2_2``    1          high                 low
-``sdfrtp``  ``sky130_fd_sc_hd__sdfrtp_1``  2          low, reset asserted  ``Q`` low
+``sdfrtp``  ``sky130_fd_sc_hd__sdfrtp_1``  1          low, reset asserted  ``Q`` low
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
-In run 20 the groups stand as follows, with the registers of each region
-(a corridor is the space between two SRAM columns, the second one between
-the banks):
+On that placement the groups stand as follows, with the registers of each
+region (a corridor is the space between two SRAM columns, the second one
+between the banks):
 
 =======================  ======  =========
 region                   groups  registers
 =======================  ======  =========
-west strip               10      3,583
-east strip               14      4,256
-south row                9       2,866
-north row                12      3,672
-row between the SRAMs    1       1
-corridor 1, x = 615 um   4       138
-corridor 2, x = 1144 um  6       136
-corridor 3, x = 1697 um  4       136
+west strip               63      3,530
+east strip               84      4,164
+south row                67      2,914
+north row                71      3,772
+corridor 1, x = 615 um   17      136
+corridor 2, x = 1144 um  22      136
+corridor 3, x = 1697 um  16      136
 =======================  ======  =========
 
-The cells of group NN are named ``spare_gNN_<kind>_<i>`` and
-``spare_gNN_tie``, and their input nets ``spare_gNN_high`` and
-``spare_gNN_low``, so a query on ``spare_g*`` finds them all. Outputs are
+The cells of group NNN are named ``spare_gNNN_<kind>_<i>`` and
+``spare_gNNN_tie``, and their input nets ``spare_gNNN_high`` and
+``spare_gNNN_low``, so a query on ``spare_g*`` finds them all. Outputs are
 left open. The flops have every input (``CLK``, ``D``, ``SCD``, ``SCE``,
 ``RESET_B``) on the low net, so they are held in reset at 0, are no clock
 sink and belong to no scan chain. ``make spares`` writes the list of groups
-with their middles and regions, and each unit's distance to the spares, to
+with their middles and regions, and for each unit the distance to its
+registers' second-nearest group and the groups that they have in reach, to
 ``build/flow/reports/spares.txt``.
 
 A metal-only change connects a spare as follows. The change script lifts
@@ -334,46 +349,17 @@ inputs that the fix does not use stay tied. A spare flop takes its clock
 from the nearest leaf buffer of its domain's tree, and its reset from the
 domain's reset net, or the group's high net for a register without reset.
 It stays off the scan chains, since a chain can't be restitched without
-new cells. Each spare kind drives 150 um of wire at ss in the time that the
-floorplan document gives (*Spare cells*), and the fix must be signed off
-with ``[frozen]`` holding the base layers.
+new cells. A gate that reads a register of the base layers comes from one
+of the two groups nearest to that register, so that the register's new
+wire stays within reach. The other gates drive only wire of their own and
+may come from farther groups: each kind drives 150 um of wire at ss in the
+time that the floorplan document gives (*Terceira-MSTB floorplan*, *Spare
+cells*). The fix must be signed off with ``[frozen]`` holding the base
+layers.
 
-The change script also writes the list of spares that it used, and the
-floorplan check and ``make spares`` judge the changed layout against that
-list and the fix's gate list (*Terceira-MSTB floorplan*, *Checks*). The
-spares used by release 1.3.1 are listed in ``build/eco/reports/spares.txt``
-with their groups and places, and the reach of the spares that remain free
-is given there by unit.
-
-Release 1.3.1
--------------
-
-Release 1.3.1 is the first such change: a write to a read-only address
-answers with ``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). It
-re-drives the ``D`` input of ``u_registers.error_q`` from twelve spares,
-seven in group 33 beside the address registers, three in group 32 and two
-in group 31 beside ``error_q``, and takes three signals from cells that the
-1.3 netlist already has (``eco/ro_error_gates.tcl`` gives the gates and why
-they sit where they do). Every cell keeps its place and size. The change
-redraws the routing of 37 nets, the patch's 25 and 12 neighbours that the
-router moved, on met1 to met4: the masks from ``mcon`` to ``met4`` change,
-and ``li1`` only by the landing pads of the new contacts on cell pins.
-``met5`` and ``via4`` keep every shape.
-
-Three points matter to the hub:
-
-- The block's ports, pins, outline, timing views and power grid are those of
-  1.3 in every respect that the hub uses, and its hand-off set is built
-  from the ECO layout under the ECO configuration's verdict.
-- Test patterns for 1.3.1 must come from its own netlist. A capture pattern
-  made on 1.3 that loads a write to a read-only address into the register
-  block expects ``error_q`` to capture 0, where 1.3.1 captures 1. The chains
-  themselves are unchanged.
-- The spares in reach of the register block are now few: group 33 has only
-  its ``buf`` and ``xor2`` free, and the farthest register from a free
-  ``mux2`` is 230 um. A later fix there will need the groups along the north
-  row and longer nets, which the spare kinds can drive only if each net
-  over about 150 um has a ``buf``, ``inv`` or ``mux2`` at its head.
+Release 1.3.1 made the first such change on release 1.3's layout (see
+*Terceira-MSTB release history*, *Release 1.3.1*). Release 1.4 holds that
+change in its RTL and is a new layout, so every spare of it is free.
 
 Power
 =====
@@ -669,9 +655,8 @@ A metal-only change in the side strips should therefore expect its new wires
 to take real tracks beyond the adjusted capacity, and the global router will
 report more overflow there. Keep such a change to a few nets, because the west
 strip has about 110 real vertical tracks left across its middle, and fewer once
-pin access is counted. The
-layout has no spare cells, so a metal-only change can only rewire cells that
-are already placed. Route the changed nets again with the detailed router and
+pin access is counted. Such a change rewires spare cells (see *Spare cells*)
+or cells that are already placed. Route the changed nets again with the detailed router and
 check the result as a new layout, with the router's violations, DRC, LVS,
 antennas and timing on newly extracted parasitics.
 
@@ -702,8 +687,8 @@ file                           contents
 ``mstb_func.sdc``              constraints for operation, all six clocks
 ``mstb_shift.sdc``             constraints for scan shift, all six clocks
 ``mstb_gray_report.txt``       every Gray bus's bit spread and launch-to-first-
-                               stage delay at ss and ff, from the flow's
-                               extracted parasitics
+                               stage delay at ss and ff, from the sign-off
+                               run's extracted parasitics
 ``mstb_clock_report.txt``      insertion and skew of every clock at ss and ff
 ``mstb_manifest.txt``          each file with its size, SHA-256 and origin, the
                                commit, and the sign-off configuration and
