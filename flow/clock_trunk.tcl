@@ -183,6 +183,84 @@ proc tap_arrivals {} {
     return $arrivals
 }
 
+# delay of a delay cell in the table, or ""
+proc delay_of {master} {
+    foreach {delay cell} $::trunk_delay_cells {
+        if {$cell eq $master} {
+            return $delay
+        }
+    }
+    return ""
+}
+
+proc delay_cell_nearest {delay} {
+    set best ""
+    set best_error inf
+    foreach {cell_delay cell} $::trunk_delay_cells {
+        if {abs($cell_delay - $delay) < $best_error} {
+            set best_error [expr {abs($cell_delay - $delay)}]
+            set best $cell
+        }
+    }
+    return $best
+}
+
+# the largest delay cell within a delay, or ""
+proc delay_cell_within {limit} {
+    set best ""
+    foreach {delay cell} $::trunk_delay_cells {
+        if {$delay <= $limit} {
+            set best $cell
+        }
+    }
+    return $best
+}
+
+proc swap_cell {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
+# A late tap gives back delay: a weakened tap inverter first, then the
+# delay cell in front of it, which becomes smaller or goes.
+proc give_back {name excess report round} {
+    set tap $::trunk_inst($name)
+    set master [[$tap getMaster] getName]
+    set position [lsearch $::trunk_tap_cells $master]
+    if {$position > 0} {
+        swap_cell $tap [lindex $::trunk_tap_cells [expr {$position - 1}]]
+        puts $report [format "round %d %-16s tap back to %s" $round $name [lindex $::trunk_tap_cells [expr {$position - 1}]]]
+        return 1
+    }
+    set input [$tap findITerm A]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clock_trunk_delay_* [$driver getName]]} {
+        return 0
+    }
+    set delay [delay_of [[$driver getMaster] getName]]
+    set smaller [delay_cell_within [expr {$delay - $excess}]]
+    if {$smaller ne ""} {
+        swap_cell $driver $smaller
+        puts $report [format "round %d %-16s %s as %s" $round $name [$driver getName] $smaller]
+        return 1
+    }
+    set upstream [[$driver findITerm A] getNet]
+    set between [$input getNet]
+    $input disconnect
+    $input connect $upstream
+    puts $report [format "round %d %-16s %s removed" $round $name [$driver getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $between
+    return 1
+}
+
 proc balance_taps {report_path} {
     set report [open $report_path w]
     puts $report "taps: earliest and latest register below each tap at $::slow_corner, estimated (ns)"
@@ -191,36 +269,38 @@ proc balance_taps {report_path} {
         set arrivals [tap_arrivals]
         if {$target eq ""} {
             set target [tcl::mathfunc::max {*}[lmap {name early late} $arrivals {set late}]]
+            puts $report [format "target %.3f ns, the latest tap before any delay" $target]
         }
-        set latest $target
-        set added 0
+        set changed 0
         foreach {name early late} $arrivals {
-            set short [expr {$latest - $late}]
+            set short [expr {$target - $late}]
             puts $report [format "round %d %-16s %7.3f %7.3f  short by %6.3f" $round $name $early $late $short]
-            if {$short < $::trunk_balance_step} {
+            if {$short < -$::trunk_balance_step} {
+                incr changed [give_back $name [expr {-$short}] $report $round]
+                continue
+            }
+
+            # The last rounds only give back, so that no change is left
+            # untimed.
+            if {$short < $::trunk_balance_step || $round > $::trunk_balance_rounds - 2} {
                 continue
             }
             set tap $::trunk_inst($name)
 
-            # A shortfall below the smallest delay cell takes a weaker tap
-            # inverter instead, while one is left.
-            if {$::trunk_balance_share * $short < [lindex $::trunk_delay_cells 0]} {
-                set master [[$tap getMaster] getName]
-                set weaker [lindex $::trunk_tap_cells [expr {[lsearch $::trunk_tap_cells $master] + 1}]]
-                if {$weaker ne ""} {
-                    $tap setDoNotTouch 0
-                    $tap swapMaster [[ord::get_db] findMaster $weaker]
-                    $tap setDoNotTouch 1
-                    puts $report [format "round %d %-16s tap as %s" $round $name $weaker]
-                    incr added
-                }
+            # the delay cell nearest to the shortfall, or a weaker tap
+            # inverter where that comes nearer
+            set cell [delay_cell_nearest $short]
+            set error [expr {abs([delay_of $cell] - $short)}]
+            set master [[$tap getMaster] getName]
+            set weaker [lindex $::trunk_tap_cells [expr {[lsearch $::trunk_tap_cells $master] + 1}]]
+            if {$weaker ne "" && abs($::trunk_weaker_tap - $short) < $error} {
+                swap_cell $tap $weaker
+                puts $report [format "round %d %-16s tap as %s" $round $name $weaker]
+                incr changed
                 continue
             }
-            set cell [lindex $::trunk_delay_cells 1]
-            foreach {delay candidate} $::trunk_delay_cells {
-                if {$delay <= $::trunk_balance_share * $short} {
-                    set cell $candidate
-                }
+            if {$error >= $short} {
+                continue
             }
             set box [$tap getBBox]
             set location [list [microns [$box xMin]] [microns [$box yMin]]]
@@ -232,9 +312,9 @@ proc balance_taps {report_path} {
             set_dont_touch [get_cells [$tap getName]]
             set_dont_touch $delay_inst
             puts $report [format "round %d %-16s + %s" $round $name $cell]
-            incr added
+            incr changed
         }
-        if {$added == 0} {
+        if {$changed == 0} {
             break
         }
         pad_npc_cells
@@ -244,11 +324,11 @@ proc balance_taps {report_path} {
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[lmap {name early late} $arrivals {set late}]]
     set earliest [tcl::mathfunc::min {*}[lmap {name early late} $arrivals {set early}]]
+    set cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_trunk_delay_*]]
     puts $report [format "after %d rounds: %d delay cells, registers from %.3f to %.3f ns, skew %.3f ns" \
-        [expr {$round - 1}] $::trunk_delay_count $earliest $latest [expr {$latest - $earliest}]]
+        [expr {$round - 1}] $cells $earliest $latest [expr {$latest - $earliest}]]
     close $report
-    puts [format "cts: trunk taps balanced with %d delay cells, registers %.3f to %.3f ns" \
-        $::trunk_delay_count $earliest $latest]
+    puts [format "cts: trunk taps balanced with %d delay cells, registers %.3f to %.3f ns" $cells $earliest $latest]
 }
 set trunk_delay_count 0
 

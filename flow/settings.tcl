@@ -77,13 +77,11 @@ set routability_target 0.67
 # a 20 um square. Held to 0.65, global route after the tree overflowed
 # less on each of three seeds.
 set routability_max_density 0.65
-# The core_clk tree's insertion at ss moves by up to 1 ns between placer
-# seeds, around the 3.5 ns limit. On seeds 1 to 4 the tree builder's own
-# latency with the gates split by span was 3.34, 3.05, 4.33 and 3.91 ns;
-# seed 2 met the limit with 130 ps to spare (routed 3.370 ns), seed 1 did
-# not (3.806 ns). Release 1.3 is placed on seed 2 (floorplan document, The
-# south row).
-set place_seed 2
+# Release 1.4 is placed on seed 1, which of seeds 1 to 4 overflowed least
+# after the tree with the trunk and had the least clock power and skew
+# (Terceira-MSTB floorplan, Placer seeds). Up to release 1.3 the seed
+# decided whether the tree met its insertion limit.
+set place_seed 1
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
     set place_seed $::env(PLACE_SEED)
 }
@@ -211,12 +209,12 @@ set trunk_delay_cells {
     0.84 sky130_fd_sc_hd__clkdlybuf4s25_2
     1.26 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set trunk_balance_step 0.05
-set trunk_balance_rounds 6
-set trunk_balance_share 0.8
-set trunk_tap_cells {
-    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
-}
+set trunk_balance_step 0.10
+set trunk_balance_rounds 8
+# A clkinv_8 tap adds about 0.09 ns, a clkinv_4 about 0.33, too coarse a
+# step between the delay cells.
+set trunk_tap_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+set trunk_weaker_tap 0.09
 set gate_master_pattern sky130_fd_sc_hd__sdlclkp_*
 # The gate wrapper instantiates the smallest gate, which synthesis keeps.
 # Drive 2 before the tree took the builder's latency on the 1.3 placement

@@ -36,8 +36,8 @@ for seed in $SEEDS; do
     power=$(field '^INFO tree_power' "$build/power.log" 6)
     overflow=$(field '^total' "$build/reports/groute_overflow.txt" 7)
     repaired=$(field '^overflow' "$build/reports/groute_timing.txt" 2)
-    setup=$(awk '$1=="setup" && $2=="ss_100C_1v60" && $3!="TNS"{print $4}' "$build/reports/groute_timing.txt" | sort -g | head -1)
-    hold=$(awk '$1=="hold" && $2 ~ /ff_n40C_1v95$/ && $3!="TNS"{print $4}' "$build/reports/groute_timing.txt" | sort -g | head -1)
+    setup=$(awk '$1=="setup" && $2=="ss_100C_1v60" && $3!="TNS"{print $NF}' "$build/reports/groute_timing.txt" | sort -g | head -1)
+    hold=$(awk '$1=="hold" && $2 ~ /ff_n40C_1v95$/ && $3!="TNS"{print $NF}' "$build/reports/groute_timing.txt" | sort -g | head -1)
     for value in "$ss" "$ff" "$power" "$overflow" "$repaired" "$setup" "$hold"; do
         [ -n "$value" ] || { echo "seed-trials: seed $seed lacks a figure"; status=1; }
     done
