@@ -86,6 +86,19 @@ proc hang_sinks {} {
             continue
         }
         set tap [nearest_tap {*}[sink_point $iterm]]
+
+        # A gate hangs on the tap of its registers, which the split at the
+        # tap borders left on one tap; the mean of a share that wraps a
+        # corner can lie nearer another.
+        set inst [$iterm getInst]
+        if {[string match $::gate_master_pattern [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    set tap [nearest_tap {*}[sink_point $load]]
+                    break
+                }
+            }
+        }
         set inst [$iterm getInst]
         set kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
@@ -102,21 +115,10 @@ proc hang_sinks {} {
     close $report
 }
 
-# The trunk's long wires, from the pin to the taps, are routed at twice
-# the spacing, since coupling is most of their load.
 proc fix_trunk {} {
     foreach name [array names ::trunk_inst] {
         $::trunk_inst($name) setPlacementStatus FIRM
         set_dont_touch [get_cells clock_trunk_$name]
-    }
-    create_ndr -name clock_trunk -spacing $::trunk_spacing
-    set taps [lmap {name x y} $::trunk_tap_points {set name}]
-    assign_ndr -ndr clock_trunk -net $::trunk_clock
-    foreach node $::trunk_nodes {
-        set name [lindex $node 0]
-        if {$name ni $taps} {
-            assign_ndr -ndr clock_trunk -net clock_trunk_$name
-        }
     }
 }
 
@@ -329,6 +331,13 @@ proc balance_taps {report_path} {
         [expr {$round - 1}] $cells $earliest $latest [expr {$latest - $earliest}]]
     close $report
     puts [format "cts: trunk taps balanced with %d delay cells, registers %.3f to %.3f ns" $cells $earliest $latest]
+
+    # The routed tree reads later and wider than this estimate, so the
+    # estimate is held to the limits less that growth.
+    if {$latest > $::trunk_insertion_limit || $latest - $earliest > $::trunk_skew_limit} {
+        fail [format "core_clk estimated at %.3f ns insertion and %.3f ns skew, limits %.2f and %.2f" \
+            $latest [expr {$latest - $earliest}] $::trunk_insertion_limit $::trunk_skew_limit]
+    }
 }
 set trunk_delay_count 0
 

@@ -52,14 +52,10 @@ puts "cts: $leaf_count Gray pointer groups on leaves of their own"
 # Clock gates at their registers
 # The placer leaves a clock gate by the logic of its enable, up to 800 um
 # from its registers, since it does not see the gated clock net. Each gate
-# moves to the middle of the clock pins that it drives before the tree is
-# built, so that the branch below it stays short. On the first placement of
-# release 1.2 this took the core_clk insertion, as estimated after the
-# tree, from 3.98 to 3.11 ns with one gate per group. This script copies no
-# gate: copies of the 45 gates whose branch took over 0.9 ns made the tree
-# builder's own latency 0.8 ns longer on the same placement (2.91 to 3.17
-# against 3.78 to 3.97 ns). The tree builder may still copy a gate after
-# the tree where it measures a late branch (see tools/).
+# is split at the tap borders and by span (gate_split.tcl), and every gate
+# and copy moves to the middle of the clock pins that it drives before the
+# tree is built, so that the branch below it stays short. The builder makes
+# no copies of its own.
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

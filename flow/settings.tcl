@@ -78,8 +78,8 @@ set routability_target 0.67
 # less on each of three seeds.
 set routability_max_density 0.65
 # Release 1.4 is placed on seed 1, which of seeds 1 to 4 overflowed least
-# after the tree with the trunk and had the least clock power and skew
-# (Terceira-MSTB floorplan, Placer seeds). Up to release 1.3 the seed
+# after the tree with the trunk and had the least clock power (Terceira-MSTB
+# floorplan, Placer seeds). Up to release 1.3 the seed
 # decided whether the tree met its insertion limit.
 set place_seed 1
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
@@ -151,7 +151,6 @@ set clock_cells {
 # hangs on the tap nearest to it (Terceira-MSTB floorplan, Clock trees).
 set trunk_clock core_clk
 set trunk_cell sky130_fd_sc_hd__clkinv_16
-set trunk_spacing *2
 set trunk_nodes {
     {pin 1300 1800 port}
     {arm_west 1140 930 pin}
@@ -161,22 +160,22 @@ set trunk_nodes {
     {to_west_low 330 900 arm_west}
     {to_west_mid 330 920 arm_west}
     {to_west_high 330 940 arm_west}
-    {to_channel_west 350 922 arm_west}
+    {to_channel_west 700 925 arm_west}
     {to_east_1 2050 890 arm_east}
     {to_east_2 2050 910 arm_east}
     {to_east_3 2050 930 arm_east}
     {to_east_4 2050 950 arm_east}
-    {to_channel_east 2030 922 arm_east}
+    {to_channel_east 1620 925 arm_east}
     {to_north_1 1120 1500 arm_north}
     {to_north_2 1140 1500 arm_north}
     {to_north_3 1180 1500 arm_north}
     {to_north_4 1200 1500 arm_north}
-    {to_corridor_north 1160 1480 arm_north}
+    {to_corridor_north 1160 1320 arm_north}
     {to_south_1 1120 350 arm_south}
     {to_south_2 1140 350 arm_south}
     {to_south_3 1180 350 arm_south}
     {to_south_4 1200 350 arm_south}
-    {to_corridor_south 1160 370 arm_south}
+    {to_corridor_south 1160 530 arm_south}
     {west_low 90 300 to_west_low}
     {west_mid 90 800 to_west_mid}
     {west_high 90 1400 to_west_high}
@@ -210,6 +209,11 @@ set trunk_delay_cells {
     1.26 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 set trunk_balance_step 0.10
+# The latest register and the skew on the flow's estimate after the tree,
+# at most: the limits of 3.5 and 0.6 ns less what routing added on run
+# 23's layout (0.26 and 0.16 ns)
+set trunk_insertion_limit 3.24
+set trunk_skew_limit 0.44
 set trunk_balance_rounds 8
 # A clkinv_8 tap adds about 0.09 ns, a clkinv_4 about 0.33, too coarse a
 # step between the delay cells.
