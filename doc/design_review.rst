@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second review of the plan added the cases
-S1 to S4. Each row gives the failing case, its severity, the fix that the
+S1 to S4. Release 1.4's ``core_clk`` trunk, which changed the clock
+architecture, was reviewed the same way from the requirements and the clock
+section of the floorplan document (rows T1 to T10). Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. The last column
 says whether that test or run has been made on the design as it stands.
 
@@ -824,3 +826,95 @@ timing. Neither read the register table, the ECO script or the layout.
        4), 29 and 20 (2), 26 and 20 (3), 27 and 19 (5).
      - sign-off ``mutants`` (default draw), probe draws 2 to 5
      - run 23; three open
+   * - T1
+     - The ``core_clk`` trunk's insertion budget (trunk at most 1.8 ns and
+       the deepest tap at most 1.4 ns) leaves out the tap inverter (0.18 to
+       0.31 ns) and the balance's dead band (0.1 ns): at those ceilings the
+       estimate comes to 3.61 ns, 3.87 ns routed.
+     - medium
+     - The budget is the raw trunk to the deepest tap, its inverter, its
+       tree and the dead band, 3.10 ns on the estimate. The tree stage fails
+       above 3.24 ns insertion or 0.44 ns skew on its estimate (the limits
+       less run 23's routing growth).
+     - ``flow/clock_trunk.tcl``; runs 24, 26
+     - run 26
+   * - T2
+     - The routing growth of insertion and skew (0.26 and 0.16 ns) was
+       measured on run 23's tree, built by the builder from the pin, not
+       on the trunk, whose long wires run through the corridors.
+     - medium
+     - Measured again on the release layout: the routed figures on the
+       sign-off's extraction against the estimate after the tree.
+     - run 26
+     - run 26
+   * - T3
+     - The balance's bound on skew (the widest tap plus the shortfalls)
+       misses taps left late within the dead band and taps left short by up
+       to 0.14 ns, where no cell comes nearer than the shortfall. Worked
+       case: 0.173 + 0.10 + 0.14 = 0.41 ns on the estimate.
+     - medium
+     - The floorplan document gives that bound, and the tree stage fails on
+       the estimated skew itself (row T1).
+     - ``flow/clock_trunk.tcl``; run 24
+     - run 24
+   * - T4
+     - A placer seed can still decide a clock limit: the first four-seed
+       trial put seed 2 at 0.456 ns of skew on the estimate, 0.616 ns with
+       the routing growth.
+     - medium
+     - The stage check of row T1 fails such a seed, and the four-seed table
+       is read on every release. The balance was made finer before the
+       table of run 24.
+     - ``make seed-trials``; run 24
+     - run 24
+   * - T5
+     - The document said the gated trees route at normal spacing while the
+       script gave them the builder's double-spacing rule.
+     - medium
+     - The gated trees keep the builder's rule, as in release 1.3, since
+       the trials showed no change in overflow beyond the spread between
+       seeds; the document says so.
+     - run 24
+     - run 24
+   * - T6
+     - A gate whose registers wrap a corner of two tap regions hangs on
+       the tap nearest its mean, which can be the other tap, so its branch
+       crosses the border (registers at (110, 20) and (170, 160) um on
+       ``west_low``, their mean nearer ``south_1``).
+     - low
+     - A gate hangs on the tap of its registers.
+     - ``flow/clock_trunk.tcl``
+     - run 26
+   * - T7
+     - The document said ``scan_en`` is left free during the repairs; the
+       script holds it by case analysis and repairs shift through the shift
+       scenes.
+     - low
+     - The document says what the script does.
+     - none needed
+     - not applicable
+   * - T8
+     - The trunk's lengths in the document were wrong, and the drivers of
+       the channel and corridor taps stood beyond their taps, so their
+       wires doubled back 230 to 330 um through the busiest passages.
+     - low
+     - The figures are corrected, and those drivers stand on the arms' way.
+     - ``flow/settings.tcl``; run 24
+     - run 24
+   * - T9
+     - Comments in the clock tree script still said that no gate is copied
+       and that the builder may copy gates.
+     - low
+     - Comments corrected.
+     - none needed
+     - not applicable
+   * - T10
+     - Hold between taps at ff: the uncommon path is about 0.9 ns a side,
+       so the 5% derate costs about 0.09 ns, and the routing growth of skew
+       scaled to ff (about 0.08 ns) leaves about 0.02 ns of the flow's 0.1
+       ns hold margin, short of the +0.060 ns aim.
+     - medium
+     - The routed repairs repair hold to +0.08 ns on the sign-off's
+       parasitics, which covers it; the document says the aim rests on them.
+     - sign-off ``slack``; run 26
+     - run 26

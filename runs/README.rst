@@ -276,3 +276,16 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 46.0% floorplan, 57.6% end (cells unchanged)
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 24
+     - ``r24_clock_trunk.rst``
+     - the ``core_clk`` trunk's trials and ``make seed-trials`` on
+       ``903517a``: seeds 1 to 4 through the first global route after the
+       tree, insertion 2.863 to 3.024 ns and skew 0.307 to 0.375 ns at ss
+       estimated after the tree
+     - +1.811 to +3.004 (ss, global route, after its repairs)
+     - 0
+     - +0.106 to +0.114 (ff, global route)
+     - 643 to 4,839 after the tree
+     - not routed
+     - not measured
+     - 4,444,663 (2403.04 x 1849.60 um)

@@ -1,0 +1,119 @@
+=====================================================
+Run 24: the core_clk trunk, from trials to four seeds
+=====================================================
+
+Run 24 is the set of trials that designed release 1.4's ``core_clk``
+trunk, ending in ``make seed-trials`` on commit ``903517a`` (the trunk of
+the floorplan document's *Clock trees*, with release 1.4's spare plan),
+which took seeds 1 to 4 side by side through the first global route after
+the tree at three threads each, in about 8 minutes. Every figure below is
+the clock report's estimate after the tree at ss_100C_1v60 with the
+constraints' 5% derate, unless it says otherwise. The trials before the
+last ran on seed 2 (and seed 3 where named), in build folders of their own,
+on the RTL with 1.3.1's change folded in.
+
+Before
+======
+
+The flow of release 1.3 on the new RTL and seed 2 built a tree of 2,229
+buffers from the pin with ``core_clk`` at 4.979 ns of insertion and 0.276
+ns of skew, and 22.0 mW of clock power on the timer's estimate at tt. On
+run 23's layout the same estimate reads 3.230 ns, and the sign-off's
+extraction 3.494 ns: the builder's tree met the limit on one placement and
+missed it by 1.5 ns on the next.
+
+Trials
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - insertion (ns)
+     - skew (ns)
+     - what it showed
+   * - buffer trunk (pin, middle, four arms, 16 taps), one builder call on
+       the taps and the gated nets
+     - 4.774
+     - 1.588
+     - the builder does not balance listed gated nets against the tap's
+       registers; the lanes' skew rose to 0.83 to 0.89 ns the same way
+   * - the same with the gated nets listed first
+     - 4.776
+     - 1.589
+     - the order of the list changes nothing
+   * - the builder left free over the trunk
+     - 3.911
+     - 0.267
+     - it buffers the trunk again, so the trunk is not ours
+   * - two builder calls, gated nets first, then taps and lane clocks
+     - 4.470
+     - 1.283
+     - each tap's tree balances its gates; lanes back to 0.05 to 0.10 ns
+       of skew; the taps' trees end 0.4 to 1.6 ns below their taps
+   * - buffer trunk with one driver per arm and per tap, taps evened out
+       by delay cells
+     - 3.820 (seed 3: 3.943)
+     - 0.538 (0.618)
+     - stages of ``clkbuf_16`` take 0.45 to 0.6 ns each; the nominal delay
+       of a cell undershot its effect ahead of a tap by half
+   * - the same without the buffer by the pin; with a 150 um gate span;
+       with ``sdlclkp_4`` for gates of over 32 registers
+     - 4.255, 4.255
+     - 0.561, 0.676
+     - the external driver cannot drive the long wire; neither gate change
+       shortened the gated branches
+   * - inverter trunk, four levels of ``clkinv_16``, 19 taps
+     - 3.029 (seed 3: 3.139)
+     - 0.674 (0.745)
+     - the taps' inputs came 0.8 ns earlier; the balance stopped with taps
+       0.2 ns short
+   * - builder skew bound 0.15 ns in place of 0.3
+     - 3.069 (flow's estimate)
+     - 0.334 (0.483 with 0.3)
+     - the widest tap's own spread falls
+   * - delay cells chosen by the added delay measured from the Liberty,
+       give-back of late taps, nearest cell to the shortfall
+     - 2.81 to 3.14 on seeds 1 to 4
+     - 0.28 to 0.46
+     - converges in 3 to 5 rounds
+   * - a rule of twice the spacing on the trunk's wires, through routing
+       (seed 1)
+     - not judged
+     - not judged
+     - the sign-off's extraction wrote the 43 trunk nets without ground
+       capacitance and its ``parasitics`` check failed; the rule was
+       dropped
+   * - gated trees without the builder's spacing rule (seeds 1 to 4)
+     - 2.81 to 3.14
+     - 0.28 to 0.46
+     - overflow after the tree 1,260, 1,593, 2,988 and 2,430 against
+       1,503, 2,701, 2,006 and 2,089 with it: no change beyond the spread,
+       so the rule stays
+
+Four seeds
+==========
+
+``make seed-trials`` on the final trunk::
+
+    seed     ins ss skew ss    ins ff skew ff  clock mW overflow  repaired  setup ss   hold ff
+    1         2.949   0.342     1.204   0.132     20.90     2053      2043     2.657     0.108
+    2         3.024   0.375     1.225   0.139     21.70     4839      4678     2.794     0.114
+    3         2.863   0.328     1.187   0.168     21.70      643      1059     3.004     0.108
+    4         3.008   0.307     1.226   0.127     21.20     3707      3494     1.811     0.106
+
+The tree stage's own estimate put the latest register at 2.90 to 3.03 ns
+and the skew at 0.24 to 0.33 ns, after 17 to 20 delay cells. Insertion
+moves by 0.16 ns between seeds, against 1.3 ns with release 1.3's flow.
+Clock power is the timer's at tt with inputs at 10%, which reads 19.5 mW on
+run 23's tree (sign-off at the workload: 19.44 mW). The overflow after the
+tree still moves with the seed, from 643 to 4,839 tracks, and with small
+changes of the tree on one seed (seed 2 read 1,593 and 4,839 in the last
+two trials).
+
+Not run or unchecked
+====================
+
+These are estimates after the tree. The routed figures on the sign-off's
+extraction come from the release run. Clock power at the workload was not
+measured on the trials.
