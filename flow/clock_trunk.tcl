@@ -46,7 +46,8 @@ proc build_trunk {} {
     foreach node $::trunk_nodes {
         lassign $node name x y parent
         set inst [odb::dbInst_create $block $master clock_trunk_$name]
-        set net [odb::dbNet_create $block clock_trunk_$name]
+        # A net named as an instance reads in SPEF as that instance's pins.
+        set net [odb::dbNet_create $block clknet_trunk_$name]
         $net setSigType CLOCK
         [output_of $inst] connect $net
         set width [[$inst getMaster] getWidth]
