@@ -116,10 +116,21 @@ proc hang_sinks {} {
     close $report
 }
 
+# The trunk's wires, from the pin to the tap inputs, are routed at twice
+# the spacing, since coupling is most of their load.
 proc fix_trunk {} {
     foreach name [array names ::trunk_inst] {
         $::trunk_inst($name) setPlacementStatus FIRM
         set_dont_touch [get_cells clock_trunk_$name]
+    }
+    create_ndr -name clock_trunk -spacing $::trunk_spacing
+    set taps [lmap {name x y} $::trunk_tap_points {set name}]
+    assign_ndr -ndr clock_trunk -net $::trunk_clock
+    foreach node $::trunk_nodes {
+        set name [lindex $node 0]
+        if {$name ni $taps} {
+            assign_ndr -ndr clock_trunk -net [$::trunk_net($name) getName]
+        }
     }
 }
 

@@ -151,6 +151,7 @@ set clock_cells {
 # hangs on the tap nearest to it (Terceira-MSTB floorplan, Clock trees).
 set trunk_clock core_clk
 set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_spacing *2
 set trunk_nodes {
     {pin 1300 1800 port}
     {arm_west 1140 930 pin}
