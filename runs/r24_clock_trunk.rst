@@ -77,13 +77,12 @@ Trials
      - 2.81 to 3.14 on seeds 1 to 4
      - 0.28 to 0.46
      - converges in 3 to 5 rounds
-   * - a rule of twice the spacing on the trunk's wires, through routing
-       (seed 1)
+   * - the first trunk through routing (seed 1)
      - not judged
      - not judged
-     - the sign-off's extraction wrote the 43 trunk nets without ground
-       capacitance and its ``parasitics`` check failed; the rule was
-       dropped
+     - the sign-off's ``parasitics`` check failed on the 43 trunk nets:
+       each net had its driving cell's name, so the SPEF's nodes of the net
+       read as pins of the cell; the nets were renamed ``clknet_trunk_*``
    * - gated trees without the builder's spacing rule (seeds 1 to 4)
      - 2.81 to 3.14
      - 0.28 to 0.46
