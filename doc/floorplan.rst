@@ -312,10 +312,12 @@ by the port pins, above 100% of a 20 um square. The script holds the
 target to 0.65, which lowered the overflow after the tree on each of three
 seeds (run 4).
 
-The placer's seed sets the placement, and with it the clock tree. Releases
-1.0 to 1.2 and the first build of 1.3 used seed 1. Release 1.3 uses seed
-2, the one of four measured on which its clock structure met the
-``core_clk`` insertion limit (*The south row*).
+The placer's seed sets the placement. Releases 1.0 to 1.2 and the first
+build of 1.3 used seed 1, and release 1.3 used seed 2, the one of four on
+which the builder's tree met the ``core_clk`` insertion limit. Since
+release 1.4 the clock trunk holds the tree within its limits on every seed
+tried, and the seed is chosen for clock power (*Clock trees*, *Placer
+seeds*). Release 1.4 uses seed 1.
 
 Spare cells
 ===========
@@ -617,110 +619,294 @@ Clock trees
 
 The ``core_clk`` tree reaches 12,150 clock pins, the sixteen SRAM clock
 pins among them, and each lane tree reaches its 643 registers. The design
-has 333 clock gates, 269 of them on ``core_clk``. The tree builder balances
-every gated branch against the ungated registers, so the deepest branch,
-counted from the clock pin, sets the insertion delay.
+has 333 clock gates, 269 of them on ``core_clk``. Up to release 1.3 the
+tree builder built the whole ``core_clk`` tree from the pin, and its upper
+levels followed wherever the placer had put the logic, so the insertion
+moved by up to 1.5 ns between placer seeds and met the 3.5 ns limit on one
+seed of four (*The south row*). Since release 1.4 a trunk of our own
+carries ``core_clk`` from the pin to taps beside each part of the ring, and
+the builder works only below the taps. The lane and ``pclk`` trees are the
+builder's, as before.
+
+Sinks
+-----
+
+The sinks lie in the ring of strips round the SRAM array and along the
+corridors. The counts below are those of the taps on placer seed 1 (run
+24), registers behind gates counted at their registers, the SRAM clock pins
+among them, and gates after the splits below.
+
+=========================  =========  =====  =====
+Part of the ring           Registers  Gates  Taps
+=========================  =========  =====  =====
+west strip                 1,961      63     3
+east strip                 3,859      108    4
+north strip                2,805      206    4
+south strip                3,210      77     4
+channel                      181      0      2
+bank corridor                134      0      2
+all                        12,150     454    19
+=========================  =========  =====  =====
+
+
+The east strip holds the most, the read side's rings and repackers. The
+north strip holds the register tables behind about 200 gates, the south
+strip the write side, and the west strip the lane side and the write
+staging entries. The channel and corridor taps carry the SRAM wrapper
+registers, the read capture registers and the OSD stages.
+
+Trunk
+-----
+
+The pin stands on the north edge at x = 1,313 um, above the bank 1 north
+SRAMs, and the farthest sinks lie about 3,100 um of rows and columns away,
+in the south-west corner. The only ways through the array are the bank corridor
+(north to south, 201 um wide), the two column corridors (47 um) and the
+channel between the SRAM rows (east to west, 117 um). The trunk therefore
+runs down the bank corridor to the middle of the array and fans out from
+there along the channel and the bank corridor, which reach all four sides
+in the fewest stages, and every tap has the same number of stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Place
+     - Drives
+   * - 1
+     - one inverter
+     - north strip, by the pin
+     - 1,020 um to the middle of the array
+   * - 2
+     - four arm inverters
+     - middle of the array
+     - one arm each: 810 and 870 um west and east along the channel, 550
+       and 560 um north and south along the bank corridor
+   * - 3
+     - 19 tap drivers
+     - on the arms
+     - one tap each, 230 to 1,110 um
+   * - 4
+     - 19 tap inverters
+     - the taps
+     - the builder's tree of the tap's region
+
+Every trunk cell is ``clkinv_16``. At ss, with 0.3 ns at its input, it
+takes 0.30 ns into 0.2 pF where ``clkbuf_16`` takes 0.53 ns (the slow
+Liberty), and the four inversions keep the edge. A first trunk of
+``clkbuf_16`` with one buffer by the pin and one at the middle put the
+taps' inputs 2.7 to 2.9 ns after the pin; the inverters put the undelayed
+taps' inputs 1.3 to 1.4 ns after it (run 24). The trunk is built by
+``flow/clock_trunk.tcl`` from the node list in ``flow/settings.tcl``,
+before the builder runs. Its wires, from the pin to the tap inputs, are
+routed on met3 and met4 at twice the spacing, since coupling is most of
+their load. Its cells are fixed and kept from later repairs, and its nets
+are named ``clknet_trunk_*``, apart from its cells' names, since a net
+named as a cell reads in SPEF as that cell's pins.
+
+The taps follow the sinks: three on the west strip, whose lower half holds
+the write staging entries and the lane buffers, four each on the east,
+north and south strips, one at each column corridor on the channel, and two
+in the bank corridor for the OSD stages. Every sink hangs on the tap nearest
+to it in rows and columns. A gate whose registers lie nearer different taps
+is split at the border before the gates move (``flow/gate_split.tcl``), so
+that no gated branch crosses from one region into another. Within a tap's
+region the span rule below still applies.
+
+Latency below a tap
+-------------------
+
+The builder's latency below a tap depends on the region's sinks and gates
+more than on its size. Measured on seed 1 (run 24), at ss on the flow's
+estimate after the tree, from the tap inverter's output to the latest
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Registers
+     - Gates
+     - Extent (um)
+     - Below the tap (ns)
+   * - channel and corridor
+     - 67 to 91
+     - 0
+     - 35 to 217 wide
+     - 0.35 to 0.51
+   * - south strip, without gates
+     - 564, 864
+     - 0
+     - 475 x 168, 575 x 375
+     - 0.61, 0.89
+   * - south strip, with gates
+     - 844, 938
+     - 39, 38
+     - 510 x 362, 551 x 359
+     - 0.86, 1.11
+   * - west strip
+     - 421 to 858
+     - 3 to 47
+     - about 150 x 540 to 590
+     - 0.76 to 1.12
+   * - east strip
+     - 838 to 1,206
+     - 7 to 62
+     - 234 to 248 x 446 to 457
+     - 0.99 to 1.18
+   * - north strip
+     - 304 to 876
+     - 5 to 117
+     - 481 to 575 x 174 to 378
+     - 1.00 to 1.32
+
+A region of fewer than 100 registers takes two levels, 0.35 to 0.5 ns. A
+strip region of 600 to 900 registers takes 0.6 to 0.9 ns without gates
+and 1.0 to 1.3 ns with 40 to 120 gates, since each gate adds its own delay
+and a level below it.
+
+The budget follows the deepest tap. The undelayed trunk brings the clock to
+a tap's inverter 1.33 to 1.57 ns after the pin at ss (the Liberty, for the
+wires above at 0.2 fF and 0.16 ohm a micron; the estimate reads 1.33 to
+1.35 ns at ``north_4`` and ``east_4``), the tap inverter adds 0.18 to 0.31
+ns, the deepest tap's tree at most 1.35 ns, and the balance leaves a tap up
+to 0.1 ns late, so the latest register comes at about 3.1 ns on the
+estimate after the tree. The routed design reads the tree later than that
+estimate: run 23's layout gave 3.230 ns after the tree and 3.494 ns on the
+sign-off's extraction, 0.26 ns more, and its skew grew by 0.16 ns (0.363 to
+0.527 ns). Those figures come from the builder's tree from the pin, and the
+release run measures them again on the trunk (*Results*). Until then the
+tree stage fails above 3.24 ns of insertion or 0.44 ns of skew on its
+estimate, which leaves the limits that growth.
+
+Balance
+-------
+
+The builder balances each tap's tree on its own, gated branches included:
+the gated nets are built in a first pass and the taps' trees in a second,
+so that each tap's tree sees the time behind its gates. Built in one pass,
+the gated branches ended up to 1.3 ns after the registers beside them. The
+taps' trees still end at different times, 0.4 ns below a corridor tap and
+1.4 ns below a north strip tap with 100 gates. After the builder the clock
+tree script therefore times every tap, takes the latest as the target and
+evens the others out in up to eight rounds, each timed again:
+
+- a tap short of the target by more than 0.1 ns gets the delay cell whose
+  added delay comes nearest to the shortfall, in front of its tap
+  inverter, or a ``clkinv_8`` tap inverter (0.09 ns more) where that comes
+  nearer;
+- a tap late by more than 0.1 ns gives delay back, first the weaker tap
+  inverter and then its last delay cell, which becomes smaller or goes;
+- the last two rounds only give back, so that no change is left untimed.
+
+The added delays are those of each cell into a tap inverter at ss, its own
+and the slower edge that it gives the inverter, from 0.28 ns for
+``clkbuf_16`` to 1.26 ns for ``clkdlybuf4s50_2``. No tap stays later than
+the target by more than the 0.1 ns dead band, so insertion stays within
+0.1 ns of the latest tap. Skew is at most the widest tap's own spread, plus
+the dead band, plus what a tap is left short where no cell comes nearer
+than its shortfall (up to 0.14 ns): on seed 1, 0.17 + 0.10 + 0.14 = 0.41
+ns at worst, against 0.24 to 0.33 ns on the stage's estimate on seeds 1 to
+4 (run 24). The builder's own skew bound is 0.15 ns: with 0.3 ns the widest tap spread over 0.48 ns,
+with 0.15 ns over 0.33 ns (a trial of seed 2). The script writes the
+rounds to ``reports/cts_trunk.txt`` and the taps to ``reports/cts_taps.txt``.
+
+The builder gives the upper half of each tree that it builds, the gated
+trees among them, its rule of double spacing, as in release 1.3. Without
+the rule on the gated trees the overflow after the tree moved by -1,108 to
++982 tracks on seeds 1 to 4 (runs of release 1.4's trials), within the
+spread between trials of one seed, so the rule stays.
+
+Gates
+-----
 
 The placer does not see a gated clock net, so it leaves each gate by the
-logic of its enable: a median of 30 um from the middle of its registers for
-the register table entries, 200 um for the lane elastic buffer entries, and
-800 um for the write staging entries, whose 128 registers follow their bits
-to the SRAM columns over about 1,000 x 700 um. Releases 1.0 and 1.1 answered
-the deep branches that this made by copying gates: every gate whose
-registers spread over 150 um was split into copies at the middle of their
-shares before the tree, and the tree builder copied more after it. 1.1 had
-1,768 gates on its trees (573 copies of our own and 862 of the builder's),
-each a sink that the always-running part of the tree must reach, and its
-clock power at the workload was 24.99 mW against 19.6 mW before the copies.
+logic of its enable, up to 800 um from its registers for the write staging
+entries, whose 128 registers follow their bits to the SRAM columns. Before
+the tree every gate whose registers spread over 300 um is split by location
+(``flow/gate_split.tcl``), halving the longer side of each share at its
+median until the share spans 300 um or holds 8 registers or fewer, and
+each copy takes the gate's clock, enable and test enable. Every gate and
+copy then moves to the mean of its registers and is sized to
+``sdlclkp_2``, since the wrapper's ``sdlclkp_1`` drives the first level of
+its branch slowly. The builder makes no copies of its own. The history of
+these rules is in *Terceira-MSTB release history*. The script writes each
+split to ``reports/cts_gate_split.txt`` and each gate's branch to
+``reports/cts_gates.txt``.
 
-Since release 1.2 the clock tree script moves every gate to the mean place
-of the clock pins that it drives, before the tree is built, and copies none
-of its own. On the first placement of 1.2 that took the insertion,
-estimated after the tree, from 3.98 ns (no copies, gates left where the
-placer put them) to 3.11 ns, against 3.78 ns for 1.1's flow on the same
-placement. Copies of our own only lengthened the tree: on a later placement
-the 45 gates whose branch took over 0.9 ns, split into 225 copies over at
-most 300 um of registers each, made the builder's own latency 0.8 ns
-longer (3.78 to 3.97 ns against 2.91 to 3.17 ns), and the 16 write staging
-entries alone, split into 72 or 106 copies, 0.5 to 0.6 ns longer.
-
-The RTL's gate wrapper instantiates the smallest gate, ``sdlclkp_1``, which
-synthesis keeps, and which drives the first level of its branch slowly.
-Since release 1.3 the clock tree script sizes every gate to ``sdlclkp_2``
-as it moves it. On the 1.3 placement the latest register, estimated after
-the tree, went from 3.63 to 3.07 ns, and the routed insertion at ss from
-4.01 to 3.47 ns. On a second placer seed the sized gates gave 3.43 ns, and
-the trials of this release with 1.2's gates spread from 3.16 to 3.59 ns
-between placements, so the gain lies within that spread and the routed
-insertion is read on every new layout. Sizing the gates
-with 16 or more registers to ``sdlclkp_4`` instead made the tree 1.2 ns
-longer.
-
-The widest groups keep their registers spread, because their data runs to
-or from the SRAM columns and the ports. The write staging entries wrap
-round the south-west SRAM, 128 registers from x = 15 to 1,000 um and
-y = 12 to 720 um. Without any copies their branches took 1.33 ns below the
-gate, and once routed they were the latest registers of the tree, 3.553 ns
-at ss against the 3.5 ns limit, with 0.618 ns of skew. The tree builder
-can copy a gate after the tree where its own timing of the tree shows a
-late branch, and given that freedom it made 294 copies, against 862 on the
-uncentred gates of 1.1. The routed insertion then came to 3.42 ns and the
-skew to 0.36 ns, for 1.7 mW more clock power on ``core_clk`` (release 1.2).
-
-Release 1.3 splits the wide gates again, for the south row's sake (*The
-south row*): before the gates move, every gate whose registers spread over
-300 um is split by location (``flow/gate_split.tcl``), halving the longer
-side of each share at its median until the share spans 300 um or holds 8
-registers or fewer, and each copy takes the gate's clock, enable and test
-enable. The builder makes no copies of its own. Every gate and copy then
-moves to the mean of its registers and is sized as below. The script
-writes each split to ``reports/cts_gate_split.txt`` and each gate's branch,
-from its clock pin to its latest register, to ``reports/cts_gates.txt``.
-
-The tree builder may spend skew on timing, so the clock tree script bounds
-the whole skew at 0.3 ns, which keeps every register on a port path within
-the 300 ps of the mean arrival that sign-off allows. Left to itself, the
-builder made some trees of buffers alone, up to 17 levels and 5 ns deep at
-the slow corner, so it gets a list of inverters and clock buffers, from
-size 2 up. On the same placements its trees were then 2.9 to 3.6 ns deep.
+Gray pointer leaves
+-------------------
 
 The five launch flops of each Gray pointer and its five first synchronizer
 stages are found by name, and each group gets a clock buffer of its own
 before the tree is built, kept from later changes. Each group then hangs
-on one leaf net, and the tree builder balances that leaf against the rest
-of the tree like a clock gate. The script fails if a group ends up on more
-than one net, or shares its leaf with other pins.
+on one leaf net, which its tap's tree balances like a gate. The script
+fails if a group ends up on more than one net, or shares its leaf with
+other pins.
 
-After the tree the SDC is read again with ``::clock_tree_built`` set, so
-that the port budgets count from the mean clock arrival, and timing is
-repaired with the clocks propagated. Setup is repaired at ss_100C_1v60 and
-hold at ff_n40C_1v95. The estimates use the kit's extraction rules (the
-``*.calibre`` files), max for setup and min for hold. The rules apply to
-every corner at once, so setup is repaired under the max rules, hold under
-the min rules with 0.1 ns of margin, and setup once more under the max
-rules. ``scan_en`` is left free in the flow, so the shift paths into the
-scan inputs get hold repair as the functional ones do.
+Repair after the tree
+---------------------
 
-====================  =========  ==============  ==============  ===========
-Clock (ss_100C_1v60)  Sinks      Insertion (ns)  Skew (ns)       Limits (ns)
-====================  =========  ==============  ==============  ===========
-``core_clk``          12,150     3.37            0.51            3.5, 0.6
-``rx_clk0`` to 3      643 each   1.26 to 2.21    0.05 to 0.11    3.0, 0.5
-``pclk``              82         0.77            0.01
-====================  =========  ==============  ==============  ===========
+Left to itself, the builder made some trees of buffers alone, up to 17
+levels and 5 ns deep at the slow corner, so it gets a list of inverters and
+clock buffers, from size 2 up. After the tree the SDC is read again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival, and timing is repaired with the clocks propagated. Setup is
+repaired at ss_100C_1v60 and hold at ff_n40C_1v95. The estimates use the
+kit's extraction rules (the ``*.calibre`` files), max for setup and min for
+hold. The rules apply to every corner at once, so setup is repaired under
+the max rules, hold under the min rules with 0.1 ns of margin, and setup
+once more under the max rules. The test ports are held by case analysis in both
+modes, and hold in shift is repaired through the shift mode's own scenes.
+Registers of one tap share the trunk to their tap. Registers of two taps
+share only the pin inverter and the middle of the array, so each side has
+about 0.9 ns of its own, which the 5% derate turns into about 0.09 ns of
+hold exposure at ff on top of the skew. The tree stage's hold margin of 0.1
+ns does not cover that with the routing growth as well, and the routed
+repairs, which repair hold to +0.08 ns on the sign-off's parasitics, are
+what holds the +0.060 ns aim (*Design review*, row T10).
 
-The figures are the late arrivals of run 20's routed design with the
-router's own extraction and the constraints' 5% derate, the SRAMs' clock
-pins among the sinks. At ff_n40C_1v95 the ``core_clk`` tree is 1.25 ns deep
-with 0.17 ns of skew. The Gray groups show at most 0.001 ns of local skew at
-either corner. That extraction puts too little load on the tree's long
-met3 and met4 wires (*Correlation with sign-off*). On the sign-off's
-parasitics of the same layout the ``core_clk`` insertion at ss is 3.494 ns
-with 0.527 ns of skew, 1.320 ns at ff, and ``rx_clk2`` takes 2.372 ns (a
-trial of release 1.4 on run 23's copy of this layout). The 3.5 ns insertion
-limit is therefore met with 6 ps to spare on this placement, not 130 ps.
-Between placer seeds the tree's insertion moves by up to 1.5 ns (*The south
-row*).
+Placer seeds
+------------
+
+``make seed-trials`` places seeds 1 to 4 side by side, each through the
+first global route after the tree in a folder of its own, and writes the
+table below (run 24). Insertion and skew are the clock report's on the
+estimate after the tree, with the constraints' 5% derate. Clock power is
+the timer's power of the clock network at tt with inputs toggling at 10%,
+a figure for comparing trees and not the workload's; on run 23's tree it
+reads 19.5 mW, where the sign-off's power at the workload gave 19.44 mW.
+Overflow is the global route's excess after the tree and after its
+repairs. Setup at ss and hold at ff are the flow's after the repairs at
+global route.
+
+====  =========  =======  =========  =======  ========  ========  ========  ========  =======
+Seed  Insertion  Skew     Insertion  Skew     Clock     Overflow  Overflow  Setup ss  Hold ff
+      ss (ns)    ss (ns)  ff (ns)    ff (ns)  (mW, tt)  tree      repaired  (ns)      (ns)
+====  =========  =======  =========  =======  ========  ========  ========  ========  =======
+1     2.949      0.342    1.204      0.132    20.9      2,053     2,043     +2.657    +0.108
+2     3.024      0.375    1.225      0.139    21.7      4,839     4,678     +2.794    +0.114
+3     2.863      0.328    1.187      0.168    21.7      643       1,059     +3.004    +0.108
+4     3.008      0.307    1.226      0.127    21.2      3,707     3,494     +1.811    +0.106
+====  =========  =======  =========  =======  ========  ========  ========  ========  =======
+
+
+All four seeds meet the tree stage's bounds, within 0.16 ns of each other
+in insertion and 0.07 ns in skew at ss, where release 1.3's flow spread
+over 1.3 ns on the same seeds (*The south row*). What still moves with the
+seed is the overflow, from 643 to 4,839 tracks after the tree, which lies
+in the strips' logic and not in the trunk (*The east strip*). Setup at
+global route is +1.8 to +3.0 ns, and the routed repairs bring it above the
++2.0 ns aim at sign-off. Release 1.4 is placed on seed 1, which gave the
+least clock power in every trial of the trunk (20.9 mW against 21.2 to 21.8
+mW), since the clock power goal of 22.4 mW is the figure with the least
+room.
+
+Results
+-------
+
+The routed figures come from the release run, and the README gives them.
 
 Routing
 =======
