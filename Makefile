@@ -464,6 +464,30 @@ row-count-bad: $(SRAM_LEF)
 	$(call expect_failure,$(OWN_BUILD)/cases/row_count.log,'^row_count: no gcell record in .*row_count_nobox.rpt$$')
 .PHONY: row-count row-count-bad
 
+# What each side strip carries after the tree: nets across horizontal cuts
+# by kind against the strip's tracks, and the router's excess there.
+STRIP_COUNT_TEXT = $(REPORTS_DIR)/strip_count.txt
+STRIP_COUNT_RUN = LAYOUT_DB=$(BUILD)/cts.odb LAYOUT_STAGE=tree OUT_DIR=$(REPORTS_DIR) STRIP=$(2) \
+    CONGESTION_REPORT=$(1) STRIP_COUNT_OUT=$(3) $(LAYOUT) scripts/strip_count.tcl
+$(eval $(call content_stamp,strip_count,$(BUILD)/cts.odb $(CONGESTION_GCELLS) $(SRAM_LEF) scripts/strip_count.tcl \
+    scripts/layout_common.tcl flow/regions.tcl flow/settings.tcl,))
+$(STRIP_COUNT_TEXT): $(BUILD)/strip_count.inputs
+	@rm -f $@
+	$(call run_stage,strip_count_east,$(call STRIP_COUNT_RUN,$(CONGESTION_GCELLS),east,$@.east))
+	$(call run_stage,strip_count_west,$(call STRIP_COUNT_RUN,$(CONGESTION_GCELLS),west,$@.west))
+	cat $@.east $@.west > $@ && rm $@.east $@.west
+strip-count: $(STRIP_COUNT_TEXT)
+	@cat $<
+
+# The count must refuse a gcell report cut off inside a record.
+strip-count-bad: $(SRAM_LEF)
+	@mkdir -p $(OWN_BUILD)/cases
+	@head -n $$(( $$(wc -l < $(CONGESTION_GCELLS)) / 2 - 1 )) $(CONGESTION_GCELLS) > $(OWN_BUILD)/cases/strip_count_cut.rpt
+	@status=0; $(call STRIP_COUNT_RUN,$(OWN_BUILD)/cases/strip_count_cut.rpt,east,$(OWN_BUILD)/cases/strip_count.txt) \
+	    > $(OWN_BUILD)/cases/strip_count.log 2>&1 || status=1; \
+	$(call expect_failure,$(OWN_BUILD)/cases/strip_count.log,'^FAIL run: .*strip_count_cut.rpt has [0-9]+ lines. not whole records of four')
+.PHONY: strip-count strip-count-bad
+
 # The README's picture of the units, drawn from the final DEF that exists.
 # Like the own checks it builds no layout.
 UNIT_PICTURE ?= runs/layout.png
