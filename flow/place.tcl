@@ -98,6 +98,27 @@ proc place_near {inst x y} {
     lappend ::preplaced $inst
 }
 
+# SRAM rows and columns, and the channel between the rows
+source [file join [file dirname [info script]] regions.tcl]
+find_regions $block
+set channel_low [lindex $region_rows 0 1]
+set channel_high [lindex $region_rows end 0]
+set east_column_edge [lindex $region_columns end 1]
+
+# A read data capture register of an SRAM west of the east strip goes to
+# the channel's edge below or above its pin when read_capture is channel,
+# so that its data reach the read side along the channel.
+proc capture_point {iterm x y} {
+    if {$::read_capture ne "channel" || ![string match dout1* [[$iterm getMTerm] getName]]} {
+        return [list $x $y]
+    }
+    if {[[[$iterm getInst] getBBox] xMax] >= $::east_column_edge} {
+        return [list $x $y]
+    }
+    set edge [expr {$y < $::channel_low ? $::channel_low : $::channel_high}]
+    return [list $x $edge]
+}
+
 # wrapper registers: each flop that drives pins of one SRAM alone, or that
 # captures one read data pin, goes beside that pin
 set preplaced {}
@@ -132,7 +153,7 @@ foreach sram [$block getInsts] {
         if {![is_flop $flop] || [$flop getPlacementStatus] eq "FIRM"} {
             continue
         }
-        place_near $flop {*}[center_of [$iterm getBBox]]
+        place_near $flop {*}[capture_point $iterm {*}[center_of [$iterm getBBox]]]
     }
 }
 set wrapper_count [llength $preplaced]
@@ -172,8 +193,6 @@ puts "place: $wrapper_count wrapper and [expr {[llength $preplaced] - $wrapper_c
 # Partial blockages: the south row under the SRAM columns named in
 # row_density is held to that share of cells, so that the clock tree and
 # the repairs find room where the write side's wires run along it.
-source [file join [file dirname [info script]] regions.tcl]
-find_regions $block
 set row_blockages {}
 foreach {first last density} $row_density {
     set core [$block getCoreArea]
@@ -183,6 +202,74 @@ foreach {first last density} $row_density {
     lappend row_blockages [create_blockage -region [list [microns $x1] [microns [$core yMin]] \
         [microns $x2] [microns $y2]] -max_density [expr {round(100 * $density)}]]
     puts "place: south row from SRAM column $first to $last held to [expr {round(100 * $density)}]% of cells"
+}
+
+# Read-ahead registers placed by rule (reader_place), fixed for the global
+# placement and legalized with the rest like the wrapper registers. The
+# fourteen words of the two streams stand side by side across the east
+# strip, one register of a bit and lane in each.
+#  row:   bit k of lane c lies beside the dout1[k] pin of the lane's SRAMs,
+#         lanes 0 and 1 by the north row, 2 and 3 by the south row, and
+#         lanes 1 and 3 a row above 0 and 2.
+#  ports: the four lanes of each bit lie in adjacent rows, bit by bit,
+#         centred on the mean height of the port data pins, so that every
+#         lane reaches every slot of both ports within the block.
+set reader_count 0
+if {$reader_place ne "none"} {
+    array set face_y {}
+    foreach sram [$block getInsts] {
+        if {![regexp {u_sram_b1_c(\d)$} [$sram getName] -> lane]} {
+            continue
+        }
+        foreach iterm [$sram getITerms] {
+            if {[regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+                set face_y($lane,$bit) [lindex [center_of [$iterm getBBox]] 1]
+            }
+        }
+    }
+    set port_ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match port*_data* [$bterm getName]]} {
+            lappend port_ys [lindex [center_of [$bterm getBBox]] 1]
+        }
+    }
+    if {[llength $port_ys] == 0} {
+        fail "no port data pins"
+    }
+    set port_middle [expr {[tcl::mathop::+ {*}$port_ys] / [llength $port_ys]}]
+    set flop_pitch [dbu 12.0]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst [$block getInsts] {
+        set name_text [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_read_side\.u_reader\.gen_stream\[(\d+)\]\.(gen_ring\[(\d+)\]\.word_q|head([01])_q)\[(\d+)\]} \
+                $name_text -> stream word ring head bit]} {
+            continue
+        }
+        set index [expr {$ring ne "" ? $ring : 5 + $head}]
+        set lane [expr {$bit / 32}]
+        set lane_bit [expr {$bit % 32}]
+        set x [expr {$east_column_edge + [dbu $sram_halo] + (7 * $stream + $index) * $flop_pitch + $flop_pitch / 2}]
+        switch $reader_place {
+            row {
+                if {![info exists face_y($lane,$lane_bit)]} {
+                    fail "no dout1 pin for lane $lane bit $lane_bit"
+                }
+                set y [expr {$face_y($lane,$lane_bit) + ($lane % 2) * $row_height}]
+            }
+            ports {
+                set y [expr {round($port_middle + (4 * $lane_bit + $lane - 63.5) * $row_height)}]
+            }
+            default {
+                fail "reader_place is $reader_place, not none, row or ports"
+            }
+        }
+        place_near $inst $x $y
+        incr reader_count
+    }
+    if {$reader_count == 0} {
+        fail "no read-ahead register found"
+    }
+    puts "place: $reader_count read-ahead registers placed by rule ($reader_place)"
 }
 
 # global placement, and pins placed once the logic has a place unless the

@@ -94,6 +94,14 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 # came to 3.75 to 4.03 ns (floorplan document, The south row); none is
 # held.
 set row_density {}
+# Read data capture registers beside their SRAM pins (pin) or, for the
+# SRAMs west of the east strip, at the channel's edge (channel). Read-ahead
+# registers left to the placer (none), placed beside the read faces of the
+# SRAM row that their lane reads (row), or in a block centred on the port
+# data pins (ports). Each raised the east strip's excess in the trials of
+# release 1.4 (floorplan document, The east strip), so neither is used.
+set read_capture pin
+set reader_place none
 set ocv_derate 0.05
 set max_fanout 24
 
