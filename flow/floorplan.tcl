@@ -226,9 +226,9 @@ set row_height [microns [$site getHeight]]
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
-set side_width [snap_up [expr {($side_nets / $corridor_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
-set bank_width [snap_up [expr {($bank_nets / $corridor_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
-set channel_height [snap_up [expr {$channel_nets / ($corridor_track_use * $horizontal_tracks)}] $sram_top_pitch]
+set side_width [snap_up [expr {($side_nets / $column_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
+set bank_width [snap_up [expr {($bank_nets / $bank_track_use + $pair_tracks) / $vertical_tracks}] $site_width]
+set channel_height [snap_up [expr {$channel_nets / ($channel_track_use * $horizontal_tracks)}] $sram_top_pitch]
 puts [format "floorplan: usable tracks per um %.2f vertical, %.2f horizontal" $vertical_tracks $horizontal_tracks]
 puts [format "floorplan: column corridors %d nets (read face %d, write face %d), %.2f um" \
     $side_nets [llength [face_nets $slot(0,0) E]] [llength [face_nets $slot(0,1) W]] $side_width]

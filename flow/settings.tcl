@@ -25,14 +25,21 @@ set target_utilization 0.46
 set aspect_ratio 1.3
 set core_margin 10.0
 set sram_halo 8.0
-set corridor_track_use 0.70
+# share of the tracks that the channel and the corridors between SRAM
+# columns fill
+set channel_track_use 0.70
+set column_track_use 0.70
+# The bank corridor's OSD bits run straight between mirrored pins, so it
+# fills 76% of its tracks, and its 15.6 um go to the side strips
+# (floorplan document, The east strip).
+set bank_track_use 0.76
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set north_strip_share 0.5
-# The read side runs more nets along the east strip than the front end
-# along the west one: 478 against 358 across a horizontal cut, on average,
-# with equal strips.
-set west_strip_share 0.40
+# The side strips share the width by the nets across their fullest cuts:
+# 344 to 372 in the west strip against 506 to 634 in the east one on
+# release 1.3's layout and the 1.4 code's seeds 1 and 2.
+set west_strip_share 0.39
 set tap_distance 14
 set lane_pin_share [expr {2.0 / 3}]
 set pin_layers_horizontal met3
