@@ -32,13 +32,17 @@ Figure                                  Value
 ======================================  =====================
 standard cells with scan flops          605,700 um2
 taps                                    32,000 um2
-placeable area                          1,389,800 um2
-utilization at the floorplan            45.9%
+placeable area                          1,413,100 um2
+utilization at the floorplan            45.3%
 die                                     2403.04 x 1849.60 um
 core (10.12 um and 10.88 um margins)    2382.80 x 1827.84 um
-strips west and east                    168.36, 252.50 um
+strips west and east                    170.66, 265.84 um
 strips south and north                  169.32, 175.02 um
 ======================================  =====================
+
+Until release 1.3 the bank corridor was 15.6 um wider, the strips were
+168.36 and 252.50 um, and the utilization at the floorplan was 45.9%
+(*The east strip*).
 
 Release 1.2 synthesizes to 607,970 um2 of cells with scan flops, and in
 1.0's die that gives 46.0% at the floorplan and 58.1% at the end (run 16).
@@ -51,12 +55,15 @@ moves wide words between its read-ahead buffers, fillers and port
 registers along the whole east strip, and with equal strips it ran 478
 nets across a horizontal cut of the east strip on average, against 358 in
 the west, while each strip offered about 460 tracks. The west strip
-therefore gets 40% of the side width. On one netlist, the first global
+therefore got 40% of the side width. On one netlist, the first global
 route after placement overflowed by 5,300 tracks with equal strips, by
 5,000 with 43% for the west and by 450 to 1,900 (two placer seeds) with
 40%. On the final netlist a 46% share for the west moved the overflow from
-the west strip to the east one (run 8), so the share stays at 40%. The nets
-that cross each strip are counted under *Routing margin* below. Widths
+the west strip to the east one (run 8), so the share stayed at 40%. From
+release 1.4 the strips share the width by the nets across their fullest
+cuts, counted after the tree, which gives the west strip 39%. The nets
+that cross each strip are counted under *Routing margin* and *The east
+strip* below. Widths
 sized by cell area are worse still, because the write side counts to the
 west and the read side then spills all round the array (64,100 tracks of
 overflow in an early run). No strip is narrower than two tap distances and
@@ -98,7 +105,9 @@ Corridors
 =========
 
 A corridor is as wide as the nets that run along it need, filling at most
-70% of the tracks that remain after the router's layer adjustment. Vertical
+70% of the tracks that remain after the router's layer adjustment. The
+corridor between the banks fills 76% of them, because most of its nets
+are OSD bits that run straight through it (*The east strip*). Vertical
 corridors run on met2 and met4, and each holds one met4 strap pair of the
 power grid, whose six met4 tracks are added to the nets' share. The channel
 between the rows runs on met1 and met3.
@@ -119,7 +128,7 @@ corridor. Only nets that reach beyond the SRAM count, so the unread
 =================================  ===========================================  ====  =========
 Corridor                           Nets along it                                Nets  Width
 =================================  ===========================================  ====  =========
-between the banks (north-south)    257 OSD bits, one read face (35), one        332   201.02 um
+between the banks (north-south)    257 OSD bits, one read face (35), one        332   185.38 um
                                    write face (40)
 between the columns of a bank      one read face (35), one write face (40)      75    47.38 um
 between the rows (east-west)       bank 1 south-row write data (76), bank 0     231   117.30 um
@@ -128,8 +137,10 @@ between the rows (east-west)       bank 1 south-row write data (76), bank 0     
 =================================  ===========================================  ====  =========
 
 The north row's bank 1 write data reach their SRAMs through the north strip,
-which is why they are left out of the channel's count. For example, the bank
-corridor needs (332 / 0.7 + 6) / 2.39 = 201 um, rounded up to the site grid.
+which is why they are left out of the channel's count. For example, a
+corridor between the columns of a bank needs (75 / 0.7 + 6) / 2.39 = 47.3
+um and the bank corridor (332 / 0.76 + 6) / 2.39 = 185.3 um, each rounded
+up to the site grid.
 
 Each corridor and the channel are covered by a soft placement blockage.
 The global placer keeps logic out of them, and the legalizer still lets the
@@ -916,6 +927,198 @@ row under the bank 0 SRAMs and 1,798 vertical in the east strip (``make
 congestion``), where the read side's data fills the strip on this
 placement. The east strip held about as much with run 19's flow on seed 2,
 and none of the fixes above was aimed at it.
+
+The east strip
+--------------
+
+The east strip is the band between the east SRAM column and the core's
+east edge, 251.8 um wide with the halo and 1,828 um tall, and it holds the
+read side. The read data leave every SRAM on its east face (``dout1``).
+The capture registers of the two east SRAMs stand at the strip's west
+edge, and those of the other six stand by their own faces in the
+corridors, so their data reach the strip through the channel between the
+rows or through the north and south strips. Lanes 0 and 1 of the 128-bit
+word come from the north row, whose read faces run from y = 1,133 to
+1,520 um, and lanes 2 and 3 from the south row (324 to 711 um). Each of
+the two streams keeps seven read-ahead words (1,792 registers in all), and
+any lane of a word can go to any of the four slots of either port. The
+port pins are fixed by the footprint from y = 731 to 1,609 um, in bands by
+slot (slot 1 lowest, then slots 2, 3 and 0), with the K, chunk end and
+handshake pins above them.
+
+``make strip-count`` (``scripts/strip_count.tcl``) counts both side strips
+on the tree's database, as ``make row-count`` counts the south row: the
+nets that cross horizontal cuts of the strip, by the logic at their ends
+(traced through combinational cells, so that a net between repair buffers
+takes the kind of its logic), against the strip's tracks, and the router's
+excess in the strip between the cuts. A pin outside the strip counts at
+the height where its wire can enter the strip, through the channel or the
+north or south strip, whichever is nearest. Across a horizontal cut the
+east strip has 591 vertical tracks after the layer adjustments: 356 of
+met2's 547, and 236 of met4's 274 less the 12 under its two strap pairs.
+The west strip has 397.
+
+The nets across y = 1,322 um, the middle of the north row, on release
+1.3's layout (the 1.3 flow on its own code, placer seed 2, which gives run
+20's route after the tree again) and on the 1.4 code with the flow as it
+stood (seeds 1 and 2, trials of release 1.4):
+
+=========================================  =====  =====  =====
+nets across y = 1,322 um                   1.3/2  1.4/1  1.4/2
+=========================================  =====  =====  =====
+read data of SRAM column 0 (lane 0)        18     34     28
+read data of SRAM column 1 (lane 1)        26     28     29
+read data of SRAM column 2 (lane 2)        18     29     27
+read data of SRAM column 3 (lane 3)        16     24     27
+read-ahead words, ring to heads            14     7      13
+slot data, read-ahead words to repackers   123    109    130
+repackers, stage to stage                  62     34     29
+repackers to ports                         23     3      8
+fill decisions to repackers                129    85     75
+loads and selects of the read-ahead words  58     40     51
+control FIFOs                              17     16     18
+other read side control                    48     37     45
+read requests, register block              18     11     14
+clock                                      34     13     24
+scan enable, test mode and scan links      28     21     17
+other                                      2      2      1
+all, against 591 tracks                    634    493    536
+most at any of five cuts                   634    506    555
+router's excess in the strip               1,799  30     126
+whole excess after the tree                3,062  893    2,006
+=========================================  =====  =====  =====
+
+The fill decisions are the slot offsets, ranks and line starts of the
+fillers, whose nets reach the slot selection and the repackers' assembly
+stage through trees of repair buffers along the strip. On 1.3's layout the
+words of both streams lay mixed along the whole strip and the repackers
+along the port pins, and the excess lay between y = 922 and 1,609 um
+(1,695 of the 1,799 tracks), where the slot data, the fill decisions and
+the repackers' own stages all run. The 1.4 code (the register block's
+read-only error of release 1.3.1 folded into the RTL) moves the placement:
+on both seeds the placer puts stream 1's words above stream 0's, the strip
+carries 493 and 536 nets across that cut, and its excess falls to 30 and
+126 tracks. The whole excess moved to the west strip (661 and 1,226
+tracks) and the south row (136 and 358 by ``make row-count``). The west
+strip carries at most 344 and 359 nets across a cut against its 397
+tracks, 87% and 90%, against 86% and 94% for the east strip. Shared by
+their fullest cuts on the three layouts, the west strip would get 37% to
+41% of the side width (39% on average) against the 40% that it has, so
+both strips are short of tracks, not one of them.
+
+Fixes in the strip
+~~~~~~~~~~~~~~~~~~
+
+Each fix was judged at the first global route after the tree on placer
+seeds 1 and 2, with setup at ss from the global route stage's report and
+the ``core_clk`` insertion and skew at ss from the clock report on the
+tree's database (placement parasitics). The excess after the tree in
+tracks, the worst setup in ns and the insertion in ns, seed 1 / seed 2, all
+from trial builds of release 1.4:
+
+================================================  ===============  ===========  ===========
+trial (seed 1 / seed 2)                           after tree       setup, ss    insertion
+================================================  ===============  ===========  ===========
+1.4 flow as it stood                              893/2,006        2.752/2.404  4.294/4.979
+capture registers at the channel                  2,246/1,763      2.861/1.310  4.607/3.914
+read-ahead words held by row (placement regions)  105,192/115,243  0.459/(a)    3.975/(a)
+read-ahead words by the read faces of their row   5,603/5,076      1.316/2.511  3.676/3.874
+read-ahead words in a block at the port pins      32,183/39,754    -0.443/(a)   3.916/(a)
+column corridors at 76%, west strip 39%           738/1,667        2.770/1.053  4.140/3.847
+bank corridor at 80%, west strip 39%              (b)/401          (b)/2.233    (b)/3.411
+the same with 62 spare groups                     1,226/1,189      2.984/1.709  4.066/4.292
+bank corridor at 76%, west strip 39%              234/429          2.422/2.514  4.006/4.224
+================================================  ===============  ===========  ===========
+
+(a) Stopped after the first route. (b) The placement stage stopped: the
+registers needed 61 spare groups against the 60 planned.
+
+- *Read data through the channel.* The capture registers of the six SRAMs
+  west of the strip were placed at the channel's edge below or above their
+  read faces instead of beside them (``read_capture channel``), so that
+  all their data would reach the strip along the channel, at the height
+  of the port pins, and none through the north and south strips (the
+  count puts 47 to 51 nets of lane 0 across y = 1,609 um). The strip's
+  excess rose to 418 and 172 tracks and the whole excess to 2,246 on
+  seed 1, and on seed 2 the worst setup fell to 1.310 ns, a recovery path
+  of the core reset. Rejected.
+- *Read-ahead words by the SRAM row that they read.* Lanes 0 and 1 of
+  every word were held to the strip's north half and lanes 2 and 3 to its
+  south half. As placement regions this failed at once: the placer keeps
+  every other cell out of a region, so the repackers and the fill logic
+  were pushed into the north and south strips and the words packed into
+  the strip's corners. Placed instead by rule beside the read face of
+  their lane, each bit at the height of its ``dout1`` pin with the
+  fourteen words of both streams side by side (``reader_place row``), they
+  took the read data off the middle cuts (0 to 7 nets a lane), but the
+  slot data rose from 130 to 312 and 336 nets at y = 1,322 and 922 um,
+  since every slot of both ports takes every lane, and the strip's excess
+  came to 5,133 and 4,652 tracks. Rejected.
+- *Read-ahead words at the port pins.* The opposite arrangement puts every
+  lane of a bit in adjacent rows, bit by bit, in a block centred on the
+  port data pins (``reader_place ports``), so that the slot selection is
+  local. It drew the read data and the slot data of both streams into one
+  block about 170 by 350 um, whose gcells overflowed by 28,630 tracks on
+  seed 1. Rejected.
+- *The strip's width.* The count leaves no width to move between the side
+  strips, so the width must come from the corridors, within the
+  utilization check's 1.5 points and the frozen ``osd_in`` and
+  ``osd_out`` pins above and below the bank corridor. With every corridor
+  between columns at 76% of its tracks and the west strip at 39% of the
+  side width, the east strip grew to 270.0 um (633 tracks) and the excess
+  fell on both seeds, but the corridors between the columns of a bank, now
+  44.2 um, overflowed by 140 and 378 tracks, and setup on seed 2 fell
+  to 1.053 ns on one lane-to-deskew path, a ``nand4_1`` that the repairs
+  left on 0.05 pF. The bank corridor alone at 80% (176.2 um) needed 61
+  spare groups on seed 1, and with 62 groups it overflowed by 364 tracks
+  there.
+  The bank corridor alone at 76% (185.4 um), with the corridors beside the
+  columns as they were, kept every corridor within 5 tracks and gave the
+  lowest excess of all the trials.
+
+The bank corridor can be filled further than the others, because 257 of
+its 332 nets are ``osd_in`` to ``osd_out`` bits that run straight down it
+between mirrored pins, one track each, while the corridors beside the
+columns carry nets that turn into the SRAM faces and the wrapper
+registers there. The OSD pins span 1,060 to 1,260 um as release 1.0 put
+them, and the narrower corridor now runs from 1,061 to 1,247 um, so 17
+bits step at most 13 um sideways in the north and south strips.
+
+Release 1.4 sizes the bank corridor at 76% of its tracks and gives the
+west strip 39% of the side width (``bank_track_use`` and
+``west_strip_share``). Its figures against the flow as it stood, seed 1 /
+seed 2:
+
+=======================================  ==============  ==============
+figure                                   as it stood     release 1.4
+=======================================  ==============  ==============
+strips west and east (um)                168.36, 252.50  170.66, 265.84
+utilization at the floorplan             45.9%           45.3%
+excess after the tree                    893/2,006       234/429
+excess after the repairs                 1,636/1,995     222/3,016
+east strip's excess                      30/126          20/21
+west strip's excess                      661/1,226       53/98
+south row's excess (``make row-count``)  136/358         67/197
+setup at ss, global routes (ns)          2.752/2.404     2.422/2.514
+hold at ff, global routes (ns)           0.093/0.102     0.109/0.100
+``core_clk`` insertion at ss (ns)        4.294/4.979     4.006/4.224
+``core_clk`` skew at ss (ns)             0.260/0.276     0.223/0.331
+spare groups needed of 60                56/55           57/59
+=======================================  ==============  ==============
+
+Both seeds now meet the aim of 971 tracks after the tree, and the south
+row, hold and the tree's insertion improve on both. Setup on seed 1 is
+0.33 ns lower and still above the 2.3 ns to which the repairs work, and
+the skew on seed 2 is 0.055 ns higher, within the 0.6 ns limit. The
+insertion misses the 3.5 ns limit on both layouts, as it did before; the
+tree's top level is the next change there, not the floorplan. On seed 2
+the repairs on the global routes raise the excess to 3,016 tracks, 1,287
+of them in the south strip, against 1,995 before. The detailed router
+nevertheless routed that layout (seed 2, the release's placement) with no
+violation: 6,785 after its first pass, none after its fifth. On seed 3 the
+flow as it stood needed all 60 spare groups, and release 1.4's floorplan
+needs 61, so its placement stage stops there; the wider east strip takes
+more groups to keep every register within reach.
 
 Release 1.1 ECO
 ===============

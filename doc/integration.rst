@@ -76,7 +76,8 @@ releases 1.0 to 1.2).
      - ``osd_in``
      - 257
      - met2, met4
-     - x = 1060 to 1260, over the corridor between the banks
+     - x = 1060 to 1260, over the corridor between the banks (from
+       release 1.4 it runs from 1061 to 1247)
    * - north
      - test controller
      - ``scan_in[8]``, ``scan_out[8]``
