@@ -956,7 +956,9 @@ the height where its wire can enter the strip, through the channel or the
 north or south strip, whichever is nearest. Across a horizontal cut the
 east strip has 591 vertical tracks after the layer adjustments: 356 of
 met2's 547, and 236 of met4's 274 less the 12 under its two strap pairs.
-The west strip has 397.
+The west strip has 397. The count fails on a router's report that names
+nets the database lacks or is cut off inside a record, and ``make
+strip-count-bad`` sees it refuse a cut one.
 
 The nets across y = 1,322 um, the middle of the north row, on release
 1.3's layout (the 1.3 flow on its own code, placer seed 2, which gives run
