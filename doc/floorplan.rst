@@ -327,8 +327,8 @@ The placer's seed sets the placement. Releases 1.0 to 1.2 and the first
 build of 1.3 used seed 1, and release 1.3 used seed 2, the one of four on
 which the builder's tree met the ``core_clk`` insertion limit. Since
 release 1.4 the clock trunk holds the tree within its limits on every seed
-tried, and the seed is chosen for clock power (*Clock trees*, *Placer
-seeds*). Release 1.4 uses seed 1.
+tried, and the seed is chosen for the overflow after the tree and the skew
+(*Clock trees*, *Placer seeds*). Release 1.4 uses seed 1.
 
 Spare cells
 ===========
@@ -650,13 +650,13 @@ among them, and gates after the splits below.
 =========================  =========  =====  =====
 Part of the ring           Registers  Gates  Taps
 =========================  =========  =====  =====
-west strip                 1,961      63     3
-east strip                 3,859      108    4
-north strip                2,805      206    4
-south strip                3,210      77     4
-channel                      181      0      2
-bank corridor                134      0      2
-all                        12,150     454    19
+west strip                 1,951      63     3
+east strip                 4,014      116    4
+north strip                2,747      201    4
+south strip                3,126      81     4
+channel                      175      0      2
+bank corridor                137      0      2
+all                        12,150     461    19
 =========================  =========  =====  =====
 
 
@@ -742,54 +742,57 @@ register:
      - Extent (um)
      - Below the tap (ns)
    * - channel and corridor
-     - 67 to 91
+     - 68 to 90
      - 0
-     - 35 to 217 wide
-     - 0.35 to 0.51
-   * - south strip, without gates
-     - 564, 864
-     - 0
-     - 475 x 168, 575 x 375
-     - 0.61, 0.89
+     - 35 to 173 wide
+     - 0.36 to 0.48
+   * - south strip, 0 or 1 gate
+     - 571, 861
+     - 0, 1
+     - 478 x 168, 574 x 386
+     - 0.62, 0.81
    * - south strip, with gates
-     - 844, 938
-     - 39, 38
-     - 510 x 362, 551 x 359
-     - 0.86, 1.11
+     - 779, 915
+     - 39, 41
+     - 510 x 362, 549 x 364
+     - 1.07, 1.09
    * - west strip
-     - 421 to 858
+     - 412 to 880
      - 3 to 47
-     - about 150 x 540 to 590
-     - 0.76 to 1.12
+     - 151 to 167 x 536 to 604
+     - 0.84 to 1.10
    * - east strip
-     - 838 to 1,206
-     - 7 to 62
-     - 234 to 248 x 446 to 457
-     - 0.99 to 1.18
+     - 861 to 1,245
+     - 7 to 67
+     - 247 to 261 x 446 to 457
+     - 0.99 to 1.43
    * - north strip
-     - 304 to 876
-     - 5 to 117
-     - 481 to 575 x 174 to 378
-     - 1.00 to 1.32
+     - 310 to 857
+     - 5 to 116
+     - 480 to 574 x 174 to 386
+     - 0.77 to 1.39
 
 A region of fewer than 100 registers takes two levels, 0.35 to 0.5 ns. A
-strip region of 600 to 900 registers takes 0.6 to 0.9 ns without gates
-and 1.0 to 1.3 ns with 40 to 120 gates, since each gate adds its own delay
+strip region of 570 to 860 registers takes 0.6 to 0.8 ns without gates
+and 1.0 to 1.4 ns with 40 to 120 gates, since each gate adds its own delay
 and a level below it.
 
 The budget follows the deepest tap. The undelayed trunk brings the clock to
 a tap's inverter 1.33 to 1.57 ns after the pin at ss (the Liberty, for the
-wires above at 0.2 fF and 0.16 ohm a micron; the estimate reads 1.33 to
-1.35 ns at ``north_4`` and ``east_4``), the tap inverter adds 0.18 to 0.31
-ns, the deepest tap's tree at most 1.35 ns, and the balance leaves a tap up
-to 0.1 ns late, so the latest register comes at about 3.1 ns on the
-estimate after the tree. The routed design reads the tree later than that
-estimate: run 23's layout gave 3.230 ns after the tree and 3.494 ns on the
-sign-off's extraction, 0.26 ns more, and its skew grew by 0.16 ns (0.363 to
-0.527 ns). Those figures come from the builder's tree from the pin, and the
-release run measures them again on the trunk (*Results*). Until then the
-tree stage fails above 3.24 ns of insertion or 0.44 ns of skew on its
-estimate, which leaves the limits that growth.
+wires above at 0.2 fF and 0.16 ohm a micron; the estimate reads 1.29 and
+1.32 ns at ``north_4`` and ``east_4``, which get no delay cell), the tap
+inverter adds 0.18 to 0.31 ns, the deepest tap's tree at most 1.45 ns, and
+the balance leaves a tap up to 0.1 ns late, so the latest register comes at
+about 3.1 ns on the estimate after the tree. The routed design reads the
+tree later than that estimate. Run 23's layout, with the builder's tree
+from the pin, gave 3.230 ns after the tree and 3.494 ns on the sign-off's
+extraction, 0.26 ns more, and its skew grew by 0.16 ns (0.363 to 0.527 ns).
+The trunk grows less, since most of its delay is in its cells: on seed 1
+before the east strip's change, 2.949 ns after the tree became 3.082 ns
+routed on the sign-off's extraction, and the skew 0.342 ns became 0.348 ns
+(a trial of release 1.4). The tree stage fails above 3.24 ns of insertion
+or 0.44 ns of skew on its estimate, which leaves the limits run 23's
+growth.
 
 Balance
 -------
@@ -818,7 +821,7 @@ the target by more than the 0.1 ns dead band, so insertion stays within
 0.1 ns of the latest tap. Skew is at most the widest tap's own spread, plus
 the dead band, plus what a tap is left short where no cell comes nearer
 than its shortfall (up to 0.14 ns): on seed 1, 0.17 + 0.10 + 0.14 = 0.41
-ns at worst, against 0.24 to 0.33 ns on the stage's estimate on seeds 1 to
+ns at worst, against 0.25 to 0.33 ns on the stage's estimate on seeds 1 to
 4 (run 24). The builder's own skew bound is 0.15 ns: with 0.3 ns the widest tap spread over 0.48 ns,
 with 0.15 ns over 0.33 ns (a trial of seed 2). The script writes the
 rounds to ``reports/cts_trunk.txt`` and the taps to ``reports/cts_taps.txt``.
@@ -896,23 +899,20 @@ global route.
 Seed  Insertion  Skew     Insertion  Skew     Clock     Overflow  Overflow  Setup ss  Hold ff
       ss (ns)    ss (ns)  ff (ns)    ff (ns)  (mW, tt)  tree      repaired  (ns)      (ns)
 ====  =========  =======  =========  =======  ========  ========  ========  ========  =======
-1     2.949      0.342    1.204      0.132    20.9      2,053     2,043     +2.657    +0.108
-2     3.024      0.375    1.225      0.139    21.7      4,839     4,678     +2.794    +0.114
-3     2.863      0.328    1.187      0.168    21.7      643       1,059     +3.004    +0.108
-4     3.008      0.307    1.226      0.127    21.2      3,707     3,494     +1.811    +0.106
+1     2.998      0.316    1.236      0.149    21.2      866       3,924     +3.001    +0.104
+2     3.062      0.352    1.248      0.145    20.4      1,102     4,288     +2.880    +0.103
+3     3.036      0.394    1.251      0.183    20.9      949       1,158     +2.825    +0.101
+4     2.867      0.275    1.216      0.152    21.1      1,042     4,498     +2.779    +0.104
 ====  =========  =======  =========  =======  ========  ========  ========  ========  =======
 
-
-All four seeds meet the tree stage's bounds, within 0.16 ns of each other
-in insertion and 0.07 ns in skew at ss, where release 1.3's flow spread
-over 1.3 ns on the same seeds (*The south row*). What still moves with the
-seed is the overflow, from 643 to 4,839 tracks after the tree, which lies
-in the strips' logic and not in the trunk (*The east strip*). Setup at
-global route is +1.8 to +3.0 ns, and the routed repairs bring it above the
-+2.0 ns aim at sign-off. Release 1.4 is placed on seed 1, which gave the
-least clock power in every trial of the trunk (20.9 mW against 21.2 to 21.8
-mW), since the clock power goal of 22.4 mW is the figure with the least
-room.
+All four seeds meet the tree stage's bounds, within 0.20 ns of each other
+in insertion and 0.12 ns in skew at ss, where release 1.3's flow spread
+over 1.3 ns on the same seeds (*The south row*). Clock power lies 1.2 to
+2.0 mW within its goal on the timer's estimate. The overflow after the tree
+comes to 866 to 1,102 tracks with the floorplan of *The east strip*, and
+the repairs at global route raise it to about 4,000 on three seeds.
+Release 1.4 is placed on seed 1, one of the two that meet the overflow aim
+of 971 tracks after the tree, and the one of them with less skew.
 
 Results
 -------
@@ -1500,18 +1500,18 @@ spare groups needed of 60                56/55           57/59
 =======================================  ==============  ==============
 
 Both seeds now meet the aim of 971 tracks after the tree, and the south
-row, hold and the tree's insertion improve on both. Setup on seed 1 is
-0.33 ns lower and still above the 2.3 ns to which the repairs work, and
-the skew on seed 2 is 0.055 ns higher, within the 0.6 ns limit. The
-insertion misses the 3.5 ns limit on both layouts, as it did before; the
-tree's top level is the next change there, not the floorplan. On seed 2
-the repairs on the global routes raise the excess to 3,016 tracks, 1,287
-of them in the south strip, against 1,995 before. The detailed router
-nevertheless routed that layout (seed 2, the release's placement) with no
-violation: 6,785 after its first pass, none after its fifth. On seed 3 the
-flow as it stood needed all 60 spare groups, and release 1.4's floorplan
-needs 61, so its placement stage stops there; the wider east strip takes
-more groups to keep every register within reach.
+row and hold improve on both. Setup on seed 1 is 0.33 ns lower and still
+above the 2.3 ns to which the repairs work. On seed 2 the repairs on the
+global routes raise the excess to 3,016 tracks, 1,287 of them in the south
+strip, against 1,995 before, and the detailed router still routed that
+layout with no violation: 6,785 after its first pass, none after its
+fifth. These trials ran with release 1.3's tree and its 60 spare groups,
+and the insertions in the table are that tree's. With the trunk and the
+340 spare groups of release 1.4 the same floorplan gives 866 to 1,102
+tracks after the tree on seeds 1 to 4 (run 24, *Placer seeds*), and the
+repairs at global route raise three of them to about 4,000. Those repairs,
+and not the strips' room, now set the excess that the detailed router
+meets.
 
 Release 1.1 ECO
 ===============

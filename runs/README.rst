@@ -279,13 +279,14 @@ record or the sign-off figures that it recorded give them.
    * - 24
      - ``r24_clock_trunk.rst``
      - the ``core_clk`` trunk's trials and ``make seed-trials`` on
-       ``903517a``: seeds 1 to 4 through the first global route after the
-       tree, insertion 2.863 to 3.024 ns and skew 0.307 to 0.375 ns at ss
-       estimated after the tree
-     - +1.811 to +3.004 (ss, global route, after its repairs)
+       ``89a9c7a``: seeds 1 to 4 through the first global route after the
+       tree, insertion 2.867 to 3.062 ns and skew 0.275 to 0.394 ns at ss
+       estimated after the tree; seed 1 of an earlier trial routed at
+       3.082 ns and 0.348 ns on the sign-off's extraction
+     - +2.779 to +3.001 (ss, global route, after its repairs)
      - 0
-     - +0.106 to +0.114 (ff, global route)
-     - 643 to 4,839 after the tree
-     - not routed
+     - +0.101 to +0.104 (ff, global route)
+     - 866 to 1,102 after the tree, 1,158 to 4,498 after its repairs
+     - not routed (0 on the earlier trial's seed 1)
      - not measured
      - 4,444,663 (2403.04 x 1849.60 um)

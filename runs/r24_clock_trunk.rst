@@ -3,14 +3,15 @@ Run 24: the core_clk trunk, from trials to four seeds
 =====================================================
 
 Run 24 is the set of trials that designed release 1.4's ``core_clk``
-trunk, ending in ``make seed-trials`` on commit ``903517a`` (the trunk of
-the floorplan document's *Clock trees*, with release 1.4's spare plan),
-which took seeds 1 to 4 side by side through the first global route after
-the tree at three threads each, in about 8 minutes. Every figure below is
-the clock report's estimate after the tree at ss_100C_1v60 with the
-constraints' 5% derate, unless it says otherwise. The trials before the
-last ran on seed 2 (and seed 3 where named), in build folders of their own,
-on the RTL with 1.3.1's change folded in.
+trunk, ending in ``make seed-trials SEED_THREADS=2`` on commit
+``89a9c7a`` (the trunk of the floorplan document's *Clock trees*, with
+release 1.4's spare plan and the floorplan of *The east strip*), which took
+seeds 1 to 4 side by side through the first global route after the tree in
+about 11 minutes. Every figure below is the clock report's estimate after
+the tree at ss_100C_1v60 with the constraints' 5% derate, unless it says
+otherwise. The trials before the last ran on seed 2 (and seed 3 where
+named), in build folders of their own, on the RTL with 1.3.1's change
+folded in.
 
 Before
 ======
@@ -93,22 +94,29 @@ Trials
 Four seeds
 ==========
 
-``make seed-trials`` on the final trunk::
+``make seed-trials`` on the final trunk and floorplan::
 
     seed     ins ss skew ss    ins ff skew ff  clock mW overflow  repaired  setup ss   hold ff
-    1         2.949   0.342     1.204   0.132     20.90     2053      2043     2.657     0.108
-    2         3.024   0.375     1.225   0.139     21.70     4839      4678     2.794     0.114
-    3         2.863   0.328     1.187   0.168     21.70      643      1059     3.004     0.108
-    4         3.008   0.307     1.226   0.127     21.20     3707      3494     1.811     0.106
+    1         2.998   0.316     1.236   0.149     21.20      866      3924     3.001     0.104
+    2         3.062   0.352     1.248   0.145     20.40     1102      4288     2.880     0.103
+    3         3.036   0.394     1.251   0.183     20.90      949      1158     2.825     0.101
+    4         2.867   0.275     1.216   0.152     21.10     1042      4498     2.779     0.104
 
-The tree stage's own estimate put the latest register at 2.90 to 3.03 ns
-and the skew at 0.24 to 0.33 ns, after 17 to 20 delay cells. Insertion
-moves by 0.16 ns between seeds, against 1.3 ns with release 1.3's flow.
+The tree stage's own estimate put the latest register at 2.85 to 3.07 ns
+and the skew at 0.25 to 0.33 ns, after 18 to 26 delay cells. Insertion
+moves by 0.20 ns between seeds, against 1.3 ns with release 1.3's flow.
 Clock power is the timer's at tt with inputs at 10%, which reads 19.5 mW on
-run 23's tree (sign-off at the workload: 19.44 mW). The overflow after the
-tree still moves with the seed, from 643 to 4,839 tracks, and with small
-changes of the tree on one seed (seed 2 read 1,593 and 4,839 in the last
-two trials).
+run 23's tree (sign-off at the workload: 19.44 mW). The same trunk on the
+floorplan before *The east strip* gave 643 to 4,839 tracks after the tree
+on the same seeds; with it the overflow after the tree is 866 to 1,102, and
+the repairs at global route raise three seeds to about 4,000.
+
+Seed 1 of the trial before the east strip's change (commit ``b9ad6e0``
+with the nets renamed) was taken on to the final layout and the sign-off's
+extraction: ``core_clk`` 3.082 ns of insertion and 0.348 ns of skew at ss
+(2.949 and 0.342 after the tree), 1.202 and 0.141 ns at ff, setup +3.081 ns
+at ss and hold +0.087 ns at ff, no violation left by the router and no net
+over the antenna limit.
 
 Not run or unchecked
 ====================
