@@ -40,6 +40,9 @@ ADDED_LEGEND = "cells added by the release 1.1 ECO"
 SPARE_NAME = re.compile(r"^spare_g\d+_")
 SPARE_COLOUR = (230, 0, 160)
 SPARE_LEGEND = "spare cells"
+TRUNK_NAME = re.compile(r"^clock_trunk_")
+TRUNK_COLOUR = (0, 0, 0)
+TRUNK_LEGEND = "core_clk trunk, taps as squares"
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -321,8 +324,17 @@ def main():
     legend_entries = [(label, colour) for label, colour, _ in UNITS]
     legend_entries += [(SRAM_LEGEND, SRAM_COLOUR), (NEUTRAL_LEGEND, NEUTRAL)]
     spares = [(x, y) for name, _, x, y, _ in components if SPARE_NAME.match(name)]
-    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0) + (1 if spares else 0))
-                            / legend_columns)
+    places = {name: (x, y) for name, _, x, y, _ in components}
+    trunk_links = []
+    for net in nets:
+        drivers = [instance for instance, pin in net if TRUNK_NAME.match(instance) and pin in ("X", "Y")]
+        if drivers:
+            trunk_links += [(places[drivers[0]], places[instance]) for instance, pin in net
+                            if TRUNK_NAME.match(instance) and instance != drivers[0]]
+    trunk_drivers = {start for start, _ in trunk_links}
+    taps = [end for _, end in trunk_links if end not in trunk_drivers]
+    legend_rows = math.ceil((len(legend_entries) + (1 if arguments.base_def else 0) + (1 if spares else 0)
+                             + (1 if trunk_links else 0)) / legend_columns)
     width = arguments.width
     height = margin + rows + 10 + legend_rows * legend_row + margin
     canvas = numpy.empty((height, width, 3))
@@ -362,18 +374,33 @@ def main():
             paint(canvas, text_alpha(line, size, left, baseline, width, height), (255, 255, 255))
             baseline += gap
 
-    def dots_at(points):
+    def pixel(x, y):
+        return margin + rows - 1 - int((y - die[1]) / pitch), margin + int((x - die[0]) / pitch)
+
+    def dots_at(points, half=2):
         dots = numpy.zeros((height, width))
         for x, y in points:
-            column = margin + int((x - die[0]) / pitch)
-            row = margin + rows - 1 - int((y - die[1]) / pitch)
-            dots[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = 1.0
+            row, column = pixel(x, y)
+            dots[max(row - half, 0):row + half + 1, max(column - half, 0):column + half + 1] = 1.0
         return dots
 
-    # spare cells, each as a dot large enough to see
+    # spare cells, each as a small dot
     if spares:
-        paint(canvas, dots_at(spares), SPARE_COLOUR)
+        paint(canvas, dots_at(spares, 1), SPARE_COLOUR)
         legend_entries.append((SPARE_LEGEND, SPARE_COLOUR))
+
+    # the clock trunk as rows and columns from each trunk cell to the cells
+    # that it drives, and its taps as squares
+    if trunk_links:
+        lines = numpy.zeros((height, width))
+        for start, end in trunk_links:
+            row_a, column_a = pixel(*start)
+            row_b, column_b = pixel(*end)
+            lines[row_a:row_a + 2, min(column_a, column_b):max(column_a, column_b) + 2] = 1.0
+            lines[min(row_a, row_b):max(row_a, row_b) + 2, column_b:column_b + 2] = 1.0
+        lines = numpy.maximum(lines, dots_at(taps, 4))
+        paint(canvas, lines, TRUNK_COLOUR)
+        legend_entries.append((TRUNK_LEGEND, TRUNK_COLOUR))
 
     # cells that an ECO added, each as a dot large enough to see
     added = []
@@ -420,6 +447,8 @@ def main():
         print(f"unit_picture: {label}: {named[index]} cells by name, {traced[index]} traced")
     if spares:
         print(f"unit_picture: {len(spares)} spare cells marked")
+    if trunk_links:
+        print(f"unit_picture: {len(trunk_links)} trunk links and {len(taps)} taps marked")
     if arguments.base_def:
         print(f"unit_picture: {len(added)} cells new against {arguments.base_def} marked")
     print(f"unit_picture: {width} x {height} pixels, {pitch / units:.2f} um a pixel, written to {arguments.out}")
