@@ -9,6 +9,43 @@ proc pin_of {iterm} {
     return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 
+# SRAM inputs shared between SRAMs
+# A bank's read address runs to every SRAM of the bank, and a long met3 run
+# at one SRAM's pin broke the sign-off's antenna rule (2,178 against 400)
+# where the router's own check saw none. Each such pin gets a buffer of its
+# own beside it, so that only a short stub reaches the SRAM.
+set shared_pins {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set srams 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                incr srams
+            }
+        }
+        if {$srams > 1} {
+            lappend shared_pins $iterm
+        }
+    }
+}
+set stub_count 0
+foreach iterm $shared_pins {
+    set box [$iterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set name sram_stub_[incr stub_count]
+    set stub [insert_buffer -buffer_cell $sram_stub_cell -load_pins [pin_of $iterm] -location $location \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $stub
+}
+puts "cts: $stub_count shared SRAM inputs on buffers of their own"
+
 # Gray pointer leaves
 # The five launch flops of a pointer, and its five first stages, each get
 # a clock buffer of their own before the tree is built, so that each group
@@ -250,6 +287,7 @@ use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin
 use_rc_rules max
 repair_timing -setup -setup_margin $setup_margin
+keep_port_buffers
 detailed_placement
 check_legal
 

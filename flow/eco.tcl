@@ -75,6 +75,7 @@ proc repair_and_route {label} {
     hold_test_ports
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
+    keep_port_buffers
 
     # only new and resized cells move
     set changed 0

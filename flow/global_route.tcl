@@ -56,6 +56,7 @@ hold_test_ports
 repair_timing -setup -setup_margin $setup_margin
 use_rc_rules min
 repair_timing -hold -hold_margin $hold_margin
+keep_port_buffers
 detailed_placement
 # The router keeps the report file of the first call, which would lose the
 # report of the route after the tree, so the repaired route writes its own.

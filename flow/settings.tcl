@@ -260,6 +260,7 @@ set gate_column_stages 2
 set gate_span 300
 set gate_share_min 8
 
+set sram_stub_cell sky130_fd_sc_hd__buf_2
 set gray_bits 5
 set gray_leaf_cell sky130_fd_sc_hd__clkbuf_4
 set gray_groups {
@@ -420,6 +421,32 @@ proc hold_test_ports {} {
     }
     set_mode func
 }
+
+# Repairs can move a load of an input port ahead of its port buffer (the
+# reset's two synchronizer flops in one trial of release 1.4), which leaves
+# the port driving logic unbuffered. Such loads get a buffer of their own.
+proc keep_port_buffers {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+            continue
+        }
+        set loose {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {__(clk)?(buf|inv|dly|bufbuf|bufinv)} [[$inst getMaster] getName]]} {
+                lappend loose [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            }
+        }
+        if {[llength $loose] > 0} {
+            set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+            insert_buffer -buffer_cell $::port_buffer_cell -load_pins $loose -buffer_name $name -net_name $name
+            puts "[$bterm getName]: [llength $loose] loads behind a buffer of their own"
+        }
+    }
+}
+set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # Estimates by the kit's extraction rules, max or min RC. Placement
 # estimates until global routes exist.
