@@ -290,3 +290,16 @@ record or the sign-off figures that it recorded give them.
      - not routed (0 on the earlier trial's seed 1)
      - not measured
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 25
+     - ``r25_release_candidate.rst``
+     - first release candidate of 1.4 on ``10114fa``, whole sign-off with
+       the record: SIGNOFF FAIL on ``antenna`` (one SRAM address pin) and
+       ``electrical`` (``core_rst_n`` unbuffered), the spare check one
+       register 2.6 um beyond its plan
+     - +2.902 (ss, extracted)
+     - 0
+     - +0.097 (ff)
+     - 866 after the tree, 3,924 after its repairs
+     - 0
+     - 45.3% floorplan
+     - 4,444,663 (2403.04 x 1849.60 um)
