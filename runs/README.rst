@@ -303,3 +303,14 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.3% floorplan
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 26
+     - ``r26_release.rst``
+     - release 1.4 on ``472f3f0``, whole sign-off with the record: SIGNOFF
+       PASS, own checks pass but for the listed spare reach, hand-off built
+     - +2.778 (ss, extracted)
+     - 0
+     - +0.094 (ff, func and shift)
+     - 1,077 after the tree, 3,844 after its repairs
+     - 0
+     - 45.3% floorplan, 60.5% end
+     - 4,444,663 (2403.04 x 1849.60 um)

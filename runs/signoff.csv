@@ -12,6 +12,8 @@ mstb,bench_other_ctrl_overflow,0
 mstb,bench_other_overflow,0
 mstb,bench_other_underflow,0
 mstb,bench_port_symbols_per_cycle,16
+mstb,bench_read_only_copy_hits,2
+mstb,bench_read_only_copy_offset,5
 mstb,bench_short_broken,3
 mstb,bench_short_bursts,3
 mstb,bench_short_clean_bytes,15624
@@ -39,19 +41,19 @@ mstb,bench_skew_stream1_overflow,0
 mstb,bench_skew_stream1_underflow,0
 mstb,bench_workload_end_ns,65163
 mstb,bench_workload_start_ns,28797
-mstb,cell_area_um2,768951
+mstb,cell_area_um2,822824
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
-mstb,excepted_endpoints,1181
+mstb,excepted_endpoints,1179
 mstb,exceptions,24
-mstb,hold_slack_ns,0.104844
+mstb,hold_slack_ns,0.094265
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,169.144
-mstb,setup_slack_ns,2.72677
-mstb,synth_cells,43394
-mstb,timed_endpoints,66432
-mstb,wire_length_um,5.01921e+06
+mstb,power_mw,170.026
+mstb,setup_slack_ns,2.778
+mstb,synth_cells,43150
+mstb,timed_endpoints,66346
+mstb,wire_length_um,4.96483e+06
 mstb_ro_error,bench_chain_broken,3
 mstb_ro_error,bench_chain_other_broken,0
 mstb_ro_error,bench_chain_other_overflow,0
