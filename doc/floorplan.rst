@@ -445,7 +445,11 @@ The worst distance is measured after legalization with all 340 groups.
 Later stages move the registers a little: after the tree and the first
 global route of seed 2 the worst register lay 98.2 um from its second
 group, so the routed stage of the floorplan check has less than 2 um in
-hand there.
+hand there. On seed 1 it ran out: after the repairs and routing one
+register lay 102.6 um from its second group (run 25) and another 100.1 um
+on a trial of the same flow, so the routed check fails by that much and the
+miss stands in the pending list. The next release places the groups within
+a smaller radius.
 *Hot* gives the groups placed on hot gcells for registers that had no two
 groups elsewhere, and the groups that touch a hot gcell after legalization
 (*Hot gcells* below). The register block's ten address registers had
@@ -912,12 +916,31 @@ over 1.3 ns on the same seeds (*The south row*). Clock power lies 1.2 to
 comes to 866 to 1,102 tracks with the floorplan of *The east strip*, and
 the repairs at global route raise it to about 4,000 on three seeds.
 Release 1.4 is placed on seed 1, one of the two that meet the overflow aim
-of 971 tracks after the tree, and the one of them with less skew.
+of 971 tracks after the tree, and the one of them with less skew. The
+buffers beside the SRAMs' shared inputs, added after run 25, moved seed 1
+to 1,077 tracks after the tree in the release run (run 26), which misses
+the aim by 106.
 
 Results
 -------
 
-The routed figures come from the release run, and the README gives them.
+Release 1.4's routed trees on the sign-off's extraction (run 26, the
+clock report), insertion and skew in ns:
+
+=============  ==================  ==================  ===========
+Clock          ss_100C_1v60        ff_n40C_1v95        Limits
+=============  ==================  ==================  ===========
+``core_clk``   3.112, 0.335        1.229, 0.172        3.5, 0.6
+``rx_clk0-3``  1.270 to 2.229,     0.477 to 0.823,     3.0, 0.5
+               0.069 to 0.121      0.028 to 0.051
+``pclk``       0.704, 0.016        0.285, 0.008
+=============  ==================  ==================  ===========
+
+Routing added 0.14 ns of insertion and 0.08 ns of skew at ss to the tree
+stage's estimate (2.969 and 0.26 ns), about half of what it added to run
+23's tree from the pin, so the tree stage's bounds keep a margin. The Gray
+groups show at most 0.001 ns of local skew, and the 844 port registers of
+``core_clk`` clock within 0.095 ns of the 2.824 ns mean arrival.
 
 Routing
 =======

@@ -18,18 +18,21 @@ layout, so it replaces 1.1 in the hub's floorplan unchanged. Release 1.3
 keeps that function and footprint and adds spare cells (*Spare cells*). It
 is released with one miss, its global route overflow aim, and 1.2 stays
 the last release signed off without a miss. Release 1.4 is a new layout on
-the same footprint, with one change of function: a write to a read-only
-register address answers with ``apb_slverr`` (*Terceira-MSTB interface*,
-*Registers*). The figures below come from run 20, the release run of 1.3,
-whose LEF abstract has the pins and outline of 1.2's.
+the same footprint, with a ``core_clk`` distribution of our own design, a
+trunk of inverters from the pin to 19 taps (*Terceira-MSTB floorplan*,
+*Clock trees*), 340 groups of spare cells (*Spare cells*), and one change of
+function: a write to a read-only register address answers with
+``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). The figures below
+come from run 26, the release run of 1.4, whose sign-off found the ports,
+pins, pin order and outline unchanged against the footprint.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the abstract of run 20 gives them (the same as
-releases 1.0 to 1.2).
+corner of the block, as the final layout of run 26 gives them (the same as
+releases 1.0 to 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +82,7 @@ releases 1.0 to 1.2).
      - 257
      - met2, met4
      - x = 1060 to 1260, over the corridor between the banks (from
-       release 1.4 it runs from 1061 to 1247)
+       release 1.4 the corridor runs from 1061 to 1247)
    * - north
      - test controller
      - ``scan_in[8]``, ``scan_out[8]``
@@ -126,10 +129,10 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 20, in ns.
+The trees as built are given below, on the routed layout of run 26, in ns.
 Insertion is the latest arrival at a register or SRAM clock pin after the
-clock pin, and skew is the latest less the earliest, both with the flow's
-extracted parasitics and the constraints' 5% derate. The mean is sign-off's
+clock pin, and skew is the latest less the earliest, both with the
+constraints' 5% derate. The mean is sign-off's
 mean arrival at the clock's registers, from which the port budgets count.
 The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
 
@@ -137,32 +140,28 @@ The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,150  3.370      0.512  3.109  1.248      0.169  1.190
-``rx_clk0``   643     1.695      0.097  1.564  0.636      0.036  0.589
-``rx_clk1``   643     1.276      0.053  1.175  0.478      0.031  0.438
-``rx_clk2``   643     2.213      0.105  2.189  0.805      0.034  0.811
-``rx_clk3``   643     1.255      0.058  1.175  0.480      0.038  0.440
-``pclk``      82      0.771      0.014  0.730  0.306      0.004  0.295
+``core_clk``  12,150  3.112      0.335  2.824  1.229      0.172  1.096
+``rx_clk0``   643     2.229      0.069  2.093  0.823      0.028  0.772
+``rx_clk1``   643     1.270      0.093  1.165  0.477      0.042  0.435
+``rx_clk2``   643     1.923      0.092  1.775  0.733      0.051  0.665
+``rx_clk3``   643     1.952      0.121  1.813  0.736      0.050  0.675
+``pclk``      82      0.704      0.016  0.662  0.285      0.008  0.267
 ============  ======  =========  =====  =====  =========  =====  =====
 
-The flow's own extraction reads the upper levels of the trees light. On the
-sign-off's extraction of the same layout, which the clock report reads from
-release 1.4 on, ``core_clk`` takes 3.494 ns with 0.527 ns of skew at ss and
-1.320 ns with 0.177 ns at ff, and the latest lane tree (``rx_clk2``) 2.372
-ns at ss (a trial on run 23's copy of the layout). The mean arrivals above
-are sign-off's already.
+All of these figures are on the sign-off's extraction of the layout, which
+the clock report reads from release 1.4 on.
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.147 ns of the 3.109 ns
-mean, so at most 3.256 ns after the pin, which is 0.24 to 0.54 ns before a
-transmit block register at the full 3.5 ns. Fed from balanced points, that
-offset adds setup margin and takes hold margin on our port outputs, and does
+shorter. At ss our 844 port registers clock within 0.095 ns of the 2.824 ns
+mean (run 26), so at most 2.919 ns after the pin, which is 0.58 to 0.77 ns
+before a transmit block register at the full 3.5 ns. Fed from balanced
+points, that offset adds setup margin and takes hold margin on our port outputs, and does
 the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
 so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (3.109 ns at ss,
-1.190 ns at ff, run 20), or time the port paths at the top with both arrivals. The same
+the transmit blocks' arrival at their port registers and ours (2.824 ns at ss,
+1.096 ns at ff, run 26), or time the port paths at the top with both arrivals. The same
 holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
@@ -263,15 +262,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 20):
+resets high during shift. There are nine chains (run 26):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,030      south
-1      ``core_clk``  3,032      south
-2      ``core_clk``  3,033      south
-3      ``core_clk``  3,039      south
+0      ``core_clk``  3,036      south
+1      ``core_clk``  3,033      south
+2      ``core_clk``  3,035      south
+3      ``core_clk``  3,030      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -280,10 +279,10 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,788 registers, the spare flops apart (120 in run 20, 340 from
-release 1.4). The chains follow each clock's tree, leaf by leaf, so the
+one of the 14,788 registers, the spare flops apart (340 in run 26, 120 in
+release 1.3). The chains follow each clock's tree, leaf by leaf, so the
 order of the registers along a chain changes with every new layout. Filling
-the longest chain takes 3,039 shifts, or 151.95 us at 20 MHz. ``scan_in``
+the longest chain takes 3,036 shifts, or 151.80 us at 20 MHz. ``scan_in``
 and ``scan_out`` each get 20 ns of the 50 ns cycle outside the block,
 counted from the mean arrival of the chain's clock. The functional budgets
 keep the values above.
@@ -298,9 +297,12 @@ register has two groups within 100 um in a straight line from its centre,
 a group's distance being that of its farthest cell. That is 140 um of
 routed wire, the most that a drive-1 register output takes on at ss before
 its slew passes 0.75 ns (*Terceira-MSTB floorplan*, *Spare cells*). On the
-placement of release 1.4 on placer seed 2 the second-nearest group lies at
-most 97.1 um from a register, and a register has a median of four groups
-within reach. Each group holds ten cells, one of each kind:
+layout of run 26, placed on placer seed 1, the second-nearest group lies
+within 100 um of every register but one: ``u_registers.entries_q[11]`` has
+its second-nearest group 100.1 um away (run 25: ``u_read_side.restart_q[1]``
+at 102.6 um). A
+register has a median of four groups within reach. Each group holds ten
+cells, one of each kind:
 
 ==========  =============================  =========  ===================  =======================
 kind        cell                           per group  inputs tied to       output
@@ -317,20 +319,20 @@ kind        cell                           per group  inputs tied to       outpu
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
-On that placement the groups stand as follows, with the registers of each
+On run 25's layout, whose placement run 26 keeps, the groups stand as follows, with the registers of each
 region (a corridor is the space between two SRAM columns, the second one
 between the banks):
 
 =======================  ======  =========
 region                   groups  registers
 =======================  ======  =========
-west strip               63      3,530
-east strip               84      4,164
-south row                67      2,914
-north row                71      3,772
-corridor 1, x = 615 um   17      136
-corridor 2, x = 1144 um  22      136
-corridor 3, x = 1697 um  16      136
+west strip               64      3,574
+east strip               87      4,349
+south row                63      2,839
+north row                72      3,617
+corridor 1, x = 621 um   16      136
+corridor 2, x = 1154 um  22      136
+corridor 3, x = 1687 um  16      137
 =======================  ======  =========
 
 The cells of group NNN are named ``spare_gNNN_<kind>_<i>`` and
@@ -382,14 +384,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 20)  worst place                   left for the hub
+rail  our drop (run 26)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.01% (36.3 mV)    ``u_sram_b0_c1`` (851, 1322)  0.99% (17.7 mV)
-VSS   2.04% (36.7 mV)    ``u_sram_b1_c2`` (1469, 522)  0.96% (17.3 mV)
+VDD   2.02% (36.4 mV)    ``u_sram_b0_c1`` (853, 1322)  0.98% (17.6 mV)
+VSS   2.03% (36.6 mV)    ``u_sram_b1_c2`` (1455, 522)  0.97% (17.4 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-169.1 mW or about 94 mA on each rail (run 20; 169.8 mW in release 1.2). That total counts the SRAMs more heavily than the specification does.
+170.0 mW or about 94 mA on each rail (run 26; 169.1 mW in release 1.3). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -399,21 +401,22 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 20, tt):
+The two ways of counting give these totals at the workload (run 26, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   68.5 mW      64.0 mW           132.5 mW
-the IR analysis                68.5 mW      100.6 mW          169.1 mW
+the specification, 8 mW each   69.41 mW     64.00 mW          133.41 mW
+the IR analysis                69.41 mW     100.62 mW         170.03 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 132.5 mW. The 169.1 mW of the IR analysis
+The hub's power budget should take 133.4 mW. The 170.0 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
-In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, and in
-release 1.2 (run 16) 133.2 and 169.8 mW. The clock trees took 25.0 mW in
-1.1, 19.7 mW in 1.2 and 19.4 mW in 1.3.
+In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, in
+release 1.2 (run 16) 133.2 and 169.8 mW, and in release 1.3 (run 20) 132.5
+and 169.1 mW. The clock trees took 25.0 mW in 1.1, 19.7 mW in 1.2, 19.4 mW
+in 1.3 and 20.3 mW in 1.4 (run 26).
 
 Limits of the function
 ======================
@@ -619,7 +622,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 20) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 26) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -646,7 +649,8 @@ tracks (5,395 after the repairs, run 16). The first build of 1.3 exceeded
 it by 4,314 (4,558 after the repairs, run 19), two thirds of it horizontal
 in the south row under the bank 0 SRAMs, and release 1.3 by 3,062 (3,654
 after the repairs, run 20), 867 of it in the south row and 1,798 vertical
-in the east strip (*Terceira-MSTB floorplan*, *The south row*).
+in the east strip (*Terceira-MSTB floorplan*, *The south row*), and
+release 1.4 by 1,077 (3,844 after the repairs, run 26).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed

@@ -12,6 +12,63 @@ report lines behind it.
 The RTL was frozen at commit ``0ec143e``. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded with it.
 
+Release 1.4
+===========
+
+Release 1.4 is commit ``472f3f0``, a new full build on the footprint of
+releases 1.0 to 1.3.1. Its RTL, model and bench are 1.3's with release
+1.3.1's change folded in, so that a write to a read-only register address
+answers with ``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). The
+layout changes in four ways:
+
+- ``core_clk`` is carried by a trunk of our own, four levels of
+  ``clkinv_16`` from the pin through the middle of the array to 19 taps
+  round the ring, and the tree builder builds only below the taps and the
+  gates (*Terceira-MSTB floorplan*, *Clock trees*). On placer seeds 1 to 4
+  the tree's insertion at ss moves by 0.20 ns (run 24), where release 1.3's
+  flow moved by 1.3 ns and met its limit on one seed of four.
+- The bank corridor fills 76% of its tracks and the west strip takes 39%
+  of the side width, both from a count of what runs along them (*The east
+  strip*), which took the overflow after the tree from run 23's 3,062
+  tracks to 866 to 1,102 on four seeds (run 24).
+- 340 spare groups of ten cells stand so that every register has two
+  within 100 um (*Spare cells*), after 1.3.1 found the 150 um rule of 1.3
+  too loose.
+- The flow's final timing and the Gray and clock reports read the sign-off
+  command's extraction, since the router's own read func setup 155 ps low
+  (*Routing*, *Correlation with sign-off*).
+
+Run 26 took a clean clone of ``472f3f0`` with an empty build folder and
+``NUM_CORES=8``. ``make signoff SIGNOFF_ARGS=--record`` took 58 minutes 12 seconds
+and ``make handoff`` 1 minute 48 seconds::
+
+    SIGNOFF PASS mstb: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL check-floorplan: 213 passed, 2 failed (the spare reach)
+    handoff: 16 files and mstb_manifest.txt in build/flow/handoff, SIGNOFF PASS of mstb
+
+It is released with two misses of our own. One register lies 100.1 um
+from its second spare group after routing, against the plan's 100 um. The
+overflow after the tree is 1,077 tracks against the aim of 971, where the
+same flow without the SRAM input buffers gave 866 on seed 1 (runs 24 and
+25); that row was listed again after the run. The first release candidate (run 25) also failed the
+sign-off's antenna rule at one SRAM address pin and left ``core_rst_n``
+unbuffered; both were fixed before run 26.
+
+==========================================  ==================  ==================
+figure                                      1.3.1 (run 23)      1.4 (run 26)
+==========================================  ==================  ==================
+setup, func, at ss                          +2.726 ns           +2.778 ns
+hold, func and shift, at ff                 +0.105 ns           +0.094 ns
+``core_clk`` insertion / skew at ss         3.494 / 0.527 ns    3.112 / 0.335 ns
+                                            (sign-off's
+                                            extraction)
+power at the workload, of it clocks         169.14 / 19.44 mW   170.03 / 20.28 mW
+overflow after the tree                     3,062               1,077
+spare groups, worst second group            60, none planned    340, 100.1 um
+==========================================  ==================  ==================
+
+The release run record (run 26) gives the full table.
+
 Release 1.3.1
 =============
 
