@@ -106,6 +106,13 @@ utilization, floorplan / end             46.0% / 57.6%              45.3% / 60.5
 DRC, LVS, antennas                       clean                      clean
 =======================================  =========================  =========================
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``10b464c`` (this record and the release's
+documents on top of ``472f3f0``) with an empty ``HOME`` passed 9 of 9 steps
+in 347 s.
+
 Not run or unchecked
 ====================
 
