@@ -343,12 +343,51 @@ proc balance_taps {report_path} {
         [expr {$round - 1}] $cells $earliest $latest [expr {$latest - $earliest}]]
     close $report
     puts [format "cts: trunk taps balanced with %d delay cells, registers %.3f to %.3f ns" $cells $earliest $latest]
+}
 
-    # The routed tree reads later and wider than this estimate, so the
-    # estimate is held to the limits less that growth.
-    if {$latest > $::trunk_insertion_limit || $latest - $earliest > $::trunk_skew_limit} {
-        fail [format "core_clk estimated at %.3f ns insertion and %.3f ns skew, limits %.2f and %.2f" \
-            $latest [expr {$latest - $earliest}] $::trunk_insertion_limit $::trunk_skew_limit]
+proc latest_register {} {
+    return [tcl::mathfunc::max {*}[lmap {name early late} [tap_arrivals] {set late}]]
+}
+
+# Root delay
+# The balanced taps end before the band, so one delay cell between the
+# clock pin and the trunk's first inverter delays every sink alike. The
+# routed tree reads later than this estimate, so the estimate aims below
+# the band by that growth.
+proc place_root_delay {report_path} {
+    lassign $::core_insertion_band low high
+    set aim [expr {($low + $high) / 2.0 - $::trunk_routing_growth}]
+    set report [open $report_path w]
+    puts $report "root delay: latest register at $::slow_corner, estimated (ns); aim [format %.3f $aim]"
+    set latest [latest_register]
+    puts $report [format "without root delay %.3f" $latest]
+    if {$latest < $aim} {
+        set first $::trunk_inst(pin)
+        set box [$first getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+        unset_dont_touch [get_cells [$first getName]]
+        set cell [insert_buffer -buffer_cell [lindex $::root_delay_cells 0] \
+            -load_pins [get_pins [$first getName]/A] -location $location \
+            -buffer_name clock_root_delay -net_name clknet_trunk_root]
+        set_dont_touch [get_cells [$first getName]]
+        set_dont_touch $cell
+        set root [sta::sta_to_db_inst $cell]
+        assign_ndr -ndr clock_trunk -net [[[$root findITerm X] getNet] getName]
+        lassign [trim_root_delay $root $first $aim latest_register] master first_master latest
+        pad_npc_cells
+        detailed_placement
+        use_rc_rules max
+        set latest [latest_register]
+        puts $report [format "root delay %s, first inverter %s, latest register %.3f after placement" \
+            $master $first_master $latest]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap {name early late} [tap_arrivals] {set early}]]
+    close $report
+    puts [format "cts: core_clk estimated at %.3f ns insertion and %.3f ns skew, aim %.3f" \
+        $latest [expr {$latest - $earliest}] $aim]
+    if {abs($latest - $aim) > $::trunk_aim_tolerance || $latest - $earliest > $::trunk_skew_limit} {
+        fail [format "core_clk estimated at %.3f ns insertion and %.3f ns skew, aim %.2f +- %.2f, skew limit %.2f" \
+            $latest [expr {$latest - $earliest}] $aim $::trunk_aim_tolerance $::trunk_skew_limit]
     }
 }
 set trunk_delay_count 0

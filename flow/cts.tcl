@@ -240,6 +240,7 @@ set_propagated_clock [all_clocks]
 detailed_placement
 use_rc_rules max
 balance_taps [file join $reports cts_trunk.txt]
+place_root_delay [file join $reports cts_root.txt]
 report_taps [file join $reports cts_taps.txt]
 
 source [file join [file dirname [info script]] scan_order.tcl]

@@ -57,6 +57,31 @@ proc report_round {label} {
     return [expr {$violations > 0 || $hold < $::eco_hold_margin || $setup < $::eco_setup_margin}]
 }
 
+# core_clk arrival at a register or SRAM clock pin, on its clock edge
+proc clock_pin_arrival {pin} {
+    set edge [expr {[string match */CLK_N [get_full_name $pin]] ? "fall" : "rise"}]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $pin] 0] $edge max]
+    return [expr {$path eq "NULL" || $path eq "" ? 0.0 : 1e9 * [$path arrival]}]
+}
+
+proc latest_core_pin {} {
+    set latest 0.0
+    set latest_pin ""
+    foreach pin [all_registers -clock $::trunk_clock -clock_pins] {
+        set arrival [clock_pin_arrival $pin]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    return [list $latest_pin $latest]
+}
+
+# The root delay moves every sink alike, so the latest pin stays the latest.
+proc latest_at_pin {} {
+    return [clock_pin_arrival $::latest_pin]
+}
+
 # One round: repairs, the new and resized cells legalized around the
 # others, and every net on a changed cell routed again
 proc repair_and_route {label} {
@@ -70,6 +95,19 @@ proc repair_and_route {label} {
     # that they add.
     global_route -start_incremental
     pad_npc_cells
+
+    # root delay trimmed to the middle of the insertion band first, so
+    # that the repairs time the clock as it will stand
+    if {$::root_trim} {
+        set ::root_trim 0
+        set first [$block findInst clock_trunk_pin]
+        lassign [trim_root_delay $::root_cell $first $::root_aim latest_at_pin] master first_master latest
+        puts [format "$label: root delay %s, first inverter %s, latest register %.3f ns" $master $first_master $latest]
+        set report [open [file join $::reports $::name.txt] a]
+        puts $report [format "root delay trimmed to %s, first inverter %s, latest register %.3f ns" \
+            $master $first_master $latest]
+        close $report
+    }
     lift_test_ports
     repair_design -slew_margin 10 -cap_margin 5
     hold_test_ports
@@ -134,6 +172,25 @@ puts $report "timing on the sign-off parasitics of $from, slack in ns"
 puts $report [format "%-16s %10s %10s %10s %10s %10s" stage "func setup" "func hold" "shift setup" "shift hold" violations]
 close $report
 set open [report_round ${name}_before]
+
+# core_clk insertion against the middle of its band
+lassign $core_insertion_band low high
+set root_aim [expr {($low + $high) / 2.0}]
+lassign [latest_core_pin] latest_pin latest
+set root_cell NULL
+foreach inst [$block getInsts] {
+    if {[string match clock_root_delay* [$inst getName]]} {
+        set root_cell $inst
+    }
+}
+set root_trim [expr {$root_cell ne "NULL" && abs($latest - $root_aim) > $root_trim_tolerance}]
+set report [open [file join $reports $name.txt] a]
+puts $report [format "core_clk latest register %.3f ns at %s, band %.2f to %.2f, root delay %s" $latest \
+    [get_full_name $latest_pin] $low $high [expr {$root_cell eq "NULL" ? "none" : [[$root_cell getMaster] getName]}]]
+close $report
+if {$root_trim} {
+    set open 1
+}
 report_checks -path_delay min -corner $fast_corner -group_path_count 5 -digits 3 \
     > [file join $reports ${name}_before_paths.txt]
 report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \

@@ -225,11 +225,32 @@ set trunk_delay_cells {
     1.26 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 set trunk_balance_step 0.10
-# The latest register and the skew on the flow's estimate after the tree,
-# at most: the limits of 3.5 and 0.6 ns less what routing added on run
-# 23's layout (0.26 and 0.16 ns)
-set trunk_insertion_limit 3.24
+# core_clk insertion at ss, the latest register on the sign-off
+# extraction (Terceira-MSTB floorplan, Clock trees), in ns
+set core_insertion_band {3.40 3.50}
+# The tree stage aims its estimate at the middle of the band less what
+# routing added to the trunk's estimate on runs 25 and 26 (0.13 and 0.14
+# ns), and fails 0.1 ns or more off that aim, or above 0.44 ns of skew
+# (the 0.6 ns limit less run 23's growth of 0.16 ns).
+set trunk_routing_growth 0.14
+set trunk_aim_tolerance 0.10
 set trunk_skew_limit 0.44
+# The routed repairs trim the root delay when the latest register lies
+# further than this from the middle of the band.
+set root_trim_tolerance 0.025
+# Root delay cells: the one between the clock pin and the trunk is timed
+# in place as each of these, with the trunk's first inverter as each of
+# the sizes below, and the pair nearest the aim is kept. The first
+# inverter's size fills the gaps of up to 0.12 ns between the cells.
+set trunk_first_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+set root_delay_cells {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
 set trunk_balance_rounds 8
 # A clkinv_8 tap adds about 0.09 ns, a clkinv_4 about 0.33, too coarse a
 # step between the delay cells.
@@ -420,6 +441,40 @@ proc hold_test_ports {} {
         set_case_analysis $value [get_ports {scan_en test_mode}]
     }
     set_mode func
+}
+
+# Root delay
+# Times the root delay cell as each master of the list, with the trunk's
+# first inverter as each of its sizes, and keeps the pair whose latest
+# register, as the measure command gives it, comes nearest to the aim.
+# Returns the two masters kept and the latest arrival.
+proc trim_root_delay {root first aim measure} {
+    foreach cell [list $root $first] {
+        $cell setDoNotTouch 0
+    }
+    set best ""
+    set best_error inf
+    foreach first_master $::trunk_first_cells {
+        $first swapMaster [[ord::get_db] findMaster $first_master]
+        foreach master $::root_delay_cells {
+            $root swapMaster [[ord::get_db] findMaster $master]
+            set latest [{*}$measure]
+            puts [format "root delay %-34s first %-28s latest register %.3f ns" $master $first_master $latest]
+            if {abs($latest - $aim) < $best_error} {
+                set best_error [expr {abs($latest - $aim)}]
+                set best [list $master $first_master $latest]
+            }
+        }
+    }
+    $root swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $first swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+
+    # both may move where their new size needs room
+    foreach cell [list $root $first] {
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+    }
+    return $best
 }
 
 # Repairs can move a load of an input port ahead of its port buffer (the

@@ -11,6 +11,12 @@ array set limits {
     rx_clk2 {0.5 3.0}
     rx_clk3 {0.5 3.0}
 }
+# core_clk insertion band at ss, matching the transmit blocks
+# (Terceira-MSTB floorplan, Clock trees)
+array set bands {
+    core_clk {3.40 3.50}
+}
+set band_corner ss_100C_1v60
 set local_limit 0.1
 set sram_clock_pins 16
 
@@ -53,7 +59,15 @@ foreach clock [lsort $clocks] {
     }
     set insertion [tcl::mathfunc::max {*}$arrivals]
     set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
-    if {[info exists limits($clock)]} {
+    if {[info exists bands($clock)] && $CORNER eq $band_corner} {
+        lassign $limits($clock) skew_limit
+        lassign $bands($clock) low high
+        puts $table [format "%-10s %6d %6d %9.3f %4.2f-%4.2f %9.3f %6.1f" $clock [llength $arrivals] $macros \
+            $insertion $low $high $skew $skew_limit]
+        verdict [expr {$skew <= $skew_limit && $insertion >= $low && $insertion <= $high}] clock \
+            [format "%s %s: %d sinks, insertion %.3f ns (band %.2f to %.2f), skew %.3f ns (limit %.1f)" \
+                $CORNER $clock [llength $arrivals] $insertion $low $high $skew $skew_limit]
+    } elseif {[info exists limits($clock)]} {
         lassign $limits($clock) skew_limit insertion_limit
         puts $table [format "%-10s %6d %6d %9.3f %6.1f %9.3f %6.1f" $clock [llength $arrivals] $macros \
             $insertion $insertion_limit $skew $skew_limit]
