@@ -768,9 +768,6 @@ spare-reach:
 	openroad -no_init -no_splash -exit scripts/spare_reach.tcl | sed -n '/^kind/,$$p' | tee $(REPORTS_DIR)/spare_reach.txt
 .PHONY: spare-reach
 
-# metal-only changes
-include eco/eco.mk
-
 # Clock structure on placer seeds: each seed through the first global route
 # after the tree, in a folder of its own, and a table of the tree, route and
 # timing figures (Terceira-MSTB floorplan, Clock trees).
