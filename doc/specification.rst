@@ -94,17 +94,21 @@ marked broken (see `Broken streams`_).
 Scrambling
 ----------
 
-Each lane has its own scrambler. Its state S is 16 bits. At an SR symbol S is
-set to 0xFFFF and the symbol passes unchanged. For every other symbol a key byte
-is made by stepping the LFSR eight times, bit 0 first::
+Each lane has its own scrambler, the LFSR of DisplayPort and PCI Express 1.x
+with G(X) = X^16 + X^5 + X^4 + X^3 + 1 in its Galois form. Its state S is 16
+bits. At an SR symbol S is set to 0xFFFF and the symbol passes unchanged. For
+every other symbol a key byte is made by stepping the LFSR eight times, bit 0
+first. The bit that leaves S[15] is the key bit, and it enters S[0] and is
+XORed into S[3], S[4] and S[5]::
 
     key[j] = S[15]
-    S      = {S[14:0], S[15] ^ S[4] ^ S[3] ^ S[2]}
+    S      = {S[14:0], S[15]} ^ {10'b0, S[15], S[15], S[15], 3'b0}
 
 A data symbol is sent as ``data ^ key`` and a K symbol is sent unchanged, but
-still uses up its key. The block descrambles upstream data and sends
-unscrambled symbols at the ports, since the transmit blocks scramble their own
-links.
+still uses up its key. On zero data the 16 symbols that follow an SR on a lane
+are therefore sent as FF 17 C0 14 B2 E7 02 82 72 6E 28 A6 BE 6D BF 8D. The
+block descrambles upstream data and sends unscrambled symbols at the ports,
+since the transmit blocks scramble their own links.
 
 Clocks, resets and modes
 ========================
