@@ -532,8 +532,11 @@ The chunk length in bytes is ``ceil(SLICE_WIDTH * BPP / 128)``, with ``BPP`` in
 sixteenths of a bit per pixel. A length under 16 is taken as 16. Each stream's
 tracker counts the data bytes that its port sends after each LS. When the count
 reaches the chunk length, that byte's ``port<p>_chunk_end`` bit is high and the
-count starts again from 0. An LS sent at the port clears the count. Only data
-bytes count.
+count starts again from 0. Only data bytes count. An LS sent at the port
+clears the count, and so does each of two LS of a stream in one port word.
+For example, with a chunk of 16 bytes and lines of an LS and two data slots, a
+port word of LS, data, data and LS carries no chunk end, because no line
+reaches 16 bytes.
 
 Line length
 -----------
