@@ -595,6 +595,13 @@ every slot until an LS control slot arrives. At that LS it restarts: its region
 starts empty at its base, the pacer's accumulator and the chunk tracker clear,
 the LS becomes the first control FIFO entry, and ``RESTART`` counts it.
 
+A restart is counted even when a later slot of the same group, or a loss of
+alignment in that cycle, breaks the stream again. For example, a running
+stream whose group holds data, a malformed slot, an LS and a malformed slot
+adds 2 to ``MALFORMED``, 1 to ``BROKEN`` and 1 to ``RESTART``, and is broken
+after the group. A broken stream whose group holds a malformed slot, an LS, a
+malformed slot and data adds 1 to both ``BROKEN`` and ``RESTART``.
+
 Throughput
 ==========
 
