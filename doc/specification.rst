@@ -94,17 +94,21 @@ marked broken (see `Broken streams`_).
 Scrambling
 ----------
 
-Each lane has its own scrambler. Its state S is 16 bits. At an SR symbol S is
-set to 0xFFFF and the symbol passes unchanged. For every other symbol a key byte
-is made by stepping the LFSR eight times, bit 0 first::
+Each lane has its own scrambler, the LFSR of DisplayPort and PCI Express 1.x
+with G(X) = X^16 + X^5 + X^4 + X^3 + 1 in its Galois form. Its state S is 16
+bits. At an SR symbol S is set to 0xFFFF and the symbol passes unchanged. For
+every other symbol a key byte is made by stepping the LFSR eight times, bit 0
+first. The bit that leaves S[15] is the key bit, and it enters S[0] and is
+XORed into S[3], S[4] and S[5]::
 
     key[j] = S[15]
-    S      = {S[14:0], S[15] ^ S[4] ^ S[3] ^ S[2]}
+    S      = {S[14:0], S[15]} ^ {10'b0, S[15], S[15], S[15], 3'b0}
 
 A data symbol is sent as ``data ^ key`` and a K symbol is sent unchanged, but
-still uses up its key. The block descrambles upstream data and sends
-unscrambled symbols at the ports, since the transmit blocks scramble their own
-links.
+still uses up its key. On zero data the 16 symbols that follow an SR on a lane
+are therefore sent as FF 17 C0 14 B2 E7 02 82 72 6E 28 A6 BE 6D BF 8D. The
+block descrambles upstream data and sends unscrambled symbols at the ports,
+since the transmit blocks scramble their own links.
 
 Clocks, resets and modes
 ========================
@@ -528,8 +532,11 @@ The chunk length in bytes is ``ceil(SLICE_WIDTH * BPP / 128)``, with ``BPP`` in
 sixteenths of a bit per pixel. A length under 16 is taken as 16. Each stream's
 tracker counts the data bytes that its port sends after each LS. When the count
 reaches the chunk length, that byte's ``port<p>_chunk_end`` bit is high and the
-count starts again from 0. An LS sent at the port clears the count. Only data
-bytes count.
+count starts again from 0. Only data bytes count. An LS sent at the port
+clears the count, and so does each of two LS of a stream in one port word.
+For example, with a chunk of 16 bytes and lines of an LS and two data slots, a
+port word of LS, data, data and LS carries no chunk end, because no line
+reaches 16 bytes.
 
 Line length
 -----------
@@ -587,6 +594,13 @@ FIFO and its read-ahead buffer, and its slots carry STUFF. Upstream it ignores
 every slot until an LS control slot arrives. At that LS it restarts: its region
 starts empty at its base, the pacer's accumulator and the chunk tracker clear,
 the LS becomes the first control FIFO entry, and ``RESTART`` counts it.
+
+A restart is counted even when a later slot of the same group, or a loss of
+alignment in that cycle, breaks the stream again. For example, a running
+stream whose group holds data, a malformed slot, an LS and a malformed slot
+adds 2 to ``MALFORMED``, 1 to ``BROKEN`` and 1 to ``RESTART``, and is broken
+after the group. A broken stream whose group holds a malformed slot, an LS, a
+malformed slot and data adds 1 to both ``BROKEN`` and ``RESTART``.
 
 Throughput
 ==========
