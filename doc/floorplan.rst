@@ -794,9 +794,41 @@ extraction, 0.26 ns more, and its skew grew by 0.16 ns (0.363 to 0.527 ns).
 The trunk grows less, since most of its delay is in its cells: on seed 1
 before the east strip's change, 2.949 ns after the tree became 3.082 ns
 routed on the sign-off's extraction, and the skew 0.342 ns became 0.348 ns
-(a trial of release 1.4). The tree stage fails above 3.24 ns of insertion
-or 0.44 ns of skew on its estimate, which leaves the limits run 23's
-growth.
+(a trial of release 1.4), and on run 26 2.969 ns became 3.112 ns.
+
+Insertion band
+--------------
+
+The specification gives ``core_clk`` an insertion of 3.5 ns to match the
+transmit blocks, so that the hub can feed our pin and theirs from balanced
+points of its tree and the port registers on both sides clock on about the
+same edge. We build the tree to a band of 3.40 to 3.50 ns for the latest
+register at ss, on the sign-off extraction. The upper edge is the target.
+The lower edge comes from the port budgets. They count from our mean
+arrival, and all that the hub keeps at hold for a difference between the
+two sides' trees is the 50 ps hold uncertainty. Delays at ff are 0.39 of
+those at ss (1.229 against 3.112 ns on run 26), so 0.1 ns short at ss
+costs the transmit blocks 0.04 ns of hold at ff, within those 50 ps. At
+setup it is well inside the 0.364 ns margin.
+
+The balanced taps end at about 2.97 ns on the tree stage's estimate, short
+of the band, so a root delay cell stands between the clock pin and the
+trunk's first inverter. It delays every sink alike and leaves the skew as
+it was. The script picks it by timing. It times the latest register with
+the cell as each of 13 clock and delay buffers (``clkbuf_16`` to
+``clkdlybuf4s50_1``) and the trunk's first inverter as ``clkinv_16`` and
+as ``clkinv_8``, and keeps the pair nearest its aim. Near the band the 26
+pairs lie at most 0.10 ns apart, so the nearest comes within 0.05 ns of
+the aim. At the tree stage the aim is the middle of the band less the
+growth that routing adds to the trunk's estimate, 3.45 - 0.14 = 3.31 ns,
+and the stage fails if its estimate is 0.1 ns or more off the aim or the
+skew exceeds 0.44 ns (the 0.6 ns limit less run 23's growth). The first
+routed repair round times the layout on the sign-off extraction and, where
+the latest register lies more than 25 ps from 3.45 ns, trims the pair to
+3.45 ns before its repairs, so that they time the clock as it will stand.
+The clock report fails the routed layout outside the band. The script
+writes the pairs to ``reports/cts_root.txt`` and the log, and each routed
+round its figure to ``reports/repair.txt`` and ``reports/eco.txt``.
 
 Balance
 -------

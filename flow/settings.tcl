@@ -229,9 +229,9 @@ set trunk_balance_step 0.10
 # extraction (Terceira-MSTB floorplan, Clock trees), in ns
 set core_insertion_band {3.40 3.50}
 # The tree stage aims its estimate at the middle of the band less what
-# routing added to the trunk's estimate on runs 25 and 26 (0.13 and 0.14
-# ns), and fails 0.1 ns or more off that aim, or above 0.44 ns of skew
-# (the 0.6 ns limit less run 23's growth of 0.16 ns).
+# routing added to the trunk's estimate (0.13 ns on a trial of release 1.4,
+# 0.14 ns on run 26), and fails 0.1 ns or more off that aim, or above 0.44
+# ns of skew (the 0.6 ns limit less run 23's growth of 0.16 ns).
 set trunk_routing_growth 0.14
 set trunk_aim_tolerance 0.10
 set trunk_skew_limit 0.44
