@@ -433,6 +433,8 @@ lane skew                    at most 8 symbols                       *Depth*
 lane clocks                  one transmitter's, with one frequency   *Clocks, resets and modes*
                              and down-spread, in any phase
 stream parameter changes     only while the stream is disabled       *Registers and counters*
+SR headers                   at most one MTP header in two carries   *Alignment and deskew*
+                             SR
 ===========================  ======================================  ============================
 
 The *Line length* section tables the narrowest picture width for each number

@@ -307,7 +307,7 @@ While hunting, the core reads and drops each lane's words on its own until it
 finds SR in that lane, at any of the four symbol positions. It then stops
 reading that lane and keeps the word that holds SR. When all four lanes have
 found SR within 8 core cycles of the first, the block is aligned. Otherwise it
-hunts again.
+hunts again. Hunting needs SR in at most one MTP header of two.
 
 Aligned, the core reads all four lanes in the same cycle whenever none of them
 is empty, and rotates each lane by its SR position, so that every lane's SR
