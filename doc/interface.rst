@@ -182,6 +182,11 @@ two streams complete words for one bank          the stream with more words wait
 both ports read one bank                         never in one cycle: the banks swap ports
                                                  every cycle
 a stream named in both port tables               only the port in ``STREAM_CTRL.port`` sends it
+``core_rst_n`` asserts during an APB transfer    the transfer completes, with its own answer if
+                                                 the registers formed it before the reset
+                                                 asserted, else with ``apb_slverr``, read data 0
+                                                 and no write. It never returns data from a
+                                                 register that the reset was clearing.
 access in the first cycle after ``core_rst_n``   the transfer completes normally if the core's
 releases                                         synchronized reset has released by the time the
                                                  request arrives, else with ``apb_slverr``

@@ -194,8 +194,15 @@ the state from before a reset for a few cycles after it ends:
   releases, so an acknowledge from before the reset cannot end a new transfer.
   An access in the first cycle after release waits in its access phase.
 
-The bridge's core half follows the core's reset state through a synchronizer
-too, since it keeps running while the core is in reset.
+The bridge's core half keeps running while the core is in reset, so it
+follows the core's reset state through a synchronizer too. The flops that it
+reads in the registers (the response flag, read data, error and the DSC
+multiplier's busy flag) never clear between edges. An answer can still have
+been formed at an edge where the registers behind it were clearing, so the
+core half holds every answer for two ``core_clk`` cycles before it toggles the
+acknowledge. A core reset that asserted before the edge that formed the answer
+has reached the synchronizer's output by then, and the transfer ends with
+``apb_slverr`` and read data 0 instead.
 
 A lane reset of any length reaches the core, because the lane's running flag
 stays low until two lane clock edges after the reset ends, which is longer
