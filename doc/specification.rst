@@ -128,7 +128,8 @@ The ``shift`` mode is scan shift with every clock at 20 MHz, ``test_mode`` = 1 a
 straight through and every clock gate is open. The core's clock gates are also
 open while the core is in reset, so that every register behind them sees a
 clock edge during reset, as the register resets do in a simulation that
-starts inside reset.
+starts inside reset. The gate of each port's output register is the
+exception: it opens for scan and for the port handshake only (see `Resets`_).
 
 With ``test_mode`` = 1 and ``scan_en`` = 0, as in a scan capture, the block
 works as in ``func``, except that every reset synchronizer still passes its
@@ -170,9 +171,14 @@ reset alone       what happens
                   those flops while they clear. Port ``valid`` clears at the
                   first ``core_clk`` edge in reset. The port data registers and
                   the OSD stages have no reset and keep clocking, so nothing
-                  that a neighbour samples changes between clock edges. The APB
-                  bridge keeps answering, with ``apb_slverr``, while the core is
-                  in reset.
+                  that a neighbour samples changes between clock edges. The
+                  assembly valid and skid flags that the output register loads
+                  from also clear on an edge, and its clock gate does not open
+                  for the reset. A word that still shows ``valid`` high after
+                  the edge where the reset asserts is therefore a whole word,
+                  and with ``ready`` low it is the held one. The APB bridge
+                  keeps answering, with ``apb_slverr``, while the core is in
+                  reset.
 ``presetn``       The APB bridge resets at once. The core half of the APB
                   handshake sees ``presetn`` through a two-stage synchronizer,
                   one stage shorter than its request synchronizer, so it stops
