@@ -132,7 +132,8 @@ The ``shift`` mode is scan shift with every clock at 20 MHz, ``test_mode`` = 1 a
 straight through and every clock gate is open. The core's clock gates are also
 open while the core is in reset, so that every register behind them sees a
 clock edge during reset, as the register resets do in a simulation that
-starts inside reset.
+starts inside reset. The gate of each port's output register is the
+exception: it opens for scan and for the port handshake only (see `Resets`_).
 
 With ``test_mode`` = 1 and ``scan_en`` = 0, as in a scan capture, the block
 works as in ``func``, except that every reset synchronizer still passes its
@@ -174,9 +175,14 @@ reset alone       what happens
                   those flops while they clear. Port ``valid`` clears at the
                   first ``core_clk`` edge in reset. The port data registers and
                   the OSD stages have no reset and keep clocking, so nothing
-                  that a neighbour samples changes between clock edges. The APB
-                  bridge keeps answering, with ``apb_slverr``, while the core is
-                  in reset.
+                  that a neighbour samples changes between clock edges. The
+                  assembly valid and skid flags that the output register loads
+                  from also clear on an edge, and its clock gate does not open
+                  for the reset. A word that still shows ``valid`` high after
+                  the edge where the reset asserts is therefore a whole word,
+                  and with ``ready`` low it is the held one. The APB bridge
+                  keeps answering, with ``apb_slverr``, while the core is in
+                  reset.
 ``presetn``       The APB bridge resets at once. The core half of the APB
                   handshake sees ``presetn`` through a two-stage synchronizer,
                   one stage shorter than its request synchronizer, so it stops
@@ -198,8 +204,15 @@ the state from before a reset for a few cycles after it ends:
   releases, so an acknowledge from before the reset cannot end a new transfer.
   An access in the first cycle after release waits in its access phase.
 
-The bridge's core half follows the core's reset state through a synchronizer
-too, since it keeps running while the core is in reset.
+The bridge's core half keeps running while the core is in reset, so it
+follows the core's reset state through a synchronizer too. The flops that it
+reads in the registers (the response flag, read data, error and the DSC
+multiplier's busy flag) never clear between edges. An answer can still have
+been formed at an edge where the registers behind it were clearing, so the
+core half holds every answer for two ``core_clk`` cycles before it toggles the
+acknowledge. A core reset that asserted before the edge that formed the answer
+has reached the synchronizer's output by then, and the transfer ends with
+``apb_slverr`` and read data 0 instead.
 
 A lane reset of any length reaches the core, because the lane's running flag
 stays low until two lane clock edges after the reset ends, which is longer
