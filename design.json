@@ -106,7 +106,7 @@
       "+test=workload",
       "+test=skew",
       "+test=resets",
-      "+test=lane_resets",
+      "+test=lane_resets,descrambler",
       "+test=alloc",
       "+test=apb,read_only",
       "+test=flow",
