@@ -111,7 +111,7 @@
       "+test=apb,read_only",
       "+test=flow",
       "+test=banks",
-      "+test=read_path",
+      "+test=read_path,pacing_start,pacing_slow",
       "+test=control",
       "+test=short_lines",
       "+test=test_mode"
