@@ -112,7 +112,7 @@
       "+test=flow",
       "+test=banks",
       "+test=read_path,pacing_start,pacing_slow",
-      "+test=control",
+      "+test=control,chunk_starts",
       "+test=short_lines",
       "+test=test_mode"
     ]
