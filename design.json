@@ -113,7 +113,7 @@
       "+test=banks",
       "+test=read_path,pacing_start,pacing_slow",
       "+test=control,chunk_starts",
-      "+test=short_lines",
+      "+test=short_lines,restart_count",
       "+test=test_mode"
     ]
   },
