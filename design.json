@@ -106,14 +106,14 @@
       "+test=workload",
       "+test=skew",
       "+test=resets",
-      "+test=lane_resets",
+      "+test=lane_resets,descrambler",
       "+test=alloc",
       "+test=apb,read_only",
       "+test=flow",
       "+test=banks",
-      "+test=read_path",
-      "+test=control",
-      "+test=short_lines",
+      "+test=read_path,pacing_start,pacing_slow",
+      "+test=control,chunk_starts",
+      "+test=short_lines,restart_count",
       "+test=test_mode"
     ]
   },
