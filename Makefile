@@ -698,6 +698,10 @@ clock-report-bad: $(SRAM_LEF) $(SRAM_LIB)
 	$(call expect_failure,$(OWN_BUILD)/cases/clock.out,'^FAIL clock: ss_100C_1v60 core_clk' \
 	    '^FAIL clock: ff_n40C_1v95 core_clk' '^FAIL local: ss_100C_1v60 gen_lane\[2\]\.u_lane_rx\.wr_gray_q' \
 	    '^FAIL local: ff_n40C_1v95 gen_lane\[2\]\.u_lane_rx\.wr_gray_q')
+	@$(call CASE_RUN,$(BUILD)/final.odb,clock_short_bad.odb,clock_short_bad.tcl)
+	@status=0; { $(call corner_runs,scripts/clock_report.tcl,$(OWN_BUILD)/cases/clock_short,$(OWN_BUILD)/cases/clock_short_bad.odb,routed); } \
+	    > $(OWN_BUILD)/cases/clock_short.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/clock_short.out,'^FAIL clock: ss_100C_1v60 core_clk: .* \(band 3.40 to 3.50\)')
 
 scan-sim-bad: $(SRAM_LEF)
 	@mkdir -p $(OWN_BUILD)/cases
