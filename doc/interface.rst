@@ -182,6 +182,9 @@ two streams complete words for one bank          the stream with more words wait
 both ports read one bank                         never in one cycle: the banks swap ports
                                                  every cycle
 a stream named in both port tables               only the port in ``STREAM_CTRL.port`` sends it
+``STREAM_CTRL.port`` changed while a port has    the old port sends only the words that it
+``ready`` low                                    assembled before the change, and the new
+                                                 port starts the stream at its restarting LS
 access in the first cycle after ``core_rst_n``   the transfer completes normally if the core's
 releases                                         synchronized reset has released by the time the
                                                  request arrives, else with ``apb_slverr``

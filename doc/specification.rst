@@ -508,6 +508,15 @@ LS, one data slot and LE). The third control slot then waits for the
 stream's next slot, and the stream's slots from it to the end of the cycle
 carry STUFF under rule 4, so no data byte overtakes a control slot.
 
+A stream's slots are looked up and decided for the port in
+``STREAM_CTRL.port`` alone. When the field changes, the old port clears the
+stream's slots from its look-up and decision registers at once, whether its
+``ready`` is high or low, and those slots carry STUFF. From then
+on the stream's decisions follow the new port, so the LS that restarts it is
+the first control slot that the new port sends. For example, with both ports
+stalled, a stream moved from port 1 to port 0 and restarted during the stall
+starts on port 0 with its LS, in whichever order the two ports resume.
+
 Payload pacer
 -------------
 
@@ -573,6 +582,12 @@ the core is out of reset. A word transfers on a cycle with ``valid`` and
 ``ready`` high. With ``ready`` low the word holds and the MTP pauses. An enabled
 port starts with the first word of an MTP, and a disabled one stops at the end
 of its current MTP. With ``ready`` held high a port sends a word every cycle.
+
+A stalled port holds up to three assembled words, in the output register, the
+skid buffer and the assembly register, and sends them in order when ``ready``
+returns. These words are not changed by a later register write. A stream
+that is moved to the other port during the stall can therefore still have
+slots of its old line in up to three words of the old port.
 
 Broken streams
 --------------
