@@ -187,6 +187,9 @@ a stream named in both port tables               only the port in ``STREAM_CTRL.
                                                  asserted, else with ``apb_slverr``, read data 0
                                                  and no write. It never returns data from a
                                                  register that the reset was clearing.
+``STREAM_CTRL.port`` changed while a port has    the old port sends only the words that it
+``ready`` low                                    assembled before the change, and the new
+                                                 port starts the stream at its restarting LS
 access in the first cycle after ``core_rst_n``   the transfer completes normally if the core's
 releases                                         synchronized reset has released by the time the
                                                  request arrives, else with ``apb_slverr``
@@ -198,8 +201,8 @@ write to an RO address in the first cycle after  answers with ``apb_slverr`` and
                                                  or not
 write to an RO address in the first cycle after  taken normally, as any access then; it
 ``presetn`` releases                             answers with ``apb_slverr`` and changes nothing
-lane symbols in the first cycle after            written; the lane realigns on the next SR
-``rx_rst<n>_n`` releases
+lane symbols at the first two ``rx_clk<n>``       not written, as in reset; the lanes realign
+edges after ``rx_rst<n>_n`` releases             on the next SR after them
 ``EB_PEAK`` read in the first cycle after        the peaks from before the reset, or larger
 ``rx_rst<n>_n`` or ``presetn`` releases
 ``EB_PEAK`` read in the first cycle after        as for any access after ``core_rst_n``; if it
