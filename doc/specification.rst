@@ -380,8 +380,10 @@ region of ``REGION_WORDS`` x 16 bytes holds at most ``ceil(REGION_WORDS * 16 /
 marks the stream broken and is counted in ``CTRL_OVERFLOW``. The full test
 sees pops up to three cycles late, since they are decided on the far side of
 the die, so the FIFO can be found full up to two entries early for lines of
-640 bytes or more. A third control slot of one stream in one group is handled as an
-overflow, since lines of 640 bytes never give one.
+640 bytes or more. A break or restart clears the count, and pops of the
+dropped entries that arrive after it are not counted. A third control slot
+of one stream in one group is handled as an overflow, since lines of 640
+bytes never give one.
 
 Stream buffer
 =============
