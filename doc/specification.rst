@@ -418,11 +418,12 @@ stream in every group), and no staging depth bounds that. A staging overflow
 is therefore handled like a region overflow. The packer decides each word
 before the staging sees it, so it bounds the staging from what it knows:
 the words staged three cycles earlier plus every word completed since, with
-no writes counted in between. A word that would take this bound above
-``STAGE_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
-broken, which then restarts at its next LS. Three cycles of writes are at
-most three words, so for lines of 640 bytes or more the bound stays at 7 or
-less and never drops a word. Another stream loses at most one bank write
+no writes counted in between. A restart drops the staging, so from then on
+the bound counts only the words completed since the restart. A word that
+would take this bound above ``STAGE_WORDS`` is dropped, counted in
+``OVERFLOW``, and marks the stream broken, which then restarts at its next
+LS. Three cycles of writes are at most three words, so for lines of 640
+bytes or more the bound stays at 7 or less and never drops a word. Another stream loses at most one bank write
 after each cycle in which it had nothing staged, so it keeps to the figures
 above. An assertion in the RTL holds the staging below overflow at every
 size.
