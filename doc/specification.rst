@@ -397,8 +397,10 @@ region of ``REGION_WORDS`` x 16 bytes holds at most ``ceil(REGION_WORDS * 16 /
 marks the stream broken and is counted in ``CTRL_OVERFLOW``. The full test
 sees pops up to three cycles late, since they are decided on the far side of
 the die, so the FIFO can be found full up to two entries early for lines of
-640 bytes or more. A third control slot of one stream in one group is handled as an
-overflow, since lines of 640 bytes never give one.
+640 bytes or more. A break or restart clears the count, and pops of the
+dropped entries that arrive after it are not counted. A third control slot
+of one stream in one group is handled as an overflow, since lines of 640
+bytes never give one.
 
 Stream buffer
 =============
@@ -433,11 +435,12 @@ stream in every group), and no staging depth bounds that. A staging overflow
 is therefore handled like a region overflow. The packer decides each word
 before the staging sees it, so it bounds the staging from what it knows:
 the words staged three cycles earlier plus every word completed since, with
-no writes counted in between. A word that would take this bound above
-``STAGE_WORDS`` is dropped, counted in ``OVERFLOW``, and marks the stream
-broken, which then restarts at its next LS. Three cycles of writes are at
-most three words, so for lines of 640 bytes or more the bound stays at 7 or
-less and never drops a word. Another stream loses at most one bank write
+no writes counted in between. A restart drops the staging, so from then on
+the bound counts only the words completed since the restart. A word that
+would take this bound above ``STAGE_WORDS`` is dropped, counted in
+``OVERFLOW``, and marks the stream broken, which then restarts at its next
+LS. Three cycles of writes are at most three words, so for lines of 640
+bytes or more the bound stays at 7 or less and never drops a word. Another stream loses at most one bank write
 after each cycle in which it had nothing staged, so it keeps to the figures
 above. An assertion in the RTL holds the staging below overflow at every
 size.
