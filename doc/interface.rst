@@ -109,7 +109,9 @@ offset  name               type  fields
 0x08    ``PACE``           RW    [9:0] ``PACE_LOW``, [25:16] ``PACE_HIGH``, words
 0x0C    ``DSC``            RW    [12:0] ``SLICE_WIDTH`` pixels, [25:16] ``BPP``
                                  in sixteenths of a bit
-0x10    ``LEVEL``          RO    [9:0] words buffered, [21:16] control entries
+0x10    ``LEVEL``          RO    [9:0] words buffered, [21:16] control FIFO entries
+                                 as the write side counts them, which sees pops up
+                                 to three cycles late
 0x14    ``OVERFLOW``       CNT   words dropped on a full region or staging
 0x18    ``UNDERFLOW``      CNT   slots stuffed inside a line with payload left
 0x1C    ``BROKEN``         CNT   times the stream was marked broken

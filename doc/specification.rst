@@ -562,6 +562,8 @@ clears the count, and so does each of two LS of a stream in one port word.
 For example, with a chunk of 16 bytes and lines of an LS and two data slots, a
 port word of LS, data, data and LS carries no chunk end, because no line
 reaches 16 bytes.
+``chunk_end`` on words of a stream that leave the port after the stream was
+disabled is free.
 
 Line length
 -----------
@@ -600,11 +602,16 @@ schedule into the read-ahead buffers and are not on this path.
 Port handshake
 --------------
 
-``port<p>_valid`` is high while the port is enabled (``CTRL.PORT<p>_ENABLE``) and
-the core is out of reset. A word transfers on a cycle with ``valid`` and
-``ready`` high. With ``ready`` low the word holds and the MTP pauses. An enabled
-port starts with the first word of an MTP, and a disabled one stops at the end
-of its current MTP. With ``ready`` held high a port sends a word every cycle.
+A port decides at the table look-up of each MTP's first group, a few cycles
+before that MTP reaches the output, and sends the MTP if it is enabled
+(``CTRL.PORT<p>_ENABLE``) then. ``port<p>_valid`` is high from the first word
+of the first MTP that the port sends to the last word of the last one, and low
+while the core is in reset. A word transfers on a cycle with ``valid`` and
+``ready`` high. With ``ready`` low the word holds and the MTP pauses. A disable
+that lands while ``ready`` holds an MTP's last words therefore still sends one
+more MTP. A disable and an enable that both fall inside one MTP drop ``valid``
+for a cycle at its end only if that look-up fell between them. With ``ready``
+held high a port sends a word every cycle.
 
 A stalled port holds up to three assembled words, in the output register, the
 skid buffer and the assembly register, and sends them in order when ``ready``
@@ -619,7 +626,7 @@ A stream is marked broken on loss of alignment, a malformed slot, a buffer
 overflow or a control FIFO overflow. ``BROKEN`` counts each change of an
 enabled stream from running to broken, so a further fault while broken is not
 counted again. A disabled stream is held broken, and its ``STATUS`` bit reads
-1. Enabling it lets it start at its next LS, which ``RESTART`` counts like any
+1. A disable is not counted in ``BROKEN``. Enabling it lets it start at its next LS, which ``RESTART`` counts like any
 restart. A broken stream drops its staging, its buffered words, its control
 FIFO and its read-ahead buffer, and its slots carry STUFF. Upstream it ignores
 every slot until an LS control slot arrives. At that LS it restarts: its region
