@@ -513,13 +513,59 @@ Payload pacer
 
 Each stream has a fractional accumulator of 16 bits, 6 integer and 10 fraction
 bits, in units of slots per port MTP. At each port MTP the pacer adds ``RATE``
-and takes the integer part as the MTP's payload, keeping the fraction. The
-pacing loop then trims it against the stream's level: one slot more when the
-level is above ``PACE_HIGH`` words, one slot less (not below 0) when it is below
-``PACE_LOW``. Payload beyond the stream's slots in the port table is not sent.
+and takes the integer part as the MTP's payload, keeping the fraction. When
+the stream's level is above ``PACE_HIGH`` words, the payload is one slot more.
+Payload beyond the stream's slots in the port table is not sent.
 
 A stream of N upstream data slots per MTP needs about ``N * 67.5 / 82.5`` slots
 per port MTP, since the port's MTPs are shorter.
+
+The pacing loop holds a stream whose level is below ``PACE_LOW`` words. In
+every cycle of the hold the stream's payload left is dropped, so it sends no
+data slots and its stuffing is not an underflow. Control slots still go out
+under rule 2. The hold does not apply while the stream's line has ended
+upstream, that is, while the newest control slot of the stream to reach the
+control FIFO is an LE that arrived 16 or more cycles ago. An LS that arrives
+ends this in the same cycle, before the LS can be sent. ``PACE_LOW`` = 0
+turns the hold off.
+
+We hold the stream rather than trim its payload because a starting stream
+has nothing to trim against. Its region is empty when its LS goes out, and
+its data arrive at about the rate at which a payload near ``RATE`` spends
+them, so any payload is spent on data that are not there yet. A stream
+whose source runs slower than ``RATE`` falls back to ``PACE_LOW`` in the same
+way and is held until the level recovers, so it sends what arrives and no
+more. The tail of a line is different, since nothing may follow it for a
+long time (the last line of a frame, or a slow stream whose last words sit
+below ``PACE_LOW``). Once the LE has arrived, every data slot of the line is
+in the buffer and sending it cannot underflow. The 16 cycles cover the word
+that the LE completes, which is written and read ahead some cycles after the
+LE reaches the FIFO.
+
+The rule keeps a stream from underflowing under two conditions:
+
+- Lines carry at least 640 data bytes (`Line length`_). The level counts
+  words, and a short line can complete a word that holds a single data slot.
+- ``PACE_LOW`` is at least 4, and at least one eighth of the stream's slots
+  in its port table (8 for a stream on all 63 slots). The hold sees the
+  level some cycles late, and a stream whose slots are consecutive reads a
+  word a cycle meanwhile, so its read-ahead buffer must not run dry first.
+
+The level counts no word in the read-ahead buffer, so a starting stream
+sends its first data slot once about ``PACE_LOW + AHEAD_WORDS`` words have
+arrived. A running stream never sends more than its accumulated ``RATE``, plus
+one slot per MTP above ``PACE_HIGH``.
+
+For example, take a stream on 16 upstream slots with ``RATE`` 13,375 (13.06
+slots), ``PACE_LOW`` 4 and ``PACE_HIGH`` 32. Its source delivers 16 x 67.5 /
+82.5 = 13.09 slots per port MTP. At its LS the stream is held until its level
+reads 4, that is until about 11 words (44 slots) have arrived, which takes
+about 3.4 port MTPs (0.65 us). It then sends 13 or 14 slots per MTP against
+13.09 arriving, so the level creeps up and the hold does not act again. With
+``RATE`` 768 (0.75 slots), ``PACE_LOW`` 8 and one line of 200 data slots, the
+stream is held only until its level reads 8 and then sends three slots in
+every four MTPs. When its level falls below 8 the LE arrived long before, so
+the last 14 words leave as well, and the line takes about 270 MTPs.
 
 Chunk tracker
 -------------
