@@ -918,3 +918,49 @@ timing. Neither read the register table, the ECO script or the layout.
        parasitics, which covers it; the document says the aim rests on them.
      - sign-off ``slack``; run 26
      - run 26
+
+Pacing change of release 1.5
+============================
+
+Release 1.5 replaces the plan's pacing loop, which trimmed the payload by one
+slot below ``PACE_LOW``, with a hold (*Payload pacer* in *Terceira-MSTB
+specification*). The rows are the two cases that failed on release 1.4. The
+change has not yet had a review by a reviewer outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run yet
+   * - L1
+     - A stream starts at its LS with an empty region, and the port sends
+       the LS at once. A stream on 16 upstream slots at ``RATE`` 13,375 (just
+       below its need), ``PACE_LOW`` 4 and ``PACE_HIGH`` 32, enabled six
+       times, then had a payload of 12 or 13 slots before any word was
+       complete, and its slots carried stuffing inside the line at every
+       start.
+     - high
+     - A stream whose level is below ``PACE_LOW`` is held: its payload left
+       is dropped in every cycle, so it sends data only while ``PACE_LOW``
+       words wait in its region. ``PACE_LOW`` must be at least 4 and at
+       least an eighth of the stream's slots in its port table.
+     - test ``pacing_start``; run ``skew`` with ``PACE`` 4 and 20, started
+       at the first LS
+     - not yet
+   * - L2
+     - A ``RATE`` under one slot gave a payload of 0 in every MTP below
+       ``PACE_LOW``. At ``RATE`` 768 and ``PACE_LOW`` 8, a line of 200 data
+       slots followed by stuffing left its last 56 data slots and its LE in
+       the buffer until the source sent more.
+     - high
+     - The hold does not apply once the stream's newest control slot is an
+       LE that reached the control FIFO 16 or more cycles ago, since the
+       whole line is then in the buffer. An LS that arrives holds the stream
+       again in the same cycle.
+     - test ``pacing_slow``
+     - not yet
