@@ -68,7 +68,11 @@ APB
 
 The bridge is an APB3 slave on ``pclk``. Each transfer crosses into ``core_clk``
 and back, so the access phase holds ``apb_ready`` low for several ``pclk``
-cycles. ``apb_slverr`` is high for an address that no register uses, for a
+cycles. Counted from the first cycle with ``apb_sel`` and ``apb_enable`` high
+to the cycle with ``apb_ready`` high, at the nominal clocks, an access phase
+lasts at most 10 cycles, and a ``DSC`` write, the slowest, at most 22. An access
+that starts within 8 ``pclk`` cycles after ``presetn`` releases waits up to 10
+cycles more (32 for a ``DSC`` write). ``apb_slverr`` is high for an address that no register uses, for a
 write to a read-only address and for any transfer while the core is in reset. Registers are 32 bits and byte addresses
 are multiples of 4. ``apb_ready`` is low while ``presetn`` is low.
 
@@ -107,6 +111,8 @@ offset  name               type  fields
 0x00    ``STREAM_CTRL``    RW    [0] enable, [4] port
 0x04    ``RATE``           RW    [15:0] payload slots per port MTP, 6.10
 0x08    ``PACE``           RW    [9:0] ``PACE_LOW``, [25:16] ``PACE_HIGH``, words
+                                 (software keeps ``PACE_LOW`` at or below
+                                 ``PACE_HIGH``)
 0x0C    ``DSC``            RW    [12:0] ``SLICE_WIDTH`` pixels, [25:16] ``BPP``
                                  in sixteenths of a bit
 0x10    ``LEVEL``          RO    [9:0] words buffered, [21:16] control FIFO entries

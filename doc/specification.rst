@@ -657,7 +657,10 @@ while the core is in reset. A word transfers on a cycle with ``valid`` and
 that lands while ``ready`` holds an MTP's last words therefore still sends one
 more MTP. A disable and an enable that both fall inside one MTP drop ``valid``
 for a cycle at its end only if that look-up fell between them. With ``ready``
-held high a port sends a word every cycle.
+held high a port sends a word every cycle. The first word of a port that a
+``CTRL`` write enables has ``valid`` high four ``core_clk`` cycles after the
+core takes the enable bit, at most 10 cycles after the access phase starts and
+before it ends.
 
 A stalled port holds up to three assembled words, in the output register, the
 skid buffer and the assembly register, and sends them in order when ``ready``
