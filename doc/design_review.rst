@@ -924,8 +924,15 @@ Pacing change of release 1.5
 
 Release 1.5 replaces the plan's pacing loop, which trimmed the payload by one
 slot below ``PACE_LOW``, with a hold (*Payload pacer* in *Terceira-MSTB
-specification*). The rows are the two cases that failed on release 1.4. The
-change has not yet had a review by a reviewer outside it.
+specification*). Rows L1 and L2 are the two cases that failed on release
+1.4. Rows L3 to L9 are the review of the change by a reviewer outside it, who
+worked the cases by hand through the RTL and with a behavioural model of the
+port's slots, not with the RTL in simulation. Cases that held are not listed:
+an LE followed at once by the next LS, a restart, a disable and re-enable, a
+moved stream, a held stream overflowing its region or control FIFO, a ``RATE``
+under one slot with an LE, and the counted ``UNDERFLOW`` at 1, 16, 48 and 63
+slots with ``RATE`` at the need and 3% either side, with and without the
+down-spread.
 
 .. list-table::
    :header-rows: 1
@@ -963,4 +970,85 @@ change has not yet had a review by a reviewer outside it.
        whole line is then in the buffer. An LS that arrives holds the stream
        again in the same cycle.
      - test ``pacing_slow``
+     - not yet
+   * - L3
+     - Stuffing that the hold causes inside a line is not counted. After a
+       start the LS goes out at once and the stream is then held until its
+       level reaches ``PACE_LOW``: at 16 slots, ``RATE`` 13,375 and
+       ``PACE_LOW`` 4, about 52 slots of stuffing follow the LS, the
+       stuffing of L1's failing case. ``UNDERFLOW`` reads 0 because the
+       hold zeroes the payload.
+     - high (reviewer)
+     - None in 1.5. The requirement counts as underflow a slot that the
+       payload gave the stream without data. Stuffing that the pacing loop
+       chooses, as the plan's one-slot trim did, is the loop trimming the
+       payload. Holding the LS back until the level reaches ``PACE_LOW``
+       would start the line with its words on hand, and counting held
+       stuffing would need a new counter; both wait for a later release.
+     - test ``pacing_start`` (counted underflow only)
+     - not yet
+   * - L4
+     - The hold drops the whole payload left of an MTP. With the lanes at
+       the full 0.5% down-spread and ``RATE`` at the need, a 16-slot stream
+       is 0.065 slots short per MTP and, on the reviewer's model, is held
+       for a whole MTP (13 slots of stuffing inside a line) about every 200
+       MTPs; with ``PACE`` 8 and 8 about every 24 MTPs.
+     - high (reviewer)
+     - None in 1.5, for the reason of L3: no slot is stuffed with payload
+       left, and a held MTP lifts the level by one MTP of data. A one-slot
+       trim inside a running line, with the hold kept for starts, would
+       smooth it.
+     - run ``skew`` (counted underflow only)
+     - not yet
+   * - L5
+     - The line-end exception follows the newest control slot upstream. An
+       LS that arrives before the previous line's tail has drained holds
+       that tail: at 16 slots, ``PACE_LOW`` 4 and 40 cycles of blanking,
+       about 4.5 words and the LE wait some 35 cycles for the new line's
+       data.
+     - medium (reviewer)
+     - The specification states it (*Payload pacer*). Deciding the
+       exception at the read side, from the entries still in the control
+       FIFO, waits for a later release.
+     - none
+     - not yet
+   * - L6
+     - A line that ends at the next LS with no LE never gets the exception:
+       at the end of a frame ``PACE_LOW`` - 1 + 7 words stay held through
+       the vertical blanking.
+     - medium (reviewer)
+     - The specification states that a tail drains without new data only
+       after an LE.
+     - none
+     - not yet
+   * - L7
+     - ``RATE`` 3% below the need at 48 and 63 slots: above ``PACE_HIGH``
+       the payload grows by one slot only, 51.0 against 51.55 slots
+       arriving at 63 slots, and with continuous data the region overflows
+       in about 0.7 ms. The limit was there before 1.5.
+     - medium (reviewer)
+     - The specification states ``RATE`` at least the need less one slot.
+     - none
+     - not yet
+   * - L8
+     - The bound on ``PACE_LOW`` (4, and an eighth of the stream's port
+       slots) is measured, not derived. The reviewer counts at most 6 words
+       read after the level that stops them, against ``PACE_LOW`` - 1 words
+       and 7 in read-ahead, so ``PACE_LOW`` of 1 would already prevent a
+       counted underflow on that count; the RTL's runs on consecutive slots
+       needed 6 at 63 slots.
+     - low (reviewer)
+     - The bound stays as measured, the larger of the two.
+     - test ``pacing_full``
+     - not yet
+   * - L9
+     - The 16-cycle wait after an LE was asserted, and ``PACE_LOW`` above
+       what the region can hold (about 510 words at ``STREAMS`` = 2) holds a
+       stream for good. The wait counts 12 cycles at ``STREAMS`` = 2 and
+       about 19 at 4.
+     - low (reviewer)
+     - The specification derives the 12 cycles for ``STREAMS`` = 2 and
+       bounds ``PACE_HIGH`` at ``REGION_WORDS`` - 3. The wait is not scaled
+       with ``STREAMS``, which only the built value 2 uses.
+     - none
      - not yet

@@ -569,7 +569,12 @@ long time (the last line of a frame, or a slow stream whose last words sit
 below ``PACE_LOW``). Once the LE has arrived, every data slot of the line is
 in the buffer and sending it cannot underflow. The 16 cycles cover the word
 that the LE completes, which is written and read ahead some cycles after the
-LE reaches the FIFO.
+LE reaches the FIFO: up to 3 cycles in staging, 3 to the read side's write
+pointer, 1 for the bank's turn and 5 into the read-ahead buffer, 12 in all at
+``STREAMS`` = 2. A line's tail drains without new data only after an LE. A
+tail ended by the next line's LS waits for that LS, and an LS that arrives
+before the tail has drained holds the tail until the new line's level reaches
+``PACE_LOW``.
 
 The rule keeps a stream from underflowing under two conditions:
 
@@ -579,6 +584,13 @@ The rule keeps a stream from underflowing under two conditions:
   in its port table (8 for a stream on all 63 slots). The hold sees the
   level some cycles late, and a stream whose slots are consecutive reads a
   word a cycle meanwhile, so its read-ahead buffer must not run dry first.
+
+Above ``PACE_HIGH`` the payload grows by one slot per MTP only, so ``RATE``
+must be at least the stream's need less one slot, or the region fills and the
+stream breaks on overflow. ``PACE_HIGH`` must be at most ``REGION_WORDS`` - 3,
+since a word is dropped on a full region up to two words before the level
+reads ``REGION_WORDS``, and a ``PACE_LOW`` above that would hold the stream
+for good.
 
 The level counts no word in the read-ahead buffer, so a starting stream
 sends its first data slot once about ``PACE_LOW + AHEAD_WORDS`` words have
