@@ -107,12 +107,12 @@
       "+test=skew",
       "+test=resets",
       "+test=lane_resets,descrambler",
-      "+test=alloc",
+      "+test=alloc,port_move",
       "+test=apb,read_only",
       "+test=flow",
       "+test=banks",
       "+test=read_path,pacing_start,pacing_slow",
-      "+test=control,chunk_starts",
+      "+test=control,chunk_starts,restarts",
       "+test=short_lines,restart_count",
       "+test=test_mode"
     ]
