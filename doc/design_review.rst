@@ -962,5 +962,6 @@ change has not yet had a review by a reviewer outside it.
        LE that reached the control FIFO 16 or more cycles ago, since the
        whole line is then in the buffer. An LS that arrives holds the stream
        again in the same cycle.
-     - test ``pacing_slow``
+     - tests ``pacing_slow`` and ``pacing`` (a held line drains at
+       ``RATE`` once its LE has arrived)
      - not yet
