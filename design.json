@@ -110,7 +110,7 @@
       "+test=alloc",
       "+test=apb,read_only",
       "+test=flow",
-      "+test=banks",
+      "+test=banks,pacing_full",
       "+test=read_path,pacing_start,pacing_slow",
       "+test=control,chunk_starts",
       "+test=short_lines,restart_count",

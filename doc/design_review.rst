@@ -949,8 +949,9 @@ change has not yet had a review by a reviewer outside it.
        is dropped in every cycle, so it sends data only while ``PACE_LOW``
        words wait in its region. ``PACE_LOW`` must be at least 4 and at
        least an eighth of the stream's slots in its port table.
-     - test ``pacing_start``; run ``skew`` with ``PACE`` 4 and 20, started
-       at the first LS
+     - tests ``pacing_start`` and ``pacing_full`` (one stream on all 63
+       slots with ``PACE_LOW`` 8); run ``skew`` with ``PACE`` 4 and 20,
+       started at the first LS
      - not yet
    * - L2
      - A ``RATE`` under one slot gave a payload of 0 in every MTP below
