@@ -956,8 +956,9 @@ down-spread.
        is dropped in every cycle, so it sends data only while ``PACE_LOW``
        words wait in its region. ``PACE_LOW`` must be at least 4 and at
        least an eighth of the stream's slots in its port table.
-     - test ``pacing_start``; run ``skew`` with ``PACE`` 4 and 20, started
-       at the first LS
+     - tests ``pacing_start`` and ``pacing_full`` (one stream on all 63
+       slots with ``PACE_LOW`` 8); run ``skew`` with ``PACE`` 4 and 20,
+       started at the first LS
      - not yet
    * - L2
      - A ``RATE`` under one slot gave a payload of 0 in every MTP below
@@ -969,7 +970,8 @@ down-spread.
        LE that reached the control FIFO 16 or more cycles ago, since the
        whole line is then in the buffer. An LS that arrives holds the stream
        again in the same cycle.
-     - test ``pacing_slow``
+     - tests ``pacing_slow`` and ``pacing`` (a held line drains at
+       ``RATE`` once its LE has arrived)
      - not yet
    * - L3
      - Stuffing that the hold causes inside a line is not counted. After a
