@@ -361,7 +361,10 @@ proc place_root_delay {report_path} {
     puts $report "root delay: latest register at $::slow_corner, estimated (ns); aim [format %.3f $aim]"
     set latest [latest_register]
     puts $report [format "without root delay %.3f" $latest]
-    if {$latest < $aim} {
+
+    # The smallest root delay adds about 0.18 ns, so a tree that ends
+    # within half of that below the aim takes none.
+    if {$latest < $aim - $::root_delay_least / 2.0} {
         set first $::trunk_inst(pin)
         set box [$first getBBox]
         set location [list [microns [$box xMin]] [microns [$box yMin]]]

@@ -243,6 +243,8 @@ set root_trim_tolerance 0.025
 # the sizes below, and the pair nearest the aim is kept. The first
 # inverter's size fills the gaps of up to 0.12 ns between the cells.
 set trunk_first_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+# delay that the smallest root delay cell adds at ss (clkbuf_16, run 27)
+set root_delay_least 0.18
 set root_delay_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
