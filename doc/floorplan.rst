@@ -820,8 +820,9 @@ the cell as each of 13 clock and delay buffers (``clkbuf_16`` to
 as ``clkinv_8``, and keeps the pair nearest its aim. Near the band the 26
 pairs lie at most 0.10 ns apart, so the nearest comes within 0.05 ns of
 the aim. At the tree stage the aim is the middle of the band less the
-growth that routing adds to the trunk's estimate, 3.45 - 0.14 = 3.31 ns,
-and the stage fails if its estimate is 0.1 ns or more off the aim or the
+growth that routing adds to the trunk's estimate, 3.45 - 0.14 = 3.31 ns.
+A tree that ends less than 0.09 ns below that aim, half the 0.18 ns of the
+smallest root delay, takes none. The stage fails if its estimate is 0.1 ns or more off the aim or the
 skew exceeds 0.44 ns (the 0.6 ns limit less run 23's growth). The first
 routed repair round times the layout on the sign-off extraction and, where
 the latest register lies more than 25 ps from 3.45 ns, trims the pair to
