@@ -267,8 +267,11 @@ proc give_back {name excess report round} {
     }
     set upstream [[$driver findITerm A] getNet]
     set between [$input getNet]
+    $tap setDoNotTouch 0
     $input disconnect
     $input connect $upstream
+    $tap setDoNotTouch 1
+    $driver setDoNotTouch 0
     puts $report [format "round %d %-16s %s removed" $round $name [$driver getName]]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $between
