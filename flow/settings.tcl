@@ -84,11 +84,11 @@ set routability_target 0.67
 # a 20 um square. Held to 0.65, global route after the tree overflowed
 # less on each of three seeds.
 set routability_max_density 0.65
-# Release 1.4 is placed on seed 1, which of seeds 1 to 4 meets the
-# overflow aim after the tree with the smaller skew (Terceira-MSTB
-# floorplan, Placer seeds). Up to release 1.3 the seed
-# decided whether the tree met its insertion limit.
-set place_seed 1
+# Release 1.5 is placed on seed 7, of seeds 1 to 7 the one whose global
+# route after the tree came nearest the overflow aim (run 27; Terceira-MSTB
+# floorplan, Placer seeds). Up to release 1.3 the seed decided whether the
+# tree met its insertion limit.
+set place_seed 7
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
     set place_seed $::env(PLACE_SEED)
 }

@@ -11,8 +11,9 @@ array set limits {
     rx_clk2 {0.5 3.0}
     rx_clk3 {0.5 3.0}
 }
-# core_clk insertion band at ss, matching the transmit blocks
-# (Terceira-MSTB floorplan, Clock trees)
+# core_clk insertion band at ss on the routed layout, matching the
+# transmit blocks (Terceira-MSTB floorplan, Insertion band). The tree
+# stage's estimate aims below it by the routing's growth.
 array set bands {
     core_clk {3.40 3.50}
 }
@@ -59,7 +60,7 @@ foreach clock [lsort $clocks] {
     }
     set insertion [tcl::mathfunc::max {*}$arrivals]
     set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
-    if {[info exists bands($clock)] && $CORNER eq $band_corner} {
+    if {[info exists bands($clock)] && $CORNER eq $band_corner && $stage eq "routed"} {
         lassign $limits($clock) skew_limit
         lassign $bands($clock) low high
         puts $table [format "%-10s %6d %6d %9.3f %4.2f-%4.2f %9.3f %6.1f" $clock [llength $arrivals] $macros \
