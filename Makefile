@@ -634,6 +634,14 @@ $(call simulate,xcheck_tb,$(CELL_MODELS) $(SRAM_MODEL) $(1) scripts/xcheck_tb.sv
 grep -E '^(PASS|FAIL) ' $(2) || { tail -5 $(2); status=1; }
 endef
 
+# bridge source, log: transfers with a core reset around each answer
+APB_BRIDGE_BENCH = rtl/mstb_sync.sv rtl/mstb_reset_sync.sv scripts/apb_bridge_tb.sv
+define apb_bridge_run
+mkdir -p $(dir $(2)); \
+$(call simulate,apb_bridge_tb,$(1) $(APB_BRIDGE_BENCH)) > $(2) 2>&1 || status=1; \
+grep -E '^(PASS|FAIL) ' $(2) || { tail -5 $(2); status=1; }
+endef
+
 # case log, what the check must report
 define expect_failure
 if [ $$status -eq 0 ]; then echo "$@: the check passed a bad input"; exit 1; fi; \
@@ -646,8 +654,8 @@ endef
 CASE_RUN = CASE_INPUT=$(1) CASE_OUTPUT=$(OWN_BUILD)/cases/$(2) $(LAYOUT) tests/cases/$(3) \
     > $(OWN_BUILD)/cases/$(basename $(3)).log 2>&1 || { tail -5 $(OWN_BUILD)/cases/$(basename $(3)).log; exit 1; }
 
-.PHONY: gray-report clock-report scan-sim xcheck own-checks \
-	gray-report-bad clock-report-bad scan-sim-bad xcheck-bad own-checks-bad
+.PHONY: gray-report clock-report scan-sim xcheck apb-bridge own-checks \
+	gray-report-bad clock-report-bad scan-sim-bad xcheck-bad apb-bridge-bad own-checks-bad
 
 gray-report: $(SRAM_LEF) $(SRAM_LIB)
 	@status=0; $(call corner_runs,scripts/gray_report.tcl,$(OWN_BUILD)/gray,$(LAYOUT_NOW),$(STAGE_NOW)); \
@@ -672,7 +680,11 @@ xcheck: $(SRAM_LEF)
 	echo "xcheck: $(NETLIST_NOW)"; $(call xcheck_run,$(NETLIST_NOW),$(OWN_BUILD)/xcheck/netlist.log); \
 	exit $$status
 
-OWN_CHECKS = check-floorplan spares gray-report clock-report scan-sim xcheck
+apb-bridge:
+	@status=0; $(call apb_bridge_run,rtl/mstb_apb_bridge.sv,$(OWN_BUILD)/apb_bridge/apb_bridge.log); \
+	exit $$status
+
+OWN_CHECKS = check-floorplan spares gray-report clock-report scan-sim xcheck apb-bridge
 own-checks:
 	@mkdir -p $(OWN_BUILD)
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -717,7 +729,18 @@ xcheck-bad: $(SRAM_LEF)
 	    > $(OWN_BUILD)/cases/xcheck.out; \
 	$(call expect_failure,$(OWN_BUILD)/cases/xcheck.out,'^FAIL [0-9.]+ ns: port0_valid x')
 
-own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad
+# Release 1.4's bridge took the answer in the cycle where the core reset
+# cleared it, and could return torn read data without apb_slverr.
+APB_BRIDGE_BAD = 472f3f0
+apb-bridge-bad:
+	@mkdir -p $(OWN_BUILD)/cases
+	@git show $(APB_BRIDGE_BAD):rtl/mstb_apb_bridge.sv > $(OWN_BUILD)/cases/apb_bridge_bad.sv
+	@status=0; { $(call apb_bridge_run,$(OWN_BUILD)/cases/apb_bridge_bad.sv,$(OWN_BUILD)/cases/apb_bridge.log); } \
+	    > $(OWN_BUILD)/cases/apb_bridge.out; \
+	$(call expect_failure,$(OWN_BUILD)/cases/apb_bridge.out,'^FAIL transfer [0-9]+. read 0x[0-9a-f]+. core reset .*: OKAY with read data' \
+	    '^FAIL transfer [0-9]+. write 0x10c. core reset .*: OKAY without an answer from the registers')
+
+own-checks-bad: gray-report-bad clock-report-bad scan-sim-bad xcheck-bad apb-bridge-bad
 
 # The flow's timing of the final layout on the sign-off run's parasitics,
 # worst setup at ss and hold at ff per mode, beside the sign-off figures

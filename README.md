@@ -99,7 +99,7 @@ named only in `tools/`, with their command lines, versions and steps.
 | `make signoff` | the layout to GDS, `signoff run signoff/mstb.toml` and our own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | the views and the hand-off folder `build/flow/handoff` under the sign-off run's verdict (*Terceira-MSTB integration*, *Hand-off set*) |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make own-checks` | floorplan check, spare report, Gray report, clock report, scan shift and four-state runs |
+| `make own-checks` | floorplan check, spare report, Gray report, clock report, scan shift, four-state runs and the APB bridge under core resets |
 | `make check-floorplan-bad`, `own-checks-bad`, `handoff-bad`, `congestion-bad`, `row-count-bad`, `eco-layers-bad` | each check on its bad inputs, which it must refuse |
 | `make equivalence`, `correlation`, `clock-power`, `congestion`, `row-count`, `spares`, `spare-reach` | equivalence of the placed netlist, and reports |
 | `make eco-layers ECO_DEF=...` | the routing that a metal-only change redrew, per layer, against `build/flow/final.def` |
