@@ -328,7 +328,8 @@ build of 1.3 used seed 1, and release 1.3 used seed 2, the one of four on
 which the builder's tree met the ``core_clk`` insertion limit. Since
 release 1.4 the clock trunk holds the tree within its limits on every seed
 tried, and the seed is chosen for the overflow after the tree and the skew
-(*Clock trees*, *Placer seeds*). Release 1.4 uses seed 1.
+(*Clock trees*, *Placer seeds*). Release 1.4 uses seed 1 and release 1.5
+seed 7.
 
 Spare cells
 ===========
@@ -953,6 +954,33 @@ of 971 tracks after the tree, and the one of them with less skew. The
 buffers beside the SRAMs' shared inputs, added after run 25, moved seed 1
 to 1,077 tracks after the tree in the release run (run 26), which misses
 the aim by 106.
+
+Release 1.5's RTL changes moved the overflow after the tree much more than
+its size suggests. On seed 1 with release 1.5's flow, release 1.4's RTL
+gave 751 tracks, and each of the five repairs alone gave 1,270 to 3,556
+(run 27). Every placement of the new RTL crowds the south row under the
+bank 0 SRAMs, where the write staging feeds the SRAM data pins, and the
+east strip by the ports. The floorplan's strips were sized on release 1.4's
+netlist, and this sensitivity is open. The seeds on release 1.5's RTL, with
+the tree stage's own estimate (latest register and skew at ss) and the
+flow's setup and hold after the repairs at global route (run 27):
+
+====  =========  =======  ========  ========  ========  =======
+Seed  Insertion  Skew     Overflow  Overflow  Setup ss  Hold ff
+      ss (ns)    ss (ns)  tree      repaired  (ns)      (ns)
+====  =========  =======  ========  ========  ========  =======
+1     3.323      0.307    7,209     7,800     +2.851    +0.105
+2     3.342      0.317    3,469     3,600     +1.984    +0.101
+3     3.289      0.256    2,853     2,799     +2.676    +0.103
+4     3.313      0.338    3,414     3,076     +2.542    +0.106
+5     3.304      0.380    2,572     5,869     +2.592    +0.107
+6     3.296      0.367    4,814     4,814     +2.812    +0.105
+7     3.339      0.255    1,387     5,309     +2.691    +0.101
+====  =========  =======  ========  ========  ========  =======
+
+Release 1.5 is placed on seed 7, the nearest to the aim, which it misses
+by 416 tracks. The detailed router routed seeds 1 and 7, the two taken that far,
+clean.
 
 Results
 -------
