@@ -105,7 +105,7 @@
     "plusargs": [
       "+test=workload",
       "+test=skew",
-      "+test=resets",
+      "+test=resets,control_full",
       "+test=lane_resets,descrambler",
       "+test=alloc,port_move",
       "+test=apb,read_only",
