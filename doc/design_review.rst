@@ -959,7 +959,7 @@ down-spread.
      - tests ``pacing_start`` and ``pacing_full`` (one stream on all 63
        slots with ``PACE_LOW`` 8); run ``skew`` with ``PACE`` 4 and 20,
        started at the first LS
-     - not yet
+     - run 28
    * - L2
      - A ``RATE`` under one slot gave a payload of 0 in every MTP below
        ``PACE_LOW``. At ``RATE`` 768 and ``PACE_LOW`` 8, a line of 200 data
@@ -972,7 +972,7 @@ down-spread.
        again in the same cycle.
      - tests ``pacing_slow`` and ``pacing`` (a held line drains at
        ``RATE`` once its LE has arrived)
-     - not yet
+     - run 28
    * - L3
      - Stuffing that the hold causes inside a line is not counted. After a
        start the LS goes out at once and the stream is then held until its
@@ -988,7 +988,7 @@ down-spread.
        would start the line with its words on hand, and counting held
        stuffing would need a new counter; both wait for a later release.
      - test ``pacing_start`` (counted underflow only)
-     - not yet
+     - run 28
    * - L4
      - The hold drops the whole payload left of an MTP. With the lanes at
        the full 0.5% down-spread and ``RATE`` at the need, a 16-slot stream
@@ -1001,7 +1001,7 @@ down-spread.
        trim inside a running line, with the hold kept for starts, would
        smooth it.
      - run ``skew`` (counted underflow only)
-     - not yet
+     - run 28
    * - L5
      - The line-end exception follows the newest control slot upstream. An
        LS that arrives before the previous line's tail has drained holds
@@ -1013,7 +1013,7 @@ down-spread.
        exception at the read side, from the entries still in the control
        FIFO, waits for a later release.
      - none
-     - not yet
+     - no test
    * - L6
      - A line that ends at the next LS with no LE never gets the exception:
        at the end of a frame ``PACE_LOW`` - 1 + 7 words stay held through
@@ -1022,7 +1022,7 @@ down-spread.
      - The specification states that a tail drains without new data only
        after an LE.
      - none
-     - not yet
+     - no test
    * - L7
      - ``RATE`` 3% below the need at 48 and 63 slots: above ``PACE_HIGH``
        the payload grows by one slot only, 51.0 against 51.55 slots
@@ -1031,7 +1031,7 @@ down-spread.
      - medium (reviewer)
      - The specification states ``RATE`` at least the need less one slot.
      - none
-     - not yet
+     - no test
    * - L8
      - The bound on ``PACE_LOW`` (4, and an eighth of the stream's port
        slots) is measured, not derived. The reviewer counts at most 6 words
@@ -1042,7 +1042,7 @@ down-spread.
      - low (reviewer)
      - The bound stays as measured, the larger of the two.
      - test ``pacing_full``
-     - not yet
+     - run 28
    * - L9
      - The 16-cycle wait after an LE was asserted, and ``PACE_LOW`` above
        what the region can hold (about 510 words at ``STREAMS`` = 2) holds a
@@ -1053,4 +1053,4 @@ down-spread.
        bounds ``PACE_HIGH`` at ``REGION_WORDS`` - 3. The wait is not scaled
        with ``STREAMS``, which only the built value 2 uses.
      - none
-     - not yet
+     - no test

@@ -129,40 +129,40 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 26, in ns.
+The trees as built are given below, on the routed layout of run 28, in ns.
 Insertion is the latest arrival at a register or SRAM clock pin after the
 clock pin, and skew is the latest less the earliest, both with the
 constraints' 5% derate. The mean is sign-off's
 mean arrival at the clock's registers, from which the port budgets count.
-The ``core_clk`` sinks are 12,134 registers and the 16 SRAM clock pins.
+The ``core_clk`` sinks are the registers, spare flops among them, and the 16
+SRAM clock pins.
 
 ============  ======  =========  =====  =====  =========  =====  =====
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,150  3.112      0.335  2.824  1.229      0.172  1.096
-``rx_clk0``   643     2.229      0.069  2.093  0.823      0.028  0.772
-``rx_clk1``   643     1.270      0.093  1.165  0.477      0.042  0.435
-``rx_clk2``   643     1.923      0.092  1.775  0.733      0.051  0.665
-``rx_clk3``   643     1.952      0.121  1.813  0.736      0.050  0.675
-``pclk``      82      0.704      0.016  0.662  0.285      0.008  0.267
+``core_clk``  12,172  3.465      0.357  3.123  1.348      0.160  1.196
+``rx_clk0``   643     1.788      0.096  1.658  0.661      0.037  0.609
+``rx_clk1``   643     1.410      0.079  1.292  0.555      0.055  0.488
+``rx_clk2``   643     1.990      0.093  1.854  0.729      0.050  0.667
+``rx_clk3``   643     1.719      0.106  1.581  0.643      0.044  0.586
+``pclk``      82      0.671      0.013  0.632  0.273      0.005  0.258
 ============  ======  =========  =====  =====  =========  =====  =====
 
 All of these figures are on the sign-off's extraction of the layout, which
-the clock report reads from release 1.4 on.
+the clock report reads.
 
 The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
-tree and both sides' port registers see about the same edge. Our tree came out
-shorter. At ss our 844 port registers clock within 0.095 ns of the 2.824 ns
-mean (run 26), so at most 2.919 ns after the pin, which is 0.58 to 0.77 ns
-before a transmit block register at the full 3.5 ns. Fed from balanced
-points, that offset adds setup margin and takes hold margin on our port outputs, and does
-the reverse on ``port<p>_ready``. The port budgets count from our mean arrival,
-so the hub should either delay our ``core_clk`` pin by the difference between
-the transmit blocks' arrival at their port registers and ours (2.824 ns at ss,
-1.096 ns at ff, run 26), or time the port paths at the top with both arrivals. The same
-holds for ``osd_in`` and ``osd_out`` against the compositor's stages.
+tree and both sides' port registers see about the same edge. Our tree is built
+to a band of 3.40 to 3.50 ns for its latest register at ss (*Terceira-MSTB
+floorplan*, *Insertion band*), and run 28 gave 3.465 ns. Fed from balanced
+points, our port outputs then keep the budgets as the hub has them, and any
+difference between the transmit blocks' mean arrival and ours (3.123 ns at ss,
+1.196 ns at ff, run 28) adds setup margin and takes hold margin on our port
+outputs, or the reverse, as it falls. The hub can time the port paths at the
+top with both arrivals. The same holds for ``osd_in`` and ``osd_out`` against
+the compositor's stages.
 
 The lane trees need not match anything in the PHYs, because the lane window
 counts from our ``rx_clk<n>`` pin (see *Port timing*). ``pclk`` has no

@@ -12,6 +12,85 @@ report lines behind it.
 The RTL was frozen at commit ``0ec143e``. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded with it.
 
+Release 1.5
+===========
+
+Release 1.5 is commit ``820a8ba``, a new full build on the frozen
+footprint that mends seven functional faults of release 1.4, each with a
+test that fails on 1.4 and passes on 1.5 (run 27):
+
+- The descrambler used a Fibonacci register whose keys agree with
+  DisplayPort's only in the first byte after SR. It now runs the Galois
+  form of G(X) = X^16 + X^5 + X^4 + X^3 + 1 (*Terceira-MSTB
+  specification*, *Scrambling*; test ``descrambler``).
+- The pacing loop's one-slot trim let every stream underflow at a start
+  and stopped a stream with a ``RATE`` under one slot below ``PACE_LOW``.
+  A stream below ``PACE_LOW`` is now held unless its line has ended
+  upstream (*Payload pacer*; tests ``pacing_start``, ``pacing_slow``,
+  ``pacing_full``), a change of the plan's pacing loop that had its own
+  review (*Design review*, rows L1 to L9).
+- A break in the cycles around a pop of old control entries took that pop
+  off the new count, and stale words followed the restart. The pops of the
+  flush cycle are now dropped too, and the staging count of a restart
+  cycle is taken as empty (test ``restarts``).
+- A stream moved to the other port while both ports stalled lost its LS or
+  sent a word twice. The old port now drops the stream's slots from its
+  look-up and decision registers at the edge of the move (test
+  ``port_move``).
+- Two LS of a stream in one port word carried the chunk count across the
+  first (test ``chunk_starts``), and ``RESTART`` missed a restart that the
+  same group broke again (test ``restart_count``).
+- The APB bridge took its answer from registers that ``core_rst_n`` clears
+  between edges. The register block's answer now changes on edges only,
+  and the bridge holds it two cycles and ends a transfer that meets the
+  reset with ``apb_slverr`` (own check ``make apb-bridge``); the port output
+  registers were mended in the same way.
+
+Up to release 1.4 the skew run was judged with ``PACE`` 0 and 1023, so
+that neither trim acted, a ``RATE`` 3% below the upstream's and the ports
+enabled only after 8 MTPs of buffering. Its lowest level was 62 words, and
+it could show neither an underflow nor whether the pacing loop prevents
+one, so release 1.4's "no stream underflow" did not show the requirement.
+Release 1.5 runs it with ``PACE`` 4 and 20, each ``RATE`` at its stream's
+need and the streams started at their first LS with no pre-fill. On 1.4's
+RTL that run reads UNDERFLOW 485 and 701, on 1.5's 0 and 0.
+
+The ``core_clk`` tree was built to a ceiling, 3.112 ns in release 1.4. A
+root delay now brings it to a band of 3.40 to 3.50 ns at ss, derived from
+the port budgets (*Terceira-MSTB floorplan*, *Insertion band*), and the
+clock report fails outside it. The strips and spares are 1.4's; the
+placement is on seed 7, the nearest of seven to the overflow aim (*Placer
+seeds*).
+
+Run 28 took a clean clone of ``820a8ba`` with an empty build folder and
+``NUM_CORES=8``::
+
+    SIGNOFF PASS mstb: 30 passed; not applicable: rebuilt, levels, faults, record
+    own checks: all pass (check-floorplan 215, spares 36, Gray 18, clock 32,
+    scan-sim 9, xcheck 2, apb-bridge 1)
+    handoff: 16 files and mstb_manifest.txt in build/flow/handoff, SIGNOFF PASS of mstb
+
+It is released with one miss of our own: the overflow after the tree is
+1,387 tracks against the aim of 971. Release 1.4's RTL gives 751 on the
+same flow, and each repair alone 1,270 to 3,556, so the floorplan sized on
+1.4's netlist is what the new netlist crowds (run 27). The spare reach
+that 1.4 missed is met.
+
+==========================================  ==================  ==================
+figure                                      1.4 (run 26)        1.5 (run 28)
+==========================================  ==================  ==================
+setup, func, at ss                          +2.778 ns           +2.857 ns
+hold, func and shift, at ff                 +0.094 ns           +0.123 ns
+``core_clk`` insertion / skew at ss         3.112 / 0.335 ns    3.465 / 0.357 ns
+power at the workload, of it clocks         170.03 / 20.28 mW   170.76 / 20.91 mW
+skew run, UNDERFLOW of streams 0 and 1      not shown (pacing   0 and 0
+                                            off, pre-filled)
+overflow after the tree                     1,077               1,387
+spare groups, worst second group            340, 100.1 um       340, 98.1 um
+==========================================  ==================  ==================
+
+The release run record (run 28) gives the full table.
+
 Release 1.4
 ===========
 
@@ -312,7 +391,7 @@ empty build folder, took 30 minutes 23 seconds. It rebuilt the layout of
 run 16 exactly (final DEF SHA-256 ``bc752b72...a8bef1``) and ran the
 sign-off with the release bars, our own checks and the hand-off::
 
-    SIGNOFF PASS mstb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mstb: 30 passed; not applicable: rebuilt, levels, faults, record
     handoff: 16 files and mstb_manifest.txt in build/flow/handoff, SIGNOFF PASS of mstb
 
 ============================================  ======================  ======================

@@ -4,19 +4,46 @@ mstb,bench_chain_other_broken,0
 mstb,bench_chain_other_overflow,0
 mstb,bench_chain_overflow,3
 mstb,bench_chain_restart,3
-mstb,bench_cycles,5883
+mstb,bench_chunk_starts_chunk_ends,0
+mstb,bench_chunk_starts_two_ls_words,384
+mstb,bench_control_full_ctrl_overflow,1
+mstb,bench_control_full_ctrl_overflow_end,1
+mstb,bench_cycles,6104
+mstb,bench_descrambler_lane0_sr_position,0
+mstb,bench_descrambler_lane0_wrong_bytes,0
+mstb,bench_descrambler_lane0_zero_bytes,699
+mstb,bench_descrambler_lane1_sr_position,1
+mstb,bench_descrambler_lane1_wrong_bytes,0
+mstb,bench_descrambler_lane1_zero_bytes,699
+mstb,bench_descrambler_lane2_sr_position,2
+mstb,bench_descrambler_lane2_wrong_bytes,0
+mstb,bench_descrambler_lane2_zero_bytes,699
+mstb,bench_descrambler_lane3_sr_position,3
+mstb,bench_descrambler_lane3_wrong_bytes,0
+mstb,bench_descrambler_lane3_zero_bytes,699
 mstb,bench_lane_symbols_per_clock,16
 mstb,bench_other_broken,0
-mstb,bench_other_bytes,11808
+mstb,bench_other_bytes,9896
 mstb,bench_other_ctrl_overflow,0
 mstb,bench_other_overflow,0
 mstb,bench_other_underflow,0
+mstb,bench_pacing_full_lines,75
+mstb,bench_pacing_full_overflow,0
+mstb,bench_pacing_full_underflow,0
+mstb,bench_pacing_slow_data_slots,200
+mstb,bench_pacing_slow_mtps,271
+mstb,bench_pacing_start_resumes,5
+mstb,bench_pacing_start_underflow,0
+mstb,bench_pacing_stream0_held_mtps,15
+mstb,bench_pacing_stream1_held_mtps,9
 mstb,bench_port_symbols_per_cycle,16
 mstb,bench_read_only_copy_hits,2
 mstb,bench_read_only_copy_offset,5
+mstb,bench_restart_count_round0,1
+mstb,bench_restart_count_round1,1
 mstb,bench_short_broken,3
 mstb,bench_short_bursts,3
-mstb,bench_short_clean_bytes,15624
+mstb,bench_short_clean_bytes,15628
 mstb,bench_short_line_bytes,4
 mstb,bench_short_overflow,3
 mstb,bench_short_restart,3
@@ -33,27 +60,27 @@ mstb,bench_skew_lane1_phase_ns,4.45
 mstb,bench_skew_lane2_phase_ns,8.16
 mstb,bench_skew_lane3_phase_ns,6.67
 mstb,bench_skew_lane_skew_symbols,8
-mstb,bench_skew_level_reads,85
-mstb,bench_skew_min_level_words,62
+mstb,bench_skew_level_reads,219
+mstb,bench_skew_min_level_words,1
 mstb,bench_skew_stream0_overflow,0
 mstb,bench_skew_stream0_underflow,0
 mstb,bench_skew_stream1_overflow,0
 mstb,bench_skew_stream1_underflow,0
-mstb,bench_workload_end_ns,65163
-mstb,bench_workload_start_ns,28797
-mstb,cell_area_um2,822824
+mstb,bench_workload_end_ns,68399
+mstb,bench_workload_start_ns,32033
+mstb,cell_area_um2,827049
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
 mstb,excepted_endpoints,1179
 mstb,exceptions,24
-mstb,hold_slack_ns,0.094265
+mstb,hold_slack_ns,0.122773
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,170.026
-mstb,setup_slack_ns,2.778
-mstb,synth_cells,43150
-mstb,timed_endpoints,66346
-mstb,wire_length_um,4.96483e+06
+mstb,power_mw,170.757
+mstb,setup_slack_ns,2.85749
+mstb,synth_cells,43245
+mstb,timed_endpoints,66401
+mstb,wire_length_um,5.02595e+06
 mstb_ro_error,bench_chain_broken,3
 mstb_ro_error,bench_chain_other_broken,0
 mstb_ro_error,bench_chain_other_overflow,0
