@@ -314,3 +314,26 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.3% floorplan, 60.5% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 27
+     - ``r27_release_1_5_trials.rst``
+     - release 1.5's repairs and tests, the tree band, the overflow of
+       each repair on seed 1 and seeds 1 to 7 through global route; a
+       whole sign-off of seed 7 on main
+     - +2.857 (ss, extracted)
+     - 0
+     - +0.123 (ff)
+     - 751 (release 1.4's RTL) to 7,209; 1,387 on seed 7
+     - 0
+     - 45.2% floorplan, 60.8% end
+     - 4,444,663 (2403.04 x 1849.60 um)
+   * - 28
+     - ``r28_release.rst``
+     - release 1.5 on ``820a8ba``, whole sign-off with the record: SIGNOFF
+       PASS, own checks pass, hand-off built
+     - +2.857 (ss, extracted)
+     - 0
+     - +0.123 (ff, func), +0.129 (ff, shift)
+     - 1,387 after the tree, 5,309 after its repairs
+     - 0
+     - 45.2% floorplan, 60.8% end
+     - 4,444,663 (2403.04 x 1849.60 um)

@@ -26,7 +26,8 @@ pacing: hold below ``PACE_LOW``     ``pacing_start``,               UNDERFLOW 51
 control count after a break         ``restarts`` (control)          ``count_in_range`` fails at 66.56 us
 stream moved in a stall             ``port_move`` (alloc)           new line's header with no LS
 chunk count at two LS               ``chunk_starts`` (control)      389 to 398 words with a chunk end
-RESTART of a group broken again     ``restart_count`` (short_lines) RESTART 0 in both rounds
+RESTART of a group broken again     ``restart_count``               RESTART 0 in both rounds
+                                    (short_lines)
 APB answer in a core reset          ``make apb-bridge``             27 of 332 transfers wrong
                                     (own check)                     (``make apb-bridge-bad``)
 ==================================  ==============================  ====================================
