@@ -448,9 +448,9 @@ global route of seed 2 the worst register lay 98.2 um from its second
 group, so the routed stage of the floorplan check has less than 2 um in
 hand there. On seed 1 it ran out: after the repairs and routing one
 register lay 102.6 um from its second group (run 25) and another 100.1 um
-on a trial of the same flow, so the routed check fails by that much and the
-miss stands in the pending list. The next release places the groups within
-a smaller radius.
+on a trial of the same flow, so the routed check of release 1.4 failed by
+that much. On seed 7 the routed layout of release 1.5 holds every register
+within 98.1 um of its second group (run 28).
 *Hot* gives the groups placed on hot gcells for registers that had no two
 groups elsewhere, and the groups that touch a hot gcell after legalization
 (*Hot gcells* below). The register block's ten address registers had
@@ -633,11 +633,11 @@ change to start from (*Terceira-MSTB release history*, *Release 1.3.1*).
 Clock trees
 ===========
 
-The ``core_clk`` tree reaches 12,150 clock pins, the sixteen SRAM clock
-pins among them, and each lane tree reaches its 643 registers. The design
-has 333 clock gates, 269 of them on ``core_clk``. Up to release 1.3 the
-tree builder built the whole ``core_clk`` tree from the pin, and its upper
-levels followed wherever the placer had put the logic, so the insertion
+The ``core_clk`` tree reaches 12,172 clock pins in run 28, the sixteen
+SRAM clock pins among them, and each lane tree reaches its 643 registers.
+The design has 333 clock gates, 269 of them on ``core_clk``. Up to
+release 1.3 the tree builder built the whole ``core_clk`` tree from the
+pin, and its upper levels followed wherever the placer had put the logic, so the insertion
 moved by up to 1.5 ns between placer seeds and met the 3.5 ns limit on one
 seed of four (*The south row*). Since release 1.4 a trunk of our own
 carries ``core_clk`` from the pin to taps beside each part of the ring, and
@@ -985,23 +985,27 @@ clean.
 Results
 -------
 
-Release 1.4's routed trees on the sign-off's extraction (run 26, the
+Release 1.5's routed trees on the sign-off's extraction (run 28, the
 clock report), insertion and skew in ns:
 
-=============  ==================  ==================  ===========
+=============  ==================  ==================  ==================
 Clock          ss_100C_1v60        ff_n40C_1v95        Limits
-=============  ==================  ==================  ===========
-``core_clk``   3.112, 0.335        1.229, 0.172        3.5, 0.6
-``rx_clk0-3``  1.270 to 2.229,     0.477 to 0.823,     3.0, 0.5
-               0.069 to 0.121      0.028 to 0.051
-``pclk``       0.704, 0.016        0.285, 0.008
-=============  ==================  ==================  ===========
+=============  ==================  ==================  ==================
+``core_clk``   3.465, 0.357        1.348, 0.160        3.40 to 3.50, 0.6
+``rx_clk0-3``  1.410 to 1.990,     0.555 to 0.729,     3.0, 0.5
+               0.079 to 0.106      0.037 to 0.055
+``pclk``       0.671, 0.013        0.273, 0.005
+=============  ==================  ==================  ==================
 
-Routing added 0.14 ns of insertion and 0.08 ns of skew at ss to the tree
-stage's estimate (2.969 and 0.26 ns), about half of what it added to run
-23's tree from the pin, so the tree stage's bounds keep a margin. The Gray
-groups show at most 0.001 ns of local skew, and the 844 port registers of
-``core_clk`` clock within 0.095 ns of the 2.824 ns mean arrival.
+The root delay is a ``clkbuf_16`` ahead of a ``clkinv_16`` first inverter,
+which put the latest register at 3.339 ns on the tree stage's estimate
+against its aim of 3.31 ns. Routing added 0.13 ns of insertion and 0.10 ns
+of skew at ss to that estimate (3.339 and 0.255 ns), less than it added to
+run 23's tree from the pin, so the tree stage's bounds keep a margin. Both
+routed repair rounds read 3.465 ns, within 25 ps of 3.45 ns, and left the
+pair as it was. The Gray groups show at most 0.001 ns of local skew, and
+the 844 port registers of ``core_clk`` clock within 0.122 ns of the
+3.123 ns mean arrival.
 
 Routing
 =======

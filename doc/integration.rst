@@ -22,17 +22,20 @@ the same footprint, with a ``core_clk`` distribution of our own design, a
 trunk of inverters from the pin to 19 taps (*Terceira-MSTB floorplan*,
 *Clock trees*), 340 groups of spare cells (*Spare cells*), and one change of
 function: a write to a read-only register address answers with
-``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). The figures below
-come from run 26, the release run of 1.4, whose sign-off found the ports,
-pins, pin order and outline unchanged against the footprint.
+``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). Release 1.5 is
+again a new layout on the footprint, with seven functional repairs and a
+``core_clk`` tree built to a band just under the 3.5 ns of the transmit
+blocks (*Terceira-MSTB release history*, *Release 1.5*). The figures
+below come from run 28, the release run of 1.5, whose sign-off found the
+ports, pins, pin order and outline unchanged against the footprint.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the final layout of run 26 gives them (the same as
-releases 1.0 to 1.3).
+corner of the block, as the final layout of run 28 gives them (the same as
+releases 1.0 to 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +137,7 @@ Insertion is the latest arrival at a register or SRAM clock pin after the
 clock pin, and skew is the latest less the earliest, both with the
 constraints' 5% derate. The mean is sign-off's
 mean arrival at the clock's registers, from which the port budgets count.
-The ``core_clk`` sinks are the registers, spare flops among them, and the 16
-SRAM clock pins.
+The ``core_clk`` sinks are 12,156 registers and the 16 SRAM clock pins.
 
 ============  ======  =========  =====  =====  =========  =====  =====
 clock         sinks   insertion  skew   mean   insertion  skew   mean
@@ -262,15 +264,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 26):
+resets high during shift. There are nine chains (run 28):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,036      south
-1      ``core_clk``  3,033      south
-2      ``core_clk``  3,035      south
-3      ``core_clk``  3,030      south
+0      ``core_clk``  3,039      south
+1      ``core_clk``  3,042      south
+2      ``core_clk``  3,037      south
+3      ``core_clk``  3,038      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -279,10 +281,10 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,788 registers, the spare flops apart (340 in run 26, 120 in
+one of the 14,810 registers, the spare flops apart (340 in run 28, 120 in
 release 1.3). The chains follow each clock's tree, leaf by leaf, so the
 order of the registers along a chain changes with every new layout. Filling
-the longest chain takes 3,036 shifts, or 151.80 us at 20 MHz. ``scan_in``
+the longest chain takes 3,042 shifts, or 152.10 us at 20 MHz. ``scan_in``
 and ``scan_out`` each get 20 ns of the 50 ns cycle outside the block,
 counted from the mean arrival of the chain's clock. The functional budgets
 keep the values above.
@@ -297,11 +299,10 @@ register has two groups within 100 um in a straight line from its centre,
 a group's distance being that of its farthest cell. That is 140 um of
 routed wire, the most that a drive-1 register output takes on at ss before
 its slew passes 0.75 ns (*Terceira-MSTB floorplan*, *Spare cells*). On the
-layout of run 26, placed on placer seed 1, the second-nearest group lies
-within 100 um of every register but one: ``u_registers.entries_q[11]`` has
-its second-nearest group 100.1 um away (run 25: ``u_read_side.restart_q[1]``
-at 102.6 um). A
-register has a median of four groups within reach. Each group holds ten
+layout of run 28, placed on placer seed 7, the second-nearest group lies
+within 100 um of every register, at most 98.1 um away
+(``u_mtp_framer.grp_data_q[93]``). A register has a median of four groups
+within reach. Each group holds ten
 cells, one of each kind:
 
 ==========  =============================  =========  ===================  =======================
@@ -319,20 +320,21 @@ kind        cell                           per group  inputs tied to       outpu
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
-On run 25's layout, whose placement run 26 keeps, the groups stand as follows, with the registers of each
-region (a corridor is the space between two SRAM columns, the second one
-between the banks):
+On the placement of run 28 the groups stand as follows, with the registers
+of each region (a corridor is the space between two SRAM columns, the
+second one between the banks, and the channel runs between the SRAM rows):
 
 =======================  ======  =========
 region                   groups  registers
 =======================  ======  =========
-west strip               64      3,574
-east strip               87      4,349
-south row                63      2,839
-north row                72      3,617
-corridor 1, x = 621 um   16      136
-corridor 2, x = 1154 um  22      136
-corridor 3, x = 1687 um  16      137
+west strip               62      3,680
+east strip               86      4,294
+south row                66      2,712
+north row                68      3,704
+corridor 1, x = 621 um   14      142
+corridor 2, x = 1154 um  24      137
+corridor 3, x = 1687 um  16      138
+channel                  4       3
 =======================  ======  =========
 
 The cells of group NNN are named ``spare_gNNN_<kind>_<i>`` and
@@ -384,14 +386,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 26)  worst place                   left for the hub
+rail  our drop (run 28)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.02% (36.4 mV)    ``u_sram_b0_c1`` (853, 1322)  0.98% (17.6 mV)
+VDD   2.04% (36.7 mV)    ``u_sram_b0_c1`` (853, 1322)  0.96% (17.3 mV)
 VSS   2.03% (36.6 mV)    ``u_sram_b1_c2`` (1455, 522)  0.97% (17.4 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-170.0 mW or about 94 mA on each rail (run 26; 169.1 mW in release 1.3). That total counts the SRAMs more heavily than the specification does.
+170.8 mW or about 95 mA on each rail (run 28; 170.0 mW in release 1.4). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -401,22 +403,23 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 26, tt):
+The two ways of counting give these totals at the workload (run 28, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   69.41 mW     64.00 mW          133.41 mW
-the IR analysis                69.41 mW     100.62 mW         170.03 mW
+the specification, 8 mW each   70.14 mW     64.00 mW          134.14 mW
+the IR analysis                70.14 mW     100.62 mW         170.76 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 133.4 mW. The 170.0 mW of the IR analysis
+The hub's power budget should take 134.1 mW. The 170.8 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
 In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, in
-release 1.2 (run 16) 133.2 and 169.8 mW, and in release 1.3 (run 20) 132.5
-and 169.1 mW. The clock trees took 25.0 mW in 1.1, 19.7 mW in 1.2, 19.4 mW
-in 1.3 and 20.3 mW in 1.4 (run 26).
+release 1.2 (run 16) 133.2 and 169.8 mW, in release 1.3 (run 20) 132.5
+and 169.1 mW, and in release 1.4 (run 26) 133.4 and 170.0 mW. The clock
+trees took 25.0 mW in 1.1, 19.7 mW in 1.2, 19.4 mW in 1.3, 20.3 mW in 1.4
+(run 26) and 20.9 mW in 1.5 (run 28).
 
 Limits of the function
 ======================
@@ -624,7 +627,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 26) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 28) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -651,8 +654,9 @@ tracks (5,395 after the repairs, run 16). The first build of 1.3 exceeded
 it by 4,314 (4,558 after the repairs, run 19), two thirds of it horizontal
 in the south row under the bank 0 SRAMs, and release 1.3 by 3,062 (3,654
 after the repairs, run 20), 867 of it in the south row and 1,798 vertical
-in the east strip (*Terceira-MSTB floorplan*, *The south row*), and
-release 1.4 by 1,077 (3,844 after the repairs, run 26).
+in the east strip (*Terceira-MSTB floorplan*, *The south row*),
+release 1.4 by 1,077 (3,844 after the repairs, run 26), and release 1.5 by
+1,387 (5,309 after the repairs, run 28).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed
