@@ -25,15 +25,16 @@ SRAMs (2.28 mm2) rather than the logic. The target is 46%.
 The script counts every flop at the area of its scan twin, since the scan
 step swaps them before placement, and adds the taps, which stand one per
 28 um of every row, corridors included. From that it solves for the die
-that holds the SRAM array and gives 46% at an outline of 1.3:1.
+that holds the SRAM array and gives 46% at an outline of 1.3:1. The table
+gives release 1.5's netlist (run 28).
 
 ======================================  =====================
 Figure                                  Value
 ======================================  =====================
-standard cells with scan flops          605,700 um2
+standard cells with scan flops          607,400 um2
 taps                                    32,000 um2
 placeable area                          1,413,100 um2
-utilization at the floorplan            45.3%
+utilization at the floorplan            45.2%
 die                                     2403.04 x 1849.60 um
 core (10.12 um and 10.88 um margins)    2382.80 x 1827.84 um
 strips west and east                    170.66, 265.84 um
