@@ -92,7 +92,8 @@ CI
 ==
 
 ``.ci/run`` on a clean clone of ``820a8ba`` with an empty ``HOME`` passed 8
-of 8 steps in 195 s.
+of 8 steps in 195 s, and on ``c0af3b3`` (the release's records and documents
+on top of it) in 217 s.
 
 Not run or unchecked
 ====================
