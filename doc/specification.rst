@@ -527,6 +527,12 @@ bytes or more never bring a third into one cycle, but shorter lines can (LE,
 LS, one data slot and LE). The third control slot then waits for the
 stream's next slot, and the stream's slots from it to the end of the cycle
 carry STUFF under rule 4, so no data byte overtakes a control slot.
+In lines under 640 bytes, the stream's slot after two of its control slots
+in one cycle can carry STUFF with payload left and its data on hand, and it
+counts in ``UNDERFLOW``. For example, lines of an LS, one data slot and an LE
+that waited while the port's ``ready`` was low leave in words of data, LE,
+LS and STUFF, where the STUFF stands in for the next line's data slot, which
+goes one cycle later.
 
 A stream's slots are looked up and decided for the port in
 ``STREAM_CTRL.port`` alone. When the field changes, the old port clears the

@@ -86,10 +86,10 @@ sign-off command's extraction at ss_100C_1v60 and ff_n40C_1v95.
   reset's edge; it cannot make two bridge flops read one wire differently,
   which the hang of the fault needs, and it does not exercise the second
   cycle of the bridge's hold.
-- For lines of one or two data slots the slot filler stuffs the slot after
-  two control slots of one cycle, which the specification's rule 3 would
-  fill, so `UNDERFLOW` counts such slots; the bench's `control_full` prints
-  it unchecked.
+- In lines under 640 bytes the slot after two control slots of one stream
+  in a cycle can carry STUFF with payload left and its data on hand, and
+  `UNDERFLOW` counts it (*Terceira-MSTB specification*, *Filling a stream's
+  slot*); the bench's `control_full` prints that count unchecked.
 - The bench fails eight of its twelve runs at `STREAMS` = 6, on release
   1.4's RTL and on 1.5's alike; it was not looked into. The mutant draws
   other than the sign-off's keep three survivors (*Design review*, row
