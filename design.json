@@ -111,7 +111,7 @@
       "+test=apb,read_only",
       "+test=flow",
       "+test=banks,pacing_full",
-      "+test=read_path,pacing_start,pacing_slow",
+      "+test=read_path,pacing_start,pacing_slow,pacing_burst",
       "+test=control,chunk_starts,restarts",
       "+test=short_lines,restart_count",
       "+test=test_mode"
