@@ -934,6 +934,9 @@ under one slot with an LE, and the counted ``UNDERFLOW`` at 1, 16, 48 and 63
 slots with ``RATE`` at the need and 3% either side, with and without the
 down-spread.
 
+Row L10 is the case that release 1.6 mends. Release 1.5's hold lifted on
+the level alone, which counts words that are not yet on hand.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 15 10
@@ -1054,3 +1057,20 @@ down-spread.
        with ``STREAMS``, which only the built value 2 uses.
      - none
      - no test
+   * - L10
+     - A line whose data arrive in a burst reaches ``PACE_LOW`` before its
+       first word is in the read-ahead buffer. Two streams on 30 upstream
+       slots each, in a row, at ``RATE`` 25,104, ``PACE`` 4 and 32, with
+       lines of 192 data slots and three MTPs of blanking, stuffed slots
+       inside the line at its start, and stream 0's ``UNDERFLOW`` read 6.
+     - high
+     - A held stream stays held until its level is back at ``PACE_LOW``
+       and its read-ahead buffer holds its seven words, and a restart holds
+       it at once. A probe outside the bench of lines of 161 to 200 data
+       slots with one to three MTPs of blanking underflowed in 118 of 240
+       runs on release 1.5 and in none after the change, and one stream on
+       port slots 2, 4, ..., 60 in 4 of 80 seeds and in none. The test
+       counts underflow only; it does not check that the stream resumes as
+       soon as the seven words are on hand.
+     - test ``pacing_burst`` (read_path run)
+     - run 30

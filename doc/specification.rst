@@ -558,11 +558,13 @@ per port MTP, since the port's MTPs are shorter.
 The pacing loop holds a stream whose level is below ``PACE_LOW`` words. In
 every cycle of the hold the stream's payload left is dropped, so it sends no
 data slots and its stuffing is not an underflow. Control slots still go out
-under rule 2. The hold does not apply while the stream's line has ended
-upstream, that is, while the newest control slot of the stream to reach the
-control FIFO is an LE that arrived 16 or more cycles ago. An LS that arrives
-ends this in the same cycle, before the LS can be sent. ``PACE_LOW`` = 0
-turns the hold off.
+under rule 2. A held stream stays held until its level is back at
+``PACE_LOW`` and its read-ahead buffer holds all its ``AHEAD_WORDS`` (7)
+words, and a restart holds the stream at once. The hold does not apply while
+the stream's line has ended upstream, that is, while the newest control
+slot of the stream to reach the control FIFO is an LE that arrived 16 or
+more cycles ago. An LS that arrives ends this in the same cycle, before the
+LS can be sent. ``PACE_LOW`` = 0 turns the hold off.
 
 We hold the stream rather than trim its payload because a starting stream
 has nothing to trim against. Its region is empty when its LS goes out, and
@@ -570,17 +572,27 @@ its data arrive at about the rate at which a payload near ``RATE`` spends
 them, so any payload is spent on data that are not there yet. A stream
 whose source runs slower than ``RATE`` falls back to ``PACE_LOW`` in the same
 way and is held until the level recovers, so it sends what arrives and no
-more. The tail of a line is different, since nothing may follow it for a
-long time (the last line of a frame, or a slow stream whose last words sit
-below ``PACE_LOW``). Once the LE has arrived, every data slot of the line is
-in the buffer and sending it cannot underflow. The 16 cycles cover the word
-that the LE completes, which is written and read ahead some cycles after the
-LE reaches the FIFO: up to 3 cycles in staging, 3 to the read side's write
-pointer, 1 for the bank's turn and 5 into the read-ahead buffer, 12 in all at
-``STREAMS`` = 2. A line's tail drains without new data only after an LE. A
-tail ended by the next line's LS waits for that LS, and an LS that arrives
-before the tail has drained holds the tail until the new line's level reaches
-``PACE_LOW``.
+more.
+
+The level counts the completed words in staging and the words written but
+not yet read ahead. A word takes up to 3 cycles in staging, 3 to the read
+side's write pointer, 1 for the bank's turn and 5 into the read-ahead
+buffer, 12 in all at ``STREAMS`` = 2, so the level alone does not show that
+words are on hand. A line whose data arrive in a burst, such as a stream on
+30 upstream slots in a row, which brings 7.5 words in three cycles, reaches
+``PACE_LOW`` before the first of these words is on hand. Waiting for a full
+read-ahead buffer as well means that the first payload after a hold meets
+seven words on hand, with at least ``PACE_LOW`` more on their way.
+
+The tail of a line is different, since nothing may follow it for a long
+time (the last line of a frame, or a slow stream whose last words sit below
+``PACE_LOW``). Once the LE has arrived, every data slot of the line is in
+the buffer and sending it cannot underflow. The 16 cycles after the LE cover
+the 12 in which the word that the LE completes is written and read ahead. A
+line's tail drains without new data only after an LE. A tail ended by the
+next line's LS waits for that LS, and an LS that arrives before the tail has
+drained holds the tail until the new line's level reaches ``PACE_LOW`` and
+the read-ahead buffer is full again.
 
 The rule keeps a stream from underflowing under two conditions:
 
@@ -599,15 +611,15 @@ reads ``REGION_WORDS``, and a ``PACE_LOW`` above that would hold the stream
 for good.
 
 The level counts no word in the read-ahead buffer, so a starting stream
-sends its first data slot once about ``PACE_LOW + AHEAD_WORDS`` words have
-arrived. A running stream never sends more than its accumulated ``RATE``, plus
+sends its first data slot once at least ``PACE_LOW + AHEAD_WORDS`` words
+have arrived. A running stream never sends more than its accumulated ``RATE``, plus
 one slot per MTP above ``PACE_HIGH``.
 
 For example, take a stream on 16 upstream slots with ``RATE`` 13,375 (13.06
 slots), ``PACE_LOW`` 4 and ``PACE_HIGH`` 32. Its source delivers 16 x 67.5 /
 82.5 = 13.09 slots per port MTP. At its LS the stream is held until its level
-reads 4, that is until about 11 words (44 slots) have arrived, which takes
-about 3.4 port MTPs (0.65 us). It then sends 13 or 14 slots per MTP against
+reads 4 with its read-ahead buffer full, that is until about 11 words (44
+slots) have arrived, which takes about 3.4 port MTPs (0.65 us). It then sends 13 or 14 slots per MTP against
 13.09 arriving, so the level creeps up and the hold does not act again. With
 ``RATE`` 768 (0.75 slots), ``PACE_LOW`` 8 and one line of 200 data slots, the
 stream is held only until its level reads 8 and then sends three slots in
