@@ -241,8 +241,14 @@ set root_trim_tolerance 0.025
 # Root delay cells: the one between the clock pin and the trunk is timed
 # in place as each of these, with the trunk's first inverter as each of
 # the sizes below, and the pair nearest the aim is kept. The first
-# inverter's size fills the gaps of up to 0.12 ns between the cells.
-set trunk_first_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+# inverter's size fills the gaps between the cells. With the two clock
+# inverters alone, a routed trial of release 1.6 had nothing between
+# 3.400 and 3.534 ns, and the plain inverters, with their smaller input,
+# gave 3.445 and 3.468 there.
+set trunk_first_cells {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12
+}
 # delay that the smallest root delay cell adds at ss (clkbuf_16, run 27)
 set root_delay_least 0.18
 set root_delay_cells {
