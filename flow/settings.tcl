@@ -241,19 +241,27 @@ set root_trim_tolerance 0.025
 # Root delay cells: the one between the clock pin and the trunk is timed
 # in place as each of these, with the trunk's first inverter as each of
 # the sizes below, and the pair nearest the aim is kept. The first
-# inverter's size fills the gaps between the cells. With the two clock
-# inverters alone, a routed trial of release 1.6 had nothing between
-# 3.400 and 3.534 ns, and the plain inverters, with their smaller input,
-# gave 3.445 and 3.468 there.
+# inverter's size and the plain buffers fill the gaps between the clock
+# buffers. With clock cells alone, a routed trial of release 1.6 had no
+# pair within the slew limit between 3.406 and 3.547 ns, and with the
+# plain cells the pairs near the band lay at most 0.04 ns apart.
 set trunk_first_cells {
-    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
-    sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_16
 }
+# A pair is kept only where the slews into the first inverter and into the
+# trunk's arms stay within the constraints' 0.75 ns less the 10% that the
+# repairs keep in hand, since both cells and the arms are dont-touch and no
+# repair can mend them. On that trial an inv_12 first inverter put 0.756 ns
+# on the arms, a clkinv_8 0.758 ns and an inv_16 0.655 ns.
+set root_slew_limit 0.675
 # delay that the smallest root delay cell adds at ss (clkbuf_16, run 27)
 set root_delay_least 0.18
 set root_delay_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2
+    sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__bufbuf_8
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -452,10 +460,25 @@ proc hold_test_ports {} {
 }
 
 # Root delay
+# worst slew into the loads of the root delay and the first inverter
+proc root_pair_slew {root first} {
+    set worst 0.0
+    foreach {inst output} [list $root X $first Y] {
+        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
 # Times the root delay cell as each master of the list, with the trunk's
 # first inverter as each of its sizes, and keeps the pair whose latest
-# register, as the measure command gives it, comes nearest to the aim.
-# Returns the two masters kept and the latest arrival.
+# register, as the measure command gives it, comes nearest to the aim
+# among those within the slew limit. Returns the two masters kept and the
+# latest arrival.
 proc trim_root_delay {root first aim measure} {
     foreach cell [list $root $first] {
         $cell setDoNotTouch 0
@@ -467,12 +490,20 @@ proc trim_root_delay {root first aim measure} {
         foreach master $::root_delay_cells {
             $root swapMaster [[ord::get_db] findMaster $master]
             set latest [{*}$measure]
-            puts [format "root delay %-34s first %-28s latest register %.3f ns" $master $first_master $latest]
+            set slew [root_pair_slew $root $first]
+            puts [format "root delay %-34s first %-28s latest register %.3f ns, slew %.3f ns" \
+                $master $first_master $latest $slew]
+            if {$slew > $::root_slew_limit} {
+                continue
+            }
             if {abs($latest - $aim) < $best_error} {
                 set best_error [expr {abs($latest - $aim)}]
                 set best [list $master $first_master $latest]
             }
         }
+    }
+    if {$best eq ""} {
+        fail "no root delay pair keeps the trunk's first slews within $::root_slew_limit ns"
     }
     $root swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     $first swapMaster [[ord::get_db] findMaster [lindex $best 1]]
