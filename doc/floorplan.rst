@@ -817,11 +817,17 @@ The balanced taps end at about 2.97 ns on the tree stage's estimate, short
 of the band, so a root delay cell stands between the clock pin and the
 trunk's first inverter. It delays every sink alike and leaves the skew as
 it was. The script picks it by timing. It times the latest register with
-the cell as each of 13 clock and delay buffers (``clkbuf_16`` to
-``clkdlybuf4s50_1``) and the trunk's first inverter as ``clkinv_16`` and
-as ``clkinv_8``, and keeps the pair nearest its aim. Near the band the 26
-pairs lie at most 0.10 ns apart, so the nearest comes within 0.05 ns of
-the aim. At the tree stage the aim is the middle of the band less the
+the cell as each of 21 buffers (the clock buffers ``clkbuf_16`` to
+``clkbuf_1``, the plain buffers ``buf_16`` to ``buf_2``, ``bufbuf_16`` and
+``bufbuf_8``, and the delay buffers ``clkdlybuf4s15_2`` to
+``clkdlybuf4s50_1``) and the trunk's first inverter as ``clkinv_16``,
+``clkinv_8`` and ``inv_16``. It keeps the pair nearest its aim among those
+whose slews into the first inverter and into the trunk's arms stay within
+0.675 ns, the constraints' 0.75 ns less the 10% that the repairs keep in
+hand, because both cells and the arms are dont-touch and no repair can
+mend them. With the clock buffers alone the pairs near the band lay up to
+0.14 ns apart on a routed trial of release 1.6 (run 29), wider than the
+band, and with the plain buffers at most 0.04 ns. At the tree stage the aim is the middle of the band less the
 growth that routing adds to the trunk's estimate, 3.45 - 0.14 = 3.31 ns.
 A tree that ends less than 0.09 ns below that aim, half the 0.18 ns of the
 smallest root delay, takes none. The stage fails if its estimate is 0.1 ns or more off the aim or the
