@@ -27,6 +27,10 @@ mstb,bench_other_bytes,9896
 mstb,bench_other_ctrl_overflow,0
 mstb,bench_other_overflow,0
 mstb,bench_other_underflow,0
+mstb,bench_pacing_burst_stream0_lines,32
+mstb,bench_pacing_burst_stream0_underflow,0
+mstb,bench_pacing_burst_stream1_lines,32
+mstb,bench_pacing_burst_stream1_underflow,0
 mstb,bench_pacing_full_lines,75
 mstb,bench_pacing_full_overflow,0
 mstb,bench_pacing_full_underflow,0
@@ -43,7 +47,7 @@ mstb,bench_restart_count_round0,1
 mstb,bench_restart_count_round1,1
 mstb,bench_short_broken,3
 mstb,bench_short_bursts,3
-mstb,bench_short_clean_bytes,15628
+mstb,bench_short_clean_bytes,15976
 mstb,bench_short_line_bytes,4
 mstb,bench_short_overflow,3
 mstb,bench_short_restart,3
@@ -61,26 +65,26 @@ mstb,bench_skew_lane2_phase_ns,8.16
 mstb,bench_skew_lane3_phase_ns,6.67
 mstb,bench_skew_lane_skew_symbols,8
 mstb,bench_skew_level_reads,219
-mstb,bench_skew_min_level_words,1
+mstb,bench_skew_min_level_words,0
 mstb,bench_skew_stream0_overflow,0
 mstb,bench_skew_stream0_underflow,0
 mstb,bench_skew_stream1_overflow,0
 mstb,bench_skew_stream1_underflow,0
 mstb,bench_workload_end_ns,68399
 mstb,bench_workload_start_ns,32033
-mstb,cell_area_um2,827049
+mstb,cell_area_um2,830416
 mstb,core_area_um2,4.35538e+06
 mstb,die_area_um2,4.44466e+06
 mstb,excepted_endpoints,1179
 mstb,exceptions,24
-mstb,hold_slack_ns,0.122773
+mstb,hold_slack_ns,0.130017
 mstb,max_delays_ns,6
 mstb,period_ns,12.121
-mstb,power_mw,170.757
-mstb,setup_slack_ns,2.85749
-mstb,synth_cells,43245
-mstb,timed_endpoints,66401
-mstb,wire_length_um,5.02595e+06
+mstb,power_mw,170.248
+mstb,setup_slack_ns,2.97628
+mstb,synth_cells,43392
+mstb,timed_endpoints,66427
+mstb,wire_length_um,5.01282e+06
 mstb_ro_error,bench_chain_broken,3
 mstb_ro_error,bench_chain_other_broken,0
 mstb_ro_error,bench_chain_other_overflow,0
