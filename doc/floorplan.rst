@@ -989,30 +989,48 @@ Release 1.5 is placed on seed 7, the nearest to the aim, which it misses
 by 416 tracks. The detailed router routed seeds 1 and 7, the two taken that far,
 clean.
 
+Release 1.6's pacer change moved the seeds again. With release 1.5's root
+delay choice, seeds 7, 1, 2 and 3 gave (run 29):
+
+====  =========  =======  ========  ========  ========  =======
+Seed  Insertion  Skew     Overflow  Overflow  Setup ss  Hold ff
+      ss (ns)    ss (ns)  tree      repaired  (ns)      (ns)
+====  =========  =======  ========  ========  ========  =======
+7     3.422      0.317    777       3,759     +2.677    +0.101
+1     3.301      0.383    1,730     4,439     +2.600    +0.101
+2     3.287      0.283    1,268     1,237     +2.958    +0.106
+3     3.256      0.341    2,199     5,495     +2.913    +0.100
+====  =========  =======  ========  ========  ========  =======
+
+Insertion and skew here are the clock report's on the estimate after the
+tree. Release 1.6 stays on seed 7, the only one of the four within the aim.
+With the final root delay choice (*Insertion band*) its tree took another
+pair and the overflow after the tree came to 861 tracks, still within the
+aim. The other seeds were not run again.
+
 Results
 -------
 
-Release 1.5's routed trees on the sign-off's extraction (run 28, the
+Release 1.6's routed trees on the sign-off's extraction (run 30, the
 clock report), insertion and skew in ns:
 
 =============  ==================  ==================  ==================
 Clock          ss_100C_1v60        ff_n40C_1v95        Limits
 =============  ==================  ==================  ==================
-``core_clk``   3.465, 0.357        1.348, 0.160        3.40 to 3.50, 0.6
-``rx_clk0-3``  1.410 to 1.990,     0.555 to 0.729,     3.0, 0.5
-               0.079 to 0.106      0.037 to 0.055
-``pclk``       0.671, 0.013        0.273, 0.005
+``core_clk``   3.456, 0.298        1.319, 0.152        3.40 to 3.50, 0.6
+``rx_clk0-3``  1.567 to 1.707,     0.603 to 0.644,     3.0, 0.5
+               0.090 to 0.113      0.040 to 0.060
+``pclk``       0.694, 0.015        0.280, 0.005
 =============  ==================  ==================  ==================
 
-The root delay is a ``clkbuf_16`` ahead of a ``clkinv_16`` first inverter,
-which put the latest register at 3.339 ns on the tree stage's estimate
-against its aim of 3.31 ns. Routing added 0.13 ns of insertion and 0.10 ns
-of skew at ss to that estimate (3.339 and 0.255 ns), less than it added to
-run 23's tree from the pin, so the tree stage's bounds keep a margin. Both
-routed repair rounds read 3.465 ns, within 25 ps of 3.45 ns, and left the
-pair as it was. The Gray groups show at most 0.001 ns of local skew, and
-the 844 port registers of ``core_clk`` clock within 0.122 ns of the
-3.123 ns mean arrival.
+The tree stage chose a ``buf_4`` root delay ahead of a ``clkinv_8`` first
+inverter, which put the latest register at 3.318 ns on its estimate
+against its aim of 3.31 ns. The first routed repair round read 3.545 ns on
+the sign-off's extraction and trimmed the root delay to ``buf_6`` at an
+estimated 3.453 ns. The second round read 3.456 ns, within 25 ps of 3.45
+ns, and left the pair as it was. The Gray groups show at most 0.001 ns of
+local skew, and the port registers of ``core_clk`` clock within 0.111 ns of
+the 3.152 ns mean arrival.
 
 Routing
 =======

@@ -12,6 +12,56 @@ report lines behind it.
 The RTL was frozen at commit ``0ec143e``. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded with it.
 
+Release 1.6
+===========
+
+Release 1.6 is commit ``79ed097``, a new full build on the frozen
+footprint that finishes release 1.5's pacing repair. The 1.5 hold lifted
+once the stream's level reached ``PACE_LOW``, and the level counts words in
+staging and words not yet read ahead. A line whose data came in a burst
+reached ``PACE_LOW`` before any of its words was in the read-ahead buffer,
+and the stream's slots inside the line were stuffed. A held stream now
+stays held until its level is back at ``PACE_LOW`` and its read-ahead
+buffer holds its seven words, and a restart holds it at once (*Payload
+pacer*; test ``pacing_burst``, which reads UNDERFLOW 6 on 1.5's RTL and 0 on
+1.6's; *Design review*, row L10). The specification also states that a
+line under 640 bytes can stuff the slot after two control slots of one
+stream in a cycle (*Filling a stream's slot*).
+
+The root delay of the ``core_clk`` tree is now chosen from plain buffers
+and an ``inv_16`` first inverter as well, and only among pairs whose slews
+into the first inverter and the trunk's arms stay within 0.675 ns. With
+the clock cells alone a trial of 1.6 had no pair within the band's reach,
+and a trial with an ``inv_12`` first inverter broke the slew limit on the
+arms (run 29, *Terceira-MSTB floorplan*, *Insertion band*). The
+placement stays on seed 7.
+
+Run 30 took a clean clone of ``79ed097`` with an empty build folder and
+``NUM_CORES=8``, and made it with the release bars, since the pending list
+is empty for the first time since release 1.2::
+
+    RELEASE_VERDICT_LINE
+    own checks: all pass (check-floorplan 215, spares 36, Gray 18, clock 32,
+    scan-sim 9, xcheck 2, apb-bridge 1)
+    HANDOFF_LINE
+
+The overflow after the tree is 861 tracks, within the aim of 971, which
+1.3 to 1.5 missed.
+
+==========================================  ==================  ==================
+figure                                      1.5 (run 28)        1.6 (run 30)
+==========================================  ==================  ==================
+setup, func, at ss                          +2.857 ns           +2.976 ns
+hold, func and shift, at ff                 +0.123 ns           +0.130 ns
+``core_clk`` insertion / skew at ss         3.465 / 0.357 ns    3.456 / 0.298 ns
+power at the workload, of it clocks         170.76 / 20.91 mW   170.25 / 20.88 mW
+``pacing_burst``, UNDERFLOW of stream 0     6 (on 1.5's RTL)    0
+overflow after the tree                     1,387               861
+spare groups, worst second group            340, 98.1 um        340, 98.2 um
+==========================================  ==================  ==================
+
+The release run record (run 30) gives the full table.
+
 Release 1.5
 ===========
 
