@@ -40,10 +40,10 @@ Run 30 took a clean clone of ``79ed097`` with an empty build folder and
 ``NUM_CORES=8``, and made it with the release bars, since the pending list
 is empty for the first time since release 1.2::
 
-    RELEASE_VERDICT_LINE
+    SIGNOFF PASS mstb: 31 passed; not applicable: rebuilt, levels, faults
     own checks: all pass (check-floorplan 215, spares 36, Gray 18, clock 32,
     scan-sim 9, xcheck 2, apb-bridge 1)
-    HANDOFF_LINE
+    handoff: 16 files and mstb_manifest.txt in build/flow/handoff, SIGNOFF PASS of mstb
 
 The overflow after the tree is 861 tracks, within the aim of 971, which
 1.3 to 1.5 missed.

@@ -337,3 +337,26 @@ record or the sign-off figures that it recorded give them.
      - 0
      - 45.2% floorplan, 60.8% end
      - 4,444,663 (2403.04 x 1849.60 um)
+   * - 29
+     - ``r29_release_1_6_trials.rst``
+     - release 1.6's pacer change and its test, seeds 7, 1, 2 and 3
+       through global route, three whole sign-offs of seed 7 (the core_clk
+       band missed, then the slew limit, then SIGNOFF PASS with the record)
+     - +2.976 (ss, extracted)
+     - 0
+     - +0.130 (ff)
+     - 777 to 2,199 on the seeds; 861 on the third trial
+     - 0
+     - 45.3% floorplan, 61.0% end
+     - 4,444,663 (2403.04 x 1849.60 um)
+   * - 30
+     - ``r30_release.rst``
+     - release 1.6 on ``79ed097``, whole sign-off with the release bars:
+       SIGNOFF PASS, own checks pass, hand-off built
+     - +2.976 (ss, extracted)
+     - 0
+     - +0.130 (ff, func and shift)
+     - 861 after the tree, 3,861 after its repairs
+     - 0
+     - 45.3% floorplan, 61.0% end
+     - 4,444,663 (2403.04 x 1849.60 um)

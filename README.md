@@ -22,7 +22,7 @@ out to its 19 taps (*Terceira-MSTB floorplan*, *Clock trees*).
 Release 1.6 is commit `79ed097`, made by run 30 from a clean clone into an
 empty build folder at `NUM_CORES=8` with `make release`, which runs the
 sign-off with the release bars and then builds the hand-off set:
-`RELEASE_VERDICT_LINE`. It finishes
+`SIGNOFF PASS mstb: 31 passed; not applicable: rebuilt, levels, faults`. It finishes
 release 1.5's pacing repair: a held stream now stays held until its level
 is back at `PACE_LOW` and its read-ahead buffer holds its seven words, so a
 line whose data arrive in a burst no longer underflows at its start (test
