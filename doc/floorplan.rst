@@ -26,15 +26,15 @@ The script counts every flop at the area of its scan twin, since the scan
 step swaps them before placement, and adds the taps, which stand one per
 28 um of every row, corridors included. From that it solves for the die
 that holds the SRAM array and gives 46% at an outline of 1.3:1. The table
-gives release 1.5's netlist (run 28).
+gives release 1.6's netlist (run 30).
 
 ======================================  =====================
 Figure                                  Value
 ======================================  =====================
-standard cells with scan flops          607,400 um2
+standard cells with scan flops          608,400 um2
 taps                                    32,000 um2
 placeable area                          1,413,100 um2
-utilization at the floorplan            45.2%
+utilization at the floorplan            45.3%
 die                                     2403.04 x 1849.60 um
 core (10.12 um and 10.88 um margins)    2382.80 x 1827.84 um
 strips west and east                    170.66, 265.84 um
@@ -450,8 +450,8 @@ group, so the routed stage of the floorplan check has less than 2 um in
 hand there. On seed 1 it ran out: after the repairs and routing one
 register lay 102.6 um from its second group (run 25) and another 100.1 um
 on a trial of the same flow, so the routed check of release 1.4 failed by
-that much. On seed 7 the routed layout of release 1.5 holds every register
-within 98.1 um of its second group (run 28).
+that much. On seed 7 the routed layout of release 1.6 holds every register
+within 98.2 um of its second group (run 30).
 *Hot* gives the groups placed on hot gcells for registers that had no two
 groups elsewhere, and the groups that touch a hot gcell after legalization
 (*Hot gcells* below). The register block's ten address registers had
@@ -634,7 +634,7 @@ change to start from (*Terceira-MSTB release history*, *Release 1.3.1*).
 Clock trees
 ===========
 
-The ``core_clk`` tree reaches 12,172 clock pins in run 28, the sixteen
+The ``core_clk`` tree reaches 12,176 clock pins in run 30, the sixteen
 SRAM clock pins among them, and each lane tree reaches its 643 registers.
 The design has 333 clock gates, 269 of them on ``core_clk``. Up to
 release 1.3 the tree builder built the whole ``core_clk`` tree from the

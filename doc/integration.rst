@@ -25,17 +25,19 @@ function: a write to a read-only register address answers with
 ``apb_slverr`` (*Terceira-MSTB interface*, *Registers*). Release 1.5 is
 again a new layout on the footprint, with seven functional repairs and a
 ``core_clk`` tree built to a band just under the 3.5 ns of the transmit
-blocks (*Terceira-MSTB release history*, *Release 1.5*). The figures
-below come from run 28, the release run of 1.5, whose sign-off found the
-ports, pins, pin order and outline unchanged against the footprint.
+blocks (*Terceira-MSTB release history*, *Release 1.5*). Release 1.6,
+again a new layout on the footprint, completes the pacing repair of 1.5
+(*Terceira-MSTB release history*, *Release 1.6*). The figures below
+come from run 30, the release run of 1.6, whose sign-off found the ports,
+pins, pin order and outline unchanged against the footprint.
 
 Neighbours and pins
 ===================
 
 Each neighbour should stand against the edge that carries its pins, so that the
 loads under *Drivers and loads* hold. Positions are in um from the lower left
-corner of the block, as the final layout of run 28 gives them (the same as
-releases 1.0 to 1.4).
+corner of the block, as the final layout of run 30 gives them (the same as
+releases 1.0 to 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -132,23 +134,23 @@ Hold uncertainty is 50 ps on every clock. Insertion and skew are upper limits
 at the slow corner. The lane clocks carry the host's 0.5% down-spread. That
 only lengthens their period, so the nominal 67.5 MHz is the timed case.
 
-The trees as built are given below, on the routed layout of run 28, in ns.
+The trees as built are given below, on the routed layout of run 30, in ns.
 Insertion is the latest arrival at a register or SRAM clock pin after the
 clock pin, and skew is the latest less the earliest, both with the
 constraints' 5% derate. The mean is sign-off's
 mean arrival at the clock's registers, from which the port budgets count.
-The ``core_clk`` sinks are 12,156 registers and the 16 SRAM clock pins.
+The ``core_clk`` sinks are 12,160 registers and the 16 SRAM clock pins.
 
 ============  ======  =========  =====  =====  =========  =====  =====
 clock         sinks   insertion  skew   mean   insertion  skew   mean
                       at ss      at ss  at ss  at ff      at ff  at ff
 ============  ======  =========  =====  =====  =========  =====  =====
-``core_clk``  12,172  3.465      0.357  3.123  1.348      0.160  1.196
-``rx_clk0``   643     1.788      0.096  1.658  0.661      0.037  0.609
-``rx_clk1``   643     1.410      0.079  1.292  0.555      0.055  0.488
-``rx_clk2``   643     1.990      0.093  1.854  0.729      0.050  0.667
-``rx_clk3``   643     1.719      0.106  1.581  0.643      0.044  0.586
-``pclk``      82      0.671      0.013  0.632  0.273      0.005  0.258
+``core_clk``  12,176  3.456      0.298  3.152  1.319      0.152  1.186
+``rx_clk0``   643     1.707      0.090  1.576  0.644      0.040  0.594
+``rx_clk1``   643     1.645      0.104  1.509  0.634      0.057  0.567
+``rx_clk2``   643     1.567      0.113  1.430  0.603      0.060  0.537
+``rx_clk3``   643     1.664      0.093  1.524  0.630      0.048  0.570
+``pclk``      82      0.694      0.015  0.651  0.280      0.005  0.264
 ============  ======  =========  =====  =====  =========  =====  =====
 
 All of these figures are on the sign-off's extraction of the layout, which
@@ -158,10 +160,10 @@ The specification gives ``core_clk`` the same 3.5 ns insertion as the transmit
 blocks, so that the hub can feed our pin and theirs from balanced points of its
 tree and both sides' port registers see about the same edge. Our tree is built
 to a band of 3.40 to 3.50 ns for its latest register at ss (*Terceira-MSTB
-floorplan*, *Insertion band*), and run 28 gave 3.465 ns. Fed from balanced
+floorplan*, *Insertion band*), and run 30 gave 3.456 ns. Fed from balanced
 points, our port outputs then keep the budgets as the hub has them, and any
-difference between the transmit blocks' mean arrival and ours (3.123 ns at ss,
-1.196 ns at ff, run 28) adds setup margin and takes hold margin on our port
+difference between the transmit blocks' mean arrival and ours (3.152 ns at ss,
+1.186 ns at ff, run 30) adds setup margin and takes hold margin on our port
 outputs, or the reverse, as it falls. The hub can time the port paths at the
 top with both arrivals. The same holds for ``osd_in`` and ``osd_out`` against
 the compositor's stages.
@@ -264,15 +266,15 @@ Scan
 In shift every clock runs at 20 MHz (50 ns, 1.5 ns setup margin), with
 ``test_mode`` = 1 and ``scan_en`` = 1. Each reset then reaches every register
 of its domain directly, bypassing its synchronizer, so the tester holds the
-resets high during shift. There are nine chains (run 28):
+resets high during shift. There are nine chains (run 30):
 
 =====  ============  =========  =====
 chain  clock         registers  edge
 =====  ============  =========  =====
-0      ``core_clk``  3,039      south
-1      ``core_clk``  3,042      south
-2      ``core_clk``  3,037      south
-3      ``core_clk``  3,038      south
+0      ``core_clk``  3,053      south
+1      ``core_clk``  3,039      south
+2      ``core_clk``  3,036      south
+3      ``core_clk``  3,032      south
 4      ``rx_clk0``   643        west
 5      ``rx_clk1``   643        west
 6      ``rx_clk2``   643        west
@@ -281,10 +283,10 @@ chain  clock         registers  edge
 =====  ============  =========  =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains hold every
-one of the 14,810 registers, the spare flops apart (340 in run 28, 120 in
+one of the 14,814 registers, the spare flops apart (340 in run 30, 120 in
 release 1.3). The chains follow each clock's tree, leaf by leaf, so the
 order of the registers along a chain changes with every new layout. Filling
-the longest chain takes 3,042 shifts, or 152.10 us at 20 MHz. ``scan_in``
+the longest chain takes 3,053 shifts, or 152.65 us at 20 MHz. ``scan_in``
 and ``scan_out`` each get 20 ns of the 50 ns cycle outside the block,
 counted from the mean arrival of the chain's clock. The functional budgets
 keep the values above.
@@ -299,9 +301,9 @@ register has two groups within 100 um in a straight line from its centre,
 a group's distance being that of its farthest cell. That is 140 um of
 routed wire, the most that a drive-1 register output takes on at ss before
 its slew passes 0.75 ns (*Terceira-MSTB floorplan*, *Spare cells*). On the
-layout of run 28, placed on placer seed 7, the second-nearest group lies
-within 100 um of every register, at most 98.1 um away
-(``u_mtp_framer.grp_data_q[93]``). A register has a median of four groups
+layout of run 30, placed on placer seed 7, the second-nearest group lies
+within 100 um of every register, at most 98.2 um away
+(``u_write_side.u_demapper.data_last_q[79]``). A register has a median of four groups
 within reach. Each group holds ten
 cells, one of each kind:
 
@@ -320,21 +322,21 @@ kind        cell                           per group  inputs tied to       outpu
 ``tie``     ``sky130_fd_sc_hd__conb_1``    1                               ``HI`` high, ``LO`` low
 ==========  =============================  =========  ===================  =======================
 
-On the placement of run 28 the groups stand as follows, with the registers
+On the placement of run 30 the groups stand as follows, with the registers
 of each region (a corridor is the space between two SRAM columns, the
 second one between the banks, and the channel runs between the SRAM rows):
 
 =======================  ======  =========
 region                   groups  registers
 =======================  ======  =========
-west strip               62      3,680
-east strip               86      4,294
-south row                66      2,712
-north row                68      3,704
-corridor 1, x = 621 um   14      142
-corridor 2, x = 1154 um  24      137
-corridor 3, x = 1687 um  16      138
-channel                  4       3
+west strip               62      3,637
+east strip               84      4,314
+south row                65      2,801
+north row                67      3,644
+corridor 1, x = 621 um   15      137
+corridor 2, x = 1154 um  21      137
+corridor 3, x = 1687 um  16      139
+channel                  10      5
 =======================  ======  =========
 
 The cells of group NNN are named ``spare_gNNN_<kind>_<i>`` and
@@ -386,14 +388,14 @@ stay within the specification's 3% per rail (54 mV of 1.80 V). That leaves the
 hub the last column:
 
 ====  =================  ============================  =================
-rail  our drop (run 28)  worst place                   left for the hub
+rail  our drop (run 30)  worst place                   left for the hub
 ====  =================  ============================  =================
-VDD   2.04% (36.7 mV)    ``u_sram_b0_c1`` (853, 1322)  0.96% (17.3 mV)
-VSS   2.03% (36.6 mV)    ``u_sram_b1_c2`` (1455, 522)  0.97% (17.4 mV)
+VDD   2.05% (36.8 mV)    ``u_sram_b0_c1`` (853, 1322)  0.95% (17.2 mV)
+VSS   2.04% (36.6 mV)    ``u_sram_b1_c2`` (1455, 522)  0.96% (17.4 mV)
 ====  =================  ============================  =================
 
 The analysis uses the power of the testbench's sustained workload at tt,
-170.8 mW or about 95 mA on each rail (run 28; 170.0 mW in release 1.4). That total counts the SRAMs more heavily than the specification does.
+170.2 mW or about 95 mA on each rail (run 30; 170.8 mW in release 1.5, run 28). That total counts the SRAMs more heavily than the specification does.
 Each SRAM drew about 4.58 mW from its Liberty view at the workload, and the
 sign-off configuration adds 8 mW to every SRAM instance on top of that
 (``power.macro_mw``). Each SRAM therefore counted about 12.6 mW, and the eight
@@ -403,23 +405,24 @@ because the SRAM power rests on a typical-only model and a set figure. The drop
 lies mostly along the met5 straps and is largest at the SRAMs in the middle of
 the die, which draw their current over 1.2 mm of strap from either end.
 
-The two ways of counting give these totals at the workload (run 28, tt):
+The two ways of counting give these totals at the workload (run 30, tt):
 
 =============================  ===========  ================  ========
 count                          other cells  eight SRAMs       total
 =============================  ===========  ================  ========
-the specification, 8 mW each   70.14 mW     64.00 mW          134.14 mW
-the IR analysis                70.14 mW     100.62 mW         170.76 mW
+the specification, 8 mW each   69.63 mW     64.00 mW          133.63 mW
+the IR analysis                69.63 mW     100.62 mW         170.25 mW
 =============================  ===========  ================  ========
 
-The hub's power budget should take 134.1 mW. The 170.8 mW of the IR analysis
+The hub's power budget should take 133.6 mW. The 170.2 mW of the IR analysis
 adds the SRAMs' own Liberty power (36.6 mW for the eight) to the
 specification's 8 mW each, and serves only to keep the drop on the safe side.
 In release 1.1 (run 15) the same counts gave 136.8 and 173.5 mW, in
 release 1.2 (run 16) 133.2 and 169.8 mW, in release 1.3 (run 20) 132.5
-and 169.1 mW, and in release 1.4 (run 26) 133.4 and 170.0 mW. The clock
-trees took 25.0 mW in 1.1, 19.7 mW in 1.2, 19.4 mW in 1.3, 20.3 mW in 1.4
-(run 26) and 20.9 mW in 1.5 (run 28).
+and 169.1 mW, in release 1.4 (run 26) 133.4 and 170.0 mW, and in release
+1.5 (run 28) 134.1 and 170.8 mW. The clock trees took 25.0 mW in 1.1,
+19.7 mW in 1.2, 19.4 mW in 1.3, 20.3 mW in 1.4 (run 26), 20.9 mW in 1.5
+(run 28) and 20.9 mW in 1.6 (run 30).
 
 Limits of the function
 ======================
@@ -627,7 +630,7 @@ What the views leave out
        late, as our sign-off does, gets the block's own figures (see *Timing
        models*).
    * - metal fill and density
-     - The layout has no metal fill. The block's DRC (run 28) ran the kit's
+     - The layout has no metal fill. The block's DRC (run 30) ran the kit's
        KLayout rules for the front end, the back end and off-grid shapes, 236
        rules in all, and not the density rules. The hub must add fill over
        our outline and check density on the merged layout. Our SPEF has no
@@ -655,8 +658,9 @@ it by 4,314 (4,558 after the repairs, run 19), two thirds of it horizontal
 in the south row under the bank 0 SRAMs, and release 1.3 by 3,062 (3,654
 after the repairs, run 20), 867 of it in the south row and 1,798 vertical
 in the east strip (*Terceira-MSTB floorplan*, *The south row*),
-release 1.4 by 1,077 (3,844 after the repairs, run 26), and release 1.5 by
-1,387 (5,309 after the repairs, run 28).
+release 1.4 by 1,077 (3,844 after the repairs, run 26), release 1.5 by
+1,387 (5,309 after the repairs, run 28), and release 1.6 by 861 (3,861
+after the repairs, run 30).
 The detailed router finishes on the tracks that were held back, with no
 violation left, and DRC is clean. Counting real tracks, the west cut has about
 550 for its 438 nets and the east cut about 830 for its 593, and the detailed
