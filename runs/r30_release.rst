@@ -95,6 +95,13 @@ utilization, floorplan / end             45.2% / 60.8%              45.3% / 61.0
 DRC, LVS, antennas                       clean                      clean
 =======================================  =========================  =========================
 
+CI
+==
+
+``.ci/run`` on a clean clone of ``d69ef28`` (the release's records and
+documents on top of ``79ed097``) with an empty ``HOME`` passed 8 of 8 steps
+in 177 s.
+
 Bad inputs
 ==========
 
