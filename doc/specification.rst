@@ -579,10 +579,11 @@ not yet read ahead. A word takes up to 3 cycles in staging, 3 to the read
 side's write pointer, 1 for the bank's turn and 5 into the read-ahead
 buffer, 12 in all at ``STREAMS`` = 2, so the level alone does not show that
 words are on hand. A line whose data arrive in a burst, such as a stream on
-30 upstream slots in a row, which brings 7.5 words in three cycles, reaches
-``PACE_LOW`` before the first of these words is on hand. Waiting for a full
-read-ahead buffer as well means that the first payload after a hold meets
-seven words on hand, with at least ``PACE_LOW`` more on their way.
+30 upstream slots in a row, which brings 7.5 words in about nine cycles, one
+a cycle at most, reaches ``PACE_LOW`` before the first of these words is on
+hand. Waiting for a full read-ahead buffer as well means that the first
+payload after a hold meets seven words on hand, with at least ``PACE_LOW``
+more on their way.
 
 The tail of a line is different, since nothing may follow it for a long
 time (the last line of a frame, or a slow stream whose last words sit below
