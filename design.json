@@ -114,7 +114,7 @@
       "+test=read_path,pacing_start,pacing_slow,pacing_burst",
       "+test=control,chunk_starts,restarts",
       "+test=short_lines,restart_count",
-      "+test=test_mode"
+      "+test=test_mode,align_window"
     ]
   },
   "spec": "doc/specification.rst",

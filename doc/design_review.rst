@@ -252,6 +252,25 @@ Weaknesses found later
        ``scan_en`` timing in capture is not analysed, as before. Release 1.2
        found the cause elsewhere and judges the budget at the routed stage
        too (row C7).
+   * - W6
+     - Two one-line faults that no run showed on release 1.6's bench: the
+       lane's registered ``valid`` without its reset, so that ``STATUS``
+       shows a lane in reset as valid, and the deskew's wait counter cleared
+       only on a restart with no SR found, so that it runs on while no lane
+       has found SR and the 8-cycle wait after the first SR can end early.
+     - Test ``lane_resets`` reads lane 2's valid bit as 0 during its long
+       reset, and tests ``test_mode`` and ``lane_timing`` (both in the
+       ``test_mode`` run) read each lane's valid bit at every ``STATUS`` read
+       of their slowed lane and core resets: 0 in reset, 1 out of it. Test ``align_window`` (``test_mode``
+       run) lines the lanes up, slips lane 3 by 16 symbols, so that it finds
+       each SR about five core cycles after the others, and then in eight
+       rounds drops lane 0's ``valid`` for three words, one lane word later
+       after the SR each round; ``STATUS`` must show the block aligned on the
+       next SR. The first fault fails runs ``lane_resets,descrambler`` and
+       ``test_mode,align_window`` of the sign-off's bench, the second fails
+       ``test_mode,align_window`` there and test ``align_window`` on
+       simulator seeds 1 to 16, where the unchanged RTL passes. The RTL is
+       as release 1.6 has it.
 
 Review of release 1.1
 =====================

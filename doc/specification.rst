@@ -234,7 +234,11 @@ is synchronized into ``core_clk`` through three stages. The core's read pointer
 is synchronized into ``rx_clk<n>`` through two stages. A word that finds the
 buffer full (by the lane side's view of the read pointer) is dropped and sets
 the lane's overflow flag, which reaches the core through a synchronizer, drops
-alignment and is counted. A word with ``valid`` low is not written.
+alignment and is counted. A word with ``valid`` low is not written. The
+registered ``valid`` clears at once in a lane or core reset, with the rest of
+the lane's write side, and reaches the core through two stages, as the lane's
+reset level does. So while lane n is held in reset, ``STATUS`` reads it as in
+reset and not valid.
 
 The core reads a lane when its synchronized write pointer differs from the read
 pointer. A difference above 16 is impossible in operation and drops alignment.
