@@ -99,6 +99,10 @@ sign-off command's extraction at ss_100C_1v60 and ff_n40C_1v95.
 - Spare reach is judged in a straight line; there is no metal fill or
   density check; SRAM insides are not in DRC or LVS; SRAM timing is typical
   only; shift models exist at ss and ff only.
+- The bench's twelve runs take more than the 40 s together that the
+  sign-off's `bench` check asks for, so that its gate and mutant runs stay
+  quick: 43 s on release 1.6's bench, 41 s and 45 s (in CI) with
+  `align_window`, which adds 0.25 s. The check notes it and passes.
 - In CI the lock check reports not applicable, since the locked tree is
   absent there; locally `signoff lock` passes.
 
